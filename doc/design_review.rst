@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was read against the requirements by people who had no part in writing it, working concrete cases
+through it. Each fault below has its failing case, its severity, the change made to the plan or the reason for
+none, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The node with hop count zero executes a frame and forwards it still at zero, so the next instance on the
+       ring executes the same write, and a read returns the last node's data.
+     - high
+     - The executing node marks the frame done. Done frames pass unchanged, and only frames not done have their
+       hop count decremented.
+     - ``ring``: a frame for this node leaves done with the right data, a frame for a later node leaves with its
+       hop count decremented, a done frame passes unchanged.
+   * - R2
+     - The clipper needs about five samples. On a first budget of 51 that gives 56, over the limit of 54, and
+       differs from the base revision.
+     - high
+     - Five stages are reserved for the clipper in both revisions (plain registers in the base) and the
+       detector is trimmed, so D = 54 in both.
+     - ``workload``: the ``delay_samples`` figure, held to 54 at most by the sign-off goal.
+   * - R3
+     - A ring read granted in a valid gap, in the cycle after a generator's read, changes the pulse SRAM's read
+       data before the sample-enabled capture takes it, so two taps of a live pulse are wrong.
+     - medium
+     - Pulse read data is captured in the cycle after each generator read, whatever the sample enable. Ring
+       accesses use the other cycles.
+     - ``ring``: pulse-table reads in valid gaps while pulses play, output compared with the model.
+   * - R4
+     - The histogram bank swap splits updates in flight. A same-bin sample after the swap is forwarded the old
+       bank's count and writes it into the cleared bank, the controller reads the old bank before its last
+       write, and a second strobe during the sweep hands back a half-cleared bank.
+     - high
+     - Each sample in flight carries its bank, forwarding needs bank and bin to match, the sweep starts once the
+       pipeline drains, and a strobe during the sweep is ignored and flagged.
+     - ``strobe``: same-bin samples straddling a strobe back-to-back and one apart, a strobe during the sweep,
+       counts compared with the model.
+   * - R5
+     - The pulse bank swap at a strobe cuts live pulses in two, selects a never-written bank at every other
+       strobe, and can make a half-written table active.
+     - medium
+     - The bank changes at the first strobe after a commit bit, each generator latches its bank at allocation,
+       and a ring write to a bank that a busy generator holds is refused.
+     - ``commit``: a commit with pulses in flight, and a write to a held bank refused with its status.
+   * - R6
+     - With every datapath register on the sample enable but ``m_axis_tvalid`` a fixed delay of the input valid,
+       each valid gap duplicates one output and drops another. After a core reset stale delay-line words leave.
+     - high
+     - ``m_axis_tvalid`` is the sample enable registered at the output register and stays low after a reset
+       until y[0] is there. The input register loads on ``s_axis_tvalid`` itself.
+     - ``gaps``: random valid gaps compared sample by sample with the model, output count equal to input count.
+       ``core_reset``: a mid-traffic core reset.
+   * - R7
+     - The histogram banks are never cleared after a reset. From an all-ones or random start the first CCDF
+       search lands on the top bin and the loop steps the wrong way.
+     - medium
+     - Both banks are cleared in one pass after each core reset, and the loop takes no step at the first strobe
+       after a reset.
+     - Sign-off gate-level runs from all-ones and random starts. ``core_reset``: strobes after a mid-traffic
+       core reset.
+   * - R8
+     - The bridge's toggle handshake fails when one domain is reset alone. A ring reset clears the request and
+       payload while the core samples them, and a core reset after an odd number of transfers repeats the last
+       access.
+     - high
+     - The bridge's handshake registers and payload are reset only when both domains are in reset. A domain in
+       reset still completes the handshake, and a request that meets a core in reset completes as refused.
+     - ``ring_reset`` and ``core_reset``: a ring reset alone with a write in flight, a core reset alone after
+       an odd number of transfers, an access in the first cycle after each reset ends.
+   * - R9
+     - The SRAM pin channels are too narrow. Channel 2 carries about 212 nets and channel 3 about 226, against
+       about 190 usable tracks in 60 um.
+     - high
+     - Channels are 80 um wide, and the observation bus's register banks sit beside macro strips, not at
+       channel mouths.
+     - Global route after the first placement: the congestion report shows no overflow in the channels.
+   * - R10
+     - The standard cells crowd the east side (about 64% in the base, 70% in the final revision) while the band
+       above the column sits near 22%.
+     - medium
+     - The loop controller moves into the band above the column, beside the histogram banks.
+     - Placement density of the first placement and of the final revision.
+   * - R11
+     - The SRAMs' input hold is large (up to 1.4 ns at the slow corner), so hold repair would need hundreds of
+       delay cells in the channels.
+     - medium
+     - The SRAM clock pins hang on a branch near the clock root, about 0.8 ns ahead of the register tree.
+     - Post-tree hold at the slow and fast corners, and the hold buffer count, in the run record.
+   * - R12
+     - The IR budget leaves nothing for the chip's own drop, since drops at the levels add.
+     - low
+     - None. The 3% per rail is the block's own target, and the block is one flat level. The integration notes
+       state the feed model and the measured drop.
+     - Sign-off's IR check with feed points at the assumed chip strap crossings.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset that asserts asynchronously clears the ring node's address and data registers at slightly
+       different times while the bridge loads them, and clears SRAM address registers inside the macro's
+       address hold during a write. Timing and zero-delay simulation both miss it.
+     - high
+     - Each reset is synchronized in assertion as well as release. The second synchronizer stage blocks SRAM
+       enables and bridge loads one cycle before the registers clear, and the reset-to-output paths are timed.
+     - ``ring_reset`` and ``core_reset``: a reset asserted just before the edge that loads a write, and during a
+       pulse-table write, followed by read-back of every word.
+   * - S2
+     - With the meter alternating channels and one channel per decision, a lower channel 2 dB over the limit
+       and an upper one 2 dB under make the loop step one way and back forever.
+     - medium
+     - The latest power of each channel is kept, and the larger is compared with the limit at every strobe. No
+       ACLR decision is made until both channels have a measurement.
+     - ``loop``: the asymmetric case settles, compared with the model.
+   * - S3
+     - A read frame directly behind a write frame to the same node finds the one-request bridge busy, and is
+       lost, overwrites the held payload, or returns too late.
+     - medium
+     - Reads and writes start after the fourth word. A frame that finds the bridge busy leaves with the status
+       BUSY and is not executed, and the host spaces frames for one node by 12 ring cycles.
+     - ``ring``: a read right behind a write.
+   * - S4
+     - A write's status would arrive after its frame had left the node, so a refused write looks completed.
+     - high
+     - The node latency of 12 ring cycles is derived from the slowest request, so every status is in the header.
+     - ``commit``: a refused write's status read from its header.
+   * - S5
+     - After a core reset the bank select returns to bank 0, which may never have been written, and the next
+       peak plays random SRAM contents.
+     - medium
+     - After every core reset no peak is allocated until a commit has taken effect. The host reloads the pulse
+       tables after a core reset.
+     - ``core_reset``: peaks after a reset with no commit pass the signal unchanged.

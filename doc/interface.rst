@@ -1,0 +1,227 @@
+Jabuticaba-CFR interface specification
+======================================
+
+This page states what is seen at the block's ports and registers, closely enough to write a testbench from it.
+The block's function and its numbers are in the block specification, and the figures here are not repeated
+there.
+
+Ports
+-----
+
+================================ ===== ======= ============ ==========================================
+Port                             Dir   Width   Clock        Meaning
+================================ ===== ======= ============ ==========================================
+``clk``                          in    1                    core clock, 7.5 ns
+``ring_clk``                     in    1                    ring clock, 40 ns, asynchronous to ``clk``
+``rst_n``                        in    1       ``clk``      core reset, active low
+``ring_rst_n``                   in    1       ``ring_clk`` ring reset, active low
+``s_axis_tvalid``                in    1       ``clk``      input sample valid
+``s_axis_tdata``                 in    32      ``clk``      I in 15:0, Q in 31:16
+``sf_strobe``                    in    1       ``clk``      one-cycle pulse at each 1 ms subframe
+``m_axis_tvalid``                out   1       ``clk``      output sample valid
+``m_axis_tdata``                 out   32      ``clk``      I in 15:0, Q in 31:16
+``obs_in_valid``                 in    1       ``clk``      observation bus of another block
+``obs_in_data``                  in    72      ``clk``
+``obs_out_valid``                out   1       ``clk``      the same, two cycles later
+``obs_out_data``                 out   72      ``clk``
+``ring_in_valid``                in    1       ``ring_clk`` ring word valid
+``ring_in_sof``                  in    1       ``ring_clk`` first word of a frame
+``ring_in_data``                 in    16      ``ring_clk``
+``ring_out_valid``               out   1       ``ring_clk``
+``ring_out_sof``                 out   1       ``ring_clk``
+``ring_out_data``                out   16      ``ring_clk``
+``scan_en``                      in    1                    scan shift enable
+``test_mode``                    in    1                    bypasses the reset synchronizers
+``scan_in``                      in    8                    chain inputs
+``scan_out``                     out   8                    chain outputs
+================================ ===== ======= ============ ==========================================
+
+Sample streams
+--------------
+
+An input sample is accepted in every cycle in which ``s_axis_tvalid`` is high. There is no ``tready``, and the
+block never refuses a sample outside reset. For every accepted sample exactly one output sample leaves. With a
+valid on every cycle, y[n] is on ``m_axis_tdata`` in the cycle in which x[n+54] is on ``s_axis_tdata``. With
+gaps, the output transfer that follows input transfer x[m] by two cycles carries y[m-52], so the delay counted
+in samples stays 54. The output is never valid without an input two cycles earlier.
+
+While ``rst_n`` is asserted the block drops input samples and holds ``m_axis_tvalid`` and ``obs_out_valid``
+low. After the reset the first accepted sample is x[0], and the first output transfer carries y[0]. Input
+transfers x[0] to x[51] therefore produce no output transfer.
+
+``sf_strobe`` is a one-cycle pulse. It is accepted unless a histogram sweep or the clear pass after a reset is
+still running, in which case it is ignored and ``STATUS.strobe_missed`` is set. A sweep takes about 270 cycles
+after the strobe, so strobes must be at least that far apart. The subframe ends at the strobe: every output
+transfer before the strobe's cycle counts in the old subframe.
+
+``obs_out_valid`` and ``obs_out_data`` repeat ``obs_in_valid`` and ``obs_in_data`` two cycles later. During a
+core reset ``obs_out_valid`` is low.
+
+Register ring
+-------------
+
+A frame is four 16-bit words on consecutive valid cycles, the first marked by ``ring_in_sof``.
+
+====== ========================================================================
+Word   Content
+====== ========================================================================
+0      header
+1      address (16 bits)
+2      data, bits 31:16
+3      data, bits 15:0
+====== ========================================================================
+
+======== ========= =================================================================
+Bits     Field     Values
+======== ========= =================================================================
+15:14    op        01 read, 10 write; 00 and 11 execute nothing and give BAD
+13       done      set by the node that executed the frame
+12:11    status    00 OK, 01 REFUSED, 10 BUSY, 11 BAD
+10:6     reserved  passed on unchanged
+5:0      hops      nodes still to pass before the target
+======== ========= =================================================================
+
+Each word leaves ``ring_out`` exactly 12 ring cycles after it arrived, with its ``sof`` and ``valid``.
+
+======================================= ===========================================================
+Incoming header                         Outgoing frame
+======================================= ===========================================================
+done = 1                                unchanged
+done = 0, hops > 0                      hops decremented, the rest unchanged
+done = 0, hops = 0                      done = 1 and the status set; a read's data words carry the
+                                        read data, or zero with any status but OK; a write's data
+                                        words pass unchanged
+======================================= ===========================================================
+
+Status values:
+
+========== ================================================================================
+Status     Given when
+========== ================================================================================
+OK         the access was executed
+REFUSED    the core was in reset, or a write named a pulse bank that a busy generator holds
+BUSY       the frame arrived while this node's previous access was still outstanding; nothing
+           was executed
+BAD        the op is not read or write, the address is not mapped, or a write named a
+           read-only register
+========== ================================================================================
+
+A frame for this node whose four words do not arrive on consecutive cycles leaves with BAD and is not
+executed. Two frames for this node must be at least 12 ring cycles apart, start to start. A second frame closer than that
+may leave with BUSY and is then not executed. Frames for other nodes may follow each other without gaps.
+
+Registers
+---------
+
+Every register is 32 bits wide. Unused bits read as zero and ignore writes.
+
+========== =============== ====== =============== ==============================================================
+Address    Name            Access Reset           Fields
+========== =============== ====== =============== ==============================================================
+0x0000     ``ID``          RO     0x43465201      block identifier and revision
+0x0001     ``CTRL``        RW     0               0 enable, 1 loop_enable, 2 commit, 3 meter_enable
+0x0002     ``STATUS``      RO     0               0 bank_sel, 1 pulses_valid, 2 commit_pending,
+                                                  3 strobe_missed (write 1 to clear), 4 sweep_busy, 5 clear_busy
+0x0003     ``THRESHOLD``   RW     16384           15:0 T
+0x0004     ``GAIN``        RW     2048            11:0 G, Q1.11
+0x0005     ``T_MIN``       RW     4096            15:0
+0x0006     ``T_MAX``       RW     32767           15:0
+0x0007     ``G_MIN``       RW     0               11:0
+0x0008     ``G_MAX``       RW     4095            11:0
+0x0009     ``T_STEP_MAX``  RW     256             15:0
+0x000A     ``G_STEP``      RW     32              11:0
+0x000B     ``CCDF_PROB``   RW     7               15:0, probability times 65536
+0x000C     ``M_TARGET``    RW     160             7:0, bin
+0x000D     ``ACLR_LIMIT``  RW     0xFFFFFFFF      31:0
+0x000E     ``JUMP_SHIFT``  RW     2               3:0
+0x000F     ``NCO_FREQ``    RW     0x29AB          15:0, 20 MHz at 122.88 MSPS
+0x0010     ``PEAKS``       RO     0               qualified peaks since reset, saturating
+0x0011     ``PEAKS_DROPPED`` RO   0               peaks that found no idle generator, saturating
+0x0012     ``P_IN``        RO     0               input power of the last subframe
+0x0013     ``P_LOWER``     RO     0               latest lower-channel power
+0x0014     ``P_UPPER``     RO     0               latest upper-channel power
+0x0015     ``MEASURED``    RO     0               7:0 M, 31:16 subframe number
+0x0016     ``ACLR_MARGIN`` RW     2               3:0, margin below ACLR_LIMIT as a right shift
+========== =============== ====== =============== ==============================================================
+
+Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``commit_pending``.
+``STATUS.strobe_missed`` is sticky and is cleared by writing 1 to it. Writing any other ``STATUS`` bit has no
+effect and completes with OK.
+
+The loop writes ``THRESHOLD`` and ``GAIN`` at its steps. A ring write to either register in the same cycle as a
+step completes with OK, but the step's value is kept and the ring write is lost. Steps happen only at the end of
+a sweep, so a host that writes these registers more than 300 cycles after a strobe never meets one.
+
+Pulse tables and log
+--------------------
+
+======================================== ====== ===============================================================
+Address                                  Access Content
+======================================== ====== ===============================================================
+0x1000 + 0x80 g + 0x40 b + k             RW     tap k (0 to 63) of bank b of generator g: {4'b0, p_Q, 4'b0, p_I}
+0x2000 + 2 r + h                         RO     log record r (0 to 63), half h (0 bits 31:0, 1 bits 63:32)
+======================================== ====== ===============================================================
+
+Generator numbers at or above ``GENERATORS`` are not mapped. Tap writes change only the 32 bits of the tap. A
+write to the bank that a busy generator holds completes with REFUSED and changes nothing. A write to the active
+bank while no generator holds it is executed, and takes effect at the next peak. Reads of a pulse table never
+disturb a playing pulse.
+
+Log record, written once per accepted strobe at record number (subframe number modulo 64):
+
+======== ================================================================
+Bits     Field
+======== ================================================================
+63:48    T after the step
+47:36    G after the step
+35:28    M, the measured bin
+27       hold (input power jumped)
+26       ACLR over the limit
+25       ACLR valid (both channels measured)
+24       skipped (first strobe after reset, or loop off)
+23:16    peaks dropped in the subframe, saturating
+15:0     subframe number, from 0 after a reset
+======== ================================================================
+
+Requests that meet
+------------------
+
+================================================== ================================================================
+Case                                               Outcome
+================================================== ================================================================
+ring access to a pulse table while its generator   the generator reads first; the ring access waits for a cycle in
+reads                                              which the generator does not read, and the pulse is unchanged
+same-bin samples in the histogram, back-to-back     each sample counts once; the counts equal a sequential update
+or one apart
+same-bin samples straddling a strobe               each counts in the bank of the subframe in which it left
+strobe during a sweep or the clear pass            ignored; ``strobe_missed`` set; the sweep completes
+commit with pulses in flight                       pulses in flight finish on the bank they latched; peaks after the
+                                                   next accepted strobe use the new bank
+ring write to a held bank                          REFUSED, nothing changes
+loop step and ring write to ``THRESHOLD`` or        the loop step wins; the ring write completes with OK and is lost
+``GAIN`` in one cycle
+log write and ring read of the log in one cycle    the log write goes first; the read completes a cycle later
+access while the core is in reset                  REFUSED
+access while the ring side is in reset             the frame is dropped; ``ring_out_valid`` is low
+frame for this node while the previous one is       BUSY, not executed
+outstanding
+================================================== ================================================================
+
+Resets
+------
+
+========================================= =====================================================================
+Reset                                     Effect
+========================================= =====================================================================
+``rst_n`` alone                           core registers to reset values; outputs low; input samples dropped;
+                                          ring accesses REFUSED; histogram cleared in the 256 cycles after the
+                                          reset ends; no loop step at the first strobe; no peak cancelled until
+                                          a commit takes effect
+``ring_rst_n`` alone                      ring node cleared, ``ring_out_valid`` low, incoming words dropped;
+                                          the core and its registers keep running
+both                                      everything, including the bridge between the clocks
+========================================= =====================================================================
+
+Each reset is sampled by its own clock and takes effect two cycles after the port falls. The reset must be held
+for at least four cycles of its clock. An access arriving in the first cycle after a reset ends is executed
+normally.

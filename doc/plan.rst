@@ -1,0 +1,482 @@
+Jabuticaba-CFR block specification
+==================================
+
+Jabuticaba-CFR is the transmit crest-factor-reduction block of a private-LTE radio unit's front-end ASIC.
+The ASIC carries one instance per transmit path. The block lowers the peak-to-average power ratio of the
+transmit signal by peak cancellation. A detector finds samples whose magnitude exceeds a threshold, an
+allocator hands each such peak to one of a few cancellation pulse generators, and the sum of the
+generators' scaled 64-tap pulses is subtracted from the delayed signal. Once per 1 ms subframe a loop
+controller looks at the output's CCDF and adjacent-channel power and steps the threshold and the pulse gain.
+
+The block is built in IHP SG13G2 at 133 MHz. It holds about 30,500 cells and seven SRAMs in the base
+revision. A final revision adds a polar hard clipper with the same pins, macros and outline.
+
+How the interface looks from outside, register by register, is in the interface specification. The
+integration notes give the chip team what it needs to place and power the block.
+
+Data flow
+---------
+
+Samples arrive on the west edge as an AXI4-Stream without backpressure (no ``tready``), at most one complex
+sample per cycle. The radio delivers 122.88 MSPS into a 133 MHz clock, so about one cycle in thirteen carries
+no sample.
+
+.. code-block:: text
+
+   s_axis -> input register -+-> peak_detector -> pulse_allocator -> pulse_generator x G -+
+                             |                                                             |
+                             +-> delay_line (u_delay) ----------------------------------> cancel_sum
+                                                                                           |
+   m_axis <- output register <- clipper slot (5 stages) <------------------------------------+
+                |
+                +-> ccdf_histogram (u_hist0, u_hist1) -> loop_controller -> threshold, gain, log (u_log)
+                +-> aclr_meter ---------------------------^
+
+   ring_in -> ring_node -> ring_out          ring_node <-> ring_bridge <-> cfr_regs (clk)
+   obs_in  -> obs_pipe (two stages) -> obs_out
+
+Units
+-----
+
+=================== ====================================================================== ===============
+Unit                Function                                                               Clock
+=================== ====================================================================== ===============
+``peak_detector``   magnitude, local maximum, threshold test, excess scaled by the gain,   ``clk``
+                    input power per subframe
+``pulse_allocator`` gives a peak to the lowest-numbered idle generator, counts dropped      ``clk``
+                    peaks
+``pulse_generator`` tap counter, pulse SRAM, 16 x 12 complex multiply (G instances)        ``clk``
+``delay_line``      circular buffer in a two-port SRAM, written and read once per sample   ``clk``
+``cancel_sum``      sum of the generator outputs, subtraction, saturation                  ``clk``
+``sample_delay``    the clipper slot in the base revision, five plain registers            ``clk``
+``ccdf_histogram``  256-bin histogram of the output magnitude in two banks                 ``clk``
+``aclr_meter``      NCO shift, integrate-and-dump filter, power per channel                ``clk``
+``loop_controller`` CCDF search, ACLR test, bounded threshold and gain steps, log          ``clk``
+``ring_node``       frame forwarding and execution on the register ring                    ``ring_clk``
+``ring_bridge``     one-request toggle handshake between the two clocks                     both
+``cfr_regs``        register file, pulse-table and log access                              ``clk``
+``obs_pipe``        two register stages on the observation bus of another block            ``clk``
+=================== ====================================================================== ===============
+
+The generator count G is a package constant (``GENERATORS`` in ``cfr_pkg``). The accepted range is 2 to 4.
+It was set once, after the first synthesis, to the value whose cell count came nearest 30,500 (see
+`Sizing`_). Throughput is one sample per cycle at any G. Each generator cancels one peak per 64-sample window.
+
+Samples and number formats
+--------------------------
+
+``s_axis_tdata`` and ``m_axis_tdata`` carry I in bits 15:0 and Q in bits 31:16, each a 16-bit two's complement
+value (full scale is 32768). In the formulas below ``>>`` is an arithmetic shift right, which rounds towards
+minus infinity, and ``sat16`` clamps to [-32768, 32767].
+
+================ ======================= ===================================================
+Quantity         Format                  Range
+================ ======================= ===================================================
+sample I, Q      signed 16 bit           -32768 to 32767
+magnitude m      unsigned 17 bit         0 to 65535 (the estimate of 46341 at most)
+threshold T      unsigned 16 bit         same scale as m
+pulse gain G     unsigned Q1.11, 12 bit  0 to 4095/2048
+ratio r          unsigned Q0.12          0 to 4095/4096
+pulse tap        signed Q1.11, 12 bit    I and Q each
+excess e         signed 16 bit           same scale as the samples
+================ ======================= ===================================================
+
+Pipeline and latency
+--------------------
+
+The input register loads ``s_axis_tdata`` when ``s_axis_tvalid`` is high, and its registered valid is the
+sample enable. Every datapath register after it, up to and including the output register, advances only on
+the sample enable, so the delay in samples does not depend on valid gaps. ``m_axis_tvalid`` is the sample
+enable registered at the output register, so every input sample gives exactly one output sample.
+
+With a valid on every cycle, output sample y[n] is on ``m_axis_tdata`` in the cycle in which x[n+54] is on
+``s_axis_tdata``. The sample delay D is therefore 54, the limit. It is the same in both revisions because the
+base revision carries the clipper's five stages as plain registers.
+
+========================================= ==================== =========
+Step                                      Unit                 Samples
+========================================= ==================== =========
+Input register                            ``cfr``              1
+Magnitude estimate                        ``peak_detector``    3
+Local maximum and threshold test          ``peak_detector``    2
+Excess and gain                           ``peak_detector``    3
+Allocation                                ``pulse_allocator``  1
+Pulse read (address, SRAM, capture)       ``pulse_generator``  2
+Complex multiply                          ``pulse_generator``  2
+Sum and subtract                          ``cancel_sum``       2
+Clipper (final) or delay registers (base) ``polar_clipper``    5
+Output register                           ``cfr``              1
+Half pulse                                                     32
+Total                                                          54
+========================================= ==================== =========
+
+The main signal waits in the delay line while the peak is found and its pulse is read, so that tap 32 of the
+pulse meets the peak sample itself. After a core reset ``m_axis_tvalid`` stays low until the output register
+carries y[0], the first sample accepted after the reset. No stale delay-line word leaves the block.
+
+We write se\ :sub:`k` for the sample enable of x[k], that is the cycle after x[k] is accepted, in which the
+input register holds x[k]. The threshold, gain, enable and ``pulses_valid`` that apply to x[n] are the values
+in the cycle of se\ :sub:`n+3`. The peak detector takes them into pipeline registers there and carries them
+with the sample, so the peak test and the excess of one sample always use the same threshold and gain.
+
+Peak detection
+--------------
+
+Magnitude
+~~~~~~~~~
+
+The magnitude is a two-term max/min estimate that needs no multiplier:
+
+.. code-block:: text
+
+   a = |I|,  b = |Q|,  hi = max(a, b),  lo = min(a, b)
+   m = max(hi, hi - (hi >> 3) + (lo >> 1))
+
+Its error against sqrt(I\ :sup:`2` + Q\ :sup:`2`) lies between -3.0% and +0.8%. The worst low reading is at
+14 degrees from an axis, the worst high one near 30 degrees. The same estimate serves the histogram. A peak
+that is underestimated by 3% is cancelled 3% less, which the loop absorbs because it regulates the measured
+CCDF rather than an absolute level.
+
+Local maximum and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample n is a peak when cancellation is enabled, a pulse bank is valid and
+
+.. code-block:: text
+
+   m[n] > T  and  m[n] >= m[n-1]  and  m[n] > m[n+1]
+
+A plateau of equal magnitudes therefore reports exactly one peak, its last sample. The test needs the next
+sample's magnitude, which is one of the two samples of this step. After a core reset m[n-1] of the first
+sample reads as zero.
+
+Excess
+~~~~~~
+
+For a peak x = (I, Q) with magnitude m, the excess is the part of x above the threshold, scaled by the
+pulse gain, e = x (1 - T/m) G. The ratio 1 - T/m needs a reciprocal, which we take from a 128-entry table after
+normalizing m:
+
+.. code-block:: text
+
+   d   = m - T                       (positive for a peak)
+   lz  = leading zeros of m as a 17-bit value
+   mn  = m << lz,  dn = d << lz      (bit 16 of mn is set)
+   R   = RECIP[mn[15:9]],  RECIP[i] = round(2^33 / (2^16 + 512 i + 256))
+   r   = min((dn * R) >> 21, 4095)   (Q0.12)
+   s   = (r * G) >> 11               (13 bits)
+   e_I = sat16((I * s) >> 12),  e_Q = sat16((Q * s) >> 12)
+
+Each table entry is the reciprocal at the middle of its interval, so its relative error stays below 0.4%.
+The ratio r is within 0.4% plus one LSB of 1 - T/m. These bounds were computed over every 17-bit magnitude by
+the reference model (``model/bounds.py``).
+
+Allocation and generators
+-------------------------
+
+A qualified peak goes to the lowest-numbered idle generator in the same sample. When every generator is
+busy the peak is dropped and counted in ``PEAKS_DROPPED``. A generator given a peak at sample t plays its 64
+taps over the next 64 samples and can take a new peak at sample t+64, so a peak exactly 64 samples after
+another can reuse the same generator.
+
+Each generator holds its pulse in a 64 x 64 single-port SRAM in two banks of 64 taps. Generator g's
+contribution for output sample n, while it holds the peak of sample n\ :sub:`g`, is tap k = n - n\ :sub:`g` +
+32 of its latched bank, for 0 <= k <= 63:
+
+.. code-block:: text
+
+   c_I = (e_I p_I - e_Q p_Q) >> 11,   c_Q = (e_I p_Q + e_Q p_I) >> 11     (18-bit, not saturated)
+
+The generator reads one SRAM word per two taps. Its read data is captured in the cycle after each of its reads,
+whatever the sample enable does, so a register-ring access in a later cycle cannot replace it. Ring accesses to
+the pulse table take the cycles in which the generator does not read.
+
+The host loads a new pulse into the inactive bank and then writes the commit bit. The bank select changes at
+the first accepted strobe after the commit. Each generator latches the bank select when it is given a peak and
+keeps it for the whole pulse, so a swap never cuts a pulse in two. A ring write to a bank that a busy generator
+holds is refused.
+
+After every core reset ``pulses_valid`` is cleared and no peak is allocated until a commit has taken effect.
+The SRAM contents survive a core reset, but nothing says they still hold what the host last wrote, so the host
+must reload the pulse tables after a core reset.
+
+Delay line and cancellation sum
+-------------------------------
+
+The delay line is a circular buffer in a 256 x 32 two-port SRAM. Port A writes each input sample and port B
+reads the sample written the fixed number of samples earlier that aligns it with tap 32 of its pulses. The
+subtractor forms
+
+.. code-block:: text
+
+   y[n] = sat16(x[n] - sum over busy generators of c_g)
+
+on I and Q separately.
+
+Clipper slot and the final revision
+-----------------------------------
+
+The final revision inserts a polar hard clipper between the subtractor and the output register. It compares
+the magnitude against a second threshold, scales the sample by a reciprocal of its magnitude, and counts clips.
+The count becomes a third input to the loop controller. The clipper takes five samples, which the base revision
+fills with plain registers, so both revisions have the same delay. The final revision adds about 8% more cells
+and new registers on the ring, and no pins or macros.
+
+Output CCDF histogram
+---------------------
+
+Every output sample adds one to bin ``min(m(y) >> 7, 255)``, where m is the magnitude estimate above. The 256
+bins hold 32-bit counts that saturate. There are two banks, ``u_hist0`` and ``u_hist1``, each a 256 x 32
+two-port SRAM. The active bank is read on port A and written on port B by a pipelined read-modify-write. Read
+data is captured in a register at the macro's pins, and the increment and the forwarding of same-bin hits take
+exactly one cycle from that register to the write port.
+
+The macro does not handle a read and a write of the same address in one cycle, and a read issued before an
+earlier update is written returns the old count. Each sample in flight therefore carries its bank, and a read is
+forwarded from an outstanding update only when both bank and bin match. Back-to-back and one-apart same-bin
+samples are both forwarded.
+
+At an accepted strobe the active bank swaps at once. The loop controller then reads the old bank on port A and
+clears it on port B, starting once the read-modify-write pipeline has drained of old-bank samples. A strobe that
+arrives before this sweep ends is ignored, and ``STATUS.strobe_missed`` is set.
+
+After a core reset both banks are cleared in one 256-cycle pass before counting starts. Samples during the
+pass are not counted, and a strobe during the pass is ignored and flagged like one during a sweep.
+
+Adjacent-channel power meter
+----------------------------
+
+The meter shifts the output signal by a numerically controlled oscillator so that the adjacent channel lies at
+DC, and integrates it. It measures the lower channel in one subframe and the upper one in the next, starting
+with the lower channel after a reset.
+
+.. code-block:: text
+
+   phase   += NCO_FREQ on each metered output sample (16 bits, not reset by strobes)
+   (c, s)   = quarter-wave table Q[i] = round(2047 sin(pi/2 (i + 0.5)/64)), i = 0..63, at phase[15:8]
+   y'       = (y >> 4) << 4  for I and Q
+   upper:     z_I = (y'_I c + y'_Q s) >> 11,   z_Q = (y'_Q c - y'_I s) >> 11
+   lower:     the same with s negated
+   every 16 samples:  P += ((A_I >> 4)^2 + (A_Q >> 4)^2) >> 12,  A = sum of the last 16 z   (32-bit, saturating)
+
+The table entries sit half a step off the axes, so the cosine is the same table read backwards and no entry is
+needed for a sine of one. Only the top 12 bits of each sample reach the mixer, which keeps its multipliers at
+12 x 12. The quantization noise this adds lies 70 dB below full scale, well under any adjacent-channel limit.
+
+At an accepted strobe the finished channel's power is stored in ``P_LOWER`` or ``P_UPPER`` and the
+accumulation restarts, dropping a partial block of fewer than 16 samples. With ``CTRL.meter_enable`` low the
+meter does not advance and stores nothing, and the channel still alternates at every strobe. The meter keeps the latest power of each channel, and the loop compares the larger of
+the two with its limit. With a single channel per decision, a lower channel 2 dB over the limit and an upper
+one 2 dB under it would make the loop step one way and back at alternate subframes, and the lower channel would
+stay over its limit.
+
+Loop controller
+---------------
+
+The loop runs once per accepted strobe. At the strobe it swaps the histogram banks, stores the meter's
+channel, latches the input power ``P_IN`` of the subframe and the sample count N of the subframe, and starts
+the sweep. ``P_IN`` is the sum of (m\ :sup:`2` >> 20) over the input samples of the subframe, 32-bit and
+saturating.
+
+The sweep walks the old bank from bin 255 down, accumulating counts. The measured bin M is the first bin at
+which the accumulated count exceeds (N x ``CCDF_PROB``) >> 16, or 0 if none does. The decision then is:
+
+=============================================== =====================================================
+Condition (first that holds)                    Step
+=============================================== =====================================================
+first accepted strobe after reset, or loop off  none, logged as skipped
+input power jumped                              none (hold)
+ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
+ACLR within the margin below its limit and M   none
+above ``M_TARGET``
+M above ``M_TARGET``                            T down by min((M - ``M_TARGET``) << 6, ``T_STEP_MAX``),
+                                                G up by ``G_STEP``
+M below ``M_TARGET``                            T up by min((``M_TARGET`` - M) << 6, ``T_STEP_MAX``)
+=============================================== =====================================================
+
+T stays within [``T_MIN``, ``T_MAX``] and G within [``G_MIN``, ``G_MAX``]. The input power jumped when the
+previous subframe's power was non-zero and the new one differs from it by more than the previous power shifted
+right by ``JUMP_SHIFT``. The default of 2 is a change of about 1 dB. The ACLR test needs a stored measurement of
+both channels since the reset.
+
+The margin below the ACLR limit is ``ACLR_LIMIT >> ACLR_MARGIN``, about 1.2 dB with the default of 2. Without it
+the loop cycles when the adjacent channel binds. Take a lower channel 2 dB over the limit, with a threshold step
+worth 0.7 dB. Three ACLR steps bring it 0.5 dB under the limit, the next decision sees the CCDF above its target
+and steps back, and the channel is over again two subframes later. With the margin the loop stops stepping down
+while the larger channel is within 1.2 dB of the limit, and settles there. The reference model's
+``AdjacentChannelTest`` runs this case. The first strobe after a reset takes no step, because that subframe was only
+partly counted.
+
+Each decision writes one 64-bit record into the log SRAM ``u_log``, at the subframe number modulo 64. The
+record format is in the interface specification.
+
+Memories
+--------
+
+=================== ==================================== ==================================================
+Instance            Macro                                Use
+=================== ==================================== ==================================================
+``u_gen[k].u_pulse`` ``RM_IHPSG13_1P_64x64_c2_bm_bist``  pulse table of generator k, two taps per word,
+                                                         words 0 to 31 bank 0 and 32 to 63 bank 1
+``u_delay``         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  delay line, port A writes, port B reads
+``u_hist0``,        ``RM_IHPSG13_2P_256x32_c2_bm_bist``  histogram banks, port A reads, port B writes
+``u_hist1``
+``u_log``           ``RM_IHPSG13_1P_64x64_c2_bm_bist``   one record per subframe, 64 subframes
+=================== ==================================== ==================================================
+
+A pulse word holds tap 2j in bits 31:0 and tap 2j+1 in bits 63:32. Each tap is {4'b0, p_Q, 4'b0, p_I}. The
+macros' ``A_DLY`` and ``B_DLY`` are tied to 1, and their BIST inputs are tied off inside the wrappers
+``sram_1p_64x64`` and ``sram_2p_256x32``. The macro's access time at the slow corner is about 5.3 ns of the
+7.5 ns period, so every read is captured by a register at the macro's pins with no logic in between.
+
+Register ring
+-------------
+
+The register file, the pulse tables and the log live in the ``clk`` domain. ``ring_node`` runs on ``ring_clk``
+and sees the ring as a stream of 16-bit words. A frame is four words, marked by ``ring_in_sof`` on the first:
+header, address, data high, data low. The header holds the operation, a done bit, a status and a hop count.
+
+A node whose incoming hop count is zero executes the frame and marks it done. Every other node decrements the
+hop count of a frame that is not done, and forwards done frames unchanged. A write is therefore executed by
+exactly one instance of the block on the ring, and a read returns that instance's data.
+
+The node forwards every word with the same fixed latency of 12 ring cycles. It hands a frame to
+``ring_bridge`` after the fourth word, reads and writes alike, and the bridge's round trip is bounded below
+that latency less four, so the status is known before the header leaves and the read data before the data
+words leave. A frame for this node that finds the bridge still busy leaves with the status BUSY and is not
+executed. The host therefore leaves at least 12 ring cycles between two frames for the same node.
+
+``ring_bridge`` carries one request at a time with a toggle handshake through two-stage synchronizers and
+holds the address and data stable while the request is outstanding.
+
+Clocks, resets and crossings
+----------------------------
+
+========== ========== ============================== =================
+Clock      Port       Functional                     Scan shift
+========== ========== ============================== =================
+``clk``    ``clk``    7.5 ns (133 MHz)               40 ns
+``ring_clk`` ``ring_clk`` 40 ns, asynchronous to ``clk`` 40 ns
+========== ========== ============================== =================
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. Each
+reset is sampled by its own clock through two stages, in assertion as well as release, and a third stage
+drives the domain's registers. The second stage blocks SRAM enables and the bridge's payload loads one cycle
+before the registers that feed them are cleared. An asynchronous assertion would clear address and data
+registers at slightly different times while a write or a bridge load was under way, and zero-delay simulation
+and setup and hold timing would both miss it. With ``test_mode`` high the stages are bypassed and the tester
+controls the resets directly.
+
+A reset of one domain alone leaves the other running.
+
+* Core reset: ``m_axis_tvalid`` and ``obs_out_valid`` are low, input samples are dropped, and every register
+  returns to its reset value. The ring node answers each access to this instance with the status REFUSED.
+* Ring reset: the core keeps its registers and its processing. ``ring_out_valid`` is low, and words arriving
+  before the first ``ring_in_sof`` after the reset are dropped.
+
+The bridge's handshake registers and payload are reset only when both domains are in reset. A domain in reset
+still completes a handshake, and a request that reaches the core while the core is in reset completes with
+REFUSED, which travels back with the acknowledge. No transfer is lost, repeated or executed with a changing
+payload.
+
+In the first cycle after the core reset ends, an accepted input sample is x[0] and a register access is
+executed normally. The histogram starts counting after its 256-cycle clear pass. In the first ring cycle after
+the ring reset ends, a word with ``ring_in_sof`` starts a frame.
+
+Every crossing between the two clocks goes through ``sync_2ff`` or is a payload held stable by the handshake.
+Each crossing has a bounded ``set_max_delay`` in the constraints.
+
+Test
+----
+
+The block is full scan. Every register is a scan flop, in eight chains stitched by location after the first
+global placement. Chains 0 to 6 hold the ``clk`` registers and are balanced within 10%. Chain 7 holds the
+``ring_clk`` registers. No chain mixes clocks, so no lockup latches are needed, and no chain ends on a
+synchronizer's first stage. Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) pass the clock while
+``scan_en`` is high. The SRAMs are not in the chains. The scan ports stand in the RTL, with ``scan_out`` tied low
+until the chains are stitched.
+
+Floorplan
+---------
+
+The SRAMs are long strips with every pin on one long edge: the single-port macro is 784 x 64 um and the
+two-port macro 703 x 137 um. They form one column against the west edge in back-to-back pairs, so that three
+channels carry all their pins.
+
+.. code-block:: text
+
+    north:  ring pins, clocks, resets              obs_in
+    +--------------------------------+----+--------------------------------+
+    | ring node, bridge, registers,  |    |                                |
+    | loop controller, histogram RMW | o  |  ACLR meter                    |
+    | [u_hist1 2P, MX, pins up     ] | b  |                                |
+    | [u_hist0 2P, R0, pins down   ] | s  |  obs bank 1                    |
+    |  channel 3 (80 um)             |    |                                |
+    | [u_log   1P, MX, pins up     ] | c  |  cancel_sum, clipper slot      E
+    | [u_pulse2 1P, R0, pins down  ] | h  |  obs bank 2   output register  |
+    |  channel 2 (80 um)             | a  |                                |
+    | [u_pulse1 1P, MX, pins up    ] | n  |  generator multipliers         |
+    | [u_pulse0 1P, R0, pins down  ] | n  |  peak detector, allocator      |
+    W  channel 1: input register     | e  |                                |
+    | [u_delay 2P, MX, pins up     ] | l  |                                |
+    +--------------------------------+----+--------------------------------+
+    south:                         obs_out, scan ports
+
+Every net of a channel's two macros leaves it at its east mouth. Channel 2 carries about 212 nets and channel 3
+about 226, against about 190 usable horizontal tracks in 60 um, so each channel is 80 um wide. Over the strips
+only Metal5 is open, and it runs east-west, so no north-south signal can cross them. The observation bus
+therefore crosses the block just east of the column, where the generator multipliers sit. Its two register
+banks sit beside macro strips, the first about 440 um below the north edge and the second about 460 um above the
+south edge, so that the input budget (3.15 ns after uncertainty) and the output budget (3.85 ns) each cover
+about 450 um of wire. The west input pins sit at the west end of channel 1, beside the delay line's write port.
+The loop controller sits in the band above the column, beside the histogram banks that it reads, which keeps
+the east side below about 60% density in the base revision and 65% in the final one.
+
+The first floorplan is a core of about 1,500 by 1,150 um. The outline is set from the base revision's routed
+design at 50% utilization (standard-cell area without fill over the core area less the macro area) and then
+frozen; the final revision lands near 54% in the same outline.
+
+Clock tree
+----------
+
+The SRAMs' input hold times are large and their setup times negative: data and mask hold up to 1.2 ns and
+address hold up to 1.4 ns at the slow corner, about 0.5 ns at the fast one. The SRAM clock pins are therefore
+fed from a branch near the clock root, about 0.8 ns ahead of the register tree at the slow corner. This covers
+most of the hold without hundreds of delay cells in the channels, and gives the same time to the read capture.
+The histogram's one-cycle increment path and every SRAM input path lose that time, and the register-to-SRAM
+paths have it to spare.
+
+Power grid
+----------
+
+The grid uses Metal1 followpins, Metal5 stripes across the SRAM strips to reach their Metal4 supply pins, and
+TopMetal1 stripes over the whole core. The block's supply pins are the TopMetal1 stripes. Static IR drop is
+computed with feed points where the chip's TopMetal2 straps cross those stripes, at the pitch that the
+integration notes state, and must stay within 3% on each rail. Signals route on Metal2 to Metal5.
+
+Targets
+-------
+
+========================================== ==========================================================
+Target                                     Value
+========================================== ==========================================================
+Core clock                                 7.5 ns, setup uncertainty 0.25 ns, hold uncertainty 50 ps
+Ring clock                                 40 ns, asynchronous to the core clock
+Corners                                    slow (1.08 V, 125 C) for setup, fast for hold, 5% OCV
+Sample input, output                       2.7 ns each
+Subframe strobe input                      3.4 ns
+Observation bus                            input 4.1 ns, output 3.4 ns
+Ring ports                                 18 ns on the ring clock
+Scan shift                                 40 ns, 10 ns on every port
+Sample delay                               54 samples at most, the same in both revisions
+Throughput                                 one sample per cycle, 122.88 MSPS at least
+Outline                                    rectangle, aspect at most 1.5
+Utilization                                50% on the base netlist, near 54% on the final one
+Routing                                    signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
+Static IR drop                             3% per rail at most
+========================================== ==========================================================
+
+Sizing
+------
+
+The cell count at the first synthesis, and the generator count chosen from it, are recorded in the runs table.

@@ -1,0 +1,2 @@
+# Reference model of the CFR block
+from .cfr_model import CfrModel

@@ -1,0 +1,98 @@
+# Loop controller decisions and log records
+from dataclasses import dataclass
+
+
+def ccdf_search(counts, total, probability):
+    limit = (total * probability) >> 16
+    cumulative = 0
+    for index in range(255, -1, -1):
+        cumulative += counts[index]
+        if cumulative > limit:
+            return index
+    return 0
+
+
+@dataclass
+class Bounds:
+    t_min: int = 4096
+    t_max: int = 32767
+    g_min: int = 0
+    g_max: int = 4095
+    t_step_max: int = 256
+    g_step: int = 32
+    m_target: int = 160
+    aclr_limit: int = 0xFFFFFFFF
+    jump_shift: int = 2
+    aclr_margin: int = 2
+
+
+@dataclass
+class Decision:
+    threshold: int
+    gain: int
+    measured: int
+    hold: bool
+    aclr_over: bool
+    aclr_valid: bool
+    skipped: bool
+
+
+def power_jump(power, previous, jump_shift):
+    if previous == 0:
+        return False
+    margin = previous >> jump_shift
+    return power > previous + margin or power < previous - margin
+
+
+def decide(threshold, gain, measured, power, previous, stored, valid, bounds, skipped):
+    hold = power_jump(power, previous, bounds.jump_shift)
+    aclr_valid = valid[0] and valid[1]
+    aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
+
+    # A channel just under its limit blocks the steps that would raise it again, else the loop cycles
+    aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
+
+    # Step rules
+    if skipped or hold:
+        pass
+    elif aclr_over:
+        threshold = min(threshold + bounds.t_step_max, bounds.t_max)
+        gain = max(gain - bounds.g_step, bounds.g_min)
+    elif measured > bounds.m_target and not aclr_near:
+        step = min((measured - bounds.m_target) << 6, bounds.t_step_max)
+        threshold = max(threshold - step, bounds.t_min)
+        gain = min(gain + bounds.g_step, bounds.g_max)
+    elif measured > bounds.m_target:
+        pass
+    elif measured < bounds.m_target:
+        step = min((bounds.m_target - measured) << 6, bounds.t_step_max)
+        threshold = min(threshold + step, bounds.t_max)
+
+    return Decision(threshold, gain, measured, hold, aclr_over, aclr_valid, skipped)
+
+
+# Log record layout
+def pack_record(decision, dropped, number):
+    return ((decision.threshold & 0xFFFF) << 48
+            | (decision.gain & 0xFFF) << 36
+            | (decision.measured & 0xFF) << 28
+            | int(decision.hold) << 27
+            | int(decision.aclr_over) << 26
+            | int(decision.aclr_valid) << 25
+            | int(decision.skipped) << 24
+            | (dropped & 0xFF) << 16
+            | (number & 0xFFFF))
+
+
+def record_fields(record):
+    return {
+        "threshold": record >> 48 & 0xFFFF,
+        "gain": record >> 36 & 0xFFF,
+        "measured": record >> 28 & 0xFF,
+        "hold": bool(record >> 27 & 1),
+        "aclr_over": bool(record >> 26 & 1),
+        "aclr_valid": bool(record >> 25 & 1),
+        "skipped": bool(record >> 24 & 1),
+        "dropped": record >> 16 & 0xFF,
+        "number": record & 0xFFFF,
+    }

@@ -1,0 +1,1228 @@
+#!/usr/bin/env python3
+# Generates the testbench runs of the CFR block from the reference model (python3 tests/cases/make_cases.py)
+import argparse
+import math
+import pathlib
+import sys
+from contextlib import contextmanager
+from dataclasses import dataclass
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import cfr_model as cm  # noqa: E402
+from model.arith import magnitude, pack, unpack  # noqa: E402
+from model.loop import record_fields  # noqa: E402
+
+GENERATORS = 3
+HERE = pathlib.Path(__file__).resolve().parent
+SCRIPT = "tests/cases/make_cases.py"
+
+CLK_NS = 7.5
+RING_NS = 40.0
+START_CYCLES = 300
+QUIET = 600
+
+# Core stream operations
+CORE_HEADER = 0x0
+CORE_SAMPLE = 0x1
+CORE_IDLE = 0x2
+CORE_RESET = 0x3
+CORE_STROBE = 0x4
+CORE_GIVE = 0x5
+CORE_TAKE = 0x6
+CORE_END = 0xF
+
+# Ring stream operations
+RING_WORD = 0x1
+RING_IDLE = 0x2
+RING_RESET = 0x3
+RING_TAKE = 0x4
+RING_GIVE = 0x5
+RING_DRAIN = 0x6
+RING_END = 0xF
+
+# Ring header fields
+READ = 1
+WRITE = 2
+OK, REFUSED, BUSY, BAD = cm.OK, cm.REFUSED, cm.BUSY, cm.BAD
+
+# Valid gaps of a 122.88 MSPS stream on a 133.33 MHz clock: 20/256 of the cycles are empty
+GAP_RADIO = 20
+
+CTRL_ENABLE = 1
+CTRL_LOOP = 2
+CTRL_COMMIT = 4
+CTRL_METER = 8
+
+
+def header(op, hop=0, done=0, status=0, reserved=0):
+    return (op & 3) << 14 | (done & 1) << 13 | (status & 3) << 11 | (reserved & 31) << 6 | (hop & 63)
+
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state & 0xFFFFFFFF
+
+
+@dataclass(frozen=True)
+class Variant:
+    """Model settings that the bench cannot pin down. Every run must come out the same under each."""
+    clear_cycles: int = 256
+    sweep_cycles: int = 272
+    strobe_shift: int = 0
+    wait_factor: float = 1.0
+
+
+VARIANTS = [
+    Variant(),
+    Variant(clear_cycles=250, sweep_cycles=262, strobe_shift=-2, wait_factor=0.5),
+    Variant(clear_cycles=266, sweep_cycles=300, strobe_shift=2, wait_factor=2.0),
+]
+
+
+class Run:
+    def __init__(self, name, variant):
+        self.name = name
+        self.variant = variant
+        self.model = cm.CfrModel(generators=GENERATORS, clear_cycles=variant.clear_cycles,
+                                 sweep_cycles=variant.sweep_cycles)
+        self.model.idle(START_CYCLES)
+        self.core = []
+        self.ring = []
+        self.outputs = []
+        self.replies = []
+        self.token = 0
+        self.branches = 0
+        self.gap_state = 0x9E3779B9
+        self.assert_after = False
+        self.release_countdown = None
+        self.ring_cycles = 0
+        self.wait_cycles = 0
+        self.transfers = 0
+        self.block_open = False
+        self.stimulus_cycles = START_CYCLES
+
+    # Core cycles
+    def _before_cycle(self):
+        if self.release_countdown is not None:
+            if self.release_countdown == 0:
+                self.model.release_reset()
+                self.release_countdown = None
+            else:
+                self.release_countdown -= 1
+
+    def _after_cycle(self):
+        if self.assert_after:
+            self.model.assert_reset()
+            self.assert_after = False
+
+    def _cycle(self, word=None, strobe=False):
+        self.stimulus_cycles += 1
+        self._before_cycle()
+        if strobe:
+            self.model.strobe()
+            if word is not None:
+                self.model.cycle -= 1
+        if word is not None:
+            y = self.model.push(*unpack(word))
+            if y is not None:
+                self.outputs.append(pack(*y))
+        elif not strobe:
+            self.model.idle(1)
+        self._after_cycle()
+
+    def idle(self, cycles):
+        if cycles <= 0:
+            return
+        self.core.append((CORE_IDLE, cycles, 0))
+        left = cycles
+        while left and (self.assert_after or self.release_countdown is not None):
+            self._cycle()
+            left -= 1
+        if left:
+            self.stimulus_cycles += left
+            self.model.idle(left)
+
+    def _gap_cycles(self, probability):
+        count = 0
+        while True:
+            self.gap_state = xorshift(self.gap_state)
+            if (self.gap_state & 0xFF) < probability:
+                count += 1
+            else:
+                return count
+
+    def samples(self, words, gap=0, strobes=(), spacing=0):
+        """Samples in order, with an idle probability per cycle of gap/256 and strobes at the given positions."""
+        strobes = set(strobes)
+        model_strobes = {position + self.variant.strobe_shift for position in strobes}
+        assert all(0 <= position < len(words) for position in model_strobes)
+        for position, word in enumerate(words):
+            word &= 0xFFFFFFFF
+            if spacing and position:
+                self.idle(spacing)
+            if gap:
+                for _ in range(self._gap_cycles(gap)):
+                    self._cycle()
+            self.core.append((CORE_SAMPLE, gap | (position in strobes) << 8, word))
+            self._cycle(word, strobe=position in model_strobes)
+
+    def strobe(self):
+        self.core.append((CORE_STROBE, 0, 0))
+        self._cycle(strobe=True)
+
+    def strobe_quiet(self):
+        self.idle(QUIET)
+        self.strobe()
+        self.idle(QUIET)
+
+    # rst_n passes three synchronizer flops, so the sample driven with rst_n going low is still taken, and
+    # the first sample taken after the reset is the one driven three cycles after rst_n goes high.
+    def reset_core_low(self):
+        self.core.append((CORE_RESET, 0, 0))
+        self.assert_after = True
+
+    def reset_core_high(self):
+        self.core.append((CORE_RESET, 1, 0))
+        self.release_countdown = 3
+
+    # Ring stream
+    def _word(self, value, sof=False, reply=None):
+        self.ring.append((RING_WORD, int(sof), value & 0xFFFF))
+        self.replies.append(reply if reply is not None else (value & 0xFFFF, None, 0))
+        self.ring_cycles += 1
+
+    def ring_idle(self, cycles):
+        if cycles > 0:
+            self.ring.append((RING_IDLE, cycles, 0))
+            self.ring_cycles += cycles
+
+    def ring_reset(self, value, late=False):
+        self.ring.append((RING_RESET, value | int(late) << 1, 0))
+
+    def new_branch(self):
+        self.branches += 1
+        assert self.branches < 64
+        return self.branches
+
+    def _send(self, words, replies, spacing):
+        for index, (word, reply) in enumerate(zip(words, replies)):
+            self._word(word, sof=index == 0, reply=reply)
+        self.ring_idle(spacing)
+
+    # Tokens between the streams
+    def core_signal(self):
+        self.token += 1
+        self.core.append((CORE_GIVE, self.token, 0))
+        return self.token
+
+    def ring_signal(self):
+        self.token += 1
+        self.ring.append((RING_GIVE, self.token, 0))
+        return self.token
+
+    def core_wait(self, token):
+        self.core.append((CORE_TAKE, token, 0))
+
+    def ring_wait(self, token):
+        self.ring.append((RING_TAKE, token, 0))
+
+    @contextmanager
+    def ring_block(self, quiet=False, busy_ok=False):
+        """Ring accesses while the sample stream waits in a gap."""
+        if quiet:
+            self.idle(QUIET)
+        if not busy_ok:
+            model = self.model
+            assert model.cycle >= model.sweep_end and model.cycle >= model.clear_end, \
+                f"{self.name}: ring block while a sweep or clear pass runs"
+            assert model.decision is None
+        self.ring_wait(self.core_signal())
+        start = self.ring_cycles
+        self.block_open = True
+        yield
+        self.block_open = False
+        self.ring.append((RING_DRAIN, 0, 0))
+        self.core_wait(self.ring_signal())
+        cycles = self.ring_cycles - start + 16
+        self.wait_cycles += int(cycles * RING_NS / CLK_NS)
+        self.model.idle(int(cycles * RING_NS / CLK_NS * self.variant.wait_factor))
+        if quiet:
+            self.idle(QUIET)
+
+    @contextmanager
+    def ring_alongside(self):
+        """Ring accesses that do not depend on the samples, while the sample stream goes on."""
+        self.ring_wait(self.core_signal())
+        start = self.ring_cycles
+        self.block_open = True
+        yield
+        self.block_open = False
+        self.ring.append((RING_DRAIN, 0, 0))
+        self.core_wait(self.ring_signal())
+        self.wait_cycles += int((self.ring_cycles - start) * RING_NS / CLK_NS)
+
+    # Frames executed by this node
+    @staticmethod
+    def _either(first, second, branch):
+        """Reply words where the bench accepts one of two outcomes, the same one for every word of a branch."""
+        return [(a, b if b != a else None, branch if b != a else 0) for a, b in zip(first, second)]
+
+    def _reply(self, words, status, data=None):
+        head, address, high, low = words
+        reply_head = (head & ~(3 << 11)) | 1 << 13 | status << 11
+        if (head >> 14) == READ:
+            value = data if status == OK else 0
+            high = value >> 16 & 0xFFFF
+            low = value & 0xFFFF
+        return [reply_head, address, high, low]
+
+    def read(self, address, expect=None, reserved=0, spacing=8):
+        """A read executed here, expected from the model unless expect gives a value or (value, other, branch)."""
+        assert self.block_open or expect is not None
+        words = [header(READ, reserved=reserved), address, 0, 0]
+        if expect is None:
+            status, value = self.model.read(address)
+            assert value is not None, f"{self.name}: read of {address:#x} has no defined value"
+            reply = self._reply(words, status, value)
+            replies = [(word, None, 0) for word in reply]
+        else:
+            if isinstance(expect, tuple):
+                value, other, branch = expect
+            else:
+                value, other, branch = expect, None, 0
+            first = self._reply(words, OK, value)
+            if other is None:
+                replies = [(word, None, 0) for word in first]
+            else:
+                replies = self._either(first, self._reply(words, OK, other), branch)
+        self.transfers += 1
+        self._send(words, replies, spacing)
+        return replies
+
+    def write(self, address, value, reserved=0, spacing=8):
+        assert self.block_open
+        words = [header(WRITE, reserved=reserved), address, value >> 16 & 0xFFFF, value & 0xFFFF]
+        status = self.model.write(address, value)
+        reply = self._reply(words, status)
+        self.transfers += 1
+        self._send(words, [(word, None, 0) for word in reply], spacing)
+        return status
+
+    def write_unsure(self, address, value, other_status, spacing=8):
+        """A write that is either executed (OK) or not (other_status), which the bench cannot know beforehand."""
+        words = [header(WRITE), address, value >> 16 & 0xFFFF, value & 0xFFFF]
+        branch = self.new_branch()
+        replies = self._either(self._reply(words, OK), self._reply(words, other_status), branch)
+        self.transfers += 1
+        self._send(words, replies, spacing)
+        return branch
+
+    def read_unsure(self, address, value, other_status, spacing=8):
+        """A read that is either executed (OK and value) or not (other_status and no data)."""
+        words = [header(READ), address, 0, 0]
+        branch = self.new_branch()
+        replies = self._either(self._reply(words, OK, value), self._reply(words, other_status), branch)
+        self.transfers += 1
+        self._send(words, replies, spacing)
+        return branch
+
+    def raw_frame(self, words, reply, spacing=0, sof=True):
+        for index, (word, answer) in enumerate(zip(words, reply)):
+            self._word(word, sof=sof and index == 0, reply=(answer, None, 0))
+        self.ring_idle(spacing)
+
+    def frame(self, words, spacing=8):
+        """Any frame, with the node's reply worked out here and the model running it when it is for this node."""
+        head, address, high, low = words
+        op = head >> 14
+        done = head >> 13 & 1
+        hop = head & 63
+        if done:
+            reply = list(words)
+        elif hop:
+            reply = [head - 1, address, high, low]
+        else:
+            assert self.block_open
+            if op == READ:
+                status, value = self.model.read(address)
+                reply = self._reply(words, status, value)
+            elif op == WRITE:
+                status = self.model.write(address, high << 16 | low)
+                reply = self._reply(words, status)
+            else:
+                reply = self._reply(words, BAD)
+            self.transfers += 1
+        self.raw_frame(words, reply, spacing)
+        return reply
+
+    # Pulse tables
+    def load_pulses(self, bank, shapes, generators=None):
+        for generator in generators if generators is not None else range(GENERATORS):
+            for tap, (p_i, p_q) in enumerate(shapes[generator]):
+                status = self.write(cm.pulse_address(generator, bank, tap), (p_q & 0xFFF) << 16 | (p_i & 0xFFF))
+                assert status == OK
+
+    def read_log(self, records):
+        for record in records:
+            for half in range(2):
+                self.read(cm.log_address(record, half))
+
+    # Output files
+    def finish(self):
+        estimate = self.stimulus_cycles + self.wait_cycles
+        watchdog = (2 * estimate + 20000) // 1024 + 1
+        self.core.append((CORE_END, 0, 0))
+        self.ring.append((RING_END, 0, 0))
+        core = [(CORE_HEADER, watchdog, len(self.outputs))] + self.core
+        ring = [(CORE_HEADER, 1, len(self.replies))] + self.ring
+        return {
+            "core": [op << 60 | arg << 32 | data for op, arg, data in core],
+            "ring": [op << 60 | arg << 32 | data for op, arg, data in ring],
+            "output": list(self.outputs),
+            "reply": [(1 << 63 if other is not None else 0) | branch << 56 | (other or 0) << 32 | word
+                      for word, other, branch in self.replies],
+            "cycles": estimate,
+        }
+
+
+#----------------------------------------------------------------------------------------------------------------
+# Signals and pulses
+#----------------------------------------------------------------------------------------------------------------
+
+def q11(value):
+    return max(-2048, min(2047, int(round(value))))
+
+
+def pulse_shape(scale=1.0, angle=0.0, width=0.7):
+    """Windowed sinc, tap 32 at the peak, rotated by angle and scaled (Q1.11)."""
+    taps = []
+    for tap in range(64):
+        offset = tap - 32
+        window = 0.5 + 0.5 * math.cos(math.pi * offset / 33)
+        value = width * (math.sin(math.pi * width * offset) / (math.pi * width * offset) if offset else 1.0)
+        value = value / width * window * scale * 2047
+        taps.append((q11(value * math.cos(angle)), q11(value * math.sin(angle))))
+    return taps
+
+
+def shape_set(bank):
+    """Distinct pulses per generator and bank, so that a wrong choice shows in the output."""
+    angles = [0.0, 0.5, -0.7, 1.1]
+    scales = [1.0, 0.8, 0.9, 0.7] if bank else [0.6, 0.75, 0.85, 0.95]
+    return [pulse_shape(scales[g], angles[g] + (0.3 if bank == 0 else 0.0)) for g in range(GENERATORS)]
+
+
+def ofdm(rng, count, rms, band=0.6):
+    """Band-limited complex noise like an OFDM symbol stream, as packed words."""
+    size = 1 << max(10, (count - 1).bit_length())
+    spectrum = np.zeros(size, dtype=complex)
+    used = int(size * band / 2)
+    spectrum[1:used] = rng.standard_normal(used - 1) + 1j * rng.standard_normal(used - 1)
+    spectrum[-used:] = rng.standard_normal(used) + 1j * rng.standard_normal(used)
+    signal = np.fft.ifft(spectrum)[:count]
+    signal *= rms / np.sqrt(np.mean(np.abs(signal) ** 2))
+    return complex_words(signal)
+
+
+def complex_words(signal):
+    words = []
+    for value in signal:
+        i = int(max(-32768, min(32767, round(value.real))))
+        q = int(max(-32768, min(32767, round(value.imag))))
+        words.append(pack(i, q))
+    return words
+
+
+def constant_words(mag, count, rng=None):
+    """Samples of one magnitude at random phases."""
+    words = []
+    for _ in range(count):
+        angle = rng.uniform(0, 2 * math.pi) if rng is not None else 0.3
+        words.append(pack(int(mag * math.cos(angle)), int(mag * math.sin(angle))))
+    return words
+
+
+def word_bin(word):
+    return min(magnitude(*unpack(word)) >> 7, 255)
+
+
+def in_bin(target, count, rng):
+    """Samples whose histogram bin is target."""
+    words = []
+    while len(words) < count:
+        mag = target * 128 + rng.integers(8, 120)
+        angle = rng.uniform(0, 2 * math.pi)
+        word = pack(int(mag * math.cos(angle)), int(mag * math.sin(angle)))
+        if word_bin(word) == target:
+            words.append(word)
+    return words
+
+
+def configure(run, values):
+    for address, value in values:
+        assert run.write(address, value) == OK
+
+
+#----------------------------------------------------------------------------------------------------------------
+# Runs
+#----------------------------------------------------------------------------------------------------------------
+
+def setup_cancellation(run, control, threshold=None, gain=None, extra=()):
+    """Pulses into bank 1, commit, and the strobe that makes them active."""
+    with run.ring_block():
+        run.load_pulses(1, shape_set(1))
+        values = []
+        if threshold is not None:
+            values.append((cm.THRESHOLD, threshold))
+        if gain is not None:
+            values.append((cm.GAIN, gain))
+        values.extend(extra)
+        values.append((cm.CTRL, control | CTRL_COMMIT))
+        configure(run, values)
+    run.strobe_quiet()
+    with run.ring_block():
+        run.read(cm.STATUS)
+
+
+def run_workload(run):
+    rng = np.random.default_rng(11)
+    setup_cancellation(run, CTRL_ENABLE | CTRL_LOOP | CTRL_METER, threshold=15000,
+                       extra=[(cm.M_TARGET, 150), (cm.CCDF_PROB, 30)])
+    for _ in range(3):
+        run.samples(ofdm(rng, 5000, 6000))
+        run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.THRESHOLD, cm.GAIN, cm.PEAKS, cm.PEAKS_DROPPED, cm.P_IN, cm.P_LOWER, cm.P_UPPER,
+                        cm.MEASURED, cm.STATUS):
+            run.read(address)
+        run.read_log(range(4))
+
+
+def run_gaps(run):
+    rng = np.random.default_rng(12)
+    setup_cancellation(run, CTRL_ENABLE | CTRL_LOOP | CTRL_METER, threshold=14000, extra=[(cm.M_TARGET, 150)])
+    run.samples(ofdm(rng, 3000, 6000), gap=GAP_RADIO)
+    run.strobe_quiet()
+    run.samples(ofdm(rng, 2000, 6000), gap=GAP_RADIO)
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.THRESHOLD, 12000), (cm.GAIN, 2600)])
+    # Dense gaps, then one empty cycle after every sample
+    run.samples(ofdm(rng, 1500, 6000), gap=128)
+    run.samples(ofdm(rng, 600, 6000), spacing=1)
+    run.samples(ofdm(rng, 1500, 6000), gap=GAP_RADIO)
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.THRESHOLD, cm.GAIN, cm.PEAKS, cm.PEAKS_DROPPED, cm.P_IN, cm.MEASURED):
+            run.read(address)
+        run.read_log(range(3))
+
+
+def run_peaks(run):
+    rng = np.random.default_rng(13)
+    threshold = 8000
+    setup_cancellation(run, CTRL_ENABLE | CTRL_METER, threshold=threshold, gain=2048)
+
+    def quiet(count):
+        return constant_words(1500, count, rng)
+
+    def peak(mag, angle=0.4):
+        return pack(int(mag * math.cos(angle)), int(mag * math.sin(angle)))
+
+    stream = quiet(200)
+    # One peak, then more peaks in one window than there are generators
+    stream += [peak(20000)] + quiet(199)
+    for index in range(GENERATORS + 2):
+        stream += [peak(15000 + 1000 * index, 0.2 * index)] + quiet(9)
+    stream += quiet(200)
+    # A peak exactly 64 samples after another, and one 63 after
+    stream += [peak(18000)] + quiet(62) + [peak(17000, 1.0)] + [peak(16000, -1.0)] + [peak(16500, 2.0)]
+    stream += quiet(200)
+    # Plateaus of two and three samples at different phases, then a rising edge into a peak
+    stream += [peak(14000, 0.1), peak(14000, 0.9)] + quiet(100)
+    stream += [peak(13000, 0.1), peak(13000, 1.5), peak(13000, -2.0)] + quiet(100)
+    stream += [peak(11000), peak(12000), peak(12500), peak(12000)] + quiet(100)
+    # Magnitude exactly at the threshold is no peak, one above is
+    stream += [pack(threshold, 0)] + quiet(100) + [pack(threshold + 1, 0)] + quiet(100)
+    # Two peaks two samples apart
+    stream += [peak(16000), peak(9000), peak(15000, 2.5)] + quiet(200)
+    # A burst of peaks every third sample
+    for index in range(12):
+        stream += [peak(12000 + 500 * index, 0.3 * index), pack(2000, 0), pack(1000, 0)]
+    stream += quiet(300)
+    run.samples(stream)
+    run.samples(ofdm(rng, 2000, 7000), gap=GAP_RADIO)
+    run.strobe_quiet()
+    # More than 255 peaks dropped in one subframe, so the count in the log saturates
+    stream = []
+    for index in range(600):
+        stream += [peak(12000 + 17 * (index % 100), 0.1 * index), pack(1500, 0)]
+    run.samples(stream + quiet(100))
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.PEAKS, cm.PEAKS_DROPPED, cm.MEASURED):
+            run.read(address)
+        run.read_log(range(3))
+    assert record_fields(run.model.records[-1])["dropped"] == 255
+
+
+def run_saturation(run):
+    rng = np.random.default_rng(14)
+    full = [[(2047, 0)] * 64 for _ in range(GENERATORS)]
+    full[1] = [(-2048, 2047)] * 64
+    with run.ring_block():
+        run.load_pulses(1, full)
+        configure(run, [(cm.THRESHOLD, 0), (cm.GAIN, 4095), (cm.CTRL, CTRL_ENABLE | CTRL_METER | CTRL_COMMIT)])
+    run.strobe_quiet()
+    corners = [pack(32767, 32767), pack(-32768, -32768), pack(-32768, 32767), pack(32767, -32768),
+               pack(-32768, 0), pack(0, -32768), pack(32767, 0), pack(0, 32767)]
+    stream = []
+    for corner in corners:
+        stream += [pack(100, 100)] * 20 + [corner] + [pack(-100, 50)] * 80
+    # Dense full-scale peaks that load every generator at once
+    for index in range(60):
+        stream.append(corners[index % len(corners)] if index % 2 == 0 else pack(0, 0))
+    stream += complex_words(rng.uniform(-1, 1, 800) * 32767 + 1j * rng.uniform(-1, 1, 800) * 32767)
+    stream += [pack(0, 0)] * 100
+    run.samples(stream)
+    # Threshold at the top of the range, where only the largest magnitudes qualify
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.THRESHOLD, 45000), (cm.GAIN, 1)])
+    run.samples(corners * 20 + [pack(0, 0)] * 100)
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.PEAKS, cm.PEAKS_DROPPED, cm.P_IN, cm.MEASURED):
+            run.read(address)
+        run.read_log(range(2))
+
+
+def run_ring(run):
+    rng = np.random.default_rng(15)
+    with run.ring_block():
+        # Identity and reset values
+        for address in [cm.ID, cm.CTRL, cm.STATUS] + list(cm.FIELDS) + list(range(cm.PEAKS, cm.MEASURED + 1)):
+            run.read(address)
+        # Field widths, all ones written and read back
+        for address in cm.FIELDS:
+            run.write(address, 0xFFFFFFFF)
+            run.read(address)
+        for address in cm.FIELDS:
+            run.write(address, cm.FIELDS[address][0])
+        # Read-only and unmapped addresses
+        for address in (cm.ID, cm.PEAKS, cm.PEAKS_DROPPED, cm.P_IN, cm.P_LOWER, cm.P_UPPER, cm.MEASURED,
+                        0x0017, 0x00FF, 0x0FFF, cm.pulse_address(GENERATORS, 0, 0) if GENERATORS < 4 else 0x1200,
+                        cm.LOG_BASE, cm.LOG_BASE + 127, cm.LOG_BASE + 128, 0x3000, 0xFFFF):
+            run.write(address, 0x12345678)
+        for address in (0x0017, 0x00FF, 0x0FFF, 0x1200, cm.LOG_BASE + 128, 0x3000, 0xFFFF):
+            run.read(address)
+        # Pulse words in every generator and bank
+        for generator in range(GENERATORS):
+            for bank in range(2):
+                for tap in (0, 1, 31, 32, 62, 63):
+                    address = cm.pulse_address(generator, bank, tap)
+                    run.write(address, int(rng.integers(0, 1 << 32)))
+                    run.read(address)
+        # Operations 00 and 11 execute nothing, and reserved bits pass unchanged
+        run.frame([header(0, reserved=21), cm.THRESHOLD, 0x0000, 0x1111])
+        run.frame([header(3, reserved=10), cm.THRESHOLD, 0x0000, 0x2222])
+        run.read(cm.THRESHOLD, reserved=31)
+        run.write(cm.T_MIN, 5000, reserved=17)
+        run.read(cm.T_MIN)
+        # Frames for later nodes lose one hop and done frames pass unchanged, back to back
+        for hop in (1, 2, 33, 63):
+            run.frame([header(READ, hop=hop, reserved=hop & 31), cm.ID, 0xAAAA, 0x5555], spacing=0)
+            run.frame([header(WRITE, hop=hop), cm.THRESHOLD, 0x0000, 0x0100], spacing=0)
+        for status in range(4):
+            run.frame([header(WRITE, hop=0, done=1, status=status), cm.THRESHOLD, 0x0000, 0x0200], spacing=0)
+            run.frame([header(READ, hop=5, done=1, status=status), cm.ID, 0x1234, 0x5678], spacing=0)
+        run.frame([header(0, hop=3, status=2), cm.ID, 0xBEEF, 0xCAFE], spacing=0)
+        run.ring_idle(12)
+        run.read(cm.THRESHOLD)
+        # A write frame for this node between frames for other nodes
+        run.frame([header(READ, hop=4), cm.ID, 0, 0], spacing=0)
+        run.frame([header(WRITE), cm.G_STEP, 0, 77], spacing=0)
+        run.frame([header(WRITE, hop=1), cm.G_STEP, 0, 99], spacing=8)
+        run.read(cm.G_STEP)
+
+    # A read straight behind a write to this node is answered BUSY and not executed, or executed after the write
+    for pair in range(4):
+        with run.ring_block():
+            value = 0x1000 + 0x111 * pair
+            run.write(cm.T_STEP_MAX, value, spacing=pair)
+            run.read_unsure(cm.T_STEP_MAX, value, BUSY)
+            run.read(cm.T_STEP_MAX)
+
+    # A write straight behind a write that is answered BUSY leaves the register as it was
+    for pair in range(4):
+        with run.ring_block():
+            run.write(cm.G_STEP, 0x40 + pair, spacing=0)
+            before = run.model.read(cm.T_MIN)[1]
+            branch = run.write_unsure(cm.T_MIN, 0x2000 + pair, BUSY, spacing=8)
+            run.read(cm.T_MIN, expect=(0x2000 + pair, before, branch))
+            run.read(cm.G_STEP)
+            run.write(cm.T_MIN, 4096)
+
+    # STATUS write-one-to-clear with nothing set, and CTRL commit read back as pending
+    with run.ring_block():
+        run.write(cm.STATUS, 0xFFFFFFFF)
+        run.read(cm.STATUS)
+        run.write(cm.CTRL, CTRL_COMMIT)
+        run.read(cm.CTRL)
+        run.read(cm.STATUS)
+    run.strobe_quiet()
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.read(cm.CTRL)
+        run.read(cm.MEASURED)
+        run.read_log(range(1))
+    run.samples(ofdm(rng, 300, 3000))
+
+
+def run_pulse_bank(run):
+    rng = np.random.default_rng(16)
+    setup_cancellation(run, CTRL_ENABLE | CTRL_METER, threshold=10000, gain=2048)
+
+    # Ring reads of the pulse tables while pulses play, in valid gaps
+    addresses = [cm.pulse_address(g, 1, tap) for g in range(GENERATORS) for tap in range(0, 64, 3)]
+    with run.ring_alongside():
+        for address in addresses * 2:
+            run.read(address)
+        stream = []
+        for _ in range(40):
+            stream += ofdm(rng, 150, 7000)
+        run.samples(stream, gap=128)
+        run.samples(ofdm(rng, 1000, 7000), spacing=1)
+
+    # Stop in the middle of pulses. A write to a held bank is refused, one to the other bank goes through.
+    stream = constant_words(2000, 100, rng) + [pack(20000, 0)] + constant_words(2000, 5, rng) + \
+        [pack(0, 19000)] + constant_words(2000, 5, rng) + [pack(-18000, 0)] + constant_words(2000, 20, rng)
+    run.samples(stream)
+    held = [g for g in range(GENERATORS) if run.model._holds(g, 1)]
+    assert held, "no generator holds bank 1 at the stop"
+    with run.ring_block():
+        run.read(cm.STATUS)
+        for generator in range(GENERATORS):
+            address = cm.pulse_address(generator, 1, 40)
+            run.write(address, 0x00100010)
+            run.read(address)
+            run.write(cm.pulse_address(generator, 0, 40), 0x00200020)
+        run.load_pulses(0, shape_set(0))
+        run.write(cm.CTRL, CTRL_ENABLE | CTRL_METER | CTRL_COMMIT)
+        run.read(cm.STATUS)
+
+    # Commit takes effect with pulses in flight, which finish on bank 1 while new peaks take bank 0
+    run.strobe_quiet()
+    assert any(run.model._holds(g, 1) for g in range(GENERATORS))
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.write(cm.pulse_address(0, 1, 5), 0x00300030)
+    stream = constant_words(2000, 30, rng) + [pack(0, -21000)] + constant_words(2000, 3, rng) + \
+        [pack(17000, 17000)] + constant_words(2000, 120, rng)
+    run.samples(stream)
+    with run.ring_block():
+        run.write(cm.pulse_address(0, 1, 5), 0x00300030)
+        run.read(cm.pulse_address(0, 1, 5))
+    run.samples(ofdm(rng, 2000, 7000), gap=GAP_RADIO)
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.STATUS, cm.PEAKS, cm.PEAKS_DROPPED):
+            run.read(address)
+        run.read_log(range(3))
+
+
+def run_histogram(run):
+    rng = np.random.default_rng(17)
+    # N of about 2,000 gives a CCDF limit of 10 counts, well above the few samples at a boundary
+    with run.ring_block():
+        configure(run, [(cm.CCDF_PROB, 330), (cm.CTRL, CTRL_METER)])
+    run.strobe_quiet()
+
+    def subframe_with_straddle(spacing):
+        # Top bin up to and across the strobe and a low bin after it, with y 52 samples behind x. The sweep
+        # starts at the top bin, so a write of the old bank still in flight would land after the sweep has read
+        # and cleared it.
+        words = in_bin(20, 1500, rng) + in_bin(255, 300, rng) + in_bin(20, 400, rng)
+        position = 1500 + 300 - 4 + 52
+        before = words[:position]
+        after = words[position:]
+        run.samples(before[:-6])
+        run.samples(before[-6:] + after[:6], strobes=[6], spacing=spacing)
+        run.samples(after[6:])
+
+    # Back to back, then one empty cycle apart
+    subframe_with_straddle(0)
+    run.samples(in_bin(30, 2000, rng))
+    run.strobe_quiet()
+    run.samples(in_bin(25, 2000, rng))
+    run.strobe_quiet()
+    subframe_with_straddle(1)
+    run.samples(in_bin(30, 2000, rng))
+    run.strobe_quiet()
+    run.samples(in_bin(25, 2000, rng))
+    run.strobe_quiet()
+
+    # A strobe during the sweep is ignored and flagged
+    run.samples(in_bin(100, 1000, rng) + in_bin(40, 1000, rng))
+    run.idle(QUIET)
+    run.strobe()
+    run.idle(40)
+    run.strobe()
+    run.idle(QUIET)
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.read(cm.MEASURED)
+        run.write(cm.STATUS, 0x8)
+        run.read(cm.STATUS)
+    # Same in traffic: the second strobe 30 samples after the first
+    words = in_bin(150, 800, rng) + in_bin(60, 1200, rng)
+    run.samples(words, strobes=[1000, 1030])
+    run.samples(in_bin(45, 1500, rng))
+    run.strobe_quiet()
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.read(cm.MEASURED)
+        run.read_log(range(len(run.model.records)))
+
+    # Strobes without samples until the log wraps, none of them during a sweep
+    for _ in range(66 - len(run.model.records)):
+        run.strobe()
+        run.idle(400)
+    run.samples(in_bin(70, 300, rng))
+    run.strobe_quiet()
+    assert len(run.model.records) > 66
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.read(cm.MEASURED)
+        run.read_log([0, 1, 2, 62, 63])
+
+
+def run_loop_aclr(run):
+    # Tones at -20 MHz and +20 MHz over a quiet in-band signal, steady from one subframe to the next
+    rng = np.random.default_rng(18)
+    length = 1536
+    frequency = 0x29AB / 65536
+    base = ofdm(rng, length, 2500, band=0.12)
+    n = np.arange(length)
+
+    def signal(lower, upper):
+        tones = lower * np.exp(-2j * np.pi * frequency * n) + upper * np.exp(2j * np.pi * frequency * n)
+        values = np.array([complex(*unpack(word)) for word in base]) + tones
+        return complex_words(values)
+
+    # Measure both channels with the model and set the weaker tone so that they lie 4 dB apart, then put the
+    # limit in the middle
+    def measure(lower, upper):
+        probe = cm.CfrModel(generators=GENERATORS)
+        probe.idle(START_CYCLES)
+        probe.write(cm.CTRL, CTRL_METER)
+        words = signal(lower, upper)
+        for _ in range(2):
+            for word in words:
+                probe.push(*unpack(word))
+            probe.idle(QUIET)
+            probe.strobe()
+            probe.idle(QUIET)
+        return words, probe.meter.stored
+
+    def calibrate(strong_channel):
+        amplitudes = [1500.0, 1500.0]
+        weak = 1 - strong_channel
+        amplitudes[weak] *= 10 ** (-4 / 20)
+        for _ in range(6):
+            words, powers = measure(*amplitudes)
+            apart = 10 * math.log10(powers[strong_channel] / powers[weak])
+            amplitudes[weak] *= 10 ** ((apart - 4) / 20)
+        limit = int(math.sqrt(powers[0] * powers[1]))
+        over = 10 * math.log10(powers[strong_channel] / limit)
+        under = 10 * math.log10(limit / powers[weak])
+        assert 1.9 < over < 2.1 and 1.9 < under < 2.1, (powers, limit, over, under)
+        return words, powers, limit
+
+    words, powers, limit = calibrate(0)
+
+    with run.ring_block():
+        configure(run, [(cm.THRESHOLD, 8000), (cm.T_MAX, 9000), (cm.T_STEP_MAX, 256), (cm.GAIN, 2048),
+                        (cm.G_MIN, 1800), (cm.G_STEP, 64), (cm.M_TARGET, 10), (cm.CCDF_PROB, 300),
+                        (cm.ACLR_LIMIT, limit), (cm.CTRL, CTRL_LOOP | CTRL_METER)])
+    for _ in range(9):
+        run.samples(words)
+        run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.THRESHOLD, cm.GAIN, cm.P_LOWER, cm.P_UPPER, cm.P_IN, cm.MEASURED):
+            run.read(address)
+        run.read_log(range(9))
+
+    # The loop steps up on every decision and then stays at its bounds
+    fields = [record_fields(record) for record in run.model.records]
+    thresholds = [field["threshold"] for field in fields]
+    assert all(field["measured"] > 10 for field in fields[1:]), fields
+    assert all(field["aclr_over"] for field in fields[1:]), fields
+    assert thresholds[-3:] == [9000] * 3 and all(b >= a for a, b in zip(thresholds, thresholds[1:])), thresholds
+    assert [field["gain"] for field in fields][-2:] == [1800, 1800], fields
+
+    # Both channels below the limit but the lower one within the margin, so no step down although M is above
+    # its target. With a narrower margin the loop steps down again.
+    settled = len(run.model.records)
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.ACLR_LIMIT, int(powers[0] * 10 ** 0.1))])
+    for _ in range(3):
+        run.samples(words)
+        run.strobe_quiet()
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.ACLR_MARGIN, 4)])
+        run.read(cm.ACLR_MARGIN)
+    for _ in range(3):
+        run.samples(words)
+        run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.THRESHOLD, cm.GAIN):
+            run.read(address)
+        run.read_log(range(settled, len(run.model.records)))
+    fields = [record_fields(record) for record in run.model.records[settled:]]
+    assert all(not field["aclr_over"] and field["threshold"] == 9000 for field in fields[:3]), fields
+    assert [field["threshold"] for field in fields[3:]] == [8744, 8488, 8232], fields
+
+    # The other way round, upper channel 2 dB over and lower 2 dB under
+    words, powers, limit = calibrate(1)
+    settled = len(run.model.records)
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.ACLR_LIMIT, limit), (cm.ACLR_MARGIN, 2)])
+    for _ in range(6):
+        run.samples(words)
+        run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.THRESHOLD, cm.GAIN, cm.P_LOWER, cm.P_UPPER):
+            run.read(address)
+        run.read_log(range(settled, len(run.model.records)))
+    fields = [record_fields(record) for record in run.model.records[settled:]]
+    thresholds = [field["threshold"] for field in fields]
+    assert all(field["aclr_over"] for field in fields[1:]), fields
+    assert thresholds[-2:] == [9000] * 2 and all(b >= a for a, b in zip(thresholds, thresholds[1:])), thresholds
+
+
+def run_loop_steps(run):
+    rng = np.random.default_rng(19)
+    with run.ring_block():
+        configure(run, [(cm.THRESHOLD, 20000), (cm.T_MIN, 19200), (cm.T_MAX, 21000), (cm.T_STEP_MAX, 500),
+                        (cm.GAIN, 4000), (cm.G_MAX, 4050), (cm.G_STEP, 40), (cm.M_TARGET, 120),
+                        (cm.CCDF_PROB, 200), (cm.JUMP_SHIFT, 2), (cm.CTRL, CTRL_LOOP)])
+    plan = [9000, 9000, 9000, 6000, 6000, 5600, 14000, 14000, 5600, 5800, 5700]
+    for rms in plan:
+        run.samples(ofdm(rng, 1500, rms))
+        run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.THRESHOLD, cm.GAIN, cm.P_IN, cm.MEASURED):
+            run.read(address)
+        run.read_log(range(len(plan)))
+    # Loop off, decisions skipped and logged so
+    with run.ring_block(quiet=True):
+        run.write(cm.CTRL, 0)
+    run.samples(ofdm(rng, 1500, 9000))
+    run.strobe_quiet()
+    with run.ring_block():
+        run.read_log([len(plan)])
+        run.read(cm.THRESHOLD)
+
+    fields = [record_fields(record) for record in run.model.records]
+    kinds = set()
+    for before, after in zip(fields, fields[1:]):
+        if after["skipped"]:
+            kinds.add("skipped")
+        elif after["hold"]:
+            kinds.add("hold")
+        elif after["threshold"] < before["threshold"]:
+            kinds.add("down" if after["threshold"] > 19200 else "down to T_MIN")
+        elif after["threshold"] > before["threshold"]:
+            kinds.add("up")
+        if after["gain"] == 4050:
+            kinds.add("G_MAX")
+    assert {"hold", "down", "down to T_MIN", "up", "G_MAX", "skipped"} <= kinds, (kinds, fields)
+
+
+def run_core_reset(run):
+    rng = np.random.default_rng(20)
+    setup_cancellation(run, CTRL_ENABLE | CTRL_LOOP | CTRL_METER, threshold=12000, extra=[(cm.CCDF_PROB, 7)])
+    run.samples(ofdm(rng, 1500, 7000))
+    run.strobe_quiet()
+    # High bins fill the active histogram bank just before the reset
+    high = in_bin(220, 700, rng)
+    run.samples(ofdm(rng, 600, 7000) + high)
+
+    # Reset in mid-traffic, samples through the reset and from the first cycle after it
+    words = ofdm(rng, 120, 7000)
+    run.samples(words[:60])
+    run.reset_core_low()
+    run.samples(words[60:])
+    with run.ring_block(busy_ok=True):
+        for address in (cm.ID, cm.THRESHOLD):
+            run.read(address)
+        run.write(cm.THRESHOLD, 0x1111)
+        run.write(cm.pulse_address(0, 1, 3), 0x00400040)
+    run.samples(constant_words(3000, 30, rng))
+    run.reset_core_high()
+    low = [word for word in ofdm(rng, 3000, 3000) if word_bin(word) < 60][:2000]
+    run.samples(low)
+
+    # After the reset allocation stays blocked until a commit takes effect, although enable is set
+    with run.ring_block(quiet=True):
+        for address in (cm.ID, cm.THRESHOLD, cm.GAIN, cm.CTRL, cm.STATUS, cm.PEAKS, cm.MEASURED,
+                        cm.pulse_address(0, 1, 3)):
+            run.read(address)
+        run.write(cm.CTRL, CTRL_ENABLE | CTRL_LOOP | CTRL_METER)
+    run.samples([word for word in ofdm(rng, 2000, 6000) if word_bin(word) < 60][:1200] +
+                [pack(25000, 0)] + [pack(200, 100)] * 100)
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.PEAKS, cm.STATUS, cm.MEASURED, cm.THRESHOLD, cm.GAIN):
+            run.read(address)
+        run.read_log(range(1))
+        run.write(cm.CTRL, CTRL_ENABLE | CTRL_LOOP | CTRL_METER | CTRL_COMMIT)
+    run.samples(ofdm(rng, 1500, 6000))
+    run.strobe_quiet()
+    run.samples(ofdm(rng, 1500, 6000))
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.PEAKS, cm.STATUS, cm.MEASURED):
+            run.read(address)
+        run.read_log(range(3))
+
+    # A reset after an odd number of transfers must not repeat the last one
+    with run.ring_block(quiet=True):
+        if run.transfers % 2 == 1:
+            run.read(cm.ID)
+        run.write(cm.THRESHOLD, 0x1234)
+        assert run.transfers % 2 == 1
+    run.reset_core_low()
+    run.idle(40)
+    run.reset_core_high()
+    run.idle(QUIET)
+    with run.ring_block():
+        run.read(cm.THRESHOLD)
+        run.read(cm.STATUS)
+        if run.transfers % 2 == 1:
+            run.read(cm.ID)
+        run.write(cm.CTRL, CTRL_METER | CTRL_COMMIT)
+        assert run.transfers % 2 == 1
+    run.reset_core_low()
+    run.idle(40)
+    run.reset_core_high()
+    run.idle(QUIET)
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.read(cm.CTRL)
+
+    # Writes launched around the end of a reset are refused or executed, never half
+    for offset in range(8):
+        run.reset_core_low()
+        run.idle(30)
+        run.ring_wait(run.core_signal())
+        run.ring_idle(offset // 2)
+        branch = run.write_unsure(cm.T_MIN, 0x3000 + offset, REFUSED, spacing=0)
+        run.core_wait(run.ring_signal())
+        run.idle(2 * offset)
+        run.reset_core_high()
+        run.idle(QUIET)
+        with run.ring_block():
+            run.read(cm.T_MIN, expect=(0x3000 + offset, 4096, branch))
+            run.read(cm.T_MAX)
+            run.write(cm.T_MIN, 4096)
+    run.samples(ofdm(rng, 200, 3000))
+
+
+def run_ring_reset(run):
+    rng = np.random.default_rng(21)
+    with run.ring_block():
+        run.write(cm.CTRL, CTRL_LOOP | CTRL_METER)
+
+    # Core traffic goes on while the ring side is reset with a read in flight
+    with run.ring_alongside():
+        for index in range(6):
+            run.frame([header(READ, hop=2), cm.ID, 0, 0], spacing=0)
+            run.read(cm.ID if index % 2 else cm.T_MAX)
+        run.frame([header(READ), cm.T_MAX, 0, 0], spacing=0)
+        run.ring_idle(1)
+        run.ring_reset(0)
+        run.ring_idle(10)
+        run.ring_reset(1)
+        # Words that are not a frame start are dropped after the reset
+        run.ring_idle(2)
+        run.raw_frame([0x1234, 0x5678, 0x9ABC], [0x1234, 0x5678, 0x9ABC], sof=False)
+        run.read(cm.ID)
+        for index in range(4):
+            run.frame([header(READ, hop=1), cm.ID, 0, 0], spacing=0)
+            run.read(cm.T_MAX)
+        run.samples(ofdm(rng, 6000, 5000), gap=GAP_RADIO)
+
+    # A ring reset whose first word is a frame start in the first cycle after it ends
+    with run.ring_block():
+        run.read(cm.ID)
+        run.ring_reset(0)
+        run.ring_idle(9)
+        run.ring_reset(1)
+        run.ring_idle(3)
+        run.read(cm.T_MAX)
+        run.read(cm.ID)
+
+    # A write whose request was launched before the ring reset reached the node is executed
+    for delay in (3, 4, 6):
+        with run.ring_block():
+            value = 0x200 + delay
+            words = [header(WRITE), cm.G_STEP, 0, value]
+            status = run.model.write(cm.G_STEP, value)
+            for index, reply in enumerate(run._reply(words, status)):
+                run._word(words[index], sof=index == 0, reply=(reply, None, 0))
+            run.transfers += 1
+            run.ring_idle(delay)
+            run.ring_reset(0, late=True)
+            run.ring_idle(12)
+            run.ring_reset(1)
+            run.ring_idle(3)
+            run.read(cm.G_STEP)
+            run.read(cm.T_MIN)
+
+    # A ring reset after an odd number of transfers must not repeat the last one
+    with run.ring_block(quiet=True):
+        if run.transfers % 2 == 1:
+            run.read(cm.ID)
+        run.write(cm.CTRL, CTRL_LOOP | CTRL_METER | CTRL_COMMIT)
+    run.strobe_quiet()
+    with run.ring_block():
+        run.ring_reset(0)
+        run.ring_idle(10)
+        run.ring_reset(1)
+        run.ring_idle(3)
+        run.read(cm.STATUS)
+        run.read(cm.CTRL)
+    run.samples(ofdm(rng, 1500, 5000))
+    run.strobe_quiet()
+    with run.ring_block():
+        run.read(cm.STATUS)
+        run.read(cm.MEASURED)
+        run.read_log(range(2))
+
+    # Ring reset falling just before the edge that takes a write into the bridge. The write is executed as
+    # sent or not at all. The reset falls before the edge that samples word `offset` of the frame, or
+    # `offset - 3` cycles after the last word.
+    for offset in range(6):
+        with run.ring_block():
+            before = run.model.read(cm.G_STEP)[1]
+            value = 0x100 + offset
+            words = [header(WRITE), cm.G_STEP, 0, value]
+            branch = run.new_branch()
+            for index in range(4):
+                if index == offset:
+                    run.ring_reset(0, late=True)
+                run._word(words[index], sof=index == 0)
+            if offset > 3:
+                run.ring_idle(offset - 4)
+                run.ring_reset(0, late=True)
+            run.ring_idle(12)
+            run.ring_reset(1)
+            run.ring_idle(3 + offset % 2)
+            run.read(cm.G_STEP, expect=(value, before, branch))
+            for address in (cm.THRESHOLD, cm.GAIN, cm.T_MIN, cm.T_MAX, cm.G_MIN, cm.G_MAX, cm.T_STEP_MAX):
+                run.read(address)
+            run.write(cm.G_STEP, 32)
+
+
+def run_reset_write(run):
+    rng = np.random.default_rng(22)
+    generator = 1
+    target = cm.pulse_address(generator, 1, 37)
+    watched = [cm.pulse_address(g, bank, tap) for g in range(GENERATORS) for bank in range(2) for tap in (0, 1)]
+    watched += [cm.pulse_address(generator, 1, tap) for tap in (36, 38, 5)] + \
+        [cm.pulse_address(generator, 0, 37)]
+    with run.ring_block():
+        for index, address in enumerate(watched + [target]):
+            run.write(address, 0x00A000A0 + index)
+
+    # Core reset falling at steps through a pulse-table write
+    for offset in range(12):
+        previous = run.model.read(target)[1]
+        value = 0x01000100 + offset
+        run.ring_wait(run.core_signal())
+        run.write_unsure(target, value, REFUSED, spacing=0)
+        branch = run.branches
+        launched = run.ring_signal()
+        run.ring.append((RING_DRAIN, 0, 0))
+        drained = run.ring_signal()
+        run.core_wait(launched)
+        run.idle(2 * offset)
+        run.reset_core_low()
+        run.idle(30)
+        run.reset_core_high()
+        run.idle(QUIET)
+        run.core_wait(drained)
+        with run.ring_block():
+            run.read(target, expect=(value, previous, branch))
+            for address in watched:
+                run.read(address)
+            run.write(target, value)
+    run.samples(ofdm(rng, 300, 3000))
+
+
+RUNS = {
+    "workload": run_workload,
+    "gaps": run_gaps,
+    "peaks": run_peaks,
+    "saturation": run_saturation,
+    "ring": run_ring,
+    "pulse_bank": run_pulse_bank,
+    "histogram": run_histogram,
+    "loop_aclr": run_loop_aclr,
+    "loop_steps": run_loop_steps,
+    "core_reset": run_core_reset,
+    "ring_reset": run_ring_reset,
+    "reset_write": run_reset_write,
+}
+
+
+def build(name, variant):
+    run = Run(name, variant)
+    RUNS[name](run)
+    return run.finish()
+
+
+def compare(name, first, other, variant):
+    for key in ("core", "ring"):
+        assert first[key] == other[key], f"{name}: the stimulus depends on the model settings"
+    for key in ("output", "reply"):
+        if first[key] != other[key]:
+            index = next(i for i, (a, b) in enumerate(zip(first[key], other[key])) if a != b) \
+                if len(first[key]) == len(other[key]) else min(len(first[key]), len(other[key]))
+            raise SystemExit(f"{name}: {key} entry {index} changes under {variant}; the case is not robust")
+
+
+def write_file(path, words, width):
+    lines = [f"// Generated by {SCRIPT} from the reference model; do not edit."]
+    lines += [f"{word:0{width}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--quick", action="store_true", help="skip the model variants")
+    arguments = parser.parse_args()
+    for name in arguments.runs:
+        result = build(name, VARIANTS[0])
+        if not arguments.quick:
+            for variant in VARIANTS[1:]:
+                compare(name, result, build(name, variant), variant)
+        folder = HERE / name
+        folder.mkdir(exist_ok=True)
+        write_file(folder / "core.hex", result["core"], 16)
+        write_file(folder / "ring.hex", result["ring"], 16)
+        write_file(folder / "output.hex", result["output"], 8)
+        write_file(folder / "reply.hex", result["reply"], 16)
+        print(f"{name}: {len(result['output'])} output samples, {len(result['reply'])} ring words, "
+              f"about {result['cycles']} core cycles")
+
+
+if __name__ == "__main__":
+    main()

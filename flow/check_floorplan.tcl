@@ -1,0 +1,243 @@
+# Floorplan check: the placed design and the flow's settings against the floorplan targets
+# The DEF to check is named by CHECK_DEF
+
+set flow_dir [file dirname [file normalize [info script]]]
+set def_file $env(CHECK_DEF)
+source $flow_dir/settings/floorplan.tcl
+
+source [file join [file dirname [info script]] views.tcl]
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+
+set failures 0
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+proc um {value} { ord::dbu_to_microns $value }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# Locked limits: the top signal and supply layers
+set limits_file [file join $flow_dir .. signoff cfr.limits.toml]
+set handle [open $limits_file]
+set limits [read $handle]
+close $handle
+if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] || ![regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> supply_layer]} {
+    fail "routing layers not found in $limits_file"
+}
+
+# Settings: routing layers and the column's rule that pins face the channels
+if {$signal_layer_low ne "Metal2" || $signal_layer_high ne $top_layer} {
+    fail "signal layers $signal_layer_low-$signal_layer_high, the specification's are Metal2-$top_layer"
+}
+foreach below [lrange $macro_column 0 end-1] above [lrange $macro_column 1 end] {
+    set pair "[lindex $below 0] and [lindex $above 0]"
+    switch [lindex $below 3] {
+        channel { if {[lindex $below 2] ne "MX" || [lindex $above 2] ne "R0"} { fail "settings: $pair do not face their channel" } }
+        back { if {[lindex $below 2] ne "R0" || [lindex $above 2] ne "MX"} { fail "settings: $pair are not back to back" } }
+        default { fail "settings: [lindex $below 0] is not the top of the column" }
+    }
+}
+if {$channel_width < 80.0} {
+    fail "settings: channels of $channel_width um, narrower than 80 um"
+}
+
+# Outline
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+puts [format "outline: die %.1f x %.1f um, aspect %.2f, core %.1f x %.1f um" $die_width $die_height $aspect \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+if {$aspect > 1.5} {
+    fail [format "aspect ratio %.2f over 1.5" $aspect]
+}
+
+# Macros: each entry of the column found once, in order from the south up, flush west, with its orientation
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+set column {}
+foreach entry $macro_column {
+    lassign $entry pattern master orientation above
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "macro $pattern: [llength $found] instances of $master"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [box_um [$inst getBBox]]
+    lappend column [list $inst $box $above]
+    if {[$inst getOrient] ne $orientation} {
+        fail "macro [$inst getName] is [$inst getOrient], its pins face the wrong way ($orientation expected)"
+    }
+    if {abs([lindex $box 0] - $core_x0) > 0.01} {
+        fail "macro [$inst getName] is not against the west edge of the core"
+    }
+    if {[lindex $box 0] < $core_x0 || [lindex $box 1] < $core_y0 || [lindex $box 2] > $core_x1 || [lindex $box 3] > $core_y1} {
+        fail "macro [$inst getName] leaves the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % 5 || $y % 5} {
+        fail "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro [$inst getName] is not fixed"
+    }
+}
+if {[llength $macros] != [llength $macro_column]} {
+    fail "[llength $macros] macros in the design, [llength $macro_column] in the column"
+}
+foreach below [lrange $column 0 end-1] above [lrange $column 1 end] {
+    set gap [expr {[lindex $above 1 1] - [lindex $below 1 3]}]
+    if {$gap < 0} {
+        fail "macros [[lindex $below 0] getName] and [[lindex $above 0] getName] overlap or are out of order"
+    } elseif {[lindex $below 2] eq "channel" && $gap < $channel_width} {
+        fail [format "channel above %s is %.1f um, under %.1f um" [[lindex $below 0] getName] $gap $channel_width]
+    }
+}
+
+# Keep-outs: no cell over a strip or in its halo
+set keep_outs {}
+set macro_area 0.0
+foreach inst $macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0)}]
+    lappend keep_outs [list [$inst getName] [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+        [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
+}
+set cell_area 0.0
+set intruders 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[string match {sg13g2_fill_*} [$master getName]] || [string match {sg13g2_decap_*} [$master getName]]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        fail "cell [$inst getName] is not placed"
+        continue
+    }
+    set box [box_um [$inst getBBox]]
+    foreach keep_out $keep_outs {
+        if {[overlaps $box [lindex $keep_out 1]]} {
+            if {[incr intruders] <= 10} {
+                fail "cell [$inst getName] lies over macro [lindex $keep_out 0] or its $macro_halo um halo"
+            }
+        }
+    }
+}
+if {$intruders > 10} {
+    fail "[expr {$intruders - 10}] more cells lie in keep-outs"
+}
+
+# Utilization: cell area without fill over the core less the macros
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+set final_utilization [expr {$utilization * $utilization_final_growth}]
+puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision about %.1f%%" \
+    $utilization $cell_area $free_area $final_utilization]
+if {$utilization > $utilization_base_pct} {
+    fail [format "utilization %.1f%% over the base target of %.1f%%" $utilization $utilization_base_pct]
+}
+if {$final_utilization > $utilization_final_limit_pct} {
+    fail [format "the final revision would reach %.1f%%, over %.1f%%" $final_utilization $utilization_final_limit_pct]
+}
+
+# Pins: on their edge and layer; the observation bus just east of the column, the sample input at channel 1
+set column_right $core_x0
+foreach placed $column { set column_right [expr {max($column_right, [lindex $placed 1 2])}] }
+set obs_range [list $column_right [expr {$column_right + $macro_halo + $obs_pin_span + 20.0}]]
+set channel1 {}
+if {[llength $column] > 1} {
+    set channel1 [list [lindex $column 0 1 3] [lindex $column 1 1 1]]
+}
+set groups [list \
+    west $pins_west {} $channel1 \
+    east $pins_east {} {} \
+    north $pins_north_ring {} {} \
+    north $pins_north_core {} {} \
+    north $pins_north_obs $obs_range {} \
+    south $pins_south_obs $obs_range {} \
+    south $pins_south_test {} {}]
+set layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
+}
+set allowed [lrange $layers [lsearch $layers $signal_layer_low] [lsearch $layers $signal_layer_high]]
+set matched_groups {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $supply_layer} {
+                    fail "supply pin $name on [[$box getTechLayer] getName], not $supply_layer"
+                }
+            }
+        }
+        continue
+    }
+    set group -1
+    foreach {edge patterns x_range y_range} $groups {
+        incr group
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { break }
+            set pattern ""
+        }
+        if {$pattern ne ""} break
+    }
+    if {$pattern eq ""} {
+        fail "pin $name belongs to no edge"
+        continue
+    }
+    dict set matched_groups $group 1
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            set side ""
+            if {$x0 <= $die_x0 + 0.01} { set side west }
+            if {$x1 >= $die_x1 - 0.01} { set side east }
+            if {$y1 >= $die_y1 - 0.01} { set side north }
+            if {$y0 <= $die_y0 + 0.01} { set side south }
+            if {$side ne $edge} {
+                fail "pin $name is on the [expr {$side eq {} ? {inside} : $side}] edge, not $edge"
+            }
+            if {[[$box getTechLayer] getName] ni $allowed} {
+                fail "pin $name on [[$box getTechLayer] getName], outside $signal_layer_low-$signal_layer_high"
+            }
+            if {[llength $x_range] && ($x0 < [lindex $x_range 0] || $x1 > [lindex $x_range 1])} {
+                fail [format "pin %s at x %.1f um, not just east of the column (%.1f to %.1f um)" $name $x0 {*}$x_range]
+            }
+            if {[llength $y_range] && ($y0 < [lindex $y_range 0] || $y1 > [lindex $y_range 1])} {
+                fail [format "pin %s at y %.1f um, outside channel 1 (%.1f to %.1f um)" $name $y0 {*}$y_range]
+            }
+        }
+    }
+}
+for {set group 0} {$group < [llength $groups] / 4} {incr group} {
+    if {![dict exists $matched_groups $group]} {
+        fail "no pin of [lindex $groups [expr {$group * 4 + 1}]]"
+    }
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failures in $def_file"
+    exit 1
+}
+puts "floorplan check: passed, $def_file"

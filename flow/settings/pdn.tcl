@@ -1,0 +1,14 @@
+# Power grid settings, in microns
+
+# Metal1 rails along the rows
+set rail_width 0.44
+
+# TopMetal1 stripes over the whole core, which are the block's supply pins
+set top_stripe_width 4.0
+set top_stripe_pitch 50.0
+set top_stripe_offset 20.0
+
+# Metal5 stripes across the SRAM strips, to reach their Metal4 supply pins
+set sram_stripe_width 2.0
+set sram_stripe_pitch 12.0
+set sram_stripe_offset 3.0

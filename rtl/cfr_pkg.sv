@@ -3,7 +3,7 @@
 package cfr_pkg;
 
   // Structure
-  localparam int GENERATORS   = 3;
+  localparam int GENERATORS   = 2;
   localparam int SAMPLE_DELAY = 54;
   localparam int PULSE_TAPS   = 64;
   localparam int PULSE_HALF   = 32;

@@ -16,7 +16,11 @@ from model import cfr_model as cm  # noqa: E402
 from model.arith import magnitude, pack, unpack  # noqa: E402
 from model.loop import record_fields  # noqa: E402
 
-GENERATORS = 3
+import re  # noqa: E402
+
+# The generator count is the RTL package's
+GENERATORS = int(re.search(r"localparam\s+int\s+GENERATORS\s*=\s*(\d+)",
+                           (ROOT / "rtl" / "cfr_pkg.sv").read_text()).group(1))
 HERE = pathlib.Path(__file__).resolve().parent
 SCRIPT = "tests/cases/make_cases.py"
 

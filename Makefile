@@ -110,3 +110,26 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.v $(STAMPS) $(REPORTS) $(EQ_DIR) $(BUILD)/times.txt
 
 FORCE:
+
+# Reference model and generated cases
+.PHONY: model-test cases-check function-check early-check ci
+model-test:
+	python3 -m unittest discover -s model
+
+cases-check:
+	rm -rf build/cases_check
+	python3 tests/cases/make_cases.py --out build/cases_check > build/cases_check.log
+	for run in $$(ls build/cases_check); do diff -rq tests/cases/$$run build/cases_check/$$run || exit 1; done
+	@echo "cases-check: the committed cases equal the generator's output"
+
+# Sign-off checks that need only the sources, then the constraints on the placed design
+SIGNOFF_CI := lock,design,bench,mutants
+function-check:
+	signoff run signoff/cfr.toml --only $(SIGNOFF_CI)
+
+early-check: $(BUILD)/placed.def
+	signoff run signoff/cfr.toml --early $(BUILD)/placed.def
+
+# Continuous integration, in about 20 minutes
+ci: model-test cases-check function-check ci-flow equivalence early-check
+	@echo "ci: 6 passed, 0 failed"

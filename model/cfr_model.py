@@ -97,7 +97,7 @@ class Pulse:
 
 
 class CfrModel:
-    def __init__(self, generators=3, clear_cycles=256, sweep_cycles=272):
+    def __init__(self, generators=2, clear_cycles=256, sweep_cycles=282):
         if not 2 <= generators <= 4:
             raise ValueError("generators must be 2 to 4")
         self.generators = generators

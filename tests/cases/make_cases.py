@@ -77,7 +77,7 @@ def xorshift(state):
 class Variant:
     """Model settings that the bench cannot pin down. Every run must come out the same under each."""
     clear_cycles: int = 256
-    sweep_cycles: int = 272
+    sweep_cycles: int = 282
     strobe_shift: int = 0
     wait_factor: float = 1.0
 
@@ -1212,14 +1212,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--quick", action="store_true", help="skip the model variants")
+    parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder for the run folders")
     arguments = parser.parse_args()
     for name in arguments.runs:
         result = build(name, VARIANTS[0])
         if not arguments.quick:
             for variant in VARIANTS[1:]:
                 compare(name, result, build(name, variant), variant)
-        folder = HERE / name
-        folder.mkdir(exist_ok=True)
+        folder = arguments.out / name
+        folder.mkdir(parents=True, exist_ok=True)
         write_file(folder / "core.hex", result["core"], 16)
         write_file(folder / "ring.hex", result["ring"], 16)
         write_file(folder / "output.hex", result["output"], 8)

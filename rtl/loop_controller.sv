@@ -404,7 +404,7 @@ module loop_controller (
         end
     end
 
-    // decision, step 3: bounds
+    // decision, step 3, bounds
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold_next <= 16'd0;

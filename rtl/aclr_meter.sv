@@ -23,6 +23,8 @@ module aclr_meter (
 );
 
     logic        meter_clk;
+    logic [7:1]  strobe_delay;
+    logic [7:1]  store_delay;
     logic        upper_channel;
     logic        take;
     logic        sample_upper;
@@ -154,31 +156,51 @@ module aclr_meter (
         return value;
     endfunction
 
+    // strobe along the pipeline
+    // Blocks already in the pipeline at a strobe belong to the finished channel, so the integrator restarts
+    // when the strobe reaches its stage, and the sum is stored once the last such block has been added.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobe_delay <= '0;
+            store_delay  <= '0;
+        end else begin
+            strobe_delay <= {strobe_delay[6:1], strobe};
+            store_delay  <= {store_delay[6:1], strobe && meter_enable};
+        end
+    end
+
     // clock gate
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (meter_enable || strobe),
+        .enable      (meter_enable || strobe || (|strobe_delay)),
         .test_enable (scan_en),
         .gated_clk   (meter_clk)
     );
 
     // channel and stored powers
     // A disabled meter stores nothing, so that a channel it did not measure is never taken as valid. The
-    // channel still alternates with every strobe.
+    // channel still alternates with every strobe. The store comes seven cycles after the strobe, when the
+    // channel has already switched, so it goes to the other one.
     always_ff @(posedge meter_clk or negedge rst_n) begin
         if (!rst_n) begin
             upper_channel <= 1'b0;
-            p_lower       <= 32'd0;
-            p_upper       <= 32'd0;
-            lower_valid   <= 1'b0;
-            upper_valid   <= 1'b0;
         end else if (strobe) begin
             upper_channel <= !upper_channel;
-            if (meter_enable && upper_channel) begin
+        end
+    end
+
+    always_ff @(posedge meter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p_lower     <= 32'd0;
+            p_upper     <= 32'd0;
+            lower_valid <= 1'b0;
+            upper_valid <= 1'b0;
+        end else if (store_delay[7]) begin
+            if (!upper_channel) begin
                 p_upper     <= power;
                 upper_valid <= 1'b1;
             end
-            if (meter_enable && !upper_channel) begin
+            if (upper_channel) begin
                 p_lower     <= power;
                 lower_valid <= 1'b1;
             end
@@ -231,7 +253,7 @@ module aclr_meter (
         if (!rst_n) begin
             product_valid <= 1'b0;
         end else begin
-            product_valid <= sample_valid && !strobe;
+            product_valid <= sample_valid;
         end
     end
 
@@ -253,7 +275,7 @@ module aclr_meter (
         if (!rst_n) begin
             shifted_valid <= 1'b0;
         end else begin
-            shifted_valid <= product_valid && !strobe;
+            shifted_valid <= product_valid;
         end
     end
 
@@ -272,11 +294,11 @@ module aclr_meter (
             integral_i <= 21'd0;
             integral_q <= 21'd0;
             dump_ready <= 1'b0;
-        end else if (strobe) begin
+        end else if (strobe_delay[2]) begin
             dump_count <= 4'd0;
             integral_i <= 21'd0;
             integral_q <= 21'd0;
-            dump_ready <= 1'b0;
+            dump_ready <= shifted_valid && (dump_count == 4'd15);
         end else begin
             dump_ready <= shifted_valid && (dump_count == 4'd15);
             if (shifted_valid) begin
@@ -313,10 +335,10 @@ module aclr_meter (
             square_first <= 1'b0;
             energy_valid <= 1'b0;
         end else begin
-            dump_second  <= dump_ready && !strobe;
-            square_valid <= (dump_ready || dump_second) && !strobe;
+            dump_second  <= dump_ready;
+            square_valid <= dump_ready || dump_second;
             square_first <= dump_ready;
-            energy_valid <= square_valid && !square_first && !strobe;
+            energy_valid <= square_valid && !square_first;
         end
     end
 
@@ -331,7 +353,7 @@ module aclr_meter (
     always_ff @(posedge meter_clk or negedge rst_n) begin
         if (!rst_n) begin
             power <= 32'd0;
-        end else if (strobe) begin
+        end else if (strobe_delay[7]) begin
             power <= 32'd0;
         end else if (energy_valid) begin
             power <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];

@@ -574,6 +574,27 @@ def run_peaks(run):
         run.read_log(range(3))
     assert record_fields(run.model.records[-1])["dropped"] == 255
 
+    # Small peaks between zeros, where the normalization shifts by up to 16. With T = 0 the leading one of m
+    # takes every position, and with T = 90 the ratio spreads over its range for magnitudes of 100 to 1000.
+    def isolated(magnitudes):
+        stream = []
+        for index, mag in enumerate(magnitudes):
+            angle = 0.7 + 0.05 * (index % 4)
+            stream += [pack(round(mag * math.cos(angle)), round(mag * math.sin(angle)))] + [pack(0, 0)] * 69
+        return stream
+
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.THRESHOLD, 0)])
+    small = [1, 2, 3] + [(1 << bit) + (1 << bit >> 2) + bit for bit in range(2, 16)]
+    run.samples([pack(0, 0)] * 60 + isolated(small))
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.THRESHOLD, 90)])
+    run.samples(isolated([100, 128, 131, 150, 180, 200, 255, 256, 300, 511, 512, 1000]))
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.PEAKS, cm.PEAKS_DROPPED, cm.P_IN):
+            run.read(address)
+
 
 def run_saturation(run):
     rng = np.random.default_rng(14)
@@ -908,6 +929,26 @@ def run_loop_aclr(run):
     assert all(field["aclr_over"] for field in fields[1:]), fields
     assert thresholds[-2:] == [9000] * 2 and all(b >= a for a, b in zip(thresholds, thresholds[1:])), thresholds
 
+    # A whole block of 16 output samples that ends a few samples before a strobe in traffic belongs to the
+    # finished channel, and the next channel gets none of it. The block is a tone between zeros, so that
+    # the outcome does not hang on the strobe's exact sample.
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CTRL, CTRL_METER)])
+    tone = complex_words(12000 * np.cos(2 * np.pi * frequency * np.arange(16)) + 0j)
+    # The tone fills the fifth block after a quiet strobe, and leaves the meter with input sample `last`
+    lead = 4 * 16 - cm.OUTPUT_DELAY
+    last = lead + 15 + cm.OUTPUT_DELAY
+    for ahead in (3, 5, 7, 8, 9):
+        run.samples([pack(0, 0)] * 64)
+        run.strobe_quiet()
+        finished = run.model.meter.channel
+        run.samples([pack(0, 0)] * lead + tone + [pack(0, 0)] * (cm.OUTPUT_DELAY + 64), strobes=[last + ahead])
+        run.strobe_quiet()
+        assert run.model.meter.stored[finished] > 1000 and run.model.meter.stored[1 - finished] == 0
+        with run.ring_block():
+            run.read(cm.P_LOWER)
+            run.read(cm.P_UPPER)
+
 
 def run_loop_steps(run):
     rng = np.random.default_rng(19)
@@ -1036,6 +1077,18 @@ def run_core_reset(run):
             run.read(cm.T_MAX)
             run.write(cm.T_MIN, 4096)
     run.samples(ofdm(rng, 200, 3000))
+
+    # The input register still holds a large sample dropped in the reset, which must not count in the input
+    # power. Samples go on from the first cycle after the reset.
+    large = pack(-30000, 0)
+    run.reset_core_low()
+    run.samples([large] * 40)
+    run.reset_core_high()
+    run.samples([large] * 3 + ofdm(rng, 1500, 3000))
+    run.strobe_quiet()
+    with run.ring_block():
+        for address in (cm.P_IN, cm.STATUS, cm.MEASURED):
+            run.read(address)
 
 
 def run_ring_reset(run):

@@ -38,7 +38,7 @@ Plan review
      - medium
      - Pulse read data is captured in the cycle after each generator read, whatever the sample enable. Ring
        accesses use the other cycles.
-     - ``ring``: pulse-table reads in valid gaps while pulses play, output compared with the model.
+     - ``pulse_bank``: pulse-table reads in valid gaps while pulses play, output compared with the model.
    * - R4
      - The histogram bank swap splits updates in flight. A same-bin sample after the swap is forwarded the old
        bank's count and writes it into the cleared bank, the controller reads the old bank before its last
@@ -46,7 +46,7 @@ Plan review
      - high
      - Each sample in flight carries its bank, forwarding needs bank and bin to match, the sweep starts once the
        pipeline drains, and a strobe during the sweep is ignored and flagged.
-     - ``strobe``: same-bin samples straddling a strobe back-to-back and one apart, a strobe during the sweep,
+     - ``histogram``: same-bin samples straddling a strobe back-to-back and one apart, a strobe during the sweep,
        counts compared with the model.
    * - R5
      - The pulse bank swap at a strobe cuts live pulses in two, selects a never-written bank at every other
@@ -54,7 +54,7 @@ Plan review
      - medium
      - The bank changes at the first strobe after a commit bit, each generator latches its bank at allocation,
        and a ring write to a bank that a busy generator holds is refused.
-     - ``commit``: a commit with pulses in flight, and a write to a held bank refused with its status.
+     - ``pulse_bank``: a commit with pulses in flight, and a write to a held bank refused with its status.
    * - R6
      - With every datapath register on the sample enable but ``m_axis_tvalid`` a fixed delay of the input valid,
        each valid gap duplicates one output and drops another. After a core reset stale delay-line words leave.
@@ -125,15 +125,17 @@ Second review
      - high
      - Each reset is synchronized in assertion as well as release. The second synchronizer stage blocks SRAM
        enables and bridge loads one cycle before the registers clear, and the reset-to-output paths are timed.
-     - ``ring_reset`` and ``core_reset``: a reset asserted just before the edge that loads a write, and during a
-       pulse-table write, followed by read-back of every word.
+     - ``ring_reset``: a ring reset asserted just before the edge that loads a write. ``reset_write``: core
+       resets during pulse-table writes, followed by read-back of the words. This run found that a write which
+       had reached the SRAM before the reset was reported REFUSED; such a write now reports OK.
    * - S2
      - With the meter alternating channels and one channel per decision, a lower channel 2 dB over the limit
        and an upper one 2 dB under make the loop step one way and back forever.
      - medium
      - The latest power of each channel is kept, and the larger is compared with the limit at every strobe. No
        ACLR decision is made until both channels have a measurement.
-     - ``loop``: the asymmetric case settles, compared with the model.
+     - ``loop_aclr``: the asymmetric case, both ways round, compared with the model, whose own test shows the
+       loop settling with the margin and cycling without it.
    * - S3
      - A read frame directly behind a write frame to the same node finds the one-request bridge busy, and is
        lost, overwrites the held payload, or returns too late.
@@ -145,7 +147,7 @@ Second review
      - A write's status would arrive after its frame had left the node, so a refused write looks completed.
      - high
      - The node latency of 12 ring cycles is derived from the slowest request, so every status is in the header.
-     - ``commit``: a refused write's status read from its header.
+     - ``pulse_bank``: a refused write's status read from its header.
    * - S5
      - After a core reset the bank select returns to bank 0, which may never have been written, and the next
        peak plays random SRAM contents.

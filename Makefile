@@ -16,7 +16,8 @@ space := $(subst ,, )
 rtl_dir := $(dir $(RTL_LIST))
 rtl_sources = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST)),$(if $(wildcard $(rtl_dir)$(file)),$(rtl_dir)$(file),$(file)))
 
-.PHONY: all synth floorplan scan pdn place grt picture check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts grt route final gds layout picture picture-layout \
+	check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
 all: grt picture check-floorplan
 
 # Each stage restarts only when the content of its inputs changes: a stamp holds their hashes and is
@@ -48,7 +49,15 @@ $(STAMPS)/pdn.hash: $(BUILD)/scan.def flow/pdn.tcl flow/settings/pdn.tcl $(setup
 	$(call stamp,$(PNR))
 $(STAMPS)/place.hash: $(BUILD)/pdn.def flow/place.tcl flow/settings/place.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-$(STAMPS)/grt.hash: $(BUILD)/placed.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/scan_stitch.hash: $(BUILD)/placed.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/cts.hash: $(BUILD)/stitched.def flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/grt.hash: $(BUILD)/cts.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/route.hash: $(BUILD)/grt.def flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/final.hash: $(BUILD)/routed.def flow/final.tcl flow/settings/route.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 
 run_stage = /usr/bin/time -f '$(1) %e s' -a -o $(BUILD)/times.txt $(call pnr_stage,$(1)) > $(BUILD)/$(1).log 2>&1 \
@@ -62,14 +71,35 @@ $(BUILD)/pdn.def: $(STAMPS)/pdn.hash
 	$(call run_stage,pdn)
 $(BUILD)/placed.def: $(STAMPS)/place.hash
 	$(call run_stage,place)
+$(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
+	$(call run_stage,scan_stitch)
+$(BUILD)/cts.def: $(STAMPS)/cts.hash
+	$(call run_stage,cts)
 $(BUILD)/grt.def: $(STAMPS)/grt.hash
 	$(call run_stage,grt)
+$(BUILD)/routed.def: $(STAMPS)/route.hash
+	$(call run_stage,route)
+$(BUILD)/final.def: $(STAMPS)/final.hash
+	$(call run_stage,final)
 
 floorplan: $(BUILD)/floorplan.def
 scan: $(BUILD)/scan.def
 pdn: $(BUILD)/pdn.def
 place: $(BUILD)/placed.def
+stitch: $(BUILD)/stitched.def
+cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
+route: $(BUILD)/routed.def
+final: $(BUILD)/final.def
+
+# Stream of the routed design with the layouts of the cells and SRAMs
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	/usr/bin/time -f 'gds %e s' -a -o $(BUILD)/times.txt klayout -b -r flow/gds.py -rd design_def=$< -rd view_list=$(BUILD)/final_views.txt -rd out_gds=$@ \
+		> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+gds: $(BUILD)/final.gds
+
+# Everything to the stream, with the picture of the routed design
+layout: gds picture-layout
 
 # Picture of the placed layout
 $(REPORTS)/placed.png: $(BUILD)/placed.def flow/picture.tcl
@@ -77,6 +107,13 @@ $(REPORTS)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/picture.log; exit 1; }
 picture: $(REPORTS)/placed.png
+
+# Small picture of the routed layout
+$(REPORTS)/routed.png: $(BUILD)/final.def flow/picture.tcl
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(BUILD)/picture_layout.log 2>&1 || { tail -20 $(BUILD)/picture_layout.log; exit 1; }
+picture-layout: $(REPORTS)/routed.png
 
 # Floorplan targets held against the placed design, and once against a broken case that must fail
 check-floorplan: $(BUILD)/placed.def
@@ -88,7 +125,7 @@ check-floorplan-bad:
 		> $(REPORTS)/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the broken floorplan passed"; exit 1; fi
 	@grep FAIL $(REPORTS)/check_floorplan_bad.log
-	@grep -q 'u_log.u_macro is R0' $(REPORTS)/check_floorplan_bad.log
+	@grep -q 'u_log.u_macro is MX' $(REPORTS)/check_floorplan_bad.log
 	@grep -q 'cell in_halo lies over macro u_delay' $(REPORTS)/check_floorplan_bad.log
 	@grep -q 'pin s_axis_tvalid is on the north edge' $(REPORTS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the broken floorplan failed on its three faults, as expected"
@@ -107,7 +144,8 @@ equivalence: $(BUILD)/placed.def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
 	cd $$(readlink -f $(EQ_DIR)) && /usr/bin/time -f 'equivalence %e s' $(EQCHECK) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.v $(STAMPS) $(REPORTS) $(EQ_DIR) $(BUILD)/times.txt
+	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/final_views.txt \
+		$(STAMPS) $(REPORTS) $(EQ_DIR) $(BUILD)/times.txt
 
 FORCE:
 
@@ -123,7 +161,7 @@ cases-check:
 	@echo "cases-check: the committed cases equal the generator's output"
 
 # Sign-off checks that need only the sources, then the constraints on the placed design
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 function-check:
 	signoff run signoff/cfr.toml --only $(SIGNOFF_CI)
 
@@ -133,3 +171,85 @@ early-check: $(BUILD)/placed.def
 # Continuous integration, in about 20 minutes
 ci: model-test cases-check function-check ci-flow equivalence early-check
 	@echo "ci: 6 passed, 0 failed"
+
+# Scan shift through every chain and a four-state run from an unknown start, both on the stitched
+# netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.
+.PHONY: scan-check scan-check-bad xsim-check xsim-check-bad
+SCAN_DIR := build/scan
+XSIM_DIR := build/xsim
+SCAN_DEF ?= $(BUILD)/stitched.def
+SCAN_NETLIST ?= $(SCAN_DIR)/stitched.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
+XSIM_NETLIST ?= $(SCAN_NETLIST)
+
+kit_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+sram_models := $(addprefix $(kit_models)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+cell_models := $(addprefix $(kit_models)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+$(SCAN_DIR)/stitched.v: $(SCAN_DEF) tests/scan/write_netlist.tcl $(setup_inputs)
+	@mkdir -p $(SCAN_DIR)
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(PNR) tests/scan/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
+		|| { tail -20 $(SCAN_DIR)/write_netlist.log; exit 1; }
+
+# Cell models from the Liberty functions, with registers that update as RTL ones do. The clock gate has
+# no function there, so the bench's own model of it joins them.
+$(SCAN_DIR)/cells.v: $(firstword $(SLOW_LIBS))
+	@mkdir -p $(SCAN_DIR)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(SCAN_DIR)/cells.log 2>&1 \
+		|| { tail -20 $(SCAN_DIR)/cells.log; exit 1; }
+
+# Chain lengths from the report, held against the netlist, then the shift: $(1) netlist, $(2) folder
+scan_shift = mkdir -p $(2) && python3 tests/scan/chain_lengths.py --report $(SCAN_CHAINS) --netlist $(1) --out $(2)/lengths.args \
+	&& printf '%s\n' +define+FUNCTIONAL $(SCAN_DIR)/cells.v tb/cells/sg13g2_slgcp_1.v $(sram_models) $(1) \
+		tests/scan/scan_shift_tb.sv > $(2)/files.f \
+	&& /usr/bin/time -f 'simulation %e s' -o $(2)/time.txt $(call SIM,$(2)/files.f,scan_shift_tb) -f $(2)/lengths.args \
+		> $(2)/sim.log 2>&1 \
+	&& grep -q '^SCAN PASS' $(2)/sim.log
+
+scan-check: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_DIR)/check
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)/check) \
+		|| { tail -25 $(SCAN_DIR)/check/sim.log; echo "scan-check: FAIL on $(SCAN_NETLIST)"; exit 1; }
+	@tail -9 $(SCAN_DIR)/check/sim.log
+	@cat $(SCAN_DIR)/check/time.txt
+
+# The inputs of chains 0 and 1 swapped in a copy of the netlist: both chains, and only they, must fail
+scan-check-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_DIR)/bad && mkdir -p $(SCAN_DIR)/bad
+	sed -e 's/(scan_in\[0\])/(scan_in_swapped)/g' -e 's/(scan_in\[1\])/(scan_in[0])/g' -e 's/(scan_in_swapped)/(scan_in[1])/g' \
+		$(SCAN_NETLIST) > $(SCAN_DIR)/bad/swapped.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_DIR)/bad/swapped.v; then echo "scan-check-bad: the swap changed nothing"; exit 1; fi
+	@if $(call scan_shift,$(SCAN_DIR)/bad/swapped.v,$(SCAN_DIR)/bad); then \
+		echo "scan-check-bad: the swapped chains passed"; exit 1; fi
+	@grep -q '^SCAN FAIL' $(SCAN_DIR)/bad/sim.log \
+		|| { tail -20 $(SCAN_DIR)/bad/sim.log; echo "scan-check-bad: the run ended without a verdict"; exit 1; }
+	@grep -q '^chain 0: shift cycle' $(SCAN_DIR)/bad/sim.log && grep -q '^chain 1: shift cycle' $(SCAN_DIR)/bad/sim.log \
+		&& ! grep -q '^chain [2-7]: shift cycle' $(SCAN_DIR)/bad/sim.log \
+		|| { tail -20 $(SCAN_DIR)/bad/sim.log; echo "scan-check-bad: the failures are not at chains 0 and 1 alone"; exit 1; }
+	@grep '^SCAN FAIL' $(SCAN_DIR)/bad/sim.log
+	@echo "scan-check-bad: the swapped chains failed at chains 0 and 1, as expected"
+
+# Four-state run with the kit's cell models, from an unknown start: $(1) netlist, $(2) folder
+xsim_run = mkdir -p $(2) && printf '%s\n' +define+FUNCTIONAL $(cell_models) $(sram_models) $(1) tests/xsim/xsim_tb.sv > $(2)/files.f \
+	&& /usr/bin/time -f 'simulation %e s' -o $(2)/time.txt $(call SIM,$(2)/files.f,xsim_tb) $(SIM_NO_TIMING) > $(2)/sim.log 2>&1 \
+	&& grep -q '^XSIM PASS' $(2)/sim.log
+
+xsim-check: $(XSIM_NETLIST)
+	@rm -rf $(XSIM_DIR)/check
+	@$(call xsim_run,$(XSIM_NETLIST),$(XSIM_DIR)/check) \
+		|| { tail -25 $(XSIM_DIR)/check/sim.log; echo "xsim-check: FAIL on $(XSIM_NETLIST)"; exit 1; }
+	@tail -3 $(XSIM_DIR)/check/sim.log
+	@cat $(XSIM_DIR)/check/time.txt
+
+# The output warm-up counter's first bit without its reset, in a copy of the netlist. It counts on from
+# an unknown value, so m_axis_tvalid must go unknown.
+xsim-check-bad: $(XSIM_NETLIST)
+	@rm -rf $(XSIM_DIR)/bad && mkdir -p $(XSIM_DIR)/bad
+	python3 tests/xsim/tie_reset.py --netlist $(XSIM_NETLIST) --register 'warmup[0]' --out $(XSIM_DIR)/bad/tied.v
+	@if $(call xsim_run,$(XSIM_DIR)/bad/tied.v,$(XSIM_DIR)/bad); then \
+		echo "xsim-check-bad: the netlist with the reset tied off passed"; exit 1; fi
+	@grep -q '^XSIM FAIL' $(XSIM_DIR)/bad/sim.log && grep -q 'm_axis_tvalid is x' $(XSIM_DIR)/bad/sim.log \
+		|| { tail -20 $(XSIM_DIR)/bad/sim.log; echo "xsim-check-bad: the run did not fail on an unknown m_axis_tvalid"; exit 1; }
+	@grep '^XSIM FAIL' $(XSIM_DIR)/bad/sim.log
+	@echo "xsim-check-bad: the netlist with the reset tied off failed on an unknown m_axis_tvalid, as expected"

@@ -8,4 +8,4 @@ foreach lef $cell_lefs {
 read_def $env(PICTURE_DEF)
 
 
-save_image -width 1600 $env(PICTURE_PNG)
+save_image -width [expr {[info exists env(PICTURE_WIDTH)] ? $env(PICTURE_WIDTH) : 1600}] $env(PICTURE_PNG)

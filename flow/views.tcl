@@ -11,7 +11,14 @@ proc kit_view {kind library file} {
 set tech_lef [kit_view lef sg13g2_stdcell sg13g2_tech.lef]
 set cell_lefs [list [kit_view lef sg13g2_stdcell sg13g2_stdcell.lef]]
 set slow_libs [list [kit_view lib sg13g2_stdcell sg13g2_stdcell_slow_1p08V_125C.lib]]
+set fast_libs [list [kit_view lib sg13g2_stdcell sg13g2_stdcell_fast_1p32V_m40C.lib]]
+set cell_gds [list [kit_view gds sg13g2_stdcell sg13g2_stdcell.gds]]
 foreach master $sram_masters {
     lappend cell_lefs [kit_view lef sg13g2_sram $master.lef]
     lappend slow_libs [kit_view lib sg13g2_sram ${master}_slow_1p08V_125C.lib]
+    lappend fast_libs [kit_view lib sg13g2_sram ${master}_fast_1p32V_m55C.lib]
+    lappend cell_gds [kit_view gds sg13g2_sram $master.gds]
 }
+
+# Layer map of the stream
+set layer_map $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map

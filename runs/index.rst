@@ -2,8 +2,9 @@ Runs
 ====
 
 One line per run that decided something. Slack is at the slow corner with 5% derates and the setup
-uncertainty; hold before the clock tree is with ideal clocks and is not judged. Area is standard-cell area
-without fill. Each run's record is the file named in the first column.
+uncertainty; hold before the clock tree is with ideal clocks and is not judged. From the clock tree on,
+hold is the worst of the slow and fast corners. Area is standard-cell area without fill. Each run's
+record is the file named in the first column.
 
 ================================ ========= ================ ========= ========= ========== ======== ======== ============
 Run                              Commit    Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow DRC      Area (um2)
@@ -11,4 +12,8 @@ Run                              Commit    Stage reached    WNS (ns)  TNS (ns)  
 ``001_sizing`` (G = 3)           e780873   synthesis        n/a       n/a       n/a        n/a      n/a      497,580
 ``001_sizing`` (G = 2)           e780873   synthesis        n/a       n/a       n/a        n/a      n/a      445,595     
 ``002_first_placement`` (G = 3)  e780873   global route     -0.095    -0.095    -0.686     0        n/a      588,887
+``010_six_sram_floorplan``       bac21c8   global route     0.730     0.000     0.037      7        n/a      n/a
+``011_scan_and_clock_tree``      bac21c8   clock tree       0.693     0.000     0.100      n/a      n/a      540,709
+``012_route_to_gds``             bac21c8   stream           0.664     0.000     0.074      18       0        542,217
+``013_signoff_layout``           bac21c8   sign-off         0.623     0.000     0.066      18       0        542,217
 ================================ ========= ================ ========= ========= ========== ======== ======== ============

@@ -6,22 +6,24 @@ set core_height 1150.0
 set core_margin 10.0
 
 # The strip between the die's west edge and the column is the only way past the column for north-south
-# wires besides the observation channel. Without it the channels' overflow at global route tripled.
-set core_margin_west 10.0
+# wires besides the observation channel. Without it the channels' overflow at global route tripled. At
+# 10 um the nets between channel 3 and the north band overfilled it once the clock tree and the timing
+# repair stood, so it is 40 um wide.
+set core_margin_west 40.0
 
 # SRAM column against the west edge, listed from the south edge up.
 # Each entry is an instance pattern, the macro, its orientation and the space above it.
-# R0 has its pins on the south edge, MX on the north edge.
+# R0 has its pins on the south edge, MX on the north edge. With two generators there are six SRAMs,
+# and the two histogram banks face each other across channel 3.
 set column_gap_back_to_back 6.0
 set channel_width 80.0
 set macro_column {
     {u_delay.*             RM_IHPSG13_2P_256x32_c2_bm_bist MX channel}
     {u_gen?0?.u_pulse.*  RM_IHPSG13_1P_64x64_c2_bm_bist  R0 back}
     {u_gen?1?.u_pulse.*  RM_IHPSG13_1P_64x64_c2_bm_bist  MX channel}
-    {u_gen?2?.u_pulse.*  RM_IHPSG13_1P_64x64_c2_bm_bist  R0 back}
-    {u_log.*               RM_IHPSG13_1P_64x64_c2_bm_bist  MX channel}
-    {u_hist0.*             RM_IHPSG13_2P_256x32_c2_bm_bist R0 back}
-    {u_hist1.*             RM_IHPSG13_2P_256x32_c2_bm_bist MX top}
+    {u_log.*               RM_IHPSG13_1P_64x64_c2_bm_bist  R0 back}
+    {u_hist0.*             RM_IHPSG13_2P_256x32_c2_bm_bist MX channel}
+    {u_hist1.*             RM_IHPSG13_2P_256x32_c2_bm_bist R0 top}
 }
 
 # Keep-out around each macro

@@ -20,3 +20,8 @@ EQ_JOB := tools/eqcheck_job.yaml
 EQCHECK := eqcheck --config job.yaml
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# Simulation: a four-state run of the file list $(1) with the top $(2), which ends non-zero on a failed check
+SIM = poppy sim --threads 4 --timescale 1ns/1ps --seed 1 -f $(1) --top $(2)
+# The kit's cell models run without their timing
+SIM_NO_TIMING := -nospecify

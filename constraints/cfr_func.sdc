@@ -58,12 +58,26 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Scan chains
-# Chains 0 to 6 hold the clk registers and chain 7 the ring_clk registers. The chain ports stand still in
-# functional operation, so they get the whole period.
-set_input_delay {*}$core 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$ring 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$ring 0.0 [get_ports scan_out[7]]
+# Chains 0 to 6 hold the clk registers and chain 7 the ring_clk registers. The chain ports carry no data in
+# functional operation; they get the sample ports' budget.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 2.7 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 2.7 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 2.7 [get_ports scan_in[7]]
+set_input_delay {*}$ring -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$ring -max 2.7 [get_ports scan_out[7]]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_out[7]]
+
+# Test mode
+# Functional operation holds test_mode low. The layout flow reads this file without the sign-off's mode
+# variable and leaves test_mode free, so that its timing repair also covers the reset bypass that test_mode
+# opens for the tester.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # Test controls
 # scan_en and test_mode follow no clock: the tester changes scan_en only between shift and capture, and

@@ -1,5 +1,5 @@
 # Sign-off configuration of the cfr level, base revision
-include = "signoff/cfr.limits.toml"
+include = ["signoff/cfr.limits.toml", "signoff/cfr_feeds.toml"]
 design = "design.json"
 
 [files]
@@ -37,7 +37,40 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is sampled by its own clock through a reset synchronizer"
 
+# Crossings between clk and ring_clk, all inside the ring bridge
 [[crossing]]
-scheme = "static"
-from = ["test_mode"]
-reason = "held low in functional mode and high in test; it only bypasses the reset synchronizers"
+scheme = "synchroniser"
+from = ["u_ring_bridge.request_toggle", "u_ring_bridge.acknowledge_toggle"]
+reason = "toggle handshake of the ring bridge, each toggle into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_ring_bridge.u_ring_side_reset.stage2"]
+reason = "the bridge is reset only when both domains are; each domain's reset state reaches the other through a reset synchronizer, asserted asynchronously and released in the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.payload_write", "u_ring_bridge.payload_address", "u_ring_bridge.payload_write_data"]
+reason = "request payload, held stable while the request toggle is in flight and taken on the core side only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response_status", "u_ring_bridge.response_read_data"]
+reason = "response, held stable after the acknowledge toggles and taken on the ring side only when the synchronized acknowledge changes"
+
+# scan ports in functional mode
+# They carry no data outside shift, where the tester budgets apply; here they get the sample ports' budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.7]
+
+# outline frozen with the RTL: die 1380.0 x 1171.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 1617100

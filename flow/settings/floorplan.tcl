@@ -1,7 +1,7 @@
 # Floorplan settings
 
 # Outline in microns; the rows snap the core to whole sites and rows
-set core_width 1500.0
+set core_width 1330.0
 set core_height 1150.0
 set core_margin 10.0
 

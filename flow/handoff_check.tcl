@@ -1,0 +1,212 @@
+# Hand-off views against the routed design, with a line on each view
+
+source [file join [file dirname [file normalize [info script]]] views.tcl]
+set handoff_dir $env(HANDOFF_DIR)
+set build_dir $env(FLOW_BUILD)
+set def_file $build_dir/final.def
+set corners {slow typ fast}
+
+set failures 0
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+proc read_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+proc name_differences {expected found} {
+    set differences {}
+    set missing [lmap name $expected { if {$name in $found} continue; set name }]
+    set extra [lmap name $found { if {$name in $expected} continue; set name }]
+    set repeated [expr {[llength $found] - [llength [lsort -unique $found]]}]
+    if {[llength $missing]} { lappend differences "lacks [join $missing {, }]" }
+    if {[llength $extra]} { lappend differences "adds [join $extra {, }]" }
+    if {$repeated} { lappend differences "repeats $repeated names" }
+    join $differences "; "
+}
+proc same_file {copy original} {
+    expr {[catch {exec cmp -s $copy $original}] == 0}
+}
+
+# Every view is there
+set views [list cfr.gds cfr.v cfr.lef cfr_func.sdc cfr_shift.sdc cfr_pins.txt]
+foreach corner $corners {
+    lappend views cfr_$corner.lib cfr_$corner.spef
+}
+foreach view $views {
+    if {![file exists $handoff_dir/$view] || [file size $handoff_dir/$view] == 0} {
+        fail "$view is missing or empty"
+        puts "handoff check: $failures failures in $handoff_dir"
+        exit 1
+    }
+}
+
+# Die and pins of the routed DEF
+set handle [open $def_file]
+set def_pins {}
+set in_pins 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+        set def_width [expr {($x1 - $x0) / 1000.0}]
+        set def_height [expr {($y1 - $y0) / 1000.0}]
+    } elseif {[regexp {^PINS (\d+)} $line -> def_pin_count]} {
+        set in_pins 1
+    } elseif {$in_pins && [regexp {^END PINS} $line]} {
+        break
+    } elseif {$in_pins && [regexp {^\s+- (\S+) \+ NET} $line -> name]} {
+        lappend def_pins [string map {\\ {}} $name]
+    }
+}
+close $handle
+if {![info exists def_width] || ![info exists def_pin_count]} {
+    fail "no die area or pin list in $def_file"
+    exit 1
+}
+if {[llength $def_pins] != $def_pin_count} {
+    fail "$def_file announces $def_pin_count pins and lists [llength $def_pins]"
+}
+
+# Abstract
+read_lef $tech_lef
+read_lef $handoff_dir/cfr.lef
+set master [[ord::get_db] findMaster cfr]
+if {$master eq "NULL"} {
+    fail "cfr.lef holds no macro cfr"
+    exit 1
+}
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+if {abs($width - $def_width) > 0.0005 || abs($height - $def_height) > 0.0005} {
+    fail "cfr.lef is $width x $height um, the die $def_width x $def_height um"
+}
+set lef_pins {}
+set signal_pins {}
+foreach mterm [$master getMTerms] {
+    lappend lef_pins [$mterm getName]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        lappend signal_pins [$mterm getName]
+    }
+}
+set differences [name_differences $def_pins $lef_pins]
+if {$differences ne ""} {
+    fail "cfr.lef pins: $differences"
+}
+set obstructed [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+puts [format "cfr.lef: block cfr %.1f x %.1f um, %d pins (%d signal), obstructions on %s" \
+    $width $height [llength $lef_pins] [llength $signal_pins] [join $obstructed ", "]]
+
+# Timing views, each read by the timer
+# Each corner's view must carry its own libraries' voltage and temperature.
+set conditions {slow {1.08 125} typ {1.20 25} fast {1.32 -40}}
+foreach corner $corners {
+    set lib_file $handoff_dir/cfr_$corner.lib
+    if {[catch {read_liberty $lib_file} message]} {
+        fail "cfr_$corner.lib cannot be read: $message"
+        continue
+    }
+    set cell [get_lib_cells -quiet cfr_$corner/cfr]
+    if {![llength $cell]} {
+        fail "cfr_$corner.lib has no cell cfr in a library cfr_$corner"
+        continue
+    }
+    set lib_pins [lmap pin [get_lib_pins -quiet cfr_$corner/cfr/*] { if {[$pin is_bus]} continue; get_name $pin }]
+    set differences [name_differences $signal_pins $lib_pins]
+    if {$differences ne ""} {
+        fail "cfr_$corner.lib pins: $differences"
+    }
+    set text [read_text $lib_file]
+    if {![regexp {nom_voltage : ([-0-9.]+)} $text -> voltage] || ![regexp {nom_temperature : ([-0-9.]+)} $text -> temperature]} {
+        fail "cfr_$corner.lib states no voltage or temperature"
+        continue
+    }
+    lassign [dict get $conditions $corner] want_voltage want_temperature
+    if {$voltage != $want_voltage || $temperature != $want_temperature} {
+        fail "cfr_$corner.lib is at $voltage V $temperature C, the $corner corner at $want_voltage V $want_temperature C"
+    }
+    set arcs {}
+    foreach kind {setup_rising hold_rising rising_edge} {
+        lappend arcs [regexp -all "timing_type : $kind\\M" $text]
+    }
+    puts [format "cfr_%s.lib: cell cfr, %d pins, %.2f V %g C, %d setup, %d hold and %d clock-to-output arcs" \
+        $corner [llength $lib_pins] $voltage $temperature {*}$arcs]
+}
+
+# Parasitics
+foreach corner $corners {
+    set text [read_text $handoff_dir/cfr_$corner.spef]
+    set nets [regexp -all -line {^\*D_NET } $text]
+    if {![regexp -line {^\*DESIGN "cfr"} $text] || !$nets} {
+        fail "cfr_$corner.spef is not the parasitics of cfr"
+        continue
+    }
+    set total 0.0
+    foreach {-> capacitance} [regexp -all -inline -line {^\*D_NET \S+ ([0-9.eE+-]+)} $text] {
+        set total [expr {$total + $capacitance}]
+    }
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        fail "cfr_$corner.spef gives capacitance in a unit other than 1 pF"
+    }
+    puts [format "cfr_%s.spef: design cfr, %d nets, %.1f pF in all" $corner $nets $total]
+}
+
+# Copies of the layout, the netlist and the constraints
+if {![same_file $handoff_dir/cfr.gds $build_dir/final.gds]} {
+    fail "cfr.gds differs from $build_dir/final.gds"
+}
+puts [format "cfr.gds: %.1f MB, the routed stream" [expr {[file size $handoff_dir/cfr.gds] / 1e6}]]
+
+if {![same_file $handoff_dir/cfr.v $build_dir/final.v]} {
+    fail "cfr.v differs from $build_dir/final.v"
+}
+set text [read_text $handoff_dir/cfr.v]
+set modules [regexp -all -inline -line {^module (\S+)} $text]
+set instances [regexp -all -line {^\s*(sg13g2_|RM_IHPSG13_)\w+\s+\S+\s*\(} $text]
+if {[lindex $modules 1] ne "cfr"} {
+    fail "cfr.v holds no module cfr"
+}
+puts [format "cfr.v: module %s, %d instances of cells and SRAMs with the fill, the routed netlist" [lindex $modules 1] $instances]
+
+foreach mode {func shift} {
+    if {![same_file $handoff_dir/cfr_$mode.sdc constraints/cfr_$mode.sdc]} {
+        fail "cfr_$mode.sdc differs from constraints/cfr_$mode.sdc"
+    }
+    set clocks [lmap {-> period name} [regexp -all -inline -line {^create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]} \
+        [read_text $handoff_dir/cfr_$mode.sdc]] { string cat $name " " $period " ns" }]
+    puts "cfr_$mode.sdc: clocks [join $clocks {, }]"
+}
+
+# Pin order
+set order {}
+set edges {}
+set edge_length [dict create north $width south $width east $height west $height]
+foreach line [split [string trim [read_text $handoff_dir/cfr_pins.txt]] \n] {
+    if {[string match #* $line]} continue
+    if {[llength $line] != 4 || ![dict exists $edge_length [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+        fail "cfr_pins.txt: unread line '$line'"
+        continue
+    }
+    lassign $line name edge position layer
+    if {$position < 0 || $position > [dict get $edge_length $edge]} {
+        fail "cfr_pins.txt: $name at $position um lies beyond the $edge edge"
+    }
+    lappend order $name
+    dict lappend edges $edge $layer
+}
+set differences [name_differences $signal_pins $order]
+if {$differences ne ""} {
+    fail "cfr_pins.txt pins: $differences"
+}
+set counts [lmap edge {north east south west} {
+    if {![dict exists $edges $edge]} continue
+    format "%s %d on %s" $edge [llength [dict get $edges $edge]] [join [lsort -unique [dict get $edges $edge]] /]
+}]
+puts "cfr_pins.txt: [llength $order] signal pins, [join $counts {, }]"
+
+if {$failures} {
+    puts "handoff check: $failures failures in $handoff_dir"
+    exit 1
+}
+puts "handoff check: passed, [llength $views] views in $handoff_dir"

@@ -25,3 +25,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 SIM = poppy sim --threads 4 --timescale 1ns/1ps --seed 1 -f $(1) --top $(2)
 # The kit's cell models run without their timing
 SIM_NO_TIMING := -nospecify
+
+# Hand-off views: one layout session at four threads for the abstract and one for each corner. The timing
+# model leaves out the ring bridge's exceptions between the two clocks, which name registers with -to
+# (LPN-0006). Those paths are then timed between the closest edges of the two clocks, 2.5 ns apart in
+# place of the 7.5 ns bound, and get hold checks, so the model can only be stricter than the block.
+HANDOFF_PNR := laypnr --no-guess --allow LPN-0006 -no_init -no_splash -exit -threads 4

@@ -115,34 +115,34 @@ Registers
 
 Every register is 32 bits wide. Unused bits read as zero and ignore writes.
 
-========== =============== ====== =============== ==============================================================
-Address    Name            Access Reset           Fields
-========== =============== ====== =============== ==============================================================
-0x0000     ``ID``          RO     0x43465201      block identifier and revision
-0x0001     ``CTRL``        RW     0               0 enable, 1 loop_enable, 2 commit, 3 meter_enable
-0x0002     ``STATUS``      RO     0               0 bank_sel, 1 pulses_valid, 2 commit_pending,
-                                                  3 strobe_missed (write 1 to clear), 4 sweep_busy, 5 clear_busy
-0x0003     ``THRESHOLD``   RW     16384           15:0 T
-0x0004     ``GAIN``        RW     2048            11:0 G, Q1.11
-0x0005     ``T_MIN``       RW     4096            15:0
-0x0006     ``T_MAX``       RW     32767           15:0
-0x0007     ``G_MIN``       RW     0               11:0
-0x0008     ``G_MAX``       RW     4095            11:0
-0x0009     ``T_STEP_MAX``  RW     256             15:0
-0x000A     ``G_STEP``      RW     32              11:0
-0x000B     ``CCDF_PROB``   RW     7               15:0, probability times 65536
-0x000C     ``M_TARGET``    RW     160             7:0, bin
-0x000D     ``ACLR_LIMIT``  RW     0xFFFFFFFF      31:0
-0x000E     ``JUMP_SHIFT``  RW     2               3:0
-0x000F     ``NCO_FREQ``    RW     0x29AB          15:0, 20 MHz at 122.88 MSPS
-0x0010     ``PEAKS``       RO     0               qualified peaks since reset, saturating
-0x0011     ``PEAKS_DROPPED`` RO   0               peaks that found no idle generator, saturating
-0x0012     ``P_IN``        RO     0               input power of the last subframe
-0x0013     ``P_LOWER``     RO     0               latest lower-channel power
-0x0014     ``P_UPPER``     RO     0               latest upper-channel power
-0x0015     ``MEASURED``    RO     0               7:0 M, 31:16 subframe number
-0x0016     ``ACLR_MARGIN`` RW     2               3:0, margin below ACLR_LIMIT as a right shift
-========== =============== ====== =============== ==============================================================
+========== ================= ====== =============== ==============================================================
+Address    Name              Access Reset           Fields
+========== ================= ====== =============== ==============================================================
+0x0000     ``ID``            RO     0x43465201      block identifier and revision
+0x0001     ``CTRL``          RW     0               0 enable, 1 loop_enable, 2 commit, 3 meter_enable
+0x0002     ``STATUS``        RO     0               0 bank_sel, 1 pulses_valid, 2 commit_pending,
+                                                    3 strobe_missed (write 1 to clear), 4 sweep_busy, 5 clear_busy
+0x0003     ``THRESHOLD``     RW     16384           15:0 T
+0x0004     ``GAIN``          RW     2048            11:0 G, Q1.11
+0x0005     ``T_MIN``         RW     4096            15:0
+0x0006     ``T_MAX``         RW     32767           15:0
+0x0007     ``G_MIN``         RW     0               11:0
+0x0008     ``G_MAX``         RW     4095            11:0
+0x0009     ``T_STEP_MAX``    RW     256             15:0
+0x000A     ``G_STEP``        RW     32              11:0
+0x000B     ``CCDF_PROB``     RW     7               15:0, probability times 65536
+0x000C     ``M_TARGET``      RW     160             7:0, bin
+0x000D     ``ACLR_LIMIT``    RW     0xFFFFFFFF      31:0
+0x000E     ``JUMP_SHIFT``    RW     2               3:0
+0x000F     ``NCO_FREQ``      RW     0x29AB          15:0, 20 MHz at 122.88 MSPS
+0x0010     ``PEAKS``         RO     0               qualified peaks since reset, saturating
+0x0011     ``PEAKS_DROPPED`` RO     0               peaks that found no idle generator, saturating
+0x0012     ``P_IN``          RO     0               input power of the last subframe
+0x0013     ``P_LOWER``       RO     0               latest lower-channel power
+0x0014     ``P_UPPER``       RO     0               latest upper-channel power
+0x0015     ``MEASURED``      RO     0               7:0 M, 31:16 subframe number
+0x0016     ``ACLR_MARGIN``   RW     2               3:0, margin below ACLR_LIMIT as a right shift
+========== ================= ====== =============== ==============================================================
 
 Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``commit_pending``.
 ``STATUS.strobe_missed`` is sticky and is cleared by writing 1 to it. Writing any other ``STATUS`` bit has no

@@ -8,8 +8,8 @@ allocator hands each such peak to one of a few cancellation pulse generators, an
 generators' scaled 64-tap pulses is subtracted from the delayed signal. Once per 1 ms subframe a loop
 controller looks at the output's CCDF and adjacent-channel power and steps the threshold and the pulse gain.
 
-The block is built in IHP SG13G2 at 133 MHz. It holds about 30,500 cells and seven SRAMs in the base
-revision. A final revision adds a polar hard clipper with the same pins, macros and outline.
+The block is built in IHP SG13G2 at 133 MHz. It holds about 31,000 cells and six SRAMs in the base revision,
+with two pulse generators. A final revision adds a polar hard clipper with the same pins, macros and outline.
 
 How the interface looks from outside, register by register, is in the interface specification. The
 integration notes give the chip team what it needs to place and power the block.
@@ -287,8 +287,7 @@ Condition (first that holds)                    Step
 first accepted strobe after reset, or loop off  none, logged as skipped
 input power jumped                              none (hold)
 ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
-ACLR within the margin below its limit and M   none
-above ``M_TARGET``
+ACLR within its margin, M above ``M_TARGET``    none
 M above ``M_TARGET``                            T down by min((M - ``M_TARGET``) << 6, ``T_STEP_MAX``),
                                                 G up by ``G_STEP``
 M below ``M_TARGET``                            T up by min((``M_TARGET`` - M) << 6, ``T_STEP_MAX``)
@@ -313,16 +312,16 @@ record format is in the interface specification.
 Memories
 --------
 
-=================== ==================================== ==================================================
-Instance            Macro                                Use
-=================== ==================================== ==================================================
-``u_gen[k].u_pulse`` ``RM_IHPSG13_1P_64x64_c2_bm_bist``  pulse table of generator k, two taps per word,
-                                                         words 0 to 31 bank 0 and 32 to 63 bank 1
-``u_delay``         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  delay line, port A writes, port B reads
-``u_hist0``,        ``RM_IHPSG13_2P_256x32_c2_bm_bist``  histogram banks, port A reads, port B writes
+==================== ==================================== ==================================================
+Instance             Macro                                Use
+==================== ==================================== ==================================================
+``u_gen[k].u_pulse`` ``RM_IHPSG13_1P_64x64_c2_bm_bist``   pulse table of generator k, two taps per word,
+                                                          words 0 to 31 bank 0 and 32 to 63 bank 1
+``u_delay``          ``RM_IHPSG13_2P_256x32_c2_bm_bist``  delay line, port A writes, port B reads
+``u_hist0``,         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  histogram banks, port A reads, port B writes
 ``u_hist1``
-``u_log``           ``RM_IHPSG13_1P_64x64_c2_bm_bist``   one record per subframe, 64 subframes
-=================== ==================================== ==================================================
+``u_log``            ``RM_IHPSG13_1P_64x64_c2_bm_bist``   one record per subframe, 64 subframes
+==================== ==================================== ==================================================
 
 A pulse word holds tap 2j in bits 31:0 and tap 2j+1 in bits 63:32. Each tap is {4'b0, p_Q, 4'b0, p_I}. The
 macros' ``A_DLY`` and ``B_DLY`` are tied to 1, and their BIST inputs are tied off inside the wrappers
@@ -352,12 +351,12 @@ holds the address and data stable while the request is outstanding.
 Clocks, resets and crossings
 ----------------------------
 
-========== ========== ============================== =================
-Clock      Port       Functional                     Scan shift
-========== ========== ============================== =================
-``clk``    ``clk``    7.5 ns (133 MHz)               40 ns
-``ring_clk`` ``ring_clk`` 40 ns, asynchronous to ``clk`` 40 ns
-========== ========== ============================== =================
+============ ============ ================================ =================
+Clock        Port         Functional                       Scan shift
+============ ============ ================================ =================
+``clk``      ``clk``      7.5 ns (133 MHz)                 40 ns
+``ring_clk`` ``ring_clk`` 40 ns, asynchronous to ``clk``   40 ns
+============ ============ ================================ =================
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``. Each
 reset is sampled by its own clock through two stages, in assertion as well as release, and a third stage
@@ -399,42 +398,50 @@ until the chains are stitched.
 Floorplan
 ---------
 
-The SRAMs are long strips with every pin on one long edge: the single-port macro is 784 x 64 um and the
-two-port macro 703 x 137 um. They form one column against the west edge in back-to-back pairs, so that three
-channels carry all their pins.
+The SRAMs are long strips with every pin on one long edge: the single-port macro is 784.5 x 64.4 um and the
+two-port macro 702.8 x 137.0 um. They form one column against the west edge, in back-to-back pairs whose pin
+edges face each other across a channel, so that three channels carry all their pins.
 
 .. code-block:: text
 
     north:  ring pins, clocks, resets              obs_in
-    +--------------------------------+----+--------------------------------+
-    | ring node, bridge, registers,  |    |                                |
-    | loop controller, histogram RMW | o  |  ACLR meter                    |
-    | [u_hist1 2P, MX, pins up     ] | b  |                                |
-    | [u_hist0 2P, R0, pins down   ] | s  |  obs bank 1                    |
-    |  channel 3 (80 um)             |    |                                |
-    | [u_log   1P, MX, pins up     ] | c  |  cancel_sum, clipper slot      E
-    | [u_pulse2 1P, R0, pins down  ] | h  |  obs bank 2   output register  |
-    |  channel 2 (80 um)             | a  |                                |
-    | [u_pulse1 1P, MX, pins up    ] | n  |  generator multipliers         |
-    | [u_pulse0 1P, R0, pins down  ] | n  |  peak detector, allocator      |
-    W  channel 1: input register     | e  |                                |
-    | [u_delay 2P, MX, pins up     ] | l  |                                |
-    +--------------------------------+----+--------------------------------+
+    +----+--------------------------------+----+-------------------------------+
+    |    | ring node, bridge, registers,  |    |                               |
+    |    | loop controller                | o  |  ACLR meter                   |
+    |    | [u_hist1 2P, R0, pins down   ] | b  |                               |
+    |    |  channel 3                     | s  |  histogram read-modify-write  |
+    |  s | [u_hist0 2P, MX, pins up     ] |    |                               |
+    |  t | [u_log   1P, R0, pins down   ] | c  |  cancel_sum, clipper slot     E
+    |  r |  channel 2                     | h  |  output register              |
+    |  i | [u_pulse1 1P, MX, pins up    ] | a  |                               |
+    |  p | [u_pulse0 1P, R0, pins down  ] | n  |  generator multipliers        |
+    W    |  channel 1: input register     | n  |  peak detector, allocator     |
+    |    | [u_delay 2P, MX, pins up     ] | e  |                               |
+    +----+--------------------------------+-l--+-------------------------------+
     south:                         obs_out, scan ports
 
-Every net of a channel's two macros leaves it at its east mouth. Channel 2 carries about 212 nets and channel 3
-about 226, against about 190 usable horizontal tracks in 60 um, so each channel is 80 um wide. Over the strips
-only Metal5 is open, and it runs east-west, so no north-south signal can cross them. The observation bus
-therefore crosses the block just east of the column, where the generator multipliers sit. Its two register
-banks sit beside macro strips, the first about 440 um below the north edge and the second about 460 um above the
-south edge, so that the input budget (3.15 ns after uncertainty) and the output budget (3.85 ns) each cover
-about 450 um of wire. The west input pins sit at the west end of channel 1, beside the delay line's write port.
-The loop controller sits in the band above the column, beside the histogram banks that it reads, which keeps
-the east side below about 60% density in the base revision and 65% in the final one.
+Every net of a channel's two macros leaves it at its east mouth, so each channel is 80 um wide. The middle of
+each channel is blocked to placement, and a 15 um strip along each pin edge is left open for the read capture
+registers and the SRAM input drivers. Without the blockage the placer filled channels 2 and 3 with
+peak-detector logic, and one net detoured 1.5 mm round the column. Over the strips only Metal5 is open, and it
+runs east-west, so no north-south signal can cross them. The observation bus therefore crosses the block just
+east of the column, and a 40 um strip between the west edge and the column is the only other way past it. At
+10 um that strip overflowed with the nets between channel 3 and the band above the column.
 
-The first floorplan is a core of about 1,500 by 1,150 um. The outline is set from the base revision's routed
-design at 50% utilization (standard-cell area without fill over the core area less the macro area) and then
-frozen; the final revision lands near 54% in the same outline.
+The column stacks, from the south edge up, ``u_delay`` (137.0 um), channel 1 (82.3 um), ``u_pulse0`` and
+``u_pulse1`` back to back (64.4 + 7.5 + 64.4 um), channel 2 (83.1 um), ``u_log`` and ``u_hist0`` back to back
+(64.4 + 7.5 + 137.0 um), channel 3 (82.3 um) and ``u_hist1`` (137.0 um), 866.5 um in all. The band above it,
+283 um high, holds the ring node, the bridge, the register file and the loop controller beside the histogram
+banks that they read.
+
+The outline was derived from the routed base revision with the RTL of the freeze. Its standard cells,
+without fill, cover 540,214 um2, and the six macros 440,271 um2. At 50% utilization (standard-cell area over
+the core area less the macro area) the core needs 1,080,428 + 440,271 = 1,520,699 um2. The column and the band
+fix the core height at 1149.1 um, which gives a core width of 1323 um, rounded up to 1330 um. With the 40 um
+west strip and a 10 um margin elsewhere the die is 1380.0 x 1171.8 um, an aspect ratio of 1.18. The routed
+base revision lands at 49.7%, and the final revision, with about 8% more cells, near 53.6%.
+
+The outline, the pins and the macro placement are frozen with the RTL.
 
 Clock tree
 ----------
@@ -445,6 +452,11 @@ fed from a branch near the clock root, about 0.8 ns ahead of the register tree a
 most of the hold without hundreds of delay cells in the channels, and gives the same time to the read capture.
 The histogram's one-cycle increment path and every SRAM input path lose that time, and the register-to-SRAM
 paths have it to spare.
+
+The SRAM clock pins hang on a tree of their own, driven from a buffer at the clock port. On the routed base
+revision at the slow corner they are clocked 0.71 ns ahead of the mean of the ``clk`` registers, whose clock
+arrivals spread over 0.14 ns. The ``ring_clk`` tree is delayed to the ``clk`` tree's insertion delay, about
+1.4 ns, because scan shift runs both clocks together and times the bridge's registers across them.
 
 Power grid
 ----------
@@ -479,4 +491,14 @@ Static IR drop                             3% per rail at most
 Sizing
 ------
 
-The cell count at the first synthesis, and the generator count chosen from it, are recorded in the runs table.
+The first synthesis of the complete RTL gave 35,345 cells with three generators, 31,274 with two and 40,913
+with four, macros, buffers and ties included. Two generators come nearest the planned 30,500, so
+``GENERATORS`` is 2 and the block has six SRAMs (``runs/001_sizing.rst``). Each generator costs about 5,000
+cells.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen at the commit that the README names. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline, pins and macro placement stay as
+they are for the final revision.

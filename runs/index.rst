@@ -16,4 +16,6 @@ Run                              Commit    Stage reached    WNS (ns)  TNS (ns)  
 ``011_scan_and_clock_tree``      bac21c8   clock tree       0.693     0.000     0.100      n/a      n/a      540,709
 ``012_route_to_gds``             bac21c8   stream           0.664     0.000     0.074      18       0        542,217
 ``013_signoff_layout``           bac21c8   sign-off         0.623     0.000     0.066      18       0        542,217
+``014_first_full_signoff``       9229f88   full sign-off    0.623     0.000     0.066      18       0        542,217
+``015_frozen_outline``           bac21c8   full sign-off    0.409     0.000     0.056      5        0        539,543
 ================================ ========= ================ ========= ========= ========== ======== ======== ============

@@ -331,3 +331,9 @@ handoff-check-bad: $(handoff_views)
 	@grep -q 'FAIL cfr_fast.lib is at 1.08 V 125.0 C' $(HANDOFF_SCRATCH)/check_bad.log
 	@grep -q 'FAIL cfr_pins.txt pins: lacks rst_n$$' $(HANDOFF_SCRATCH)/check_bad.log
 	@echo "handoff-check-bad: the broken views failed on their three faults, as expected"
+
+# Small pictures for the README and the run records, from the flow's full-size ones
+.PHONY: doc-pictures
+doc-pictures: $(REPORTS)/routed.png $(REPORTS)/placed.png
+	convert $(REPORTS)/routed.png -resize 480x -colors 64 -strip doc/images/layout.png
+	convert $(REPORTS)/placed.png -resize 480x -colors 64 -strip runs/images/015_placed.png

@@ -6,6 +6,10 @@ swap, power grid, timing-driven global placement, detailed placement and global 
 7.5 ns with 5% derates and 0.25 ns of setup uncertainty at the slow corner. The whole run took 26 s on
 8 threads.
 
+.. image:: images/002_placed.png
+   :width: 480
+   :alt: First placement, three generators and seven SRAMs
+
 =================================== ==================================
 Figure                              Value
 =================================== ==================================

@@ -7,6 +7,10 @@ used 1330 um (derivation in the block specification, section Floorplan). The lay
 ``make layout`` in 42 s on 8 threads, from commit ``bac21c8``'s RTL, and the whole sign-off then ran with
 ``--record`` in 13.4 minutes.
 
+.. image:: images/015_placed.png
+   :width: 480
+   :alt: Placement in the frozen outline
+
 ============================================ =============== ===============
 Figure                                       Run 012/014     Run 015
 ============================================ =============== ===============

@@ -50,9 +50,16 @@ low. After the reset the first accepted sample is x[0], and the first output tra
 transfers x[0] to x[51] therefore produce no output transfer.
 
 ``sf_strobe`` is a one-cycle pulse. It is accepted unless a histogram sweep or the clear pass after a reset is
-still running, in which case it is ignored and ``STATUS.strobe_missed`` is set. A sweep takes about 270 cycles
-after the strobe, so strobes must be at least that far apart. The subframe ends at the strobe: every output
-transfer before the strobe's cycle counts in the old subframe.
+still running, in which case it is ignored and ``STATUS.strobe_missed`` is set. A strobe is accepted when it
+comes at least 282 cycles after the last accepted one. A strobe in the first 255 cycles after the core reset
+ends, counting the first cycle out of reset as one, is ignored. The
+loop's step, the log record and ``MEASURED`` are updated 282 cycles after an accepted strobe.
+
+The subframe ends at the strobe. An output transfer that appears on ``m_axis`` no later than the cycle after
+the strobe counts in the old subframe's histogram, sample count and adjacent-channel power, and a later one in
+the new subframe. Input power counts an input sample in the subframe in which the third input sample after it
+is accepted, so with the input idle around a strobe after x[m], ``P_IN`` of the closing subframe ends with
+x[m-3].
 
 ``obs_out_valid`` and ``obs_out_data`` repeat ``obs_in_valid`` and ``obs_in_data`` two cycles later. During a
 core reset ``obs_out_valid`` is low.
@@ -162,7 +169,8 @@ Address                                  Access Content
 0x2000 + 2 r + h                         RO     log record r (0 to 63), half h (0 bits 31:0, 1 bits 63:32)
 ======================================== ====== ===============================================================
 
-Generator numbers at or above ``GENERATORS`` are not mapped. Tap writes change only the 32 bits of the tap. A
+The block has two generators (``GENERATORS`` in the RTL package), so addresses from 0x1100 up to the log are
+not mapped. Tap writes change only the 32 bits of the tap. A
 write to the bank that a busy generator holds completes with REFUSED and changes nothing. A write to the active
 bank while no generator holds it is executed, and takes effect at the next peak. Reads of a pulse table never
 disturb a playing pulse.
@@ -222,6 +230,8 @@ Reset                                     Effect
 both                                      everything, including the bridge between the clocks
 ========================================= =====================================================================
 
-Each reset is sampled by its own clock and takes effect two cycles after the port falls. The reset must be held
-for at least four cycles of its clock. An access arriving in the first cycle after a reset ends is executed
-normally.
+Each reset is sampled by its own clock. Two edges after the port falls the block stops starting SRAM
+accesses and bridge loads, and at the third edge its registers clear. Release takes the same three edges. A
+reset of one domain must be held for at least four cycles of its clock, and at power-up both resets must be
+held together for at least eight ``ring_clk`` cycles so that the bridge between the clocks is cleared. An
+access arriving in the first cycle after a reset ends is executed normally.

@@ -25,6 +25,11 @@ View                   Content
 ``cfr_pins.txt``       pin order: edge, position and layer of every pin
 ====================== ================================================================================
 
+The constraint files count the port budgets from the mean clock arrival at the block's registers, through
+the sign-off's helper ``at_mean_arrival``, which they source. A chip flow without that helper can replace each
+call by ``-clock`` and the clock's name. The budgets then count from the clock port, which at the slow corner
+is about 1.36 ns earlier than the registers' mean arrival on ``clk`` and 1.42 ns on ``ring_clk``.
+
 Placement
 ---------
 
@@ -50,7 +55,8 @@ Clocks and resets
 
 ``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from
 the mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin
-early by the block's insertion delay, which the routed block's run record gives. Each reset is synchronized
+early by the block's insertion delay: 1.36 ns at the slow corner, 0.87 ns at the typical one and 0.60 ns at the
+fast one for ``clk``, and within 0.06 ns of that for ``ring_clk`` (run 015). Each reset is synchronized
 inside the block, in assertion as well as release, and must be held for at least four cycles of its clock.
 With ``test_mode`` high the synchronizers are bypassed for the tester.
 

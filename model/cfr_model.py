@@ -327,9 +327,12 @@ class CfrModel:
                         registers[ACLR_MARGIN])
         skipped = first or not self.loop_enable
         result = decide(registers[THRESHOLD], registers[GAIN], measured, self.power,
-                        self.power_previous, self.meter.stored, self.meter.valid, bounds, skipped)
+                        self.power_previous, self.meter.stored, self.meter.valid, bounds, skipped,
+                        self.meter.fresh)
         registers[THRESHOLD] = result.threshold
         registers[GAIN] = result.gain
+        if result.stepped:
+            self.meter.fresh = [False, False]
 
         record = pack_record(result, dropped, number)
         self.log[number % LOG_RECORDS] = record

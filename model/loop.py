@@ -35,6 +35,7 @@ class Decision:
     aclr_over: bool
     aclr_valid: bool
     skipped: bool
+    stepped: bool
 
 
 def power_jump(power, previous, jump_shift):
@@ -44,7 +45,7 @@ def power_jump(power, previous, jump_shift):
     return power > previous + margin or power < previous - margin
 
 
-def decide(threshold, gain, measured, power, previous, stored, valid, bounds, skipped):
+def decide(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, fresh=(True, True)):
     hold = power_jump(power, previous, bounds.jump_shift)
     aclr_valid = valid[0] and valid[1]
     aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
@@ -52,9 +53,17 @@ def decide(threshold, gain, measured, power, previous, stored, valid, bounds, sk
     # A channel just under its limit blocks the steps that would raise it again, else the loop cycles
     aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
 
+    # The larger channel must have been measured since the last step before a step that answers to it, else
+    # each measurement drives two steps and the loop jumps across the margin
+    larger = 0 if stored[0] >= stored[1] else 1
+    stale = aclr_valid and not fresh[larger]
+
     # Step rules
+    stepped = True
     if skipped or hold:
-        pass
+        stepped = False
+    elif stale and (aclr_over or measured > bounds.m_target):
+        stepped = False
     elif aclr_over:
         threshold = min(threshold + bounds.t_step_max, bounds.t_max)
         gain = max(gain - bounds.g_step, bounds.g_min)
@@ -63,12 +72,14 @@ def decide(threshold, gain, measured, power, previous, stored, valid, bounds, sk
         threshold = max(threshold - step, bounds.t_min)
         gain = min(gain + bounds.g_step, bounds.g_max)
     elif measured > bounds.m_target:
-        pass
+        stepped = False
     elif measured < bounds.m_target:
         step = min((bounds.m_target - measured) << 6, bounds.t_step_max)
         threshold = min(threshold + step, bounds.t_max)
+    else:
+        stepped = False
 
-    return Decision(threshold, gain, measured, hold, aclr_over, aclr_valid, skipped)
+    return Decision(threshold, gain, measured, hold, aclr_over, aclr_valid, skipped, stepped)
 
 
 # Log record layout

@@ -16,6 +16,7 @@ class AclrMeter:
         self.power = 0
         self.stored = [0, 0]
         self.valid = [False, False]
+        self.fresh = [False, False]
 
     def sample(self, y_i, y_q, frequency):
         cos, sin = cos_sin(self.phase)
@@ -44,6 +45,7 @@ class AclrMeter:
         if enabled:
             self.stored[self.channel] = self.power
             self.valid[self.channel] = True
+            self.fresh[self.channel] = True
         self.channel ^= 1
         self.count = 0
         self.acc_i = 0

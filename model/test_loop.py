@@ -77,43 +77,59 @@ class StepTest(unittest.TestCase):
         self.assertEqual((result.aclr_valid, result.aclr_over, result.threshold), (False, False, 20000))
 
 
-# Lower channel 2 dB over the limit and upper 2 dB under at the target. Raising T by one step
-# takes 0.7 dB off both, a gain step 0.14 dB, and the output peak falls to T plus the part of a
-# 26000 peak that the gain leaves.
+# Lower channel over the limit and the upper one 4 dB under it. Raising T by one step takes 0.7 dB
+# off both, a gain step 0.14 dB, and the output peak falls to T plus the part of a 26000 peak that
+# the gain leaves. The meter measures the lower channel in even subframes and the upper in odd ones.
 class AdjacentChannelTest(unittest.TestCase):
     limit = 1000000
 
-    def plant(self, threshold, gain):
-        level = 2.0 - 0.7 * (threshold - 20544) / 256 + 20 * math.log10(gain / 2048)
+    def plant(self, threshold, gain, start_db):
+        level = start_db - 0.7 * (threshold - 20544) / 256 + 20 * math.log10(gain / 2048)
         lower = int(self.limit * 10 ** (level / 10))
         upper = int(self.limit * 10 ** ((level - 4) / 10))
         peak = threshold + (26000 - threshold) * (1 - gain / 2048)
-        return (lower, upper), min(255, int(peak) >> 7)
+        return (lower, upper), min(255, int(peak) >> 7), level
 
-    def test_corrects_and_settles(self):
+    def run_loop(self, start_db, m_target, subframes=40):
         threshold, gain = 20544, 2048
         stored = [0, 0]
         valid = [False, False]
+        fresh = [False, False]
         history = []
-        for subframe in range(40):
-            powers, measured = self.plant(threshold, gain)
+        for subframe in range(subframes):
+            powers, measured, level = self.plant(threshold, gain, start_db)
             channel = subframe % 2
             stored[channel] = powers[channel]
             valid[channel] = True
+            fresh[channel] = True
             result = decide(threshold, gain, measured, STEADY, STEADY, stored, valid,
-                            Bounds(aclr_limit=self.limit), subframe == 0)
-            history.append((powers[0], result.aclr_over))
+                            Bounds(aclr_limit=self.limit, m_target=m_target), subframe == 0, fresh)
+            if result.stepped:
+                fresh = [False, False]
+            history.append((level, threshold, gain, result.aclr_over))
             threshold, gain = result.threshold, result.gain
-            if subframe == 3:
-                self.assertEqual((threshold, gain), (21312, 1952))
-            if subframe >= 4:
-                self.assertEqual((threshold, gain), (21312, 1952))
+        return history
 
-        # Steps right after an upper measurement, then the lower channel is under the limit
-        self.assertEqual([over for power, over in history[1:4]], [True, True, True])
-        self.assertLess(history[4][0], self.limit)
-        self.assertTrue(all(power < self.limit and not over for power, over in history[4:]))
+    def assert_settles(self, history, after):
+        settled = history[after:]
+        self.assertEqual(len({(threshold, gain) for level, threshold, gain, over in settled}), 1)
+        self.assertTrue(all(level < 0 and not over for level, threshold, gain, over in settled))
 
+    # 2 dB over at the target: four steps, the last two each after a fresh lower measurement
+    def test_corrects_and_settles(self):
+        history = self.run_loop(2.0, 160)
+        self.assertEqual([over for level, threshold, gain, over in history[:7]],
+                         [False, True, True, True, True, True, False])
+        self.assertEqual([history[subframe][1] for subframe in (2, 3, 4, 5)], [20800, 21056, 21056, 21312])
+        self.assertEqual(history[6][1:3], (21312, 1952))
+        self.assert_settles(history, 6)
+
+    # 1 dB over, with the CCDF far above its target asking for full steps down. Deciding on a stale
+    # lower measurement made the loop cross the margin and cycle, with the channel 0.16 dB over in one
+    # subframe of every four.
+    def test_full_steps_down_do_not_cycle(self):
+        history = self.run_loop(1.0, 100, 60)
+        self.assert_settles(history, 20)
 
 class MeterChannelTest(unittest.TestCase):
     # A tone at -20 MHz lands in the lower channel, measured in the first subframe

@@ -19,7 +19,9 @@ module aclr_meter (
     output logic [31:0] p_lower,
     output logic [31:0] p_upper,
     output logic        lower_valid,
-    output logic        upper_valid
+    output logic        upper_valid,
+    output logic        lower_stored,
+    output logic        upper_stored
 );
 
     logic        meter_clk;
@@ -188,6 +190,9 @@ module aclr_meter (
             upper_channel <= !upper_channel;
         end
     end
+
+    assign lower_stored = store_delay[7] && upper_channel;
+    assign upper_stored = store_delay[7] && !upper_channel;
 
     always_ff @(posedge meter_clk or negedge rst_n) begin
         if (!rst_n) begin

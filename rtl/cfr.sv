@@ -108,6 +108,8 @@ module cfr
   logic [31:0] p_upper;
   logic        lower_valid;
   logic        upper_valid;
+  logic        lower_stored;
+  logic        upper_stored;
 
   // Loop controller
   logic        strobe_accepted;
@@ -445,7 +447,9 @@ module cfr
     .p_lower      (p_lower),
     .p_upper      (p_upper),
     .lower_valid  (lower_valid),
-    .upper_valid  (upper_valid)
+    .upper_valid  (upper_valid),
+    .lower_stored (lower_stored),
+    .upper_stored (upper_stored)
   );
 
   // Threshold and gain loop
@@ -463,6 +467,8 @@ module cfr
     .p_upper             (p_upper),
     .lower_valid         (lower_valid),
     .upper_valid         (upper_valid),
+    .lower_stored        (lower_stored),
+    .upper_stored        (upper_stored),
     .sweep_read          (sweep_read),
     .sweep_address       (sweep_address),
     .sweep_clear         (sweep_clear),

@@ -23,6 +23,8 @@ module loop_controller (
     input  logic [31:0] p_upper,
     input  logic        lower_valid,
     input  logic        upper_valid,
+    input  logic        lower_stored,
+    input  logic        upper_stored,
 
     output logic        sweep_read,
     output logic [7:0]  sweep_address,
@@ -104,6 +106,9 @@ module loop_controller (
     logic [1:0]  decide_step;
     logic        skipped;
     logic        aclr_valid;
+    logic        lower_fresh;
+    logic        upper_fresh;
+    logic        stale;
     logic        aclr_over;
     logic        hold;
     logic        above;
@@ -338,11 +343,33 @@ module loop_controller (
         end
     end
 
+    // channels measured since the last step
+    // A step answers to the larger channel only once that channel has been measured with the last step in
+    // place. Otherwise each measurement drives two steps, one on a stale value, and the loop jumps across the
+    // margin below the limit and cycles.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lower_fresh <= 1'b0;
+            upper_fresh <= 1'b0;
+        end else if (step_valid) begin
+            lower_fresh <= 1'b0;
+            upper_fresh <= 1'b0;
+        end else begin
+            if (lower_stored) begin
+                lower_fresh <= 1'b1;
+            end
+            if (upper_stored) begin
+                upper_fresh <= 1'b1;
+            end
+        end
+    end
+
     // decision, step 0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skipped    <= 1'b0;
             aclr_valid <= 1'b0;
+            stale      <= 1'b0;
             aclr_over  <= 1'b0;
             above      <= 1'b0;
             below      <= 1'b0;
@@ -350,6 +377,7 @@ module loop_controller (
         end else if ((state == DECIDE) && (decide_step == 2'd0)) begin
             skipped    <= first_subframe || !loop_enable;
             aclr_valid <= lower_valid && upper_valid;
+            stale      <= lower_valid && upper_valid && ((p_lower >= p_upper) ? !lower_fresh : !upper_fresh);
             aclr_over  <= lower_valid && upper_valid && ((p_lower > aclr_limit) || (p_upper > aclr_limit));
             above      <= sweep_bin > m_target;
             below      <= sweep_bin < m_target;
@@ -390,7 +418,8 @@ module loop_controller (
             threshold_sum <= 18'd0;
             gain_sum      <= 14'd0;
         end else if ((state == DECIDE) && (decide_step == 2'd2)) begin
-            step_taken <= !skipped && !hold && (aclr_over || (above && !aclr_near) || below);
+            step_taken <= !skipped && !hold && !(stale && (aclr_over || above))
+                       && (aclr_over || (above && !aclr_near) || below);
             if (raise_threshold) begin
                 threshold_sum <= {2'b00, threshold} + {2'b00, threshold_step};
             end else begin

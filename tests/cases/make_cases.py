@@ -910,7 +910,8 @@ def run_loop_aclr(run):
         run.read_log(range(settled, len(run.model.records)))
     fields = [record_fields(record) for record in run.model.records[settled:]]
     assert all(not field["aclr_over"] and field["threshold"] == 9000 for field in fields[:3]), fields
-    assert [field["threshold"] for field in fields[3:]] == [8744, 8488, 8232], fields
+    # A step waits for a new measurement of the larger channel, so the loop steps in every other subframe
+    assert [field["threshold"] for field in fields[3:]] == [8744, 8744, 8488], fields
 
     # The other way round, upper channel 2 dB over and lower 2 dB under
     words, powers, limit = calibrate(1)

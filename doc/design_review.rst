@@ -155,3 +155,88 @@ Second review
      - After every core reset no peak is allocated until a commit has taken effect. The host reloads the pulse
        tables after a core reset.
      - ``core_reset``: peaks after a reset with no commit pass the signal unchanged.
+
+Review of the changed plan
+--------------------------
+
+After the sizing, the six-SRAM floorplan, the synchronized resets, the ACLR margin and the ring latency
+changed the plan, it was reviewed again by someone who had no part in it, from the requirements and the
+specification pages alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Each channel is measured every other subframe but the loop decides at every strobe, so one
+       measurement drives two steps of up to 1.7 dB, wider than the 1.2 dB margin. A lower channel 1 dB over
+       with the CCDF far above its target cycles, 0.16 dB over in one subframe of four.
+     - high
+     - A step that answers to the ACLR is taken only once the larger channel has been measured since the last
+       step.
+     - Model ``AdjacentChannelTest`` (two cases, each failing without the rule). ``loop_aclr``: the loop steps
+       every other subframe, and fails on the RTL without the rule.
+   * - T2
+     - The block took the whole 3% IR budget although the chip's drop adds to it.
+     - medium
+     - The integration notes give the block's measured drop (0.07%) and leave the chip the rest.
+     - Sign-off IR check with the assumed strap feeds (run 015).
+   * - T3
+     - A core reset shorter than a ring cycle could be missed by the ring half of the bridge, which would then
+       repeat the last transfer after the reset.
+     - medium
+     - None in the design: the ring half's synchronizer of the core reset is cleared by that reset at once. The
+       specification now says how both halves are reset together.
+     - ``core_reset`` and ``ring_reset``. A four-cycle core reset inside a ring reset is not a bench case yet.
+   * - T4
+     - The reset's latency at the ports was given three ways, so the first-cycle-after-reset tests had no
+       single definition.
+     - medium
+     - The interface gives the edges once: blocking at e+1, clearing after e+2, release after f+2, first
+       transfer at f+3.
+     - ``core_reset`` and ``ring_reset``, which follow the synchronizer to the cycle.
+   * - T5
+     - A tap write meeting a core reset had no stated outcome.
+     - medium
+     - OK if it reached the SRAM before the reset took hold, else REFUSED with nothing changed.
+     - ``reset_write``.
+   * - T6
+     - The targets listed hold only at the fast corner; the SRAMs' address hold binds at the slow one.
+     - medium
+     - Setup and hold at both corners.
+     - Sign-off slack: hold +0.229 ns slow and +0.056 ns fast (run 015).
+   * - T7
+     - Whether a meter block complete before a strobe but still in the pipeline counts in the old channel was
+       not written down.
+     - low
+     - It counts in the old channel.
+     - ``loop_aclr``: blocks ending 3 to 9 samples before a strobe.
+   * - T8
+     - A commit in the cycle of an accepted strobe had no stated outcome.
+     - low
+     - It stays pending until the next accepted strobe.
+     - Not a bench case yet.
+   * - T9
+     - The 50% utilization counts the halos, channel middles and gaps (about 131,000 um2) as free, so the
+       placer works at about 56% and the final revision about 61%.
+     - low
+     - None; the definition is the architecture's. The specification states both figures.
+     - The final revision's placement, not run yet.
+   * - T10
+     - The specification gave Metal2 to Metal5 for signals, the requirement Metal1 to Metal5.
+     - low
+     - The specification says the flow uses the lower part of the allowed range, and why.
+     - Sign-off routing check (top layer Metal5) and the floorplan check's layers.
+   * - T11
+     - A core reset of this block blanks the observation bus of the other block that passes through it.
+     - low
+     - Stated in the integration notes.
+     - ``core_reset``: ``obs_out_valid`` low in reset.
+
+The review also recomputed the column height, the die margins, the magnitude estimate's largest value and the
+ACLR example, which the specification now gives correctly.

@@ -48,7 +48,9 @@ South          ``obs_out_*``, ``scan_*``, ``test_mode``
 ============== ===================================================================================
 
 The observation bus of another block passes through this one from north to south in two register stages.
-Its input budget (4.1 ns) and output budget (3.4 ns) leave the chip the rest of the cycle on each side.
+Its input budget (4.1 ns) and output budget (3.4 ns) leave the chip the rest of the cycle on each side. Note
+that the bus runs on this block's core clock and reset: while ``rst_n`` of this instance is asserted,
+``obs_out_valid`` is low, so the predistortion block sees no observation samples.
 
 Clocks and resets
 -----------------
@@ -83,4 +85,6 @@ each rail. The chip is expected to strap TopMetal2 east to west across the block
 rail, VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each
 crossing of a strap with a stripe of the same rail is a feed point of the block's static IR-drop check
 (``flow/feed_points.py`` writes them from the routed layout). The block's own static drop at these feed points
-is within its 3% on each rail. The chip's drop to the straps comes on top of it.
+was 0.84 mV, 0.07% of the supply, on the worse rail with the workload's 38.8 mW (run 015). The drops of the chip's
+grid and the block's add, so the chip keeps its own drop to the straps below the rest of the 3%, 2.93%, if it
+holds the block to the same 3% at its cells.

@@ -45,9 +45,10 @@ valid on every cycle, y[n] is on ``m_axis_tdata`` in the cycle in which x[n+54] 
 gaps, the output transfer that follows input transfer x[m] by two cycles carries y[m-52], so the delay counted
 in samples stays 54. The output is never valid without an input two cycles earlier.
 
-While ``rst_n`` is asserted the block drops input samples and holds ``m_axis_tvalid`` and ``obs_out_valid``
-low. After the reset the first accepted sample is x[0], and the first output transfer carries y[0]. Input
-transfers x[0] to x[51] therefore produce no output transfer.
+The block samples ``rst_n`` at each rising edge of ``clk`` and acts on it three edges later (see `Resets`_).
+While the core is in reset it drops input samples and holds ``m_axis_tvalid`` and ``obs_out_valid`` low. The
+first sample accepted after the reset is x[0], and the first output transfer carries y[0]. Input transfers
+x[0] to x[51] therefore produce no output transfer.
 
 ``sf_strobe`` is a one-cycle pulse. It is accepted unless a histogram sweep or the clear pass after a reset is
 still running, in which case it is ignored and ``STATUS.strobe_missed`` is set. A strobe is accepted when it
@@ -205,6 +206,11 @@ same-bin samples straddling a strobe               each counts in the bank of th
 strobe during a sweep or the clear pass            ignored; ``strobe_missed`` set; the sweep completes
 commit with pulses in flight                       pulses in flight finish on the bank they latched; peaks after the
                                                    next accepted strobe use the new bank
+commit in the cycle in which a strobe is accepted  the commit stays pending and takes effect at the next accepted
+                                                   strobe
+commit while one is already pending                one bank change, at the next accepted strobe
+pulse-table write and a core reset                 a write that reached its SRAM before the reset took hold
+                                                   reports OK; one that did not reports REFUSED and changes nothing
 ring write to a held bank                          REFUSED, nothing changes
 loop step and ring write to ``THRESHOLD`` or        the loop step wins; the ring write completes with OK and is lost
 ``GAIN`` in one cycle
@@ -230,8 +236,12 @@ Reset                                     Effect
 both                                      everything, including the bridge between the clocks
 ========================================= =====================================================================
 
-Each reset is sampled by its own clock. Two edges after the port falls the block stops starting SRAM
-accesses and bridge loads, and at the third edge its registers clear. Release takes the same three edges. A
+Each reset is sampled by its own clock. Call e the first edge at which the port is sampled low. At edge e+1
+the block stops starting SRAM accesses and bridge loads, and just after edge e+2 its registers clear, so the
+outputs of that domain go low then. Release takes the same steps: with f the first edge at which the port is
+sampled high, the registers leave reset just after edge f+2, and edge f+3 is the first that accepts an input
+sample or a ring word. On this page the reset ends at edge f+2, and the first cycle after it is the one that
+edge f+3 closes. A
 reset of one domain must be held for at least four cycles of its clock, and at power-up both resets must be
 held together for at least eight ``ring_clk`` cycles so that the bridge between the clocks is cleared. An
 access arriving in the first cycle after a reset ends is executed normally.

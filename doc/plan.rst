@@ -73,7 +73,7 @@ minus infinity, and ``sat16`` clamps to [-32768, 32767].
 Quantity         Format                  Range
 ================ ======================= ===================================================
 sample I, Q      signed 16 bit           -32768 to 32767
-magnitude m      unsigned 17 bit         0 to 65535 (the estimate of 46341 at most)
+magnitude m      unsigned 17 bit         0 to 45056, the estimate's largest value
 threshold T      unsigned 16 bit         same scale as m
 pulse gain G     unsigned Q1.11, 12 bit  0 to 4095/2048
 ratio r          unsigned Q0.12          0 to 4095/4096
@@ -197,8 +197,9 @@ keeps it for the whole pulse, so a swap never cuts a pulse in two. A ring write 
 holds is refused.
 
 After every core reset ``pulses_valid`` is cleared and no peak is allocated until a commit has taken effect.
-The SRAM contents survive a core reset, but nothing says they still hold what the host last wrote, so the host
-must reload the pulse tables after a core reset.
+The SRAM contents survive a core reset. A tap write that reached its SRAM before the reset took hold reports
+OK, and one that did not reports REFUSED and changes nothing, but a host that loses track of a table during a
+reset has no way to tell which bank is whole. The host therefore reloads the pulse tables after a core reset.
 
 Delay line and cancellation sum
 -------------------------------
@@ -264,8 +265,14 @@ needed for a sine of one. Only the top 12 bits of each sample reach the mixer, w
 12 x 12. The quantization noise this adds lies 70 dB below full scale, well under any adjacent-channel limit.
 
 At an accepted strobe the finished channel's power is stored in ``P_LOWER`` or ``P_UPPER`` and the
-accumulation restarts, dropping a partial block of fewer than 16 samples. With ``CTRL.meter_enable`` low the
-meter does not advance and stores nothing, and the channel still alternates at every strobe. The meter keeps the latest power of each channel, and the loop compares the larger of
+accumulation restarts, dropping a partial block of fewer than 16 samples. A block completed by an output
+transfer of the old subframe counts in the old channel even when its square is still in the meter's pipeline
+at the strobe, because the strobe travels down the pipeline with the samples and the power is stored once the
+last such block is added. The new channel's first block starts with the first output transfer of the new
+subframe. With ``CTRL.meter_enable`` low the meter does not advance and stores nothing, and the channel still
+alternates at every strobe.
+
+The meter keeps the latest power of each channel, and the loop compares the larger of
 the two with its limit. With a single channel per decision, a lower channel 2 dB over the limit and an upper
 one 2 dB under it would make the loop step one way and back at alternate subframes, and the lower channel would
 stay over its limit.
@@ -286,6 +293,8 @@ Condition (first that holds)                    Step
 =============================================== =====================================================
 first accepted strobe after reset, or loop off  none, logged as skipped
 input power jumped                              none (hold)
+larger channel not measured since the last      none, when the ACLR is over its limit or M is
+step                                            above ``M_TARGET``
 ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
 ACLR within its margin, M above ``M_TARGET``    none
 M above ``M_TARGET``                            T down by min((M - ``M_TARGET``) << 6, ``T_STEP_MAX``),
@@ -299,11 +308,19 @@ right by ``JUMP_SHIFT``. The default of 2 is a change of about 1 dB. The ACLR te
 both channels since the reset.
 
 The margin below the ACLR limit is ``ACLR_LIMIT >> ACLR_MARGIN``, about 1.2 dB with the default of 2. Without it
-the loop cycles when the adjacent channel binds. Take a lower channel 2 dB over the limit, with a threshold step
-worth 0.7 dB. Three ACLR steps bring it 0.5 dB under the limit, the next decision sees the CCDF above its target
-and steps back, and the channel is over again two subframes later. With the margin the loop stops stepping down
-while the larger channel is within 1.2 dB of the limit, and settles there. The reference model's
-``AdjacentChannelTest`` runs this case. The first strobe after a reset takes no step, because that subframe was only
+the loop cycles when the adjacent channel binds. Take a lower channel 2 dB over the limit, a threshold step
+worth 0.7 dB and a gain step worth 0.14 dB. Three ACLR steps bring it 0.5 dB under the limit, the next decision
+sees the CCDF above its target and steps back, and the channel is over again two subframes later. With the
+margin the loop stops stepping down while the larger channel is within 1.2 dB of the limit.
+
+The margin alone is not enough, because each channel is measured only every other subframe while the loop
+decides at every strobe. Each measurement would then drive two steps of up to 1.7 dB together, wider than the
+margin, and a channel 1 dB over with the CCDF far above its target cycles with the channel 0.16 dB over in one
+subframe of four. A step that answers to the ACLR (up on the limit, or down on the CCDF) is therefore taken
+only when the larger channel has been measured since the last step. The measurement that the next strobe
+stores counts as new, although the step came 282 cycles into its subframe. The loop then steps at most every
+other subframe while the ACLR binds, and settles. The reference model's ``AdjacentChannelTest`` runs both
+cases and fails on each without this rule. The first strobe after a reset takes no step, because that subframe was only
 partly counted.
 
 Each decision writes one 64-bit record into the log SRAM ``u_log``, at the subframe number modulo 64. The
@@ -373,8 +390,12 @@ A reset of one domain alone leaves the other running.
 * Ring reset: the core keeps its registers and its processing. ``ring_out_valid`` is low, and words arriving
   before the first ``ring_in_sof`` after the reset are dropped.
 
-The bridge's handshake registers and payload are reset only when both domains are in reset. A domain in reset
-still completes a handshake, and a request that reaches the core while the core is in reset completes with
+The bridge's handshake registers and payload are reset only when both domains are in reset. The ring half sees
+the core's reset through a synchronizer whose stages the core reset clears at once, so it cannot miss a short
+core reset, and holds it for two ring cycles after the core reset ends. The ring half is reset when that and its
+own reset are both asserted, and the core half follows the ring half's reset through a synchronizer of its own
+rather than deciding alone, so the two halves are always reset together. A domain in reset still completes a
+handshake, and a request that reaches the core while the core is in reset completes with
 REFUSED, which travels back with the acknowledge. No transfer is lost, repeated or executed with a changing
 payload.
 
@@ -428,18 +449,22 @@ runs east-west, so no north-south signal can cross them. The observation bus the
 east of the column, and a 40 um strip between the west edge and the column is the only other way past it. At
 10 um that strip overflowed with the nets between channel 3 and the band above the column.
 
-The column stacks, from the south edge up, ``u_delay`` (137.0 um), channel 1 (82.3 um), ``u_pulse0`` and
-``u_pulse1`` back to back (64.4 + 7.5 + 64.4 um), channel 2 (83.1 um), ``u_log`` and ``u_hist0`` back to back
-(64.4 + 7.5 + 137.0 um), channel 3 (82.3 um) and ``u_hist1`` (137.0 um), 866.5 um in all. The band above it,
-283 um high, holds the ring node, the bridge, the register file and the loop controller beside the histogram
-banks that they read.
+The column stacks, from the south edge up, ``u_delay`` (136.97 um), channel 1 (82.27 um), ``u_pulse0`` and
+``u_pulse1`` back to back (64.36 + 7.46 + 64.36 um), channel 2 (83.06 um), ``u_log`` and ``u_hist0`` back to
+back (64.36 + 7.46 + 136.97 um), channel 3 (82.27 um) and ``u_hist1`` (136.97 um), 866.51 um in all. Each
+channel is 80 um or more, rounded up to whole rows of 3.78 um. The band above the column, 282.61 um high,
+holds the ring node, the bridge, the register file and the loop controller beside the histogram banks that
+they read.
 
 The outline was derived from the routed base revision with the RTL of the freeze. Its standard cells,
 without fill, cover 540,214 um2, and the six macros 440,271 um2. At 50% utilization (standard-cell area over
 the core area less the macro area) the core needs 1,080,428 + 440,271 = 1,520,699 um2. The column and the band
-fix the core height at 1149.1 um, which gives a core width of 1323 um, rounded up to 1330 um. With the 40 um
-west strip and a 10 um margin elsewhere the die is 1380.0 x 1171.8 um, an aspect ratio of 1.18. The routed
-base revision lands at 49.7%, and the final revision, with about 8% more cells, near 53.6%.
+fix the core height at 1149.12 um (304 rows), which gives a core width of 1323 um, rounded up to 1330 um
+(1329.6 um in whole sites). With the west strip of 40.32 um, an east margin of 10.08 um and margins of
+11.34 um (three rows) north and south, the die is 1380.0 x 1171.8 um, an aspect ratio of 1.18. The routed base
+revision lands at 49.7%, and the final revision, with about 8% more cells, near 53.6%. The halos, the channel
+middles and the gaps between back-to-back macros, about 131,000 um2 together, are closed to placement, so the
+placer sees about 56% in the area open to it, and the final revision about 61%.
 
 The outline, the pins and the macro placement are frozen with the RTL.
 
@@ -464,7 +489,8 @@ Power grid
 The grid uses Metal1 followpins, Metal5 stripes across the SRAM strips to reach their Metal4 supply pins, and
 TopMetal1 stripes over the whole core. The block's supply pins are the TopMetal1 stripes. Static IR drop is
 computed with feed points where the chip's TopMetal2 straps cross those stripes, at the pitch that the
-integration notes state, and must stay within 3% on each rail. Signals route on Metal2 to Metal5.
+integration notes state, and must stay within 3% on each rail. The requirement allows signals on Metal1 to
+Metal5, and the flow keeps Metal1 for the rails and the cells' pins, routing signals on Metal2 to Metal5.
 
 Targets
 -------
@@ -474,7 +500,7 @@ Target                                     Value
 ========================================== ==========================================================
 Core clock                                 7.5 ns, setup uncertainty 0.25 ns, hold uncertainty 50 ps
 Ring clock                                 40 ns, asynchronous to the core clock
-Corners                                    slow (1.08 V, 125 C) for setup, fast for hold, 5% OCV
+Corners                                    setup and hold at slow (1.08 V, 125 C) and fast, 5% OCV
 Sample input, output                       2.7 ns each
 Subframe strobe input                      3.4 ns
 Observation bus                            input 4.1 ns, output 3.4 ns

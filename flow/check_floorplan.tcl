@@ -152,7 +152,7 @@ set utilization [expr {100.0 * $cell_area / $free_area}]
 set final_utilization [expr {$utilization * $utilization_final_growth}]
 puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision about %.1f%%" \
     $utilization $cell_area $free_area $final_utilization]
-if {$utilization > $utilization_base_pct} {
+if {$utilization > $utilization_base_pct + $utilization_tolerance_pct} {
     fail [format "utilization %.1f%% over the base target of %.1f%%" $utilization $utilization_base_pct]
 }
 if {$final_utilization > $utilization_final_limit_pct} {

@@ -54,5 +54,7 @@ set signal_layer_high Metal5
 
 # Utilization targets: the base lands at 50% and the final revision, with 8% more cells, near 54%
 set utilization_base_pct 50.0
+# The base lands at the target within a point, since the outline is set in whole sites and rows
+set utilization_tolerance_pct 1.0
 set utilization_final_growth 1.08
 set utilization_final_limit_pct 55.0

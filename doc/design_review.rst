@@ -192,7 +192,9 @@ specification pages alone.
      - medium
      - None in the design: the ring half's synchronizer of the core reset is cleared by that reset at once. The
        specification now says how both halves are reset together.
-     - ``core_reset`` and ``ring_reset``. A four-cycle core reset inside a ring reset is not a bench case yet.
+     - ``core_reset``: a four-cycle core reset inside a ring reset after an odd number of transfers, in both
+       release orders, followed by a read and a write that each execute once. It fails on a bridge whose core
+       half is reset by the core reset alone.
    * - T4
      - The reset's latency at the ports was given three ways, so the first-cycle-after-reset tests had no
        single definition.
@@ -220,7 +222,8 @@ specification pages alone.
      - A commit in the cycle of an accepted strobe had no stated outcome.
      - low
      - It stays pending until the next accepted strobe.
-     - Not a bench case yet.
+     - ``pulse_bank``: commits landing one cycle before, in, and one cycle after the strobe's accept cycle,
+       with the bank each peak's pulse uses. It fails on a commit taken at the strobe it meets.
    * - T9
      - The 50% utilization counts the halos, channel middles and gaps (about 131,000 um2) as free, so the
        placer works at about 56% and the final revision about 61%.

@@ -56,6 +56,12 @@ OK, REFUSED, BUSY, BAD = cm.OK, cm.REFUSED, cm.BUSY, cm.BAD
 # Valid gaps of a 122.88 MSPS stream on a 133.33 MHz clock: 20/256 of the cycles are empty
 GAP_RADIO = 20
 
+# A write sent by write_ahead lands in the sample-enable cycle of this sample of the stream that follows it,
+# counted from 0. With the bench's clock periods and ring phase, the ring token and the write's crossing keep
+# the same distance in core cycles at each of the three phases between the clocks. The commit case in
+# pulse_bank checks the landing from the output.
+COMMIT_LANDING = 6
+
 CTRL_ENABLE = 1
 CTRL_LOOP = 2
 CTRL_COMMIT = 4
@@ -125,13 +131,15 @@ class Run:
             self.model.assert_reset()
             self.assert_after = False
 
-    def _cycle(self, word=None, strobe=False):
+    def _cycle(self, word=None, strobe=False, action=None):
         self.stimulus_cycles += 1
         self._before_cycle()
         if strobe:
             self.model.strobe()
             if word is not None:
                 self.model.cycle -= 1
+        if action is not None:
+            action()
         if word is not None:
             y = self.model.push(*unpack(word))
             if y is not None:
@@ -161,10 +169,14 @@ class Run:
             else:
                 return count
 
-    def samples(self, words, gap=0, strobes=(), spacing=0):
-        """Samples in order, with an idle probability per cycle of gap/256 and strobes at the given positions."""
+    def samples(self, words, gap=0, strobes=(), spacing=0, actions=None, exact=False):
+        """Samples in order, with an idle probability per cycle of gap/256 and strobes at the given positions.
+        An action runs on the model in the cycle of its sample, after that cycle's strobe. Strobes marked exact
+        are taken by the model in the cycle of their sample, without the variant's shift."""
         strobes = set(strobes)
-        model_strobes = {position + self.variant.strobe_shift for position in strobes}
+        actions = actions or {}
+        shift = 0 if exact else self.variant.strobe_shift
+        model_strobes = {position + shift for position in strobes}
         assert all(0 <= position < len(words) for position in model_strobes)
         for position, word in enumerate(words):
             word &= 0xFFFFFFFF
@@ -174,7 +186,7 @@ class Run:
                 for _ in range(self._gap_cycles(gap)):
                     self._cycle()
             self.core.append((CORE_SAMPLE, gap | (position in strobes) << 8, word))
-            self._cycle(word, strobe=position in model_strobes)
+            self._cycle(word, strobe=position in model_strobes, action=actions.get(position))
 
     def strobe(self):
         self.core.append((CORE_STROBE, 0, 0))
@@ -317,6 +329,24 @@ class Run:
         self.transfers += 1
         self._send(words, [(word, None, 0) for word in reply], spacing)
         return status
+
+    def write_ahead(self, address, value):
+        """A write frame sent while the sample stream waits, which goes on in the cycle after the ring's last
+        word. The write lands a fixed number of cycles later, so the caller applies the returned action to the
+        model in the cycle of the sample that it lands with."""
+        words = [header(WRITE), address, value >> 16 & 0xFFFF, value & 0xFFFF]
+        self.ring_wait(self.core_signal())
+        self._send(words, [(word, None, 0) for word in self._reply(words, OK)], 0)
+        self.transfers += 1
+        self.core_wait(self.ring_signal())
+        self.ring.append((RING_DRAIN, 0, 0))
+        cycles = int(6 * RING_NS / CLK_NS)
+        self.wait_cycles += cycles
+        self.model.idle(int(cycles * self.variant.wait_factor))
+
+        def land():
+            assert self.model.write(address, value) == OK, f"{self.name}: write of {address:#x} not executed"
+        return land
 
     def write_unsure(self, address, value, other_status, spacing=8):
         """A write that is either executed (OK) or not (other_status), which the bench cannot know beforehand."""
@@ -759,6 +789,39 @@ def run_pulse_bank(run):
             run.read(address)
         run.read_log(range(3))
 
+    # Commit landing one cycle before, in, and one cycle after the cycle of an accepted strobe. The CTRL write
+    # that commits also turns cancellation on, and the first sample that it covers is the one three before its
+    # landing sample. Two peaks straddle that sample, one before it and one on it or after it, so the output
+    # shows that the write landed where the model put it. Their pulses start after the strobe, on the bank
+    # that the strobe left.
+    def peak(mag, angle):
+        return pack(int(mag * math.cos(angle)), int(mag * math.sin(angle)))
+
+    first = COMMIT_LANDING - 3
+    for offset in (-1, 0, 1):
+        for late in (0, 1):
+            with run.ring_block(quiet=True):
+                run.write(cm.CTRL, CTRL_METER)
+            bank = run.model.bank_sel
+            decisions = len(run.model.records)
+            run.samples(constant_words(1500, 100, rng))
+            land = run.write_ahead(cm.CTRL, CTRL_ENABLE | CTRL_METER | CTRL_COMMIT)
+            words = constant_words(1500, 200, rng)
+            words[first - 2 + late] = peak(15000, 0.4 + offset)
+            words[first + late] = peak(16000, -0.3 * offset)
+            run.samples(words, strobes=[COMMIT_LANDING - offset], actions={COMMIT_LANDING: land}, exact=True)
+            taken = run.model.bank_sel != bank
+            assert taken == (offset < 0) and run.model.commit_pending == (offset >= 0)
+            with run.ring_block(quiet=True):
+                run.read(cm.STATUS)
+                run.read(cm.PEAKS)
+            assert len(run.model.records) == decisions + 1
+            run.strobe_quiet()
+            assert run.model.bank_sel != bank and not run.model.commit_pending
+            with run.ring_block():
+                run.read(cm.STATUS)
+                run.read(cm.CTRL)
+
 
 def run_histogram(run):
     rng = np.random.default_rng(17)
@@ -1090,6 +1153,43 @@ def run_core_reset(run):
     with run.ring_block():
         for address in (cm.P_IN, cm.STATUS, cm.MEASURED):
             run.read(address)
+
+    # Four-cycle core reset inside a ring reset, after an odd number of transfers, ending once before the ring
+    # reset and once after it. A reset lasts here from its clearing edge to its releasing edge. The core reset
+    # starts two cycles after the ring's token, so its edges fall 36 to 41 ns and 66 to 71 ns after the token at
+    # any phase of the clocks. A ring reset released one ring cycle before the token ends 60 ns after it.
+    # Both orders reset the bridge, so the transfer count starts again, and a read and a write must then each
+    # be executed once.
+    for core_first in (True, False):
+        with run.ring_block(quiet=True):
+            if run.transfers % 2 == 1:
+                run.read(cm.ID)
+            run.write(cm.THRESHOLD, 0x1234)
+            assert run.transfers % 2 == 1
+        run.ring_wait(run.core_signal())
+        run.ring_reset(0)
+        if core_first:
+            run.ring_idle(2)
+            run.core_wait(run.ring_signal())
+        else:
+            run.ring_idle(8)
+            run.ring_reset(1)
+            run.ring_idle(1)
+            run.core_wait(run.ring_signal())
+        run.idle(2)
+        run.reset_core_low()
+        run.idle(4)
+        run.reset_core_high()
+        if core_first:
+            run.ring_wait(run.core_signal())
+            run.ring_reset(1)
+        run.transfers = 0
+        run.idle(QUIET)
+        with run.ring_block():
+            run.read(cm.THRESHOLD)
+            run.write(cm.T_MIN, 0x2400 + core_first)
+            run.read(cm.T_MIN)
+            run.read(cm.THRESHOLD)
 
 
 def run_ring_reset(run):

@@ -332,8 +332,9 @@ handoff-check-bad: $(handoff_views)
 	@grep -q 'FAIL cfr_pins.txt pins: lacks rst_n$$' $(HANDOFF_SCRATCH)/check_bad.log
 	@echo "handoff-check-bad: the broken views failed on their three faults, as expected"
 
-# Small pictures for the README and the run records, from the flow's full-size ones
+# Small pictures for the README and a run record (make doc-pictures RUN=017), from the flow's full-size ones
 .PHONY: doc-pictures
+RUN ?= latest
 doc-pictures: $(REPORTS)/routed.png $(REPORTS)/placed.png
 	convert $(REPORTS)/routed.png -resize 480x -colors 64 -strip doc/images/layout.png
-	convert $(REPORTS)/placed.png -resize 480x -colors 64 -strip runs/images/015_placed.png
+	convert $(REPORTS)/placed.png -resize 480x -colors 64 -strip runs/images/$(RUN)_placed.png

@@ -184,7 +184,7 @@ specification pages alone.
    * - T2
      - The block took the whole 3% IR budget although the chip's drop adds to it.
      - medium
-     - The integration notes give the block's measured drop (0.07%) and leave the chip the rest.
+     - The integration notes give the block's measured drop (0.08%) and leave the chip the rest.
      - Sign-off IR check with the assumed strap feeds (run 015).
    * - T3
      - A core reset shorter than a ring cycle could be missed by the ring half of the bridge, which would then

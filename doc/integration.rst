@@ -28,7 +28,7 @@ View                   Content
 The constraint files count the port budgets from the mean clock arrival at the block's registers, through
 the sign-off's helper ``at_mean_arrival``, which they source. A chip flow without that helper can replace each
 call by ``-clock`` and the clock's name. The budgets then count from the clock port, which at the slow corner
-is about 1.36 ns earlier than the registers' mean arrival on ``clk`` and 1.42 ns on ``ring_clk``.
+is about 1.46 ns earlier than the registers' mean arrival on either clock at the slow corner.
 
 Placement
 ---------
@@ -57,8 +57,8 @@ Clocks and resets
 
 ``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from
 the mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin
-early by the block's insertion delay: 1.36 ns at the slow corner, 0.87 ns at the typical one and 0.60 ns at the
-fast one for ``clk``, and within 0.06 ns of that for ``ring_clk`` (run 015). Each reset is synchronized
+early by the block's insertion delay: 1.46 ns at the slow corner, 0.92 ns at the typical one and 0.62 ns at the
+fast one for ``clk``, and within 0.01 ns of that for ``ring_clk`` (run 017). Each reset is synchronized
 inside the block, in assertion as well as release, and must be held for at least four cycles of its clock.
 With ``test_mode`` high the synchronizers are bypassed for the tester.
 
@@ -85,6 +85,6 @@ each rail. The chip is expected to strap TopMetal2 east to west across the block
 rail, VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each
 crossing of a strap with a stripe of the same rail is a feed point of the block's static IR-drop check
 (``flow/feed_points.py`` writes them from the routed layout). The block's own static drop at these feed points
-was 0.84 mV, 0.07% of the supply, on the worse rail with the workload's 38.8 mW (run 015). The drops of the chip's
-grid and the block's add, so the chip keeps its own drop to the straps below the rest of the 3%, 2.93%, if it
+was 0.93 mV, 0.08% of the supply, on the worse rail with the workload's 39.1 mW (run 017). The drops of the chip's
+grid and the block's add, so the chip keeps its own drop to the straps below the rest of the 3%, 2.92%, if it
 holds the block to the same 3% at its cells.

@@ -479,8 +479,8 @@ The histogram's one-cycle increment path and every SRAM input path lose that tim
 paths have it to spare.
 
 The SRAM clock pins hang on a tree of their own, driven from a buffer at the clock port. On the routed base
-revision at the slow corner they are clocked 0.71 ns ahead of the mean of the ``clk`` registers, whose clock
-arrivals spread over 0.14 ns. The ``ring_clk`` tree is delayed to the ``clk`` tree's insertion delay, about
+revision at the slow corner they are clocked 0.87 ns ahead of the mean of the ``clk`` registers, whose clock
+arrivals spread over 0.15 ns (run 017). The ``ring_clk`` tree is delayed to the ``clk`` tree's insertion delay, about
 1.4 ns, because scan shift runs both clocks together and times the bridge's registers across them.
 
 Power grid
@@ -525,6 +525,7 @@ cells.
 RTL freeze
 ----------
 
-The base revision's RTL is frozen at the commit that the README names. From then on an RTL change needs a
+The base revision's RTL was frozen at commit ``bac21c8`` and changed once since, at ``4b4265a``, for the
+loop's freshness rule that the second review called for. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and the outline, pins and macro placement stay as
 they are for the final revision.

@@ -18,4 +18,6 @@ Run                              Commit    Stage reached    WNS (ns)  TNS (ns)  
 ``013_signoff_layout``           bac21c8   sign-off         0.623     0.000     0.066      18       0        542,217
 ``014_first_full_signoff``       9229f88   full sign-off    0.623     0.000     0.066      18       0        542,217
 ``015_frozen_outline``           bac21c8   full sign-off    0.409     0.000     0.056      5        0        539,543
+``016_clean_rebuild``            3f3c838   full sign-off    0.409     0.000     0.056      5        0        539,543
+``017_loop_fix_signoff``         903314e   full sign-off    0.575     0.000     0.056      65       0        545,227
 ================================ ========= ================ ========= ========= ========== ======== ======== ============

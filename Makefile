@@ -338,3 +338,22 @@ RUN ?= latest
 doc-pictures: $(REPORTS)/routed.png $(REPORTS)/placed.png
 	convert $(REPORTS)/routed.png -resize 480x -colors 64 -strip doc/images/layout.png
 	convert $(REPORTS)/placed.png -resize 480x -colors 64 -strip runs/images/$(RUN)_placed.png
+
+# The top-level bench in the simulator, every run of design.json, four-state
+BENCH_SIM_DIR := build/bench_sim
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+.PHONY: bench-sim
+bench-sim:
+	@rm -rf $(BENCH_SIM_DIR) && mkdir -p $(BENCH_SIM_DIR)
+	@{ cat $(RTL_LIST); \
+	   for model in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+	       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do echo $(SRAM_MODELS)/$$model.v; done; \
+	   echo tb/cells/sg13g2_slgcp_1.v; echo tb/cfr_tb.sv; } > $(BENCH_SIM_DIR)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_SIM_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+	    name=$$(echo $$plusargs | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); \
+	    $(call SIM,$(BENCH_SIM_DIR)/files.f,cfr_tb) $(SIM_NO_TIMING) $$plusargs +period_ns=7.5 > $(BENCH_SIM_DIR)/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 $(BENCH_SIM_DIR)/$$name.log | grep -q '^BENCH PASS'; then echo "pass $$name"; \
+	    else echo "FAIL $$name (see $(BENCH_SIM_DIR)/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_SIM_DIR)/runs.txt; \
+	echo "bench-sim: $$(wc -l < $(BENCH_SIM_DIR)/runs.txt) runs, $$failed failed"; test $$failed -eq 0

@@ -19,7 +19,9 @@ View                   Content
 ``cfr_typ.lib``,       in its own session
 ``cfr_fast.lib``
 ``cfr.v``              routed netlist with the scan chains
-``cfr_*.spef``         parasitics at each corner
+``cfr_*.spef``         parasitics for each corner, extracted with the kit's one set of rules, so the three
+                       files hold the same values; the sign-off's own extraction scales them by about 11%
+                       up at the slow corner and down at the fast one
 ``cfr_func.sdc``,      constraints of the functional and scan shift modes
 ``cfr_shift.sdc``
 ``cfr_pins.txt``       pin order: edge, position and layer of every pin

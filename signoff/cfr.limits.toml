@@ -104,3 +104,8 @@ max = 0
 figure = "aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.5
+
+# outline frozen with the RTL: 1380.0 x 1171.8 um, which gives 50% utilization on the base netlist
+[[goal]]
+figure = "die_area_um2"
+max = 1617100

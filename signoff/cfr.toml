@@ -70,7 +70,3 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.7]
 
-# outline frozen with the RTL: die 1380.0 x 1171.8 um
-[[goal]]
-figure = "die_area_um2"
-max = 1617100

@@ -2,7 +2,9 @@
 from dataclasses import dataclass
 
 from .arith import contribution, excess, histogram_bin, magnitude, sat16, saturate, tap_value
-from .loop import Bounds, ccdf_search, decide, pack_record
+from .clipper import RESET_THRESHOLD, clip
+from .loop import (CODE_HELD, CODE_NONE, CODE_UNREACHABLE, Bounds, ClipInputs, ccdf_search, decide,
+                   decide_final, pack_final_record, pack_record)
 from .meter import AclrMeter
 
 # Ring statuses
@@ -35,11 +37,17 @@ P_LOWER = 0x0013
 P_UPPER = 0x0014
 MEASURED = 0x0015
 ACLR_MARGIN = 0x0016
+CLIP_T = 0x0017
+CLIP_LIMIT = 0x0018
+CLIP_STEP = 0x0019
+CLIP_COUNT = 0x001A
 PULSE_BASE = 0x1000
 LOG_BASE = 0x2000
 
 ID_VALUE = 0x43465201
+FINAL_ID_VALUE = 0x43465202
 UNMAPPED = object()
+REVISIONS = ("base", "final")
 
 # Read-write registers with reset value and field width
 FIELDS = {
@@ -57,6 +65,13 @@ FIELDS = {
     JUMP_SHIFT: (2, 4),
     NCO_FREQ: (0x29AB, 16),
     ACLR_MARGIN: (2, 4),
+}
+
+FINAL_FIELDS = {
+    **FIELDS,
+    CLIP_T: (RESET_THRESHOLD, 16),
+    CLIP_LIMIT: (65535, 16),
+    CLIP_STEP: (64, 16),
 }
 
 PULSE_TAPS = 64
@@ -78,6 +93,12 @@ START_DELAY = ALLOCATE_DELAY + 1
 OUTPUT_DELAY = START_DELAY + 2 + 2 + 2 + 5 + PULSE_HALF
 SAMPLE_DELAY = OUTPUT_DELAY + 2
 
+# The clipper's first stage takes y[k-47] at the sample enable of x[k], with the enable and the
+# threshold pair of that cycle. A new CLIP_T reaches the pair once its square is done.
+CLIP_STAGES = 5
+CLIP_ENTRY_DELAY = OUTPUT_DELAY - CLIP_STAGES
+SQUARE_CYCLES = 18
+
 
 def pulse_address(generator, bank, tap):
     return PULSE_BASE + generator * 0x80 + bank * 0x40 + tap
@@ -97,10 +118,20 @@ class Pulse:
 
 
 class CfrModel:
-    def __init__(self, generators=2, clear_cycles=256, sweep_cycles=282):
+    def __init__(self, generators=2, clear_cycles=256, sweep_cycles=282, revision="base",
+                 square_cycles=SQUARE_CYCLES):
         if not 2 <= generators <= 4:
             raise ValueError("generators must be 2 to 4")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}")
         self.generators = generators
+        self.revision = revision
+        self.final = revision == "final"
+        self.fields = FINAL_FIELDS if self.final else FIELDS
+        self.id_value = FINAL_ID_VALUE if self.final else ID_VALUE
+
+        # Only samples within this many cycles of a CLIP_T change depend on it
+        self.square_cycles = square_cycles
 
         # Only strobes and output samples within a few cycles of the end of the clear pass or of
         # a sweep depend on these two lengths, which must match the RTL's
@@ -117,8 +148,9 @@ class CfrModel:
     # Core reset
     def assert_reset(self):
         self.in_reset = True
-        self.registers = {address: reset for address, (reset, bits) in FIELDS.items()}
+        self.registers = {address: reset for address, (reset, bits) in self.fields.items()}
         self.enable = False
+        self.clip_enable = False
         self.loop_enable = False
         self.meter_enable = False
         self.commit_pending = False
@@ -158,6 +190,14 @@ class CfrModel:
         self.measured_number = 0
         self.clear_end = 0
 
+        # Clipper and clip count
+        self.clip_pair = (RESET_THRESHOLD, RESET_THRESHOLD ** 2)
+        self.square_pending = None
+        self.clip_entries = {}
+        self.clip_counter = 0
+        self.clip_count = 0
+        self.clip_code = CODE_NONE
+
     def release_reset(self):
         self.in_reset = False
         self.clear_end = self.cycle + self.clear_cycles
@@ -195,12 +235,29 @@ class CfrModel:
         if pulse is not None:
             self._start(pulse)
 
+        if self.final and k >= CLIP_ENTRY_DELAY:
+            self.clip_entries[k - CLIP_ENTRY_DELAY] = (self.clip_enable, *self._threshold_pair(cycle))
+
         # Output is held low after a reset until it carries y[0]
         if k < OUTPUT_DELAY:
             return None
-        y = self._output(k - OUTPUT_DELAY)
-        self._observe(y, cycle)
+        n = k - OUTPUT_DELAY
+        y = self._output(n)
+        clipped = False
+        if self.final:
+            enable, threshold, square = self.clip_entries.pop(n)
+            *y, clipped = clip(*y, threshold, square, enable)
+            y = tuple(y)
+        self._observe(y, cycle, clipped)
         return y
+
+    # Working threshold and square of the clipper
+    def _threshold_pair(self, cycle):
+        if self.square_pending is not None and cycle >= self.square_pending[1]:
+            threshold = self.square_pending[0]
+            self.clip_pair = (threshold, threshold * threshold)
+            self.square_pending = None
+        return self.clip_pair
 
     # Peak detector
     def _detect(self, n):
@@ -266,14 +323,16 @@ class CfrModel:
         self.active = [pulse for pulse in self.active if pulse.peak + PULSE_HALF - 1 > n]
         return sat16(x_i - sum_i), sat16(x_q - sum_q)
 
-    # Histogram, sample counter and meter on output transfers. A transfer whose sample was
-    # accepted before the clear pass ended is not counted, in the histogram or in N.
-    def _observe(self, y, cycle):
+    # Histogram, sample counter, clip counter and meter on output transfers. A transfer whose
+    # sample was accepted before the clear pass ended is not counted, in the histogram, in N or
+    # as a clip.
+    def _observe(self, y, cycle, clipped=False):
         if cycle >= self.clear_end:
             counts = self.banks[self.active_bank]
             index = histogram_bin(*y)
             counts[index] = saturate(counts[index] + 1, 32)
             self.sample_count = saturate(self.sample_count + 1, 32)
+            self.clip_counter = saturate(self.clip_counter + clipped, 16)
         if self.meter_enable:
             self.meter.sample(*y, self.registers[NCO_FREQ])
 
@@ -298,13 +357,15 @@ class CfrModel:
         self.power_sum = 0
         dropped = self.dropped_in_subframe
         self.dropped_in_subframe = 0
+        self.clip_count = self.clip_counter
+        self.clip_counter = 0
 
         if self.commit_pending:
             self.bank_sel ^= 1
             self.pulses_valid = True
             self.commit_pending = False
 
-        self.decision = (swept, total, dropped, self.subframe, self.first_strobe)
+        self.decision = (swept, total, dropped, self.clip_count, self.subframe, self.first_strobe)
         self.first_strobe = False
         self.subframe = (self.subframe + 1) & 0xFFFF
         self.sweep_end = cycle + self.sweep_cycles
@@ -315,7 +376,7 @@ class CfrModel:
     def _settle(self):
         if self.decision is None or self.cycle < self.sweep_end:
             return
-        swept, total, dropped, number, first = self.decision
+        swept, total, dropped, clipped, number, first = self.decision
         self.decision = None
 
         registers = self.registers
@@ -326,15 +387,24 @@ class CfrModel:
                         registers[ACLR_LIMIT], registers[JUMP_SHIFT],
                         registers[ACLR_MARGIN])
         skipped = first or not self.loop_enable
-        result = decide(registers[THRESHOLD], registers[GAIN], measured, self.power,
-                        self.power_previous, self.meter.stored, self.meter.valid, bounds, skipped,
-                        self.meter.fresh)
+        if self.final:
+            inputs = ClipInputs(self.clip_enable, clipped, registers[CLIP_T], registers[CLIP_LIMIT],
+                                registers[CLIP_STEP])
+            result = decide_final(registers[THRESHOLD], registers[GAIN], measured, self.power,
+                                  self.power_previous, self.meter.stored, self.meter.valid, bounds,
+                                  skipped, inputs, self.meter.fresh)
+            self.clip_code = result.clip_code
+            record = pack_final_record(result, dropped, clipped, number)
+        else:
+            result = decide(registers[THRESHOLD], registers[GAIN], measured, self.power,
+                            self.power_previous, self.meter.stored, self.meter.valid, bounds, skipped,
+                            self.meter.fresh)
+            record = pack_record(result, dropped, number)
         registers[THRESHOLD] = result.threshold
         registers[GAIN] = result.gain
         if result.stepped:
             self.meter.fresh = [False, False]
 
-        record = pack_record(result, dropped, number)
         self.log[number % LOG_RECORDS] = record
         self.records.append(record)
         self.measured = measured
@@ -351,7 +421,7 @@ class CfrModel:
         return OK, value
 
     def _register_value(self, address):
-        if address in FIELDS:
+        if address in self.fields:
             return self.registers[address]
         if PULSE_BASE <= address < PULSE_BASE + self.generators * 0x80:
             offset = address - PULSE_BASE
@@ -362,12 +432,13 @@ class CfrModel:
                 return None
             return record >> 32 if address & 1 else record & 0xFFFFFFFF
         values = {
-            ID: ID_VALUE,
+            ID: self.id_value,
             CTRL: (self.enable | self.loop_enable << 1 | self.commit_pending << 2
-                   | self.meter_enable << 3),
+                   | self.meter_enable << 3 | self.clip_enable << 4),
             STATUS: (self.bank_sel | self.pulses_valid << 1 | self.commit_pending << 2
                      | self.strobe_missed << 3 | (self.cycle < self.sweep_end) << 4
-                     | (self.cycle < self.clear_end) << 5),
+                     | (self.cycle < self.clear_end) << 5 | (self.clip_code == CODE_HELD) << 6
+                     | (self.clip_code == CODE_UNREACHABLE) << 7),
             PEAKS: self.peaks,
             PEAKS_DROPPED: self.dropped,
             P_IN: self.power,
@@ -375,6 +446,8 @@ class CfrModel:
             P_UPPER: self.meter.stored[1],
             MEASURED: self.measured | self.measured_number << 16,
         }
+        if self.final:
+            values[CLIP_COUNT] = self.clip_count
         return values.get(address, UNMAPPED)
 
     def write(self, address, value):
@@ -382,13 +455,18 @@ class CfrModel:
         if self.in_reset:
             return REFUSED
         value &= 0xFFFFFFFF
-        if address in FIELDS:
-            self.registers[address] = value & ((1 << FIELDS[address][1]) - 1)
+        if address in self.fields:
+            value &= (1 << self.fields[address][1]) - 1
+            if address == CLIP_T and value != self.registers[CLIP_T]:
+                self._threshold_pair(self.cycle)
+                self.square_pending = (value, self.cycle + self.square_cycles)
+            self.registers[address] = value
             return OK
         if address == CTRL:
             self.enable = bool(value & 1)
             self.loop_enable = bool(value & 2)
             self.meter_enable = bool(value & 8)
+            self.clip_enable = self.final and bool(value & 16)
             if value & 4:
                 self.commit_pending = True
             return OK

@@ -36,6 +36,7 @@ class Decision:
     aclr_valid: bool
     skipped: bool
     stepped: bool
+    clip_code: int = 0
 
 
 def power_jump(power, previous, jump_shift):
@@ -82,6 +83,83 @@ def decide(threshold, gain, measured, power, previous, stored, valid, bounds, sk
     return Decision(threshold, gain, measured, hold, aclr_over, aclr_valid, skipped, stepped)
 
 
+# Clip codes of the final revision
+CODE_NONE = 0
+CODE_COUNT = 1
+CODE_HELD = 2
+CODE_UNREACHABLE = 3
+
+
+@dataclass
+class ClipInputs:
+    enable: bool = False
+    count: int = 0
+    threshold: int = 32767
+    limit: int = 65535
+    step: int = 64
+
+
+# Rules of the final table that tests may leave out, to show that each one is needed
+FINAL_RULES = frozenset({"held", "count_step", "unreachable", "dead_band", "ceiling"})
+
+
+def decide_final(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, clip,
+                 fresh=(True, True), rules=FINAL_RULES):
+    hold = power_jump(power, previous, bounds.jump_shift)
+    aclr_valid = valid[0] and valid[1]
+    aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
+    aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
+    larger = 0 if stored[0] >= stored[1] else 1
+    stale = aclr_valid and not fresh[larger]
+
+    # Clip count and threshold terms, all false with the clipper off
+    clip_over = clip.enable and clip.count > clip.limit
+    clip_near = clip.enable and clip.count > clip.limit >> 1
+    unreachable = clip.enable and ((clip.threshold + (clip.threshold >> 7)) >> 7) < bounds.m_target
+    above = measured > bounds.m_target
+    below = measured < bounds.m_target
+    down_wanted = clip_over or (above and not unreachable)
+    upper = bounds.t_max
+    if clip.enable and "ceiling" in rules:
+        upper = min(bounds.t_max, clip.threshold)
+
+    # Step rules, first that holds
+    code = CODE_NONE
+    stepped = True
+    if skipped or hold:
+        stepped = False
+    elif aclr_over and clip_over and "held" in rules:
+        stepped = False
+        code = CODE_HELD
+    elif stale and (aclr_over or down_wanted):
+        stepped = False
+    elif aclr_over:
+        threshold = min(threshold + bounds.t_step_max, upper)
+        gain = max(gain - bounds.g_step, bounds.g_min)
+    elif aclr_near and down_wanted:
+        stepped = False
+    elif clip_over and "count_step" in rules:
+        threshold = max(threshold - clip.step, bounds.t_min)
+        gain = min(gain + bounds.g_step, bounds.g_max)
+        code = CODE_COUNT
+    elif unreachable and "unreachable" in rules:
+        stepped = False
+        code = CODE_UNREACHABLE
+    elif above:
+        step = min((measured - bounds.m_target) << 6, bounds.t_step_max)
+        threshold = max(threshold - step, bounds.t_min)
+        gain = min(gain + bounds.g_step, bounds.g_max)
+    elif below and clip_near and "dead_band" in rules:
+        stepped = False
+    elif below:
+        step = min((bounds.m_target - measured) << 6, bounds.t_step_max)
+        threshold = min(threshold + step, upper)
+    else:
+        stepped = False
+
+    return Decision(threshold, gain, measured, hold, aclr_over, aclr_valid, skipped, stepped, code)
+
+
 # Log record layout
 def pack_record(decision, dropped, number):
     return ((decision.threshold & 0xFFFF) << 48
@@ -95,8 +173,23 @@ def pack_record(decision, dropped, number):
             | (number & 0xFFFF))
 
 
-def record_fields(record):
-    return {
+# The final revision gives the low 16 bits to the clip count, the clip code and the record's address
+def pack_final_record(decision, dropped, clipped, number):
+    return ((decision.threshold & 0xFFFF) << 48
+            | (decision.gain & 0xFFF) << 36
+            | (decision.measured & 0xFF) << 28
+            | int(decision.hold) << 27
+            | int(decision.aclr_over) << 26
+            | int(decision.aclr_valid) << 25
+            | int(decision.skipped) << 24
+            | (dropped & 0xFF) << 16
+            | min(clipped, 255) << 8
+            | (decision.clip_code & 3) << 6
+            | (number & 0x3F))
+
+
+def record_fields(record, revision="base"):
+    fields = {
         "threshold": record >> 48 & 0xFFFF,
         "gain": record >> 36 & 0xFFF,
         "measured": record >> 28 & 0xFF,
@@ -107,3 +200,8 @@ def record_fields(record):
         "dropped": record >> 16 & 0xFF,
         "number": record & 0xFFFF,
     }
+    if revision == "final":
+        fields["clipped"] = record >> 8 & 0xFF
+        fields["clip_code"] = record >> 6 & 3
+        fields["number"] = record & 0x3F
+    return fields

@@ -6,6 +6,7 @@ ENABLE = 1
 LOOP_ENABLE = 2
 COMMIT = 4
 METER_ENABLE = 8
+CLIP_ENABLE = 16
 
 QUIET = (1000, 0)
 GAP = 600
@@ -23,8 +24,8 @@ def load_pulse(model, generator, bank, taps):
 
 
 # Bank 1 loaded in every generator, enabled and committed at a first strobe after the clear pass
-def armed_model(generators=3, taps=None, threshold=4000, gain=2048, control=ENABLE):
-    model = CfrModel(generators)
+def armed_model(generators=3, taps=None, threshold=4000, gain=2048, control=ENABLE, revision="base"):
+    model = CfrModel(generators, revision=revision)
     for g in range(generators):
         load_pulse(model, g, 1, taps or single_tap(1024))
     model.write(THRESHOLD, threshold)

@@ -389,7 +389,7 @@ class CfrModel:
         skipped = first or not self.loop_enable
         if self.final:
             inputs = ClipInputs(self.clip_enable, clipped, registers[CLIP_T], registers[CLIP_LIMIT],
-                                registers[CLIP_STEP])
+                                registers[CLIP_STEP], dropped)
             result = decide_final(registers[THRESHOLD], registers[GAIN], measured, self.power,
                                   self.power_previous, self.meter.stored, self.meter.valid, bounds,
                                   skipped, inputs, self.meter.fresh)

@@ -97,10 +97,11 @@ class ClipInputs:
     threshold: int = 32767
     limit: int = 65535
     step: int = 64
+    dropped: int = 0
 
 
 # Rules of the final table that tests may leave out, to show that each one is needed
-FINAL_RULES = frozenset({"held", "count_step", "unreachable", "dead_band", "ceiling"})
+FINAL_RULES = frozenset({"held", "count_step", "unreachable", "dead_band", "ceiling", "ceiling_hold", "dropped_hold"})
 
 
 def decide_final(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, clip,
@@ -115,20 +116,21 @@ def decide_final(threshold, gain, measured, power, previous, stored, valid, boun
     # Clip count and threshold terms, all false with the clipper off
     clip_over = clip.enable and clip.count > clip.limit
     clip_near = clip.enable and clip.count > clip.limit >> 1
-    unreachable = clip.enable and ((clip.threshold + (clip.threshold >> 7)) >> 7) < bounds.m_target
+    unreachable = clip.enable and (clip.threshold >> 7) < bounds.m_target
     above = measured > bounds.m_target
     below = measured < bounds.m_target
     down_wanted = clip_over or (above and not unreachable)
     upper = bounds.t_max
     if clip.enable and "ceiling" in rules:
         upper = min(bounds.t_max, clip.threshold)
+    at_ceiling = clip.enable and "ceiling_hold" in rules and threshold >= min(bounds.t_max, clip.threshold)
 
     # Step rules, first that holds
     code = CODE_NONE
     stepped = True
     if skipped or hold:
         stepped = False
-    elif aclr_over and clip_over and "held" in rules:
+    elif aclr_over and ((clip_over and "held" in rules) or at_ceiling):
         stepped = False
         code = CODE_HELD
     elif stale and (aclr_over or down_wanted):
@@ -138,6 +140,11 @@ def decide_final(threshold, gain, measured, power, previous, stored, valid, boun
         gain = max(gain - bounds.g_step, bounds.g_min)
     elif aclr_near and down_wanted:
         stepped = False
+        if clip_over:
+            code = CODE_HELD
+    elif clip_over and clip.dropped and "dropped_hold" in rules:
+        stepped = False
+        code = CODE_HELD
     elif clip_over and "count_step" in rules:
         threshold = max(threshold - clip.step, bounds.t_min)
         gain = min(gain + bounds.g_step, bounds.g_max)

@@ -16,8 +16,8 @@ OVER = (20000, 0)
 
 def final_step(threshold, gain, measured, count=0, clip_t=32767, limit=1000, clip_step=64, enable=True,
                rules=FINAL_RULES, stored=(0, 0), valid=(True, True), fresh=(True, True), skipped=False,
-               **bounds):
-    clip = ClipInputs(enable, count, clip_t, limit, clip_step)
+               clip=None, **bounds):
+    clip = ClipInputs(enable, count, clip_t, limit, clip_step, **(clip or {}))
     return decide_final(threshold, gain, measured, STEADY, STEADY, list(stored), list(valid),
                         Bounds(**bounds), skipped, clip, fresh, rules)
 
@@ -194,6 +194,27 @@ class FinalRuleTest(unittest.TestCase):
             self.assertLessEqual(threshold, 20000)
         self.assertEqual(threshold, 20000)
 
+    # An ACLR over its limit with T at CLIP_T holds, rather than lowering G step by step
+    def test_ceiling_hold(self):
+        aclr_over = dict(stored=(2000, 10), aclr_limit=1000)
+        self.assertEqual(outcome(final_step(20000, 2048, 160, clip_t=20000, **aclr_over)),
+                         (20000, 2048, CODE_HELD, False))
+        self.assertEqual(outcome(final_step(19999, 2048, 160, clip_t=20000, **aclr_over)),
+                         (20000, 2016, CODE_NONE, True))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, clip_t=20000, rules=without("ceiling_hold"),
+                                            **aclr_over)), (20000, 2016, CODE_NONE, True))
+        self.assertEqual(outcome(final_step(32767, 2048, 160, clip_t=20000, enable=False, **aclr_over)),
+                         (32767, 2016, CODE_NONE, True))
+
+    # With peaks dropped a count step cannot help, so it holds
+    def test_dropped_hold(self):
+        self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, clip=dict(dropped=3))),
+                         (20000, 2048, CODE_HELD, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, clip=dict(dropped=3),
+                                            rules=without("dropped_hold"))), (19936, 2080, CODE_COUNT, True))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, count=1000, clip=dict(dropped=3))),
+                         (20000, 2048, CODE_NONE, False))
+
     # At M = M_TARGET only the count can move T, by exactly CLIP_STEP
     def test_count_step(self):
         self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001)), (19936, 2080, CODE_COUNT, True))
@@ -210,31 +231,31 @@ class FinalRuleTest(unittest.TestCase):
         # A count step waits for a fresh ACLR measurement and stops near the ACLR limit
         near = dict(count=1001, stored=(900, 800), aclr_limit=1000)
         clear = dict(count=1001, stored=(700, 740), aclr_limit=1000)
-        self.assertEqual(outcome(final_step(20000, 2048, 160, **near)), (20000, 2048, CODE_NONE, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, **near)), (20000, 2048, CODE_HELD, False))
         self.assertEqual(outcome(final_step(20000, 2048, 160, fresh=(True, False), **clear)),
                          (20000, 2048, CODE_NONE, False))
         self.assertEqual(outcome(final_step(20000, 2048, 160, **clear)), (19936, 2080, CODE_COUNT, True))
 
-    # CLIP_T 20321 gives (20321 + 158) >> 7 = 159 < 160, and 20322 gives 160
+    # CLIP_T 20479 lies in bin 159, under the default target of 160, and 20480 in bin 160
     def test_unreachable(self):
-        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20321)),
+        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20479)),
                          (20000, 2048, CODE_UNREACHABLE, False))
-        self.assertEqual(outcome(final_step(20000, 2048, 170, clip_t=20321)),
+        self.assertEqual(outcome(final_step(20000, 2048, 170, clip_t=20479)),
                          (20000, 2048, CODE_UNREACHABLE, False))
-        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20322)), (20256, 2048, CODE_NONE, True))
-        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20321, enable=False)),
+        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20480)), (20256, 2048, CODE_NONE, True))
+        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20479, enable=False)),
                          (20256, 2048, CODE_NONE, True))
-        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20321, rules=without("unreachable"))),
+        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20479, rules=without("unreachable"))),
                          (20256, 2048, CODE_NONE, True))
-        self.assertEqual(outcome(final_step(20000, 2048, 170, clip_t=20321, rules=without("unreachable"))),
+        self.assertEqual(outcome(final_step(20000, 2048, 170, clip_t=20479, rules=without("unreachable"))),
                          (19744, 2080, CODE_NONE, True))
 
         # An unreachable target wants no step down, so neither a stale ACLR nor one near its limit blocks it
         near = dict(stored=(800, 900), aclr_limit=1000)
-        self.assertEqual(final_step(20000, 2048, 170, clip_t=20321, fresh=(True, False), **near).clip_code,
+        self.assertEqual(final_step(20000, 2048, 170, clip_t=20479, fresh=(True, False), **near).clip_code,
                          CODE_UNREACHABLE)
-        self.assertEqual(final_step(20000, 2048, 170, clip_t=20321, **near).clip_code, CODE_UNREACHABLE)
-        self.assertEqual(final_step(20000, 2048, 170, clip_t=20322, **near).clip_code, CODE_NONE)
+        self.assertEqual(final_step(20000, 2048, 170, clip_t=20479, **near).clip_code, CODE_UNREACHABLE)
+        self.assertEqual(final_step(20000, 2048, 170, clip_t=20480, **near).clip_code, CODE_NONE)
 
     def test_dead_band(self):
         self.assertEqual(outcome(final_step(20000, 2048, 150, count=501)), (20000, 2048, CODE_NONE, False))
@@ -325,8 +346,13 @@ class FinalModelTest(unittest.TestCase):
         self.assertEqual((fields["threshold"], fields["gain"], fields["aclr_over"], fields["clip_code"]),
                          (20000, 2048, True, CODE_HELD))
         self.assertEqual(flags, 0b01)
+        # The count is under its limit now, but T stands at its ceiling, CLIP_T
         fields, flags = self.subframe(model, 50)
-        self.assertEqual((fields["clip_code"], flags), (CODE_NONE, 0b00))
+        self.assertEqual((fields["threshold"], fields["gain"], fields["clip_code"], flags), (20000, 2048, CODE_HELD, 0b01))
+        # With the ACLR back under its limit only the unreachable target, CLIP_T 10000 under bin 160, remains
+        model.write(ACLR_LIMIT, 0xFFFFFFFF)
+        fields, flags = self.subframe(model, 50)
+        self.assertEqual((fields["clip_code"], flags), (CODE_UNREACHABLE, 0b10))
 
     # Record r holds subframe r, r + 64, ...; MEASURED keeps the whole number
     def test_record_address(self):

@@ -2,8 +2,31 @@
 
 include tools/tools.mk
 
+# Revision: base, or final (the late change, built in build/final from the base's floorplan)
+REVISION ?= base
+ifeq ($(filter base final,$(REVISION)),)
+$(error REVISION is base or final, not $(REVISION))
+endif
+FINAL_DIR := build/final
+FINAL_RTL := $(FINAL_DIR)/rtl
+BASE_FLOORPLAN := build/flow/floorplan.def
+
+ifeq ($(REVISION),final)
+# Until the late change is in eco/final, the base's source list stands in for the final's
+FINAL_RTL_LIST ?= $(if $(wildcard eco/final/rtl.patch),$(FINAL_RTL)/files.f,rtl/files.f)
+RTL_LIST := $(FINAL_RTL_LIST)
+BUILD := $(FINAL_DIR)/flow
+REVISION_DIR := $(FINAL_DIR)
+SIGNOFF_CONFIG := signoff/cfr_final.toml
+ifeq ($(RTL_LIST),rtl/files.f)
+$(info final revision: the base RTL stands in for the final's)
+endif
+else
 RTL_LIST ?= rtl/files.f
 BUILD := build/flow
+REVISION_DIR := build
+SIGNOFF_CONFIG := signoff/cfr.toml
+endif
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 
@@ -15,6 +38,19 @@ comma := ,
 space := $(subst ,, )
 rtl_dir := $(dir $(RTL_LIST))
 rtl_sources = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST)),$(if $(wildcard $(rtl_dir)$(file)),$(rtl_dir)$(file),$(file)))
+base_rtl_sources := $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
+final_sources := $(wildcard eco/final/rtl/*.sv) eco/final/rtl.patch
+
+synth_sources = $(rtl_sources)
+
+# The final's copy of the RTL may not exist yet when this file is read, so its synthesis counts the files
+# that the copy is made from
+ifeq ($(RTL_LIST),$(FINAL_RTL)/files.f)
+synth_sources = $(base_rtl_sources) $(final_sources)
+ifeq ($(wildcard $(RTL_LIST)),)
+rtl_sources = $(synth_sources)
+endif
+endif
 
 .PHONY: all synth floorplan scan pdn place stitch cts grt route final gds layout picture picture-layout \
 	check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
@@ -31,7 +67,7 @@ endef
 setup_inputs := flow/setup.tcl flow/views.tcl $(PNR_INPUTS)
 
 # Synthesis
-$(STAMPS)/synth.hash: $(RTL_LIST) $(rtl_sources) tools/synth.tcl flow/views.tcl $(SDC_FUNC) FORCE
+$(STAMPS)/synth.hash: $(RTL_LIST) $(synth_sources) tools/synth.tcl flow/views.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(SYNTH))
 $(NETLIST): $(STAMPS)/synth.hash
 	@mkdir -p $(BUILD)/synth
@@ -40,9 +76,15 @@ $(NETLIST): $(STAMPS)/synth.hash
 	cat $(BUILD)/synth/time.txt
 synth: $(NETLIST)
 
-# Layout stages, each from the database of the one before
+# Layout stages, each from the database of the one before. The final revision's floorplan is the base's,
+# taken over by the final netlist.
+ifeq ($(REVISION),final)
+$(STAMPS)/floorplan.hash: $(NETLIST) flow/floorplan_frozen.tcl flow/settings/floorplan.tcl $(BASE_FLOORPLAN) $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+else
 $(STAMPS)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
+endif
 $(STAMPS)/scan_swap.hash: $(BUILD)/floorplan.def flow/scan_swap.tcl $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 $(STAMPS)/pdn.hash: $(BUILD)/scan.def flow/pdn.tcl flow/settings/pdn.tcl $(setup_inputs) FORCE
@@ -63,8 +105,18 @@ $(STAMPS)/final.hash: $(BUILD)/routed.def flow/final.tcl flow/settings/route.tcl
 run_stage = /usr/bin/time -f '$(1) %e s' -a -o $(BUILD)/times.txt $(call pnr_stage,$(1)) > $(BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1).log; exit 1; }
 
+ifeq ($(REVISION),final)
+$(BUILD)/floorplan.def: $(STAMPS)/floorplan.hash
+	/usr/bin/time -f 'floorplan_frozen %e s' -a -o $(BUILD)/times.txt env BASE_FLOORPLAN=$(BASE_FLOORPLAN) $(PNR) flow/floorplan_frozen.tcl \
+		> $(BUILD)/floorplan_frozen.log 2>&1 || { tail -20 $(BUILD)/floorplan_frozen.log; exit 1; }
+
+# The base's floorplan, made first where it is missing
+$(BASE_FLOORPLAN):
+	$(MAKE) REVISION=base floorplan
+else
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan.hash
 	$(call run_stage,floorplan)
+endif
 $(BUILD)/scan.def: $(STAMPS)/scan_swap.hash
 	$(call run_stage,scan_swap)
 $(BUILD)/pdn.def: $(STAMPS)/pdn.hash
@@ -115,10 +167,37 @@ $(REPORTS)/routed.png: $(BUILD)/final.def flow/picture.tcl
 		> $(BUILD)/picture_layout.log 2>&1 || { tail -20 $(BUILD)/picture_layout.log; exit 1; }
 picture-layout: $(REPORTS)/routed.png
 
-# Floorplan targets held against the placed design, and once against a broken case that must fail
-check-floorplan: $(BUILD)/placed.def
-	CHECK_DEF=$(BUILD)/placed.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+# Floorplan targets held against the placed design, and once against a broken case that must fail. The
+# final revision is held to its own utilization and to the base's SRAM places.
+ifeq ($(REVISION),final)
+check_floorplan = CHECK_DEF=$(1) CHECK_REVISION=final CHECK_BASE_DEF=$(BASE_FLOORPLAN) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+check_floorplan_inputs := $(BASE_FLOORPLAN)
+else
+check_floorplan = CHECK_DEF=$(1) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+check_floorplan_inputs :=
+endif
 
+check-floorplan: $(BUILD)/placed.def $(check_floorplan_inputs)
+	$(call check_floorplan,$(BUILD)/placed.def)
+
+ifeq ($(REVISION),final)
+# A copy of the placed design with u_delay 0.4 um north of its base place. That is short of the first row
+# above its halo, so only the comparison with the base's floorplan can see it.
+MOVED_DEF := $(REPORTS)/floorplan_moved.def
+check-floorplan-bad: $(BUILD)/placed.def $(BASE_FLOORPLAN)
+	@mkdir -p $(REPORTS)
+	awk '$$1 == "-" && $$2 == "u_delay.u_macro" && $$5 == "FIXED" { $$8 += 400; $$0 = "    " $$0 } { print }' \
+		$(BUILD)/placed.def > $(MOVED_DEF)
+	@if cmp -s $(BUILD)/placed.def $(MOVED_DEF); then echo "check-floorplan-bad: the move changed nothing"; exit 1; fi
+	@if $(call check_floorplan,$(MOVED_DEF)) > $(REPORTS)/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: the moved SRAM passed"; exit 1; fi
+	@grep FAIL $(REPORTS)/check_floorplan_bad.log
+	@grep -q 'macro u_delay.u_macro at (40.32, 11.74) um MX, the base has it at (40.32, 11.34) um MX' \
+		$(REPORTS)/check_floorplan_bad.log
+	@test "$$(grep -c FAIL $(REPORTS)/check_floorplan_bad.log)" -eq 1 \
+		|| { echo "check-floorplan-bad: the moved SRAM failed on more than its place"; exit 1; }
+	@echo "check-floorplan-bad: the moved SRAM failed on its place alone, as expected"
+else
 check-floorplan-bad:
 	@mkdir -p $(REPORTS)
 	@if CHECK_DEF=tests/cases/floorplan_bad.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl \
@@ -129,6 +208,7 @@ check-floorplan-bad:
 	@grep -q 'cell in_halo lies over macro u_delay' $(REPORTS)/check_floorplan_bad.log
 	@grep -q 'pin s_axis_tvalid is on the north edge' $(REPORTS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the broken floorplan failed on its three faults, as expected"
+endif
 
 # Continuous integration: through global placement, with the floorplan check
 ci-flow: place check-floorplan check-floorplan-bad
@@ -160,23 +240,39 @@ cases-check:
 	for run in $$(ls build/cases_check); do diff -rq tests/cases/$$run build/cases_check/$$run || exit 1; done
 	@echo "cases-check: the committed cases equal the generator's output"
 
-# Sign-off checks that need only the sources, then the constraints on the placed design
+# Sign-off checks that need only the sources, then the constraints on the placed design. The final
+# revision's bench is made from the base's by its own rules.
+ifeq ($(REVISION),final)
+function_inputs := final-bench
+else
+function_inputs :=
+endif
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-function-check:
-	signoff run signoff/cfr.toml --only $(SIGNOFF_CI)
+function-check: $(function_inputs)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI)
 
 early-check: $(BUILD)/placed.def
-	signoff run signoff/cfr.toml --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+# The final revision's checks by their own names, each in a make of that revision
+final_checks := final-function-check final-ci-flow final-equivalence final-early-check
+.PHONY: $(final_checks)
+ifeq ($(REVISION),final)
+$(final_checks): final-%: %
+else
+$(final_checks): final-%:
+	$(MAKE) REVISION=final $*
+endif
 
 # Continuous integration, in about 20 minutes
-ci: model-test cases-check function-check ci-flow equivalence early-check
-	@echo "ci: 6 passed, 0 failed"
+ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks)
+	@echo "ci: 10 passed, 0 failed"
 
 # Scan shift through every chain and a four-state run from an unknown start, both on the stitched
 # netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.
 .PHONY: scan-check scan-check-bad xsim-check xsim-check-bad
-SCAN_DIR := build/scan
-XSIM_DIR := build/xsim
+SCAN_DIR := $(REVISION_DIR)/scan
+XSIM_DIR := $(REVISION_DIR)/xsim
 SCAN_DEF ?= $(BUILD)/stitched.def
 SCAN_NETLIST ?= $(SCAN_DIR)/stitched.v
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
@@ -254,31 +350,44 @@ xsim-check-bad: $(XSIM_NETLIST)
 	@grep '^XSIM FAIL' $(XSIM_DIR)/bad/sim.log
 	@echo "xsim-check-bad: the netlist with the reset tied off failed on an unknown m_axis_tvalid, as expected"
 
-# Feed points of the static IR check, where the chip's straps cross the block's TopMetal1 stripes
+# Feed points of the static IR check, where the chip's straps cross the block's TopMetal1 stripes. The
+# final revision shares the base's grid and so its points, which its own layout must give again.
+ifeq ($(REVISION),final)
+feed-points: $(BUILD)/final.def flow/feed_points.py
+	python3 flow/feed_points.py $(BUILD)/final.def $(BUILD)/cfr_feeds.toml
+	@cmp $(BUILD)/cfr_feeds.toml signoff/cfr_feeds.toml \
+		|| { echo "feed-points: the final's feed points differ from signoff/cfr_feeds.toml"; exit 1; }
+	@echo "feed-points: the final's feed points equal the base's"
+else
 feed-points: $(BUILD)/final.def flow/feed_points.py
 	python3 flow/feed_points.py $(BUILD)/final.def signoff/cfr_feeds.toml
+endif
 
-# Sign-off: the layout from a clean build, the sign-off command, then the project's own checks on the
-# routed netlist and database
-.PHONY: signoff feed-points utilization-check
-utilization-check: $(BUILD)/final.def
-	CHECK_DEF=$(BUILD)/final.def openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+# Sign-off of each revision, base then final: the layout from a clean build, the sign-off command, then
+# the project's own checks on the routed netlist and database
+.PHONY: signoff revision-signoff feed-points utilization-check
+utilization-check: $(BUILD)/final.def $(check_floorplan_inputs)
+	$(call check_floorplan,$(BUILD)/final.def)
 
-signoff: layout
-	signoff run signoff/cfr.toml
+revision-signoff: layout $(function_inputs)
+	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) xsim-check XSIM_NETLIST=$(BUILD)/final.v
 	$(MAKE) utilization-check
 
+ifeq ($(REVISION),final)
+signoff: revision-signoff
+else
+signoff:
+	$(MAKE) revision-signoff
+	$(MAKE) REVISION=final revision-signoff
+endif
+
 include handoff.mk
 
 # Final revision: the base RTL with the late change applied, in a copy under build/
-FINAL_DIR := build/final
-FINAL_RTL := $(FINAL_DIR)/rtl
-final_sources := $(wildcard eco/final/rtl/*.sv) eco/final/rtl.patch
-
 .PHONY: final-rtl
-$(FINAL_RTL)/files.f: $(RTL_LIST) $(rtl_sources) $(final_sources)
+$(FINAL_RTL)/files.f: rtl/files.f $(base_rtl_sources) $(final_sources)
 	rm -rf $(FINAL_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched
 	cp -r rtl $(FINAL_DIR)/patched/rtl
 	cd $(FINAL_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final/rtl.patch
@@ -312,3 +421,6 @@ bench-sim:
 	    else echo "FAIL $$name (see $(BENCH_SIM_DIR)/$$name.log)"; failed=$$((failed + 1)); fi; \
 	done < $(BENCH_SIM_DIR)/runs.txt; \
 	echo "bench-sim: $$(wc -l < $(BENCH_SIM_DIR)/runs.txt) runs, $$failed failed"; test $$failed -eq 0
+
+# The final revision's bench rules
+-include eco/final/bench.mk

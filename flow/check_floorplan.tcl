@@ -1,8 +1,12 @@
 # Floorplan check: the placed design and the flow's settings against the floorplan targets
-# The DEF to check is named by CHECK_DEF
+# The DEF to check is named by CHECK_DEF; with CHECK_REVISION=final, CHECK_BASE_DEF names the base's floorplan
 
 set flow_dir [file dirname [file normalize [info script]]]
 set def_file $env(CHECK_DEF)
+set revision [expr {[info exists env(CHECK_REVISION)] ? $env(CHECK_REVISION) : "base"}]
+if {$revision ni {base final}} {
+    error "CHECK_REVISION is base or final, not $revision"
+}
 source $flow_dir/settings/floorplan.tcl
 
 source [file join [file dirname [info script]] views.tcl]
@@ -105,6 +109,48 @@ foreach entry $macro_column {
 if {[llength $macros] != [llength $macro_column]} {
     fail "[llength $macros] macros in the design, [llength $macro_column] in the column"
 }
+
+# Final revision: each SRAM where the base's floorplan has it, in the same orientation
+if {$revision eq "final"} {
+    set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+    set handle [open $env(CHECK_BASE_DEF)]
+    set base_text [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $base_text -> base_units]} {
+        fail "$env(CHECK_BASE_DEF) gives no units"
+        set base_units 1000
+    }
+    set base_places {}
+    foreach line [split $base_text \n] {
+        if {[regexp {^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]
+            && $master in $sram_masters} {
+            dict set base_places $name [list [expr {double($x) / $base_units}] [expr {double($y) / $base_units}] \
+                [dict get $def_orients $orient]]
+        }
+    }
+    if {![dict size $base_places]} {
+        fail "$env(CHECK_BASE_DEF) places no SRAM"
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        if {![dict exists $base_places $name]} {
+            fail "macro $name is not in the base's floorplan"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set place [list [um $x] [um $y] [$inst getOrient]]
+        lassign [dict get $base_places $name] base_x base_y base_orient
+        if {abs([lindex $place 0] - $base_x) > 0.0005 || abs([lindex $place 1] - $base_y) > 0.0005 || [lindex $place 2] ne $base_orient} {
+            fail [format "macro %s at (%.2f, %.2f) um %s, the base has it at (%.2f, %.2f) um %s" $name {*}$place \
+                $base_x $base_y $base_orient]
+        }
+        dict unset base_places $name
+    }
+    foreach name [dict keys $base_places] {
+        fail "macro $name of the base's floorplan is missing"
+    }
+}
+
 foreach below [lrange $column 0 end-1] above [lrange $column 1 end] {
     set gap [expr {[lindex $above 1 1] - [lindex $below 1 3]}]
     if {$gap < 0} {
@@ -146,17 +192,30 @@ if {$intruders > 10} {
     fail "[expr {$intruders - 10}] more cells lie in keep-outs"
 }
 
-# Utilization: cell area without fill over the core less the macros
+# Utilization: cell area without fill over the core less the macros. The base is held to its target and
+# to what the final revision would reach with its growth, the final to the target times the growth.
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-set final_utilization [expr {$utilization * $utilization_final_growth}]
-puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision about %.1f%%" \
-    $utilization $cell_area $free_area $final_utilization]
-if {$utilization > $utilization_base_pct + $utilization_tolerance_pct} {
-    fail [format "utilization %.1f%% over the base target of %.1f%%" $utilization $utilization_base_pct]
-}
-if {$final_utilization > $utilization_final_limit_pct} {
-    fail [format "the final revision would reach %.1f%%, over %.1f%%" $final_utilization $utilization_final_limit_pct]
+if {$revision eq "base"} {
+    set final_utilization [expr {$utilization * $utilization_final_growth}]
+    puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision about %.1f%%" \
+        $utilization $cell_area $free_area $final_utilization]
+    if {$utilization > $utilization_base_pct + $utilization_tolerance_pct} {
+        fail [format "utilization %.1f%% over the base target of %.1f%%" $utilization $utilization_base_pct]
+    }
+    if {$final_utilization > $utilization_final_limit_pct} {
+        fail [format "the final revision would reach %.1f%%, over %.1f%%" $final_utilization $utilization_final_limit_pct]
+    }
+} else {
+    set target [expr {$utilization_base_pct * $utilization_final_growth}]
+    puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision target %.1f%%" \
+        $utilization $cell_area $free_area $target]
+    if {$utilization > $target + $utilization_tolerance_pct} {
+        fail [format "utilization %.1f%% over the final target of %.1f%%" $utilization $target]
+    }
+    if {$utilization > $utilization_final_limit_pct} {
+        fail [format "utilization %.1f%% over the final revision's limit of %.1f%%" $utilization $utilization_final_limit_pct]
+    }
 }
 
 # Pins: on their edge and layer; the observation bus just east of the column, the sample input at channel 1

@@ -132,6 +132,38 @@ set_io_pin_constraint -pin_names [ports_matching $pins_south_test] \
     -region bottom:[expr {$obs_right + 20}]-[expr {$obs_right + 20 + $pin_group_span}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Channels: along each pin edge a strip that global placement leaves empty. The steps after it still put
+# ties, pin buffers and repairs there, beside the pins. Open to global placement, the strips filled with
+# logic of other channels and of the band, whose nets then crossed two mouths. These blockages go in after
+# the pins, which the pin placer would otherwise shift.
+set column_east [expr {$column_right + $macro_halo}]
+foreach channel $channels {
+    lassign $channel bottom top
+    set strip_bottom [expr {$bottom + $macro_halo}]
+    set strip_top [expr {$top - $macro_halo}]
+    create_blockage -region [list $core_left $strip_bottom $column_east [expr {min($strip_bottom + $channel_strip, $strip_top)}]] -soft
+    create_blockage -region [list $core_left [expr {max($strip_top - $channel_strip, $strip_bottom)}] $column_east $strip_top] -soft
+}
+
+# Bay east of the narrower macros at the top of the column, closed to global placement. It lies over the
+# wider macro below them, so the placer counts cells there as near that macro's pins, while their wires go
+# round its east end.
+set bay_macros {}
+foreach placed [lreverse $column] {
+    if {[lindex $placed 1 2] >= $column_right} break
+    lappend bay_macros $placed
+}
+if {[llength $bay_macros] && [llength $bay_macros] < [llength $column]} {
+    set bay_west $core_left
+    foreach placed $bay_macros {
+        set bay_west [expr {max($bay_west, [lindex $placed 1 2] + $macro_halo)}]
+    }
+    set wide_below [lindex $column end-[llength $bay_macros]]
+    set bay_bottom [expr {[lindex $wide_below 1 3] + $macro_halo}]
+    set bay_top [expr {min([lindex $bay_macros 0 1 3] + $macro_halo, $core_top)}]
+    create_blockage -region [list $bay_west $bay_bottom $column_east $bay_top] -soft
+}
+
 # Macros and pins stand from here on
 foreach placed $column {
     [$block findInst [lindex $placed 0]] setPlacementStatus FIRM

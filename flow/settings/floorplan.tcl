@@ -29,9 +29,10 @@ set macro_column {
 # Keep-out around each macro
 set macro_halo 10.0
 
-# Cells in a pin channel stand in a strip of this width along each pin edge, beyond the halo, for the
-# capture registers and the SRAM input drivers. The middle of the channel is kept for wires: datapath
-# logic placed there talked to the next channel through a 1.5 mm detour round the column.
+# Rows along each pin edge of a channel, beyond the halo, for the SRAMs' ties and pin buffers. Global
+# placement leaves these strips empty, as it does the bay above u_log: the logic it put there served other
+# channels and the band, and its wires filled the mouth of channel 2. The middle of the channel is kept for
+# wires: datapath logic placed there talked to the next channel through a 1.5 mm detour round the column.
 set channel_strip 15.0
 
 # Pins by edge, as port patterns. The observation bus enters and leaves just east of the column,

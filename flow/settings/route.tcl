@@ -11,6 +11,11 @@ set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.15}
 set repair_slew_margin 20
 set route_hold_margin 0.05
 
+# The SRAMs' limit of input slew at the slow corner, from their Liberty, and the buffer that goes beside a
+# pin that the repair leaves above its aim
+set sram_input_slew_limit 0.5952
+set sram_pin_buffer sg13g2_buf_4
+
 # Antenna repair on the global routes, with diodes kept a little under the rule's ratio
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10

@@ -19,18 +19,76 @@ View                   Content
 ``cfr_typ.lib``,       in its own session
 ``cfr_fast.lib``
 ``cfr.v``              routed netlist with the scan chains
-``cfr_*.spef``         parasitics for each corner, extracted with the kit's one set of rules, so the three
-                       files hold the same values; the sign-off's own extraction scales them by about 11%
-                       up at the slow corner and down at the fast one
-``cfr_func.sdc``,      constraints of the functional and scan shift modes
-``cfr_shift.sdc``
+``cfr_*.spef``         parasitics at each corner, each extracted with that corner's rules
+``cfr_func_*.sdc``,    constraints of the functional and scan shift modes, one file for each corner
+``cfr_shift_*.sdc``
 ``cfr_pins.txt``       pin order: edge, position and layer of every pin
 ====================== ================================================================================
 
-The constraint files count the port budgets from the mean clock arrival at the block's registers, through
-the sign-off's helper ``at_mean_arrival``, which they source. A chip flow without that helper can replace each
-call by ``-clock`` and the clock's name. The budgets then count from the clock port, which at the slow corner
-is about 1.46 ns earlier than the registers' mean arrival on either clock at the slow corner.
+Constraints
+~~~~~~~~~~~
+
+Each mode has a constraint file for each corner (``cfr_func_slow.sdc``, ``cfr_func_typ.sdc``,
+``cfr_func_fast.sdc``, and the same three of ``cfr_shift``), whose first line names the mode, the corner and
+the corner's supply and temperature. The files source nothing and read no environment. They are meant to be
+read with the hand-off netlist and the parasitics of the same corner.
+
+The block's own constraints count each port budget from the mean clock arrival at its registers, through a
+helper of the sign-off that picks the register whose clock arrives nearest the mean. The hand-off files give
+the same budgets from the clock port. For each corner, the routed netlist is timed with the block's own
+constraints and that corner's parasitics, and the reference register's clock arrival is read out with the
+on-chip derates. A ``-max`` delay counts from the late arrival and a ``-min`` delay from the early one, so an
+input delay is the budget plus that arrival and an output delay is the budget less it (which makes the
+``-min`` output delays negative). The late and early arrivals on the layout of run 017 were:
+
+============ ======================== ======================== ========================
+Clock        Slow (ns)                Typical (ns)             Fast (ns)
+============ ======================== ======================== ========================
+``clk``      1.517 / 1.372            0.924 / 0.836            0.592 / 0.536
+``ring_clk`` 1.543 / 1.396            0.955 / 0.864            0.637 / 0.576
+============ ======================== ======================== ========================
+
+This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
+output no credit for the clock path that the launching register shares with the reference register. A timer
+that takes the capture clock early for setup and late for hold would count an output's ``-max`` delay from
+the early arrival and its ``-min`` delay from the late one. That tightens every output path by the spread
+between the two, 0.145 ns on ``clk`` at the slow corner.
+
+The functional files hold ``scan_en`` and ``test_mode`` at 0 by case analysis, as the chip does in operation,
+and the shift files hold both at 1. The clocks are propagated. The crossing bounds of the ring bridge name its
+registers one by one.
+
+``make handoff`` reads each file back into OpenROAD with the hand-off netlist and the parasitics of its
+corner. The check fails unless every input and output has a ``-max`` and a ``-min`` delay, every name in the
+file matches an object, the case analysis is the mode's, and the worst setup and hold slack through every port
+is within 3 ps of what the block's own constraints give on the same netlist and parasitics, with the same case
+analysis. On the layout of run 017 the largest difference was 0.5 ps, the rounding of the written delays to
+1 ps.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's flow platform has one set of extraction rules, which the layout flow and sign-off extract with.
+The kit also has minimum, nominal and maximum rule sets of its own. These come from another model and give
+about 2.7 times the platform's wire capacitance on this block, so they are not used as they stand. The typical
+corner is extracted with the platform's rules. For the slow corner, every value of the platform's rule tables
+is multiplied by the kit's mean maximum-to-nominal ratio for the same layer, table and column, and for the
+fast corner by the minimum-to-nominal ratio. Metal resistance then rises by 17% at the slow corner (23% on
+Metal1 and 36% on TopMetal2) and falls by as much at the fast one, and the capacitance of each table changes by
+5 to 16%. Via resistances come from the technology LEF and are the same at every corner.
+
+========== ============================ =================================
+Corner     Wire capacitance (pF)        Resistance, against typical
+========== ============================ =================================
+Slow       380.7                        +10.4%
+Typical    332.9
+Fast       286.3                        -10.4%
+========== ============================ =================================
+
+The figures are the sums over all nets on the layout of run 017. ``make handoff`` fails unless the slow
+corner's wires hold more capacitance than the typical corner's, and those more than the fast corner's.
+Sign-off extracts its own parasitics with the platform's rules and scales only their capacitance, by 12% up
+at the slow corner and down at the fast one. The hand-off parasitics have not been timed against sign-off's.
 
 Placement
 ---------

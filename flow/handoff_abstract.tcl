@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_db $env(FLOW_BUILD)/final.odb
+read_db $env(HANDOFF_LAYOUT)/final.odb
 set block [ord::get_db_block]
 
 # Abstract

@@ -1,10 +1,10 @@
 # Hand-off views against the routed design, with a line on each view
 
-source [file join [file dirname [file normalize [info script]]] views.tcl]
+source [file join [file dirname [file normalize [info script]]] handoff_views.tcl]
 set handoff_dir $env(HANDOFF_DIR)
-set build_dir $env(FLOW_BUILD)
-set def_file $build_dir/final.def
-set corners {slow typ fast}
+set layout_dir $env(HANDOFF_LAYOUT)
+set def_file $layout_dir/final.def
+set corners $handoff_corners
 
 set failures 0
 proc fail {text} {
@@ -32,9 +32,12 @@ proc same_file {copy original} {
 }
 
 # Every view is there
-set views [list cfr.gds cfr.v cfr.lef cfr_func.sdc cfr_shift.sdc cfr_pins.txt]
+set views [list cfr.gds cfr.v cfr.lef cfr_pins.txt]
 foreach corner $corners {
     lappend views cfr_$corner.lib cfr_$corner.spef
+    foreach mode $handoff_modes {
+        lappend views cfr_${mode}_$corner.sdc
+    }
 }
 foreach view $views {
     if {![file exists $handoff_dir/$view] || [file size $handoff_dir/$view] == 0} {
@@ -100,7 +103,6 @@ puts [format "cfr.lef: block cfr %.1f x %.1f um, %d pins (%d signal), obstructio
 
 # Timing views, each read by the timer
 # Each corner's view must carry its own libraries' voltage and temperature.
-set conditions {slow {1.08 125} typ {1.20 25} fast {1.32 -40}}
 foreach corner $corners {
     set lib_file $handoff_dir/cfr_$corner.lib
     if {[catch {read_liberty $lib_file} message]} {
@@ -122,7 +124,7 @@ foreach corner $corners {
         fail "cfr_$corner.lib states no voltage or temperature"
         continue
     }
-    lassign [dict get $conditions $corner] want_voltage want_temperature
+    lassign [dict get $corner_conditions $corner] want_voltage want_temperature
     if {$voltage != $want_voltage || $temperature != $want_temperature} {
         fail "cfr_$corner.lib is at $voltage V $temperature C, the $corner corner at $want_voltage V $want_temperature C"
     }
@@ -135,6 +137,9 @@ foreach corner $corners {
 }
 
 # Parasitics
+# Each corner's extraction has its own rules, so the slow corner's wires hold the most capacitance and the
+# fast corner's the least.
+set capacitances {}
 foreach corner $corners {
     set text [read_text $handoff_dir/cfr_$corner.spef]
     set nets [regexp -all -line {^\*D_NET } $text]
@@ -150,16 +155,23 @@ foreach corner $corners {
         fail "cfr_$corner.spef gives capacitance in a unit other than 1 pF"
     }
     puts [format "cfr_%s.spef: design cfr, %d nets, %.1f pF in all" $corner $nets $total]
+    dict set capacitances $corner $total
+}
+foreach {larger smaller} {slow typ typ fast} {
+    if {[dict exists $capacitances $larger] && [dict exists $capacitances $smaller]
+            && [dict get $capacitances $larger] <= [dict get $capacitances $smaller]} {
+        fail [format "cfr_%s.spef holds %.1f pF, no more than cfr_%s.spef" $larger [dict get $capacitances $larger] $smaller]
+    }
 }
 
-# Copies of the layout, the netlist and the constraints
-if {![same_file $handoff_dir/cfr.gds $build_dir/final.gds]} {
-    fail "cfr.gds differs from $build_dir/final.gds"
+# Copies of the layout and the netlist
+if {![same_file $handoff_dir/cfr.gds $layout_dir/final.gds]} {
+    fail "cfr.gds differs from $layout_dir/final.gds"
 }
 puts [format "cfr.gds: %.1f MB, the routed stream" [expr {[file size $handoff_dir/cfr.gds] / 1e6}]]
 
-if {![same_file $handoff_dir/cfr.v $build_dir/final.v]} {
-    fail "cfr.v differs from $build_dir/final.v"
+if {![same_file $handoff_dir/cfr.v $layout_dir/final.v]} {
+    fail "cfr.v differs from $layout_dir/final.v"
 }
 set text [read_text $handoff_dir/cfr.v]
 set modules [regexp -all -inline -line {^module (\S+)} $text]
@@ -169,13 +181,30 @@ if {[lindex $modules 1] ne "cfr"} {
 }
 puts [format "cfr.v: module %s, %d instances of cells and SRAMs with the fill, the routed netlist" [lindex $modules 1] $instances]
 
-foreach mode {func shift} {
-    if {![same_file $handoff_dir/cfr_$mode.sdc constraints/cfr_$mode.sdc]} {
-        fail "cfr_$mode.sdc differs from constraints/cfr_$mode.sdc"
+# Constraints, one file for each mode and corner, with the block's clocks
+proc clocks_of {text} {
+    lmap {-> period name} [regexp -all -inline -line {^create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]} $text] {
+        string cat $name " " $period " ns"
     }
-    set clocks [lmap {-> period name} [regexp -all -inline -line {^create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]} \
-        [read_text $handoff_dir/cfr_$mode.sdc]] { string cat $name " " $period " ns" }]
-    puts "cfr_$mode.sdc: clocks [join $clocks {, }]"
+}
+foreach mode $handoff_modes {
+    set block_clocks [clocks_of [read_text constraints/cfr_$mode.sdc]]
+    foreach corner $corners {
+        set name cfr_${mode}_$corner.sdc
+        set text [read_text $handoff_dir/$name]
+        set title [lindex [split $text \n] 0]
+        set mode_word [dict get $mode_names $mode]
+        if {![string match "# Jabuticaba-CFR, $mode_word mode, $corner corner *" $title]} {
+            fail "$name is titled '$title', not the $mode_word mode at the $corner corner"
+        }
+        if {[clocks_of $text] ne $block_clocks} {
+            fail "$name has the clocks [join [clocks_of $text] {, }], constraints/cfr_$mode.sdc [join $block_clocks {, }]"
+        }
+        if {[regexp -line {^\s*source\M} $text]} {
+            fail "$name sources a file"
+        }
+    }
+    puts "cfr_${mode}_*.sdc: [join $corners {, }], clocks [join $block_clocks {, }]"
 }
 
 # Pin order

@@ -1,0 +1,33 @@
+# Corners and modes of the hand-off views, and the kit's views of each corner
+
+source [file join [file dirname [file normalize [info script]]] views.tcl]
+
+set handoff_corners {slow typ fast}
+set handoff_modes {func shift}
+set mode_names {func functional shift {scan shift}}
+
+# Supply and temperature of each corner's cell library
+set corner_conditions {slow {1.08 125} typ {1.20 25} fast {1.32 -40}}
+
+# Test controls as the chip holds them in each mode
+set mode_cases {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
+
+set typ_libs [list [kit_view lib sg13g2_stdcell sg13g2_stdcell_typ_1p20V_25C.lib]]
+foreach master $sram_masters {
+    lappend typ_libs [kit_view lib sg13g2_sram ${master}_typ_1p20V_25C.lib]
+}
+
+# Only the named corner's libraries are loaded. With a second corner in the session, every timing view
+# would take the slow corner's clock-to-output times.
+proc read_corner_views {corner} {
+    if {$corner ni $::handoff_corners} {
+        error "no corner $corner, only $::handoff_corners"
+    }
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach lib [set ::${corner}_libs] {
+        read_liberty $lib
+    }
+}

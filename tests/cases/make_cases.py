@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Generates the testbench runs of the CFR block from the reference model (python3 tests/cases/make_cases.py)
 import argparse
+import functools
 import math
 import pathlib
 import sys
@@ -66,6 +67,9 @@ CTRL_ENABLE = 1
 CTRL_LOOP = 2
 CTRL_COMMIT = 4
 CTRL_METER = 8
+CTRL_CLIP = 16
+
+REVISIONS = ("base", "final")
 
 
 def header(op, hop=0, done=0, status=0, reserved=0):
@@ -86,26 +90,34 @@ class Variant:
     sweep_cycles: int = 282
     strobe_shift: int = 0
     wait_factor: float = 1.0
+    square_cycles: int = 18
 
 
 VARIANTS = [
     Variant(),
-    Variant(clear_cycles=250, sweep_cycles=262, strobe_shift=-2, wait_factor=0.5),
+    Variant(clear_cycles=250, sweep_cycles=262, strobe_shift=-2, wait_factor=0.5, square_cycles=16),
     Variant(clear_cycles=266, sweep_cycles=300, strobe_shift=2, wait_factor=2.0),
 ]
 
 
 class Run:
-    def __init__(self, name, variant):
+    def __init__(self, name, variant, revision="base"):
         self.name = name
         self.variant = variant
-        self.model = cm.CfrModel(generators=GENERATORS, clear_cycles=variant.clear_cycles,
-                                 sweep_cycles=variant.sweep_cycles)
+        self.revision = revision
+        if revision == "base":
+            self.model = cm.CfrModel(generators=GENERATORS, clear_cycles=variant.clear_cycles,
+                                     sweep_cycles=variant.sweep_cycles)
+        else:
+            self.model = cm.CfrModel(generators=GENERATORS, clear_cycles=variant.clear_cycles,
+                                     sweep_cycles=variant.sweep_cycles, revision=revision,
+                                     square_cycles=variant.square_cycles)
         self.model.idle(START_CYCLES)
         self.core = []
         self.ring = []
         self.outputs = []
         self.replies = []
+        self.word_addresses = []
         self.token = 0
         self.branches = 0
         self.gap_state = 0x9E3779B9
@@ -208,9 +220,10 @@ class Run:
         self.release_countdown = 3
 
     # Ring stream
-    def _word(self, value, sof=False, reply=None):
+    def _word(self, value, sof=False, reply=None, address=None):
         self.ring.append((RING_WORD, int(sof), value & 0xFFFF))
         self.replies.append(reply if reply is not None else (value & 0xFFFF, None, 0))
+        self.word_addresses.append(address)
         self.ring_cycles += 1
 
     def ring_idle(self, cycles):
@@ -228,7 +241,7 @@ class Run:
 
     def _send(self, words, replies, spacing):
         for index, (word, reply) in enumerate(zip(words, replies)):
-            self._word(word, sof=index == 0, reply=reply)
+            self._word(word, sof=index == 0, reply=reply, address=words[1])
         self.ring_idle(spacing)
 
     # Tokens between the streams
@@ -368,7 +381,8 @@ class Run:
 
     def raw_frame(self, words, reply, spacing=0, sof=True):
         for index, (word, answer) in enumerate(zip(words, reply)):
-            self._word(word, sof=sof and index == 0, reply=(answer, None, 0))
+            self._word(word, sof=sof and index == 0, reply=(answer, None, 0),
+                       address=words[1] if sof and len(words) == 4 else None)
         self.ring_idle(spacing)
 
     def frame(self, words, spacing=8):
@@ -422,6 +436,7 @@ class Run:
             "reply": [(1 << 63 if other is not None else 0) | branch << 56 | (other or 0) << 32 | word
                       for word, other, branch in self.replies],
             "cycles": estimate,
+            "addresses": list(self.word_addresses),
         }
 
 
@@ -1340,9 +1355,722 @@ RUNS = {
 }
 
 
-def build(name, variant):
-    run = Run(name, variant)
-    RUNS[name](run)
+#----------------------------------------------------------------------------------------------------------------
+# Final revision: polar clipper, clip count and the loop's third input
+#----------------------------------------------------------------------------------------------------------------
+
+CLIP_RESET = 32767
+CLIP_LIMIT_RESET = 65535
+CLIP_STEP_RESET = 64
+CODE_NONE, CODE_COUNT, CODE_HELD, CODE_UNREACHABLE = range(4)
+STATUS_CLIP_HOLD = 1 << 6
+STATUS_UNREACHABLE = 1 << 7
+UNMAPPED_AFTER_CLIP = 0x001B
+
+# The clipper's first stage takes y[n] at the sample enable of x[n + CLIP_ENTRY]
+CLIP_ENTRY = cm.OUTPUT_DELAY - 5
+
+
+# The clipper's arithmetic written out apart from the model, so that the model's output is checked against a
+# second implementation of the same rules
+def rsqrt_tables():
+    bases = []
+    slopes = []
+    for index in range(64):
+        octave = index >> 5
+        j = index & 31
+        x0 = 2 ** octave * (1 + j / 32)
+        x1 = 2 ** octave * (1 + (j + 1) / 32)
+        g0 = x0 ** -0.5
+        g1 = x1 ** -0.5
+        chord = (g1 - g0) / (x1 - x0)
+        touch = (0.5 / -chord) ** (2 / 3)
+        excess_above = g0 + chord * (touch - x0) - touch ** -0.5
+        bases.append(math.floor((g0 - excess_above) * 4096))
+        slopes.append(math.ceil((g0 - g1) * 4096))
+    return bases, slopes
+
+
+RSQRT_BASE, RSQRT_SLOPE = rsqrt_tables()
+
+
+def clip_segment(square):
+    pairs = (32 - square.bit_length()) // 2
+    normalized = square << 2 * pairs
+    if normalized >> 31:
+        return pairs, 32 | normalized >> 26 & 31, normalized >> 20 & 63
+    return pairs, normalized >> 25 & 31, normalized >> 19 & 63
+
+
+@functools.lru_cache(maxsize=None)
+def clip_sample(i, q, threshold, enable):
+    a = abs(i)
+    b = abs(q)
+    square = a * a + b * b
+    if not (enable and square > threshold * threshold):
+        return i, q, False
+    pairs, index, frac = clip_segment(square)
+    ratio = RSQRT_BASE[index] - ((RSQRT_SLOPE[index] * (frac + 1) + 63) >> 6)
+    shift = 16 - threshold.bit_length()
+    mantissa = ((threshold << shift) & 0xFFFF) >> 4
+    scale = mantissa * ratio >> 12
+    mag_i = ((a << pairs) >> 4) * scale >> (7 + shift)
+    mag_q = ((b << pairs) >> 4) * scale >> (7 + shift)
+    return -mag_i if i < 0 else mag_i, -mag_q if q < 0 else mag_q, True
+
+
+class ClipLedger:
+    """Inputs and clipper settings of a stretch without cancellation and without a core reset, from which the
+    outputs and clip counts follow by the clipper's arithmetic alone."""
+
+    def __init__(self, run):
+        self.run = run
+        self.inputs = []
+        self.first_output = len(run.outputs)
+        self.settings = [(0, False, CLIP_RESET)]
+        self.boundaries = []
+
+    def set(self, enable=None, threshold=None, landing=0):
+        _, old_enable, old_threshold = self.settings[-1]
+        self.settings.append((len(self.inputs) + landing, old_enable if enable is None else enable,
+                              old_threshold if threshold is None else threshold))
+
+    def setting(self, push):
+        chosen = self.settings[0]
+        for entry in self.settings:
+            if entry[0] <= push:
+                chosen = entry
+        return chosen[1], chosen[2]
+
+    def samples(self, words, **options):
+        self.inputs.extend(word & 0xFFFFFFFF for word in words)
+        self.run.samples(words, **options)
+
+    def strobe_quiet(self):
+        self.boundaries.append(len(self.inputs))
+        self.run.strobe_quiet()
+
+    def expected(self, n):
+        enable, threshold = self.setting(n + CLIP_ENTRY)
+        return clip_sample(*unpack(self.inputs[n]), threshold, enable)
+
+    def flush(self):
+        """Zeros until every sample so far has entered the clipper, so that a new setting misses them all."""
+        self.samples([pack(0, 0)] * (CLIP_ENTRY + 1))
+
+    def taken_at(self, word, enable, threshold):
+        word &= 0xFFFFFFFF
+        return any(self.inputs[n] == word and self.setting(n + CLIP_ENTRY) == (enable, threshold)
+                   for n in range(len(self.inputs)))
+
+    def check(self):
+        outputs = self.run.outputs[self.first_output:]
+        for n, word in enumerate(outputs):
+            i, q, _ = self.expected(n)
+            assert word == pack(i, q), \
+                f"{self.run.name}: output {n} is {word:08x} in the model, {pack(i, q):08x} by the arithmetic here"
+        return len(outputs)
+
+    def clipped(self, start, end):
+        """Clipped output samples that leave with the input samples start to end - 1."""
+        first = max(0, start - cm.OUTPUT_DELAY)
+        last = min(len(self.inputs), end) - cm.OUTPUT_DELAY
+        return sum(self.expected(n)[2] for n in range(first, max(first, last)))
+
+    def subframe_count(self, number):
+        """Clips counted in the subframe that the numbered quiet strobe of this ledger closed."""
+        start = self.boundaries[number - 1] if number else 0
+        return min(self.clipped(start, self.boundaries[number]), 65535)
+
+
+def read_final(run, addresses):
+    for address in addresses:
+        run.read(address)
+
+
+def model_value(run, address):
+    status, value = run.model.read(address)
+    assert status == OK, f"{run.name}: {address:#x} not readable"
+    return value
+
+
+def polar(magnitude_value, angle):
+    i = max(-32768, min(32767, round(magnitude_value * math.cos(angle))))
+    q = max(-32768, min(32767, round(magnitude_value * math.sin(angle))))
+    return pack(i, q)
+
+
+def around(threshold, count, rng):
+    """Samples in random directions just under, at, just over and far over a threshold."""
+    words = []
+    for _ in range(count):
+        offset = rng.choice([-2.0, -1.0, 0.0, 0.5, 1.0, 2.0, 0.01 * threshold, 0.2 * threshold + 3])
+        words.append(polar(threshold + offset, rng.uniform(-math.pi, math.pi)))
+    return words
+
+
+def log_spread(low, high, count, rng):
+    """Samples whose magnitudes are spread evenly on a log scale, in random directions."""
+    return [polar(math.exp(rng.uniform(math.log(low), math.log(high))), rng.uniform(-math.pi, math.pi))
+            for _ in range(count)]
+
+
+FULL_SCALE = [pack(32767, 32767), pack(-32768, -32768), pack(-32768, 32767), pack(32767, -32768),
+              pack(-32768, 0), pack(0, -32768), pack(32767, 0), pack(0, 32767), pack(-32767, 0), pack(0, -32767)]
+
+
+def quadrants(i, q):
+    return [pack(i, q), pack(-i, q), pack(-i, -q), pack(i, -q), pack(q, i), pack(-q, i), pack(-q, -i), pack(q, -i)]
+
+
+def run_clip_threshold(run):
+    rng = np.random.default_rng(31)
+    ledger = ClipLedger(run)
+
+    def setting(threshold=None, enable=None, reads=True, flush=True):
+        if flush:
+            ledger.flush()
+        with run.ring_block():
+            if threshold is not None:
+                assert run.write(cm.CLIP_T, threshold) == OK
+            if enable is not None:
+                assert run.write(cm.CTRL, CTRL_CLIP if enable else 0) == OK
+            if reads:
+                read_final(run, (cm.CLIP_T, cm.CTRL))
+        ledger.set(enable=enable, threshold=threshold)
+
+    # Reset threshold, where -32768 on an axis is just over and 32767 on an axis is on it
+    with run.ring_block():
+        read_final(run, (cm.CLIP_T, cm.CTRL, cm.STATUS))
+    ledger.samples(FULL_SCALE + around(CLIP_RESET, 20, rng))
+    setting(enable=True)
+    ledger.samples(FULL_SCALE + around(CLIP_RESET, 40, rng))
+
+    # The axes and just off them, on and over the threshold, and a far-over sample in each quadrant
+    setting(threshold=16000)
+    words = [pack(16575, 0), pack(-16575, 0), pack(0, 16575), pack(0, -16575)]
+    words += quadrants(16000, 0) + quadrants(16001, 0) + quadrants(16000, 1) + quadrants(16000, 2)
+    ledger.samples(words + FULL_SCALE + around(16000, 60, rng))
+
+    # On the threshold and one step over it off the axes, in every quadrant
+    setting(threshold=20000)
+    words = quadrants(15000, 20000) + quadrants(12000, 16000) + quadrants(12000, 16001)
+    ledger.samples(words + FULL_SCALE + around(20000, 60, rng))
+    setting(threshold=25000)
+    words = quadrants(15000, 20000) + quadrants(7000, 24000) + quadrants(7000, 24001) + quadrants(15001, 20000)
+    ledger.samples(words + FULL_SCALE + around(25000, 40, rng))
+
+    # Ends of the range: everything but zero clips to zero, and nothing clips
+    setting(threshold=0)
+    words = [pack(0, 0), pack(1, 0), pack(0, 1), pack(-1, 0), pack(0, -1), pack(1, -1), pack(0, 0)]
+    ledger.samples(words + FULL_SCALE + log_spread(1, 40000, 30, rng))
+    setting(threshold=65535)
+    ledger.samples(FULL_SCALE + log_spread(1000, 46000, 30, rng))
+    setting(threshold=1)
+    words = quadrants(1, 0) + quadrants(1, 1) + quadrants(2, 0) + quadrants(3, 4)
+    ledger.samples(words + FULL_SCALE + log_spread(1, 100, 20, rng))
+
+    # Every shift of the threshold's mantissa, and the squares on either side of full scale
+    for threshold in (2, 3, 5, 9, 17, 33, 100, 255, 256, 511, 1000, 2047, 2048, 4097, 8191, 12345, 16384,
+                      24000, 32768, 40000, 46340, 46341, 50000):
+        setting(threshold=threshold, reads=False)
+        ledger.samples(around(threshold, 24, rng) + log_spread(max(1, threshold // 2), 46000, 12, rng) +
+                       FULL_SCALE[:2])
+
+    # Clipping off with a low threshold leaves every sample as it is
+    setting(threshold=1000, enable=False)
+    ledger.samples(around(1000, 30, rng) + FULL_SCALE)
+
+    # Settings changed while samples wait in the clipper's stages: those take the settings of their entry
+    setting(threshold=8000, enable=True)
+    for threshold, enable in ((3000, None), (None, False), (None, True), (12000, None), (500, None)):
+        ledger.samples(log_spread(2000, 40000, 120, rng))
+        setting(threshold=threshold, enable=enable, reads=False, flush=False)
+
+    # Every segment of the reciprocal square root, and noise like a signal
+    ledger.samples(log_spread(520, 46000, 1500, rng))
+    setting(threshold=9000, reads=False)
+    ledger.samples(ofdm(rng, 1000, 5000))
+    ledger.samples([pack(0, 0)] * 60)
+    ledger.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT, cm.CLIP_T, cm.CTRL, cm.STATUS))
+
+    checked = ledger.check()
+    assert model_value(run, cm.CLIP_COUNT) == ledger.subframe_count(0)
+    named = [(pack(-32768, 0), CLIP_RESET), (pack(32767, 0), CLIP_RESET), (pack(16575, 0), 16000),
+             (pack(0, -16000), 16000), (pack(0, -16001), 16000), (pack(-16000, 1), 16000),
+             (pack(15000, 20000), 20000), (pack(-12000, -16000), 20000), (pack(-12000, 16001), 20000),
+             (pack(-7000, -24000), 25000), (pack(1, 0), 0), (pack(-32768, -32768), 65535),
+             (pack(-32768, -32768), 46340), (pack(-32768, -32768), 46341), (pack(-1, -1), 1)]
+    for word, threshold in named:
+        assert ledger.taken_at(word, True, threshold), (hex(word), threshold)
+    assert ledger.taken_at(pack(32767, 32767), False, 1000)
+    segments = set()
+    for n in range(checked):
+        i, q = unpack(ledger.inputs[n])
+        if ledger.expected(n)[2]:
+            segments.add(clip_segment(i * i + q * q)[1])
+    assert segments == set(range(64)), sorted(set(range(64)) - segments)
+
+
+def run_clip_count(run):
+    rng = np.random.default_rng(32)
+    ledger = ClipLedger(run)
+
+    # Identity, reset values, field widths, read-only and unmapped addresses of the final's registers
+    with run.ring_block():
+        read_final(run, (cm.ID, cm.CTRL, cm.STATUS, cm.CLIP_T, cm.CLIP_LIMIT, cm.CLIP_STEP, cm.CLIP_COUNT,
+                         UNMAPPED_AFTER_CLIP))
+        for address in (cm.CLIP_T, cm.CLIP_LIMIT, cm.CLIP_STEP):
+            assert run.write(address, 0xFFFFFFFF) == OK
+            run.read(address)
+        for address, value in ((cm.CLIP_LIMIT, 0xABCD1234), (cm.CLIP_STEP, 0x00005A5A)):
+            assert run.write(address, value) == OK
+            run.read(address)
+        for address, value in ((cm.CLIP_T, CLIP_RESET), (cm.CLIP_LIMIT, CLIP_LIMIT_RESET),
+                               (cm.CLIP_STEP, CLIP_STEP_RESET)):
+            assert run.write(address, value) == OK
+        for address in (cm.CLIP_COUNT, UNMAPPED_AFTER_CLIP, cm.ID):
+            assert run.write(address, 0x12345678) == BAD
+        read_final(run, (cm.CLIP_COUNT, UNMAPPED_AFTER_CLIP, cm.CLIP_T, cm.CLIP_LIMIT, cm.CLIP_STEP))
+        assert run.write(cm.CTRL, 0xFFFFFFE0 | CTRL_CLIP) == OK
+        run.read(cm.CTRL)
+        assert run.write(cm.STATUS, 0xFFFFFFFF) == OK
+        run.read(cm.STATUS)
+        assert run.write(cm.CTRL, 0) == OK
+        run.read(cm.CTRL)
+
+        # Frames whose words do not arrive on consecutive cycles
+        for gap_after in range(3):
+            gapped_frame(run, [header(WRITE), cm.CLIP_LIMIT, 0x0000, 0x0100 + gap_after], gap_after)
+            run.read(cm.CLIP_LIMIT)
+        gapped_frame(run, [header(READ), cm.CLIP_T, 0, 0], 1)
+        gapped_frame(run, [header(WRITE), cm.CTRL, 0x0000, CTRL_CLIP], 2)
+        read_final(run, (cm.CTRL, cm.CLIP_T))
+
+    # With clipping off nothing counts
+    with run.ring_block():
+        assert run.write(cm.CLIP_T, 5000) == OK
+    ledger.set(threshold=5000)
+    ledger.samples(log_spread(1000, 30000, 800, rng))
+    ledger.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT, cm.STATUS))
+        run.write(cm.CTRL, CTRL_CLIP)
+        run.read(cm.CTRL)
+
+        # A log read after an access that was refused as BAD, and reads of all ones at every spacing of the
+        # two clocks
+        assert run.write(cm.CLIP_COUNT, 1) == BAD
+        run.read_log([0])
+        for spacing in range(8, 20):
+            run.read(cm.ACLR_LIMIT, spacing=spacing)
+            run.read(UNMAPPED_AFTER_CLIP, spacing=spacing)
+            run.read(cm.log_address(0, 1), spacing=spacing)
+    ledger.set(enable=True)
+
+    # A count latched at a strobe in traffic. Clipped samples leave up to five samples before the strobe's
+    # and from five samples after it, so that the subframe of each does not hang on the strobe's exact cycle.
+    small = [polar(2000, angle) for angle in rng.uniform(-math.pi, math.pi, 1200)]
+    large = {100 + 7 * k for k in range(37)} | {600 - 5, 600 - 6, 600 + 5, 600 + 6, 600 + 20}
+    words = [polar(9000 + 30 * (n % 50), 0.1 * n) if n + cm.OUTPUT_DELAY in large else small[n]
+             for n in range(1200)]
+    start = len(ledger.inputs)
+    ledger.samples(words, strobes=[600])
+    ledger.boundaries.append(start + 600)
+    # The count is latched and does not move between strobes
+    with run.ring_block(quiet=True):
+        read_final(run, (cm.CLIP_COUNT,))
+    assert model_value(run, cm.CLIP_COUNT) == ledger.subframe_count(len(ledger.boundaries) - 1)
+    ledger.samples(log_spread(5000, 7000, 50, rng) + small[:60])
+    ledger.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT,))
+        run.read_log(range(len(run.model.records)))
+    assert model_value(run, cm.CLIP_COUNT) == ledger.subframe_count(len(ledger.boundaries) - 1)
+
+    # More than 255 clips in a subframe: the count goes on, the log's field saturates
+    ledger.samples(log_spread(5100, 40000, 300, rng) + small[:60])
+    ledger.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT,))
+        run.read_log([len(run.model.records) - 1])
+    assert model_value(run, cm.CLIP_COUNT) == 300
+
+    # More than 65535 clips in a subframe: the count saturates, and the next subframe starts from zero
+    over = [pack(20000, 0), pack(0, -20000), pack(-14000, 14000), pack(-32768, -32768), pack(6000, -5000)]
+    ledger.samples(over * 13108 + small[:60])
+    ledger.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT,))
+        run.read_log([len(run.model.records) - 1])
+    assert model_value(run, cm.CLIP_COUNT) == 65535
+    ledger.samples(over[:3] + small[:60])
+    ledger.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT, cm.STATUS))
+        run.read_log([len(run.model.records) - 1])
+    assert model_value(run, cm.CLIP_COUNT) == 3
+
+    ledger.check()
+    for number in range(len(ledger.boundaries)):
+        record = record_fields(run.model.records[number], "final")
+        assert record["clipped"] == min(ledger.subframe_count(number), 255), (number, record)
+
+
+def gapped_frame(run, words, gap_after):
+    """A frame for this node with an idle ring cycle after one of its words, which leaves with BAD and is not
+    executed."""
+    reply = run._reply(words, BAD)
+    for index, (word, answer) in enumerate(zip(words, reply)):
+        run._word(word, sof=index == 0, reply=(answer, None, 0), address=words[1])
+        if index == gap_after:
+            run.ring_idle(1)
+    run.ring_idle(12)
+
+
+def final_fields(run, first=0):
+    return [record_fields(record, "final") for record in run.model.records[first:]]
+
+
+def run_loop_clip(run):
+    rng = np.random.default_rng(33)
+
+    # The count over its limit steps T down although the CCDF wants it up, and the loop stays where the count
+    # lies between half the limit and the limit, below the ceiling that CLIP_T sets
+    block = ofdm(rng, 1500, 6000)
+    limit = 3
+    setup_cancellation(run, CTRL_ENABLE | CTRL_LOOP | CTRL_CLIP, threshold=13000, gain=2048,
+                       extra=[(cm.CLIP_T, 12800), (cm.CLIP_LIMIT, limit), (cm.CLIP_STEP, 500), (cm.M_TARGET, 90),
+                              (cm.CCDF_PROB, 1500), (cm.T_STEP_MAX, 400), (cm.G_STEP, 16)])
+    first = len(run.model.records)
+    for _ in range(5):
+        run.samples(block)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.THRESHOLD, cm.GAIN, cm.CLIP_COUNT, cm.STATUS, cm.MEASURED))
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    codes = [field["clip_code"] for field in fields]
+    thresholds = [field["threshold"] for field in fields]
+    assert codes[:1] == [CODE_COUNT] and thresholds[:1] == [12500], fields
+    assert all(code == CODE_NONE for code in codes[1:]) and set(thresholds[1:]) == {12500}, fields
+    assert all(limit >> 1 < field["clipped"] <= limit and field["measured"] < 90 for field in fields[1:]), fields
+
+    # A count-driven step at M = M_TARGET is exactly CLIP_STEP, and the last one stops at T_MIN
+    target = 90
+    steady = in_bin(target, 1000, rng)
+    over = [polar(16000 + 100 * k, 0.3 * k) for k in range(40)]
+    words = []
+    for k, word in enumerate(steady):
+        words.append(word)
+        if k % 23 == 5 and over:
+            words.append(over.pop())
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CTRL, CTRL_LOOP | CTRL_CLIP), (cm.CCDF_PROB, 3000), (cm.CLIP_T, 14000),
+                        (cm.CLIP_LIMIT, 25), (cm.CLIP_STEP, 321), (cm.THRESHOLD, 11000), (cm.T_MIN, 10000)])
+    first = len(run.model.records)
+    for _ in range(5):
+        run.samples(words)
+        run.strobe_quiet()
+        with run.ring_block():
+            read_final(run, (cm.STATUS, cm.THRESHOLD, cm.GAIN, cm.CLIP_COUNT))
+    with run.ring_block():
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    assert fields[0]["hold"] and all(field["measured"] == target for field in fields), fields
+    assert [field["threshold"] for field in fields[1:]] == [10679, 10358, 10037, 10000], fields
+    assert all(field["clip_code"] == CODE_COUNT and field["clipped"] > 25 for field in fields[1:]), fields
+    assert [field["gain"] for field in fields[1:]] == [fields[0]["gain"] + 16 * k for k in range(1, 5)], fields
+
+    # A clipping threshold whose bin lies under the target: no step, code UNREACHABLE. One more and the CCDF
+    # has its way again.
+    plain = log_spread(3000, 12400, 800, rng)
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.THRESHOLD, 9000), (cm.M_TARGET, 100), (cm.CLIP_LIMIT, CLIP_LIMIT_RESET),
+                        (cm.CLIP_STEP, CLIP_STEP_RESET), (cm.T_STEP_MAX, 256), (cm.CCDF_PROB, 7)])
+    first = len(run.model.records)
+    for threshold in (12799, 12799, 12800, 12800, 12799):
+        with run.ring_block(quiet=True):
+            configure(run, [(cm.CLIP_T, threshold)])
+        run.samples(plain)
+        run.strobe_quiet()
+        with run.ring_block():
+            read_final(run, (cm.STATUS, cm.THRESHOLD, cm.MEASURED))
+    with run.ring_block():
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    codes = [field["clip_code"] for field in fields[1:]]
+    assert codes[0] == codes[3] == CODE_UNREACHABLE and codes[1] == codes[2] == CODE_NONE, fields
+    assert fields[1]["threshold"] == fields[0]["threshold"] and fields[4]["threshold"] == fields[3]["threshold"], \
+        fields
+    assert fields[3]["threshold"] > fields[1]["threshold"], fields
+
+    # ACLR and count both over: T and G held, STATUS.clip_hold and the log's code say so
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.ACLR_LIMIT, 0), (cm.CTRL, CTRL_LOOP | CTRL_CLIP | CTRL_METER), (cm.CLIP_LIMIT, 10),
+                        (cm.CLIP_T, 12000), (cm.M_TARGET, 90), (cm.CCDF_PROB, 1500)])
+    first = len(run.model.records)
+    for _ in range(3):
+        run.samples(block)
+        run.strobe_quiet()
+        with run.ring_block():
+            read_final(run, (cm.STATUS, cm.THRESHOLD, cm.GAIN))
+    with run.ring_block():
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    codes = [field["clip_code"] for field in fields]
+    assert fields[0]["hold"] and codes[1:] == [CODE_HELD] * 2, fields
+    assert all(field["threshold"] == fields[0]["threshold"] and field["gain"] == fields[0]["gain"]
+               and field["aclr_over"] and field["clipped"] > 10 for field in fields[1:]), fields
+    assert model_value(run, cm.STATUS) & STATUS_CLIP_HOLD
+
+    # ACLR over alone steps T up, no higher than the clipping threshold, and clears the flag. With T there the
+    # loop holds.
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CLIP_LIMIT, CLIP_LIMIT_RESET), (cm.THRESHOLD, 11000), (cm.T_STEP_MAX, 2000)])
+    first = len(run.model.records)
+    for _ in range(2):
+        run.samples(block)
+        run.strobe_quiet()
+        with run.ring_block():
+            read_final(run, (cm.STATUS, cm.THRESHOLD, cm.GAIN))
+    with run.ring_block():
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    assert fields[0]["aclr_over"] and fields[0]["threshold"] == 12000 and fields[0]["clip_code"] == CODE_NONE, \
+        fields
+    assert fields[1]["aclr_over"] and fields[1]["threshold"] == 12000 and fields[1]["clip_code"] == CODE_HELD, \
+        fields
+    assert fields[1]["gain"] == fields[0]["gain"], fields
+
+    # ACLR just under its limit with the count over: held
+    stored = max(model_value(run, cm.P_LOWER), model_value(run, cm.P_UPPER))
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.ACLR_LIMIT, stored + stored // 20), (cm.CLIP_LIMIT, 10), (cm.THRESHOLD, 10000)])
+    first = len(run.model.records)
+    for _ in range(2):
+        run.samples(block)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.STATUS, cm.THRESHOLD, cm.GAIN, cm.P_LOWER, cm.P_UPPER))
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    assert all(not field["aclr_over"] and field["clip_code"] == CODE_HELD and field["threshold"] == 10000
+               for field in fields), fields
+
+    # Count over while peaks are dropped: held. Once no peak is dropped the count steps T down.
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.ACLR_LIMIT, 0xFFFFFFFF), (cm.CTRL, CTRL_ENABLE | CTRL_LOOP | CTRL_CLIP | CTRL_METER),
+                        (cm.THRESHOLD, 4000), (cm.CLIP_T, 8000), (cm.CLIP_STEP, 200)])
+    first = len(run.model.records)
+    for threshold in (4000, 4000, 20000, 20000):
+        if threshold != run.model.read(cm.THRESHOLD)[1]:
+            with run.ring_block(quiet=True):
+                configure(run, [(cm.THRESHOLD, threshold)])
+        run.samples(block)
+        run.strobe_quiet()
+        with run.ring_block():
+            read_final(run, (cm.STATUS, cm.THRESHOLD, cm.GAIN, cm.PEAKS_DROPPED))
+    with run.ring_block():
+        run.read_log(range(first, len(run.model.records)))
+    fields = final_fields(run, first)
+    assert [field["clip_code"] for field in fields] == [CODE_HELD, CODE_HELD, CODE_HELD, CODE_COUNT], fields
+    assert fields[0]["dropped"] and fields[1]["dropped"] and not fields[3]["dropped"], fields
+    assert fields[3]["threshold"] == 20000 - 200, fields
+
+    # Input power at the jump margin and one past it, down and up. Full-scale and 1024 samples on the axis add
+    # 1023 and 1 to P_IN, and trailing zeros keep the three samples that count late out of the sum.
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CTRL, CTRL_CLIP), (cm.JUMP_SHIFT, 2)])
+    first = len(run.model.records)
+    for power in (20000, 20000, 15000, 11249, 14061, 17577):
+        full, unit = divmod(power, 1023)
+        run.samples([pack(32767, 0)] * full + [pack(1024, 0)] * unit + [pack(0, 0)] * 8)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.P_IN,))
+        run.read_log(range(first, len(run.model.records)))
+    assert model_value(run, cm.P_IN) == 17577
+    assert [field["hold"] for field in final_fields(run, first)[2:]] == [False, True, False, True]
+
+    # The meter off in traffic holds its phase, so the powers measured once it is on again are the model's
+    words = ofdm(rng, 1500, 6000)
+    run.samples(words)
+    run.strobe_quiet()
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CTRL, CTRL_CLIP | CTRL_METER)])
+    for _ in range(2):
+        run.samples(words)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.P_LOWER, cm.P_UPPER))
+
+    # The upper channel the larger and over the limit: each ACLR step waits for a new measurement of it
+    frequency = 0x29AB / 65536
+    tone = 2500 * np.exp(2j * np.pi * frequency * np.arange(800))
+    words = complex_words(np.array([complex(*unpack(word)) for word in ofdm(rng, 800, 3000)]) + tone)
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CTRL, CTRL_LOOP | CTRL_METER), (cm.THRESHOLD, 9000), (cm.T_MAX, 20000),
+                        (cm.T_STEP_MAX, 100), (cm.ACLR_LIMIT, 0)])
+    first = len(run.model.records)
+    for _ in range(7):
+        run.samples(words)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.THRESHOLD, cm.P_LOWER, cm.P_UPPER))
+        run.read_log(range(first, len(run.model.records)))
+    assert model_value(run, cm.P_UPPER) > model_value(run, cm.P_LOWER)
+    thresholds = [field["threshold"] for field in final_fields(run, first - 1)]
+    steps = [after > before for before, after in zip(thresholds, thresholds[1:])]
+    assert sum(steps) >= 3 and not any(a and b for a, b in zip(steps, steps[1:])), thresholds
+
+    # Peaks of one and two LSB at T = 0 and the largest gain, where the excess of a negative component is -2
+    with run.ring_block(quiet=True):
+        configure(run, [(cm.CTRL, CTRL_ENABLE), (cm.THRESHOLD, 0), (cm.GAIN, 4095)])
+    stream = [pack(0, 0)] * 60
+    for i, q in ((-1, 0), (0, -1), (-1, -1), (1, -1), (-1, 1), (-2, 0), (0, -2), (-2, -1), (1, 0), (0, 1)):
+        stream += [pack(i, q)] + [pack(0, 0)] * 69
+    run.samples(stream)
+    assert any(word != pack(0, 0) and word not in stream for word in run.outputs[-700:])
+
+
+def run_clip_reset(run):
+    rng = np.random.default_rng(34)
+    with run.ring_block():
+        configure(run, [(cm.CLIP_T, 9000), (cm.CLIP_LIMIT, 500), (cm.CLIP_STEP, 100),
+                        (cm.CTRL, CTRL_CLIP | CTRL_LOOP | CTRL_METER)])
+    run.samples(ofdm(rng, 1500, 6000))
+    run.strobe_quiet()
+    run.samples(ofdm(rng, 1500, 6000))
+    run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT, cm.CLIP_T, cm.CTRL, cm.STATUS))
+
+    # Core reset in mid-traffic with clipping on, samples through it and from the first cycle after it
+    words = ofdm(rng, 400, 6000)
+    run.samples(words[:100])
+    run.reset_core_low()
+    run.samples(words[100:])
+    with run.ring_block(busy_ok=True):
+        read_final(run, (cm.CLIP_T, cm.CLIP_COUNT))
+        run.write(cm.CLIP_T, 1234)
+    run.samples(ofdm(rng, 40, 6000))
+    run.reset_core_high()
+    run.samples(ofdm(rng, 1000, 9000))
+    with run.ring_block(quiet=True):
+        read_final(run, (cm.ID, cm.CTRL, cm.STATUS, cm.CLIP_T, cm.CLIP_LIMIT, cm.CLIP_STEP, cm.CLIP_COUNT))
+
+    # Clipping switched on in the clear pass after a reset: those clips leave before the pass ends and are not
+    # counted, the later ones are, and the first strobe latches the partial count
+    run.reset_core_low()
+    run.idle(30)
+    run.reset_core_high()
+    run.idle(3)
+    ledger = ClipLedger(run)
+    quiet = [polar(3000, angle) for angle in rng.uniform(-math.pi, math.pi, 400)]
+    ledger.samples(quiet[:20])
+    land = run.write_ahead(cm.CTRL, CTRL_CLIP | CTRL_METER)
+    loud = [polar(33000 + 40 * (k % 90), 0.3 + 0.009 * k) for k in range(200)]
+    words = quiet[20:26] + quiet[26:30] + loud[:100] + quiet[30:100] + loud[100:200] + quiet[100:160]
+    ledger.set(enable=True, landing=COMMIT_LANDING)
+    ledger.samples(words, actions={COMMIT_LANDING: land}, exact=True)
+    run.idle(QUIET)
+    run.strobe()
+    ledger.boundaries.append(len(ledger.inputs))
+    run.idle(QUIET)
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT, cm.CTRL, cm.STATUS))
+        run.read_log([0])
+    ledger.check()
+    counted = ledger.clipped(26 + 4 + 100 + 70, len(ledger.inputs))
+    assert counted == 100 and model_value(run, cm.CLIP_COUNT) == counted, (counted, model_value(run, cm.CLIP_COUNT))
+
+    # Writes of CLIP_T launched around the end of a reset, whose release moves by one cycle at a time, so that
+    # one of them arrives in the first cycle after the reset ends. Each is refused or executed, never half.
+    for offset in range(8):
+        run.reset_core_low()
+        run.idle(30)
+        run.ring_wait(run.core_signal())
+        branch = run.write_unsure(cm.CLIP_T, 0x1100 + offset, REFUSED, spacing=0)
+        run.core_wait(run.ring_signal())
+        run.idle(offset)
+        run.reset_core_high()
+        run.idle(QUIET)
+        with run.ring_block():
+            run.read(cm.CLIP_T, expect=(0x1100 + offset, CLIP_RESET, branch))
+            run.read(cm.CLIP_COUNT)
+            assert run.write(cm.CLIP_T, CLIP_RESET) == OK
+
+    # Ring reset alone in mid-traffic with clipping on: the core keeps its settings and its count
+    with run.ring_block():
+        configure(run, [(cm.CLIP_T, 9000), (cm.CTRL, CTRL_CLIP | CTRL_LOOP | CTRL_METER)])
+    run.samples(ofdm(rng, 1500, 6000))
+    run.strobe_quiet()
+    with run.ring_alongside():
+        for index in range(4):
+            run.read(cm.CLIP_T if index % 2 else cm.CTRL)
+        run.frame([header(READ), cm.CLIP_T, 0, 0], spacing=0)
+        run.ring_idle(1)
+        run.ring_reset(0)
+        run.ring_idle(10)
+        run.ring_reset(1)
+        run.ring_idle(3)
+        run.read(cm.CLIP_T)
+        run.read(cm.CTRL)
+        run.samples(ofdm(rng, 1500, 6000), gap=GAP_RADIO)
+    run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.CLIP_COUNT, cm.CLIP_T, cm.CTRL, cm.STATUS))
+        run.read_log(range(2))
+
+
+# Runs of the base revision played back to back with both resets between them, as at power-up, so that the
+# final's runs stay within the sign-off's twelve
+def power_up(run):
+    run.idle(QUIET)
+    run.reset_core_low()
+    run.ring_wait(run.core_signal())
+    run.ring_reset(0)
+    run.ring_idle(10)
+    run.ring_reset(1)
+    run.ring_idle(2)
+    run.core_wait(run.ring_signal())
+    run.reset_core_high()
+    run.transfers = 0
+    run.idle(START_CYCLES)
+
+
+def in_turn(*parts):
+    def run_parts(run):
+        for index, part in enumerate(parts):
+            if index:
+                power_up(run)
+            RUNS[part](run)
+    return run_parts
+
+
+FINAL_RUNS = {
+    "workload": run_workload,
+    "loop_steps_and_gaps": in_turn("loop_steps", "gaps"),
+    "peaks_and_saturation": in_turn("peaks", "saturation"),
+    "ring_and_ring_reset": in_turn("ring", "ring_reset"),
+    "pulse_bank": run_pulse_bank,
+    "histogram": run_histogram,
+    "loop_aclr": run_loop_aclr,
+    "core_reset_and_reset_write": in_turn("core_reset", "reset_write"),
+    "clip_threshold": run_clip_threshold,
+    "clip_count": run_clip_count,
+    "loop_clip": run_loop_clip,
+    "clip_reset": run_clip_reset,
+}
+RUN_TABLES = {"base": RUNS, "final": FINAL_RUNS}
+
+
+def build(name, variant, revision="base", table=None):
+    run = Run(name, variant, revision)
+    (table or RUN_TABLES[revision])[name](run)
     return run.finish()
 
 
@@ -1356,29 +2084,67 @@ def compare(name, first, other, variant):
             raise SystemExit(f"{name}: {key} entry {index} changes under {variant}; the case is not robust")
 
 
-def write_file(path, words, width):
-    lines = [f"// Generated by {SCRIPT} from the reference model; do not edit."]
+def address_kind(address):
+    if address == cm.ID:
+        return "ID"
+    if address is not None and cm.LOG_BASE <= address < cm.LOG_BASE + 2 * cm.LOG_RECORDS:
+        return "log"
+    if address is not None and cm.CLIP_T <= address <= cm.CLIP_COUNT:
+        return f"{address:#06x}"
+    return None
+
+
+def compare_revisions(name):
+    """A base run on the final revision with the clipper off gives the base's output samples, and ring replies
+    that differ only for the identifier, the log and the addresses that the final maps."""
+    base = build(name, VARIANTS[0], "base")
+    final = build(name, VARIANTS[0], "final", RUNS)
+    for key in ("core", "ring", "output"):
+        if base[key] != final[key]:
+            raise SystemExit(f"{name}: {key} differs between the revisions")
+    kinds = {}
+    for index, (first, other) in enumerate(zip(base["reply"], final["reply"])):
+        if first != other:
+            kind = address_kind(final["addresses"][index])
+            if kind is None:
+                raise SystemExit(f"{name}: ring word {index} differs between the revisions")
+            kinds[kind] = kinds.get(kind, 0) + 1
+    return kinds
+
+
+def write_file(path, words, width, command=SCRIPT):
+    lines = [f"// Generated by {command} from the reference model; do not edit."]
     lines += [f"{word:0{width}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*")
+    parser.add_argument("--revision", choices=REVISIONS, default="base")
     parser.add_argument("--quick", action="store_true", help="skip the model variants")
-    parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder for the run folders")
+    parser.add_argument("--out", type=pathlib.Path, help="folder for the run folders")
     arguments = parser.parse_args()
-    for name in arguments.runs:
-        result = build(name, VARIANTS[0])
+    revision = arguments.revision
+    runs = arguments.runs or list(RUN_TABLES[revision])
+    out = arguments.out or (HERE if revision == "base" else HERE / revision)
+    command = SCRIPT if revision == "base" else f"{SCRIPT} --revision {revision}"
+    if revision == "final" and not arguments.quick and not arguments.runs:
+        for name in RUNS:
+            kinds = compare_revisions(name)
+            print(f"{name} on the final: output samples as the base's, ring words changed: "
+                  + (", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"))
+    for name in runs:
+        result = build(name, VARIANTS[0], revision)
         if not arguments.quick:
             for variant in VARIANTS[1:]:
-                compare(name, result, build(name, variant), variant)
-        folder = arguments.out / name
+                compare(name, result, build(name, variant, revision), variant)
+        folder = out / name
         folder.mkdir(parents=True, exist_ok=True)
-        write_file(folder / "core.hex", result["core"], 16)
-        write_file(folder / "ring.hex", result["ring"], 16)
-        write_file(folder / "output.hex", result["output"], 8)
-        write_file(folder / "reply.hex", result["reply"], 16)
+        write_file(folder / "core.hex", result["core"], 16, command)
+        write_file(folder / "ring.hex", result["ring"], 16, command)
+        write_file(folder / "output.hex", result["output"], 8, command)
+        write_file(folder / "reply.hex", result["reply"], 16, command)
         print(f"{name}: {len(result['output'])} output samples, {len(result['reply'])} ring words, "
               f"about {result['cycles']} core cycles")
 

@@ -130,6 +130,10 @@ module polar_clipper
   logic [16:0] square_partial;
   logic [31:0] square_next;
   logic        square_restart;
+  logic        square_end;
+  logic        square_clk;
+  logic        product_clk;
+  logic        pair_clk;
   logic [15:0] working_threshold;
   logic [31:0] working_square;
   logic [3:0]  threshold_shift;
@@ -203,35 +207,67 @@ module polar_clipper
   // low bit is set and shifts the whole right, so after 16 steps it holds C^2.
   // A CLIP_T change restarts the square and the working pair keeps its value.
   assign square_restart = clip_threshold != square_operand;
+  assign square_end = square_busy && (square_step == 4'd15) && !square_restart;
   assign square_partial = {1'b0, square_product[31:16]} + (square_product[0] ? {1'b0, square_operand} : 17'd0);
   assign square_next = {square_partial, square_product[15:1]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Square clocks for the steps, the product and the working pair. The gates
+  // of reset registers also open while the reset is held, since a simulator
+  // applies the asynchronous clear only on an edge and after power-up the
+  // reset may never fall.
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_restart || square_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (square_restart || square_busy),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (square_end || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_operand <= RESET_CLIP_T;
       square_busy <= 1'b0;
       square_step <= 4'd0;
-      working_threshold <= RESET_CLIP_T;
-      working_square <= RESET_CLIP_T_SQUARE;
     end else if (square_restart) begin
       square_operand <= clip_threshold;
       square_busy <= 1'b1;
       square_step <= 4'd0;
-    end else if (square_busy) begin
+    end else begin
       square_step <= square_step + 4'd1;
       if (square_step == 4'd15) begin
         square_busy <= 1'b0;
-        working_threshold <= square_operand;
-        working_square <= square_next;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (square_restart) begin
       square_product <= {16'd0, clip_threshold};
-    end else if (square_busy) begin
+    end else begin
       square_product <= square_next;
+    end
+  end
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      working_threshold <= RESET_CLIP_T;
+      working_square <= RESET_CLIP_T_SQUARE;
+    end else begin
+      working_threshold <= square_operand;
+      working_square <= square_next;
     end
   end
 

@@ -243,3 +243,131 @@ specification pages alone.
 
 The review also recomputed the column height, the die margins, the magnitude estimate's largest value and the
 ACLR example, which the specification now gives correctly.
+
+Final revision review
+---------------------
+
+The final revision changes the architecture, so its plan was reviewed as the base's was (F1 to F5, with the
+global-route finding G1 from the base's layout), and once its specification was written, a reviewer who had
+no part in it worked cases through that specification alone (C1 to C9). The model tests named below are in
+``model/``, and the bench runs are the final revision's (``tests/cases/final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Behind a clipper the ACLR rule runs away. With ``CLIP_T`` = 18000 and the lower channel over its limit from
+       clipping regrowth, each fresh ACLR step raises T by 256 and lowers G by 32, T passes ``CLIP_T`` after 7
+       steps, and after 64 T is 32767 and G zero, while the count, far over its limit, is outranked.
+     - high
+     - With the ACLR and the count both over, the loop takes no step and reports HELD. T is never stepped above
+       ``CLIP_T``.
+     - ``FinalRuleTest.test_held`` and ``test_ceiling`` (each fails without its rule); bench ``loop_clip``,
+       both over, T and G held, ``STATUS.clip_hold`` and the log's code.
+   * - F2
+     - Two exact 16 x 16 squarers and three 16 x 16 products cost about 5,300 cells, twice the clipper's budget of
+       about 2,500, and put the frozen outline near 58%.
+     - high
+     - Widths follow from the stated error bound: 12-bit scale, 12 x 12 products, folded squares for the exact
+       compare, and the pipeline behind a clock gate. The clipper still costs about 5,000 cells, because the
+       exact compare needs exact squares (see C1).
+     - Synthesis of the clipper alone and of the final netlist (run 021); utilization check and global route of
+       the final (run 022).
+   * - F3
+     - Rounding toward zero does not keep outputs at or under ``CLIP_T``: interpolated 1/sqrt reads high, so
+       (16575, 0) at 16000 gives 16003, and (15000, 20000) at 20000 gives a magnitude of 20000.8.
+     - high
+     - The table entries are lowered by their segment's chord error, the chord is read at the upper end of the
+       truncated position, and every product rounds down. The two cases now give (15981, 0) and
+       (11989, 15986).
+     - ``python3 -m model.clip_bounds`` (every table step and threshold mantissa, exact);
+       ``ClipperTest``, ``BoundsTest``; bench ``clip_threshold``, at and just over the threshold on and off the
+       axes, with the magnitude assertion on every output.
+   * - F4
+     - The count's step had no size, and a ``CLIP_T`` under the target bin's magnitude makes the CCDF target
+       unreachable: T alternates and G climbs to ``G_MAX``.
+     - medium
+     - ``CLIP_STEP`` is the count's own step. A ``CLIP_T`` under the target bin stops the CCDF rows and reports
+       UNREACHABLE.
+     - ``FinalRuleTest.test_count_step`` and ``test_unreachable``; bench ``loop_clip``.
+   * - F5
+     - The 64-bit log record has no free bit for the clip count, so a count-driven step is logged without its
+       reason.
+     - low
+     - The subframe number keeps its low six bits, and bits 15:6 hold a count saturated at 255 and the clip
+       code.
+     - ``FinalModelTest.test_record_and_status``; bench ``loop_clip``, log readback after a count-driven and
+       a held step.
+   * - G1
+     - Global route of the base ended 65 tracks over the adjusted capacity at channel 2's east mouth (5 in run
+       015), where the clipper lands.
+     - medium
+     - Fixed at its cause in the base's placement settings (run 018); the base was signed off again.
+     - Global route of both revisions with no overflow (runs 018 and 022).
+   * - C1
+     - Synthesized to the stated formulas, the clipper adds 7,000 to 7,800 cells (98,000 to 108,000 um2), and the
+       final lands near 59 to 60% utilization against the plan's 53.6%.
+     - high
+     - The clipper's pipeline went behind a clock gate and its registers were merged (6,034 to 5,034 cells,
+       77,300 to 64,500 um2). The exact compare, which the clipper's guarantee rests on, keeps the two squares.
+       The rest is in the final's run records.
+     - Runs 021 and 022; the utilization check.
+   * - C2
+     - With two generators, a lower T drops more peaks, and dropped peaks are clipped, so the count rises as T
+       falls and count steps run T to ``T_MIN`` and G to ``G_MAX``.
+     - high
+     - A subframe with dropped peaks takes no count step and reports HELD.
+     - ``FinalRuleTest.test_dropped_hold``; bench ``loop_clip``.
+   * - C3
+     - Count steps raise G and only ACLR steps lower it, so G ratchets up to ``G_MAX`` under count noise.
+     - high
+     - None. The architecture asks for G up on a count step, and the base's CCDF row raises G the same way.
+       ``G_MAX`` bounds it; the specification says so.
+     - ``FinalRuleTest.test_count_step`` (G clamped at ``G_MAX``).
+   * - C4
+     - The HELD rule needs the count over its limit, which never happens with ``CLIP_LIMIT`` at its reset value,
+       so F1's case still lowers G to zero once T is clamped at ``CLIP_T``.
+     - high
+     - An ACLR over its limit with T at its ceiling also holds and reports HELD.
+     - ``FinalRuleTest.test_ceiling_hold``, ``FinalModelTest.test_held_status``; bench ``loop_clip``.
+   * - C5
+     - The freshness row blocks count steps forever with the meter off.
+     - medium
+     - None needed: the freshness row applies only with both channels measured, as in the base. The table's
+       wording now says so.
+     - ``FinalRuleTest.test_count_step`` (fresh and stale cases).
+   * - C6
+     - A count over its limit held back by the ACLR margin was reported as no code, so the host could not see it.
+     - low
+     - Reported as HELD.
+     - ``FinalRuleTest.test_count_step``.
+   * - C7
+     - The unreachable rule was neither exact nor safe: with ``CLIP_T`` 8259 and target 65 it said reachable
+       although no output reaches bin 65.
+     - low
+     - The rule is now ``CLIP_T >> 7 < M_TARGET``. It flags every target that no output can reach, and errs on
+       the side that holds.
+     - ``FinalRuleTest.test_unreachable``.
+   * - C8
+     - With ``CLIP_T`` under ``T_MIN`` the clamps conflict, and an up step after ``CLIP_T`` was lowered moves T
+       down by more than ``T_STEP_MAX``.
+     - low
+     - The specification states both clamps and that hosts keep ``T_MIN`` under ``CLIP_T``.
+     - ``FinalRuleTest.test_ceiling``.
+   * - C9
+     - A ``CLIP_T`` write during the threshold's square cannot reach the block, because frames for one node come
+       at least 64 core cycles apart.
+     - low
+     - The row was taken out of the interface's table. The specification says why.
+     - None from the ports.
+
+The reviewer also recomputed the clipper's bounds (its largest shortfall under the threshold, 0.32% or 91 LSB),
+every bit width, the stage timing with hand-built gate netlists (slack +0.16 to +2.4 ns at the slow corner, the
+sign and select in front of the output register), the latency and the clip count's subframe boundary, which
+the specification gives correctly.

@@ -152,6 +152,24 @@ Address    Name              Access Reset           Fields
 0x0016     ``ACLR_MARGIN``   RW     2               3:0, margin below ACLR_LIMIT as a right shift
 ========== ================= ====== =============== ==============================================================
 
+The final revision adds these registers at addresses that the base leaves unmapped, where the base answers BAD
+with read data zero like any other unmapped address:
+
+========== ================= ====== =============== ==============================================================
+Address    Name              Access Reset           Fields
+========== ================= ====== =============== ==============================================================
+0x0017     ``CLIP_T``        RW     32767           15:0, clipping threshold, on the scale of T
+0x0018     ``CLIP_LIMIT``    RW     65535           15:0, clip count above which the loop steps
+0x0019     ``CLIP_STEP``     RW     64              15:0, T step of a count-driven step
+0x001A     ``CLIP_COUNT``    RO     0               15:0, clipped samples of the last subframe, saturating
+========== ================= ====== =============== ==============================================================
+
+It also reads 0x43465202 in ``ID``, uses ``CTRL`` bit 4 as ``clip_enable``, and sets ``STATUS`` bit 6
+(``clip_hold``) and bit 7 (``target_unreachable``) from the clip code of the last decision. In the base these
+bits read as zero and ignore writes. ``CLIP_COUNT`` is latched at each accepted strobe, and the clip flags change
+with the loop's step 282 cycles later. A write to ``CLIP_T`` takes effect at most 18 cycles after it is executed
+(see the block specification, Polar clipper).
+
 Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``commit_pending``.
 ``STATUS.strobe_missed`` is sticky and is cleared by writing 1 to it. Writing any other ``STATUS`` bit has no
 effect and completes with OK.
@@ -178,19 +196,22 @@ disturb a playing pulse.
 
 Log record, written once per accepted strobe at record number (subframe number modulo 64):
 
-======== ================================================================
-Bits     Field
-======== ================================================================
-63:48    T after the step
-47:36    G after the step
-35:28    M, the measured bin
-27       hold (input power jumped)
-26       ACLR over the limit
-25       ACLR valid (both channels measured)
-24       skipped (first strobe after reset, or loop off)
-23:16    peaks dropped in the subframe, saturating
-15:0     subframe number, from 0 after a reset
-======== ================================================================
+======== ================================================================ ===============================================
+Bits     Base revision                                                    Final revision
+======== ================================================================ ===============================================
+63:48    T after the step                                                 the same
+47:36    G after the step                                                 the same
+35:28    M, the measured bin                                              the same
+27       hold (input power jumped)                                        the same
+26       ACLR over the limit                                              the same
+25       ACLR valid (both channels measured)                              the same
+24       skipped (first strobe after reset, or loop off)                  the same
+23:16    peaks dropped in the subframe, saturating                        the same
+15:8     subframe number, bits 15:8, from 0 after a reset                 clip count of the subframe, saturating at 255
+7:6      subframe number, bits 7:6                                        clip code: 00 none, 01 COUNT, 10 HELD,
+                                                                          11 UNREACHABLE
+5:0      subframe number, bits 5:0                                        the same
+======== ================================================================ ===============================================
 
 Requests that meet
 ------------------
@@ -230,7 +251,8 @@ Reset                                     Effect
 ``rst_n`` alone                           core registers to reset values; outputs low; input samples dropped;
                                           ring accesses REFUSED; histogram cleared in the 256 cycles after the
                                           reset ends; no loop step at the first strobe; no peak cancelled until
-                                          a commit takes effect
+                                          a commit takes effect; in the final revision the clip count and
+                                          ``CLIP_COUNT`` cleared and the clipper's threshold back to 32767
 ``ring_rst_n`` alone                      ring node cleared, ``ring_out_valid`` low, incoming words dropped;
                                           the core and its registers keep running
 both                                      everything, including the bridge between the clocks

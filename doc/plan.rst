@@ -214,14 +214,122 @@ subtractor forms
 
 on I and Q separately.
 
-Clipper slot and the final revision
------------------------------------
+Polar clipper (final revision)
+------------------------------
 
-The final revision inserts a polar hard clipper between the subtractor and the output register. It compares
-the magnitude against a second threshold, scales the sample by a reciprocal of its magnitude, and counts clips.
-The count becomes a third input to the loop controller. The clipper takes five samples, which the base revision
-fills with plain registers, so both revisions have the same delay. The final revision adds about 8% more cells
-and new registers on the ring, and no pins or macros.
+The base revision fills the clipper slot with five plain registers (``u_clipper_slot``). The final revision puts
+a polar hard clipper there (``u_clipper``, module ``polar_clipper``). It guarantees that no output sample is
+larger in magnitude than the clipping threshold ``CLIP_T``, and it counts the samples that it clips. The count is
+the loop controller's third input. Both revisions have the same delay, pins and SRAMs.
+
+A hard clipper cannot work from the detector's max/min estimate, which reads up to 3% low, so the clipper
+compares the exact squared magnitude I\ :sup:`2` + Q\ :sup:`2` with ``CLIP_T``\ :sup:`2`. A sample at or under
+the threshold leaves unchanged, and so does every sample while ``CTRL.clip_enable`` is low. A sample over the
+threshold is multiplied by a scale s that is never larger than ``CLIP_T`` / \|y\|, so its magnitude ends at or
+just under the threshold and its phase is kept.
+
+Arithmetic
+~~~~~~~~~~
+
+With a = \|I\| and b = \|Q\| as unsigned 16-bit values (\|-32768\| is 32768) and C the threshold:
+
+.. code-block:: text
+
+   S     = a^2 + b^2                      exact, at most 2^31
+   over  = clip_enable and S > C^2
+   e     = leading zero bit pairs of S as a 32-bit word, so that xn = S << 2e lies in [2^30, 2^32)
+   index = {xn[31], xn[30:26]} if xn[31] else {0, xn[29:25]}          segment, 0 to 63
+   frac  = xn[25:20]            if xn[31] else xn[24:19]               position in the segment, truncated
+   r     = BASE[index] - ((SLOPE[index] * (frac + 1) + 63) >> 6)       1/sqrt of xn / 2^30, Q0.12
+   lc    = leading zeros of C as a 16-bit word
+   cm    = ((C << lc) mod 2^16) >> 4                                   12 bits
+   s     = (cm * r) >> 12                                              12 bits
+   an    = (a << e) >> 4,  bn = (b << e) >> 4                          12 bits
+   I'    = sign(I) ((an * s) >> (7 + lc)),  Q' = sign(Q) ((bn * s) >> (7 + lc))
+
+The table covers x = xn / 2\ :sup:`30` in [1, 4) with 32 segments per octave. For segment i, with ends x0 and
+x1 and g(x) = 1/sqrt(x), the entries are
+
+.. code-block:: text
+
+   BASE[i]  = floor(4096 (g(x0) - E_i))       E_i: largest gap between the chord and g on the segment
+   SLOPE[i] = ceil(4096 (g(x0) - g(x1)))
+
+Because 1/sqrt is convex, the chord between the segment's ends lies above the curve, and a plain interpolation
+reads high. Lowering each entry by its segment's chord error, evaluating the chord at the upper end of the
+truncated position (frac + 1), and rounding every later product down make r a lower bound of 4096 g(x), and the
+output a lower bound of the exact clipped value. Each truncation of a, b and C to 12 bits also rounds towards
+zero. The magnitude of a clipped output is therefore at most C, whatever the input.
+
+The reference model checks these bounds exhaustively with exact integer arithmetic (``python3 -m
+model.clip_bounds``). Over all 4096 table steps, r never exceeds 4096 g(x) at the step's upper end, and it falls
+at most 0.126% short. Over every threshold mantissa and every step, s falls at most 0.255% short of the exact
+scale. A clipped sample therefore ends with
+
+.. code-block:: text
+
+   C (1 - 0.3244%) - 1.414 LSB  <  |y'|  <=  C
+
+The fixed 1.4 LSB comes from truncating each output component, and it dominates for thresholds below about 500.
+The same command runs every angle step on circles at 1, 1.0001, 1.01, 1.5 and 2 times the threshold, the axes
+and the full-scale edges, for 27 thresholds from 0 to 65535. No output exceeded its threshold, no sample at or
+under it changed, and the lowest clipped magnitude was 0.21% under the threshold at 20000 and 0.18% at 32767.
+A threshold of 46341 or more clips nothing, because no 16-bit sample is that large.
+
+Two cases from the review of the plan show why the rounding matters. With a plain interpolation and rounding of
+the last product only, y = (16575, 0) at ``CLIP_T`` = 16000 came out as 16003, and (15000, 20000) at 20000 as
+(12000, 16001), magnitude 20000.8. Here they give (15981, 0) and (11989, 15986), magnitude 19982.2.
+
+Pipeline
+~~~~~~~~
+
+================================ ==================================================================
+Stage                            Work
+================================ ==================================================================
+1 squares                        a\ :sup:`2`, b\ :sup:`2` (folded squarers)
+2 sum, compare, normalize        S, over, e, segment and position
+3 table and interpolation        r, and a and b shifted by e
+4 scale                          s = cm r, from the threshold's normalized form
+5 product                        the two 12 x 12 products, shifted by 7 + lc
+================================ ==================================================================
+
+The sign and the choice between y and the clipped sample follow stage 5 as plain logic in front of the output
+register. Every stage advances on the sample enable, like the base's registers in the slot. The enable and the
+threshold that apply to a sample are those in the cycle in which it enters stage 1.
+
+A comparison with C\ :sup:`2` needs the square of the register's value. The clipper keeps a working pair
+(C, C\ :sup:`2`), which resets to (32767, 32767\ :sup:`2`). When ``CLIP_T`` differs from the working C, a
+shift-and-add square of the new value runs for 16 cycles, and C and C\ :sup:`2` then change together. A change
+during the square would restart it, but ring writes to one node come at least 12 ring cycles (64 core
+cycles) apart, so every square ends before the next write. A write to ``CLIP_T`` therefore takes effect at most 18 cycles after it
+is executed. Until then samples use the old threshold. Hosts change ``CLIP_T`` with the stream idle, or accept
+that the old threshold applies to the samples of those cycles. This avoids a third squarer for a value that
+changes rarely.
+
+Size
+~~~~
+
+The plan allowed the clipper about 2,500 cells, 8% of the base. The exact compare needs two exact 16-bit squares,
+which cost about 650 cells each even in a folded form, so the count is set by the squares and the three
+12 x 12 products. Synthesized alone, the clipper takes about 4,900
+cells and 64,000 um2, twice the budget, even with its five stages clocked through a clock gate on the sample
+enable rather than through a multiplexer in front of every register (run 021). Narrower arithmetic would change
+the specified results and their error bound. The final revision therefore also clocks the wide registers of the
+other units that load on an enable (the register file, the peak detector's sample pipeline, ``cancel_sum``, the
+allocator, the loop controller, the generators' tap registers, the meter and the output register) through 61
+clock gates in all, in place of about 2,500 multiplexers. Registers with a reset sit behind gates that also
+open while the reset is held. The final netlist then has 31,763 cells at synthesis against the base's 31,042,
+and 5.9% more standard-cell area, which puts it near 53% utilization in the frozen outline.
+
+Clip count
+~~~~~~~~~~
+
+Each clipped output sample adds one to a 16-bit count that saturates at 65535. An output sample counts in the
+same subframe as in the histogram and in the sample count N: a sample loaded into the output register in the
+cycle of an accepted strobe belongs to the new subframe, and samples during the clear pass after a core reset are
+not counted. At each accepted strobe the count is latched as ``CLIP_COUNT``, together with the histogram and the
+meter, and restarts. A core reset clears both. A ring reset alone does not touch them. The first subframe after a
+core reset is partial, and the loop takes no step at its strobe anyway.
 
 Output CCDF histogram
 ---------------------
@@ -325,6 +433,80 @@ partly counted.
 
 Each decision writes one 64-bit record into the log SRAM ``u_log``, at the subframe number modulo 64. The
 record format is in the interface specification.
+
+Loop controller in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clip count is the loop's third input. A count over ``CLIP_LIMIT`` means that cancellation leaves too much
+signal above the clipping threshold, so the loop lowers T by its own step ``CLIP_STEP`` and raises G by
+``G_STEP``. The count is latched at the strobe, so it is always of the subframe just ended. With
+``CTRL.clip_enable`` set, the decision is:
+
+=============================================== =====================================================
+Condition (first that holds)                    Step
+=============================================== =====================================================
+first accepted strobe after reset, or loop off  none, logged as skipped
+input power jumped                              none (hold)
+ACLR over the limit, and the count over the     none, clip code HELD
+limit or T at its ceiling
+both channels measured, the larger not since    none, when the ACLR is over its limit or a step down
+the last step                                   is wanted
+ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
+ACLR within its margin, step down wanted        none, clip code HELD if the count is over the limit
+count over the limit, peaks dropped             none, clip code HELD
+count over the limit                            T down by ``CLIP_STEP``, G up by ``G_STEP``, clip code
+                                                COUNT
+CCDF target unreachable                         none, clip code UNREACHABLE
+M above ``M_TARGET``                            T down by min((M - ``M_TARGET``) << 6, ``T_STEP_MAX``),
+                                                G up by ``G_STEP``
+M below ``M_TARGET``, count over half the limit none
+M below ``M_TARGET``                            T up by min((``M_TARGET`` - M) << 6, ``T_STEP_MAX``)
+=============================================== =====================================================
+
+A step down is wanted when the count is over the limit, or M is above the target while the target is reachable.
+A step up never takes T above ``CLIP_T``: T is clamped at its ceiling, the smaller of ``T_MAX`` and ``CLIP_T``,
+the same way as the base clamps it at ``T_MAX``. If T already stands above the ceiling, for example after the host
+lowered ``CLIP_T``, a step up sets it to the ceiling. A step down still stops at ``T_MIN``, so hosts keep
+``T_MIN`` under ``CLIP_T``. The ceiling and the unreachable test use the ``CLIP_T`` register as it stands at the
+decision. With ``CTRL.clip_enable`` low every new condition is false, no step is clamped at ``CLIP_T``, and the
+decision is the base's.
+
+Behind a clipper the adjacent-channel power can come from the clipper's own regrowth. Raising T then makes it
+worse, because less cancellation leaves more to clip. The review of the plan found the runaway: with ``CLIP_T`` =
+18000 and the lower channel over its limit from regrowth, every fresh ACLR step raised T by 256 and lowered G by
+32. T passed ``CLIP_T`` after seven steps and reached 32767 with G at zero after 64, while the count, far over its
+limit, was outranked. When both are over, the loop therefore takes no step and reports it, and the host has to
+lower the clipping or raise a limit. The count alone does not guard this case, because its limit may be left at
+65535. So an ACLR over its limit with T already at ``CLIP_T`` holds too, rather than lowering G step by step to
+``G_MIN``. The ACLR rules otherwise keep their priority and their freshness rule.
+
+A count step cannot help while the generators are all busy. With more peaks than generators, a lower T qualifies
+more peaks, more of them are dropped, and the dropped ones are clipped, so the count rises as T falls and the loop
+would run T down to ``T_MIN`` and G up to ``G_MAX``. A subframe with dropped peaks therefore takes no count step
+and reports HELD. A count step held back by the ACLR margin is reported the same way, so that the host sees why
+the count stays over its limit.
+
+The count wins over the CCDF where they disagree. A count over its limit with M below the target steps T down,
+although the CCDF asks for T up. The CCDF may raise T again only once the count is at most half its limit. Between
+half the limit and the limit neither input moves T, so the loop settles there instead of stepping down on the
+count and up on the CCDF at alternate subframes. The reference model's ``CountAgainstCcdfTest`` runs the case
+with and without this band. Like the CCDF row that lowers T, a count step raises G, and only an ACLR step lowers
+it, so G can creep up to ``G_MAX`` while the count hovers at its limit. ``G_MAX`` is the bound the host sets for it.
+
+The histogram counts the clipped output, so no output lands much above the bin of ``CLIP_T``. With ``CLIP_T``
+below the magnitude of the target bin, M can never reach ``M_TARGET``, the CCDF row would raise T at every
+decision that the count does not win, and G would climb to ``G_MAX``. The target counts as unreachable when
+``CLIP_T`` >> 7 < ``M_TARGET``, that is when the threshold itself lies under the target bin. The estimate reads at
+most 0.8% high (C sqrt(65)/8 at lo/hi = 4/7, plus a unit for its truncations), so a few outputs near 30 degrees can
+still land in the bin just above ``CLIP_T``. They are too few to set the CCDF, and the rule errs on the side that
+cannot run away: it holds where the target is just reachable rather than step where it is not. While the target
+is unreachable the CCDF rows take no step, and the decision says so. The register is not refused, because the host
+may set the two in either order. A count over its limit still steps.
+
+The clip code of each decision (none, COUNT, HELD or UNREACHABLE) goes into the log record and into
+``STATUS.clip_hold`` and ``STATUS.target_unreachable``. To make room in the record, the subframe number keeps only
+its low six bits, which are the record's own address, and the freed bits hold the subframe's count saturated at
+255 and the clip code.
 
 Memories
 --------
@@ -442,9 +624,13 @@ edges face each other across a channel, so that three channels carry all their p
     south:                         obs_out, scan ports
 
 Every net of a channel's two macros leaves it at its east mouth, so each channel is 80 um wide. The middle of
-each channel is blocked to placement, and a 15 um strip along each pin edge is left open for the read capture
-registers and the SRAM input drivers. Without the blockage the placer filled channels 2 and 3 with
-peak-detector logic, and one net detoured 1.5 mm round the column. Over the strips only Metal5 is open, and it
+each channel is blocked to placement. Without that blockage the placer filled channels 2 and 3 with
+peak-detector logic, and one net detoured 1.5 mm round the column. A 15 um strip along each pin edge is left to
+the cells that later steps put beside the SRAM pins (ties, pin buffers, hold and slew repairs). Global placement
+counts wire length straight through the macros, so left open it packed these strips, and the bay east of
+``u_hist0`` and ``u_hist1`` above ``u_log``, with logic of other channels, whose nets then crowded the channels'
+east mouths (run 018). The strips and the bay therefore carry soft blockages, which global placement keeps
+clear and the later steps may use. Over the strips only Metal5 is open, and it
 runs east-west, so no north-south signal can cross them. The observation bus therefore crosses the block just
 east of the column, and a 40 um strip between the west edge and the column is the only other way past it. At
 10 um that strip overflowed with the nets between channel 3 and the band above the column.

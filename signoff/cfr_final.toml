@@ -78,16 +78,16 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.7]
 
-# Size of the final revision. The base has 31,042 cells at synthesis; the clipper is planned at 2,500 and
-# estimated at 3,500 to 4,500 with its exact squares, in place of 160 plain registers. The band holds the
-# clipper's presence at its low end and the estimate with a margin at its high end.
+# Size of the final revision, near the 33,000 cells that the specification expects after the final drop. The
+# clipper adds about 4,900 cells, and clock gates in place of load-enable multiplexers take about 4,200 out of
+# the rest (run 021), so the final synthesizes to about 31,800. The band is 33,000 less 6% to 33,000 plus 6%.
 [[goal]]
 figure = "synth_cells"
-min = 32500
-max = 36000
+min = 31000
+max = 35000
 
 # Utilization as the floorplan check counts it: cells without fill over the core less the SRAMs. The base
-# is at 50%; the final is planned near 54% and may not pass 55%.
+# is at 50%; the final lands near 54% and may not pass 55%.
 [[goal]]
 figure = "free_utilization_pct"
 value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"

@@ -424,3 +424,11 @@ bench-sim:
 
 # The final revision's bench rules
 -include eco/final/bench.mk
+
+# Equivalence of the base's surviving mutants with the RTL, each in build/mutants/NAME. The payload edit with
+# both clocks free is the bad case and has to end with a difference (exit 1).
+MUTANT_PROOFS := core_request square_valid payload
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	@for name in $(MUTANT_PROOFS); do tools/mutant_equivalence.sh $$name build/mutants/$$name || exit 1; done
+	@tools/mutant_equivalence.sh payload_free_clocks build/mutants/payload_free_clocks; test $$? -eq 1

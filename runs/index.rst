@@ -21,5 +21,7 @@ Run                              Commit    Stage reached    WNS (ns)  TNS (ns)  
 ``016_clean_rebuild``            3f3c838   full sign-off    0.409     0.000     0.056      5        0        539,543
 ``017_loop_fix_signoff``         903314e   full sign-off    0.575     0.000     0.056      65       0        545,227
 ``018_channel2_congestion``      6b30e2d   detailed route   0.669     0.000     0.073      4        0        541,482
+``019_mutant_survivors``         3983525   proofs           n/a       n/a       n/a        n/a      n/a      n/a
+``020_unproved_points``          3983525   rtl check        n/a       n/a       n/a        n/a      n/a      n/a
 ``021_clipper_sizing``           4b07963   synthesis        n/a       n/a       n/a        n/a      n/a      470,950
 ================================ ========= ================ ========= ========= ========== ======== ======== ============

@@ -11,6 +11,7 @@ set stage_checks {
     cts {placement clocked}
     grt {placement}
     route {placement routed}
+    eco {placement routed}
     final {placement routed}
 }
 # From the clock tree on a stage times two corners, and these checks take the first, the slow one

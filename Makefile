@@ -52,7 +52,7 @@ rtl_sources = $(synth_sources)
 endif
 endif
 
-.PHONY: all synth floorplan scan pdn place stitch cts grt route final gds layout picture picture-layout \
+.PHONY: all synth floorplan scan pdn place stitch cts grt route eco final gds layout picture picture-layout \
 	check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
 all: grt picture check-floorplan
 
@@ -99,7 +99,9 @@ $(STAMPS)/grt.hash: $(BUILD)/cts.def flow/grt.tcl flow/settings/route.tcl flow/s
 	$(call stamp,$(PNR))
 $(STAMPS)/route.hash: $(BUILD)/grt.def flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-$(STAMPS)/final.hash: $(BUILD)/routed.def flow/final.tcl flow/settings/route.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/eco.hash: $(BUILD)/routed.def flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/final.hash: $(BUILD)/eco.def flow/final.tcl flow/settings/route.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 
 run_stage = /usr/bin/time -f '$(1) %e s' -a -o $(BUILD)/times.txt $(call pnr_stage,$(1)) > $(BUILD)/$(1).log 2>&1 \
@@ -131,6 +133,8 @@ $(BUILD)/grt.def: $(STAMPS)/grt.hash
 	$(call run_stage,grt)
 $(BUILD)/routed.def: $(STAMPS)/route.hash
 	$(call run_stage,route)
+$(BUILD)/eco.def: $(STAMPS)/eco.hash
+	$(call run_stage,eco)
 $(BUILD)/final.def: $(STAMPS)/final.hash
 	$(call run_stage,final)
 
@@ -142,6 +146,7 @@ stitch: $(BUILD)/stitched.def
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
 route: $(BUILD)/routed.def
+eco: $(BUILD)/eco.def
 final: $(BUILD)/final.def
 
 # Stream of the routed design with the layouts of the cells and SRAMs

@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/route.tcl
-load_stage routed
+load_stage eco
 set clock_tree_built 1
 read_timing
 set report_dir $build_dir/reports

@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_stripe_width -pitch $top_stripe_pitch -offset $top_stripe_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_cuts
 
 # SRAM grid
 define_pdn_grid -name sram -macro -cells [join $sram_masters |] -voltage_domains CORE -grid_over_pg_pins

@@ -15,7 +15,47 @@ if {[file size $report_dir/check_setup.rpt] > 0} {
 }
 
 set_routing_layers -signal $signal_layer_low-$signal_layer_high
-global_placement -timing_driven -density $placement_density {*}[expr {$routability_driven ? {-routability_driven} : {}}]
+
+# Histogram registers in a region beside the mouth of channel 3, where the pins of both its banks leave
+set block [ord::get_db_block]
+set column_east 0.0
+set bank_tops {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set column_east [expr {max($column_east, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}]
+    foreach pattern $histogram_banks {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend bank_tops [ord::dbu_to_microns [$box yMax]]
+        }
+    }
+}
+if {[llength $bank_tops] != [llength $histogram_banks]} {
+    error "[llength $bank_tops] macros match the histogram banks $histogram_banks"
+}
+set region_west [expr {$column_east + $histogram_region_gap}]
+set region_box [list $region_west [expr {[tcl::mathfunc::min {*}$bank_tops] - $histogram_region_below}] \
+    [expr {$region_west + $histogram_region_width}] [tcl::mathfunc::max {*}$bank_tops]]
+set region [odb::dbRegion_create $block histogram]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $region_box {ord::microns_to_dbu $value}]
+set histogram_count 0
+foreach inst [$block getInsts] {
+    if {[string match $histogram_cells [$inst getName]]} {
+        $region addInst $inst
+        incr histogram_count
+    }
+}
+if {!$histogram_count} {
+    error "no cell matches $histogram_cells"
+}
+puts "$histogram_count histogram cells in the region [lmap value $region_box {format %.2f $value}]"
+
+set routability {}
+if {$routability_driven} {
+    set routability [list -routability_driven -routability_target_rc_metric $routability_target]
+}
+global_placement -timing_driven -density $placement_density {*}$routability
 estimate_parasitics -placement
 repair_design
 detailed_placement

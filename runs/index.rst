@@ -6,22 +6,24 @@ uncertainty; hold before the clock tree is with ideal clocks and is not judged. 
 hold is the worst of the slow and fast corners. Area is standard-cell area without fill. Each run's
 record is the file named in the first column.
 
-================================ ========= ================ ========= ========= ========== ======== ======== ============
-Run                              Commit    Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow DRC      Area (um2)
-================================ ========= ================ ========= ========= ========== ======== ======== ============
-``001_sizing`` (G = 3)           e780873   synthesis        n/a       n/a       n/a        n/a      n/a      497,580
-``001_sizing`` (G = 2)           e780873   synthesis        n/a       n/a       n/a        n/a      n/a      445,595     
-``002_first_placement`` (G = 3)  e780873   global route     -0.095    -0.095    -0.686     0        n/a      588,887
-``010_six_sram_floorplan``       bac21c8   global route     0.730     0.000     0.037      7        n/a      n/a
-``011_scan_and_clock_tree``      bac21c8   clock tree       0.693     0.000     0.100      n/a      n/a      540,709
-``012_route_to_gds``             bac21c8   stream           0.664     0.000     0.074      18       0        542,217
-``013_signoff_layout``           bac21c8   sign-off         0.623     0.000     0.066      18       0        542,217
-``014_first_full_signoff``       9229f88   full sign-off    0.623     0.000     0.066      18       0        542,217
-``015_frozen_outline``           bac21c8   full sign-off    0.409     0.000     0.056      5        0        539,543
-``016_clean_rebuild``            3f3c838   full sign-off    0.409     0.000     0.056      5        0        539,543
-``017_loop_fix_signoff``         903314e   full sign-off    0.575     0.000     0.056      65       0        545,227
-``018_channel2_congestion``      6b30e2d   detailed route   0.669     0.000     0.073      4        0        541,482
-``019_mutant_survivors``         3983525   proofs           n/a       n/a       n/a        n/a      n/a      n/a
-``020_unproved_points``          3983525   rtl check        n/a       n/a       n/a        n/a      n/a      n/a
-``021_clipper_sizing``           4b07963   synthesis        n/a       n/a       n/a        n/a      n/a      470,950
-================================ ========= ================ ========= ========= ========== ======== ======== ============
+==================================== ========= ================ ========= ========= ========== ======== ======== ============
+Run                                  Commit    Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow DRC      Area (um2)
+==================================== ========= ================ ========= ========= ========== ======== ======== ============
+``001_sizing`` (G = 3)               e780873   synthesis        n/a       n/a       n/a        n/a      n/a      497,580
+``001_sizing`` (G = 2)               e780873   synthesis        n/a       n/a       n/a        n/a      n/a      445,595     
+``002_first_placement`` (G = 3)      e780873   global route     -0.095    -0.095    -0.686     0        n/a      588,887
+``010_six_sram_floorplan``           bac21c8   global route     0.730     0.000     0.037      7        n/a      n/a
+``011_scan_and_clock_tree``          bac21c8   clock tree       0.693     0.000     0.100      n/a      n/a      540,709
+``012_route_to_gds``                 bac21c8   stream           0.664     0.000     0.074      18       0        542,217
+``013_signoff_layout``               bac21c8   sign-off         0.623     0.000     0.066      18       0        542,217
+``014_first_full_signoff``           9229f88   full sign-off    0.623     0.000     0.066      18       0        542,217
+``015_frozen_outline``               bac21c8   full sign-off    0.409     0.000     0.056      5        0        539,543
+``016_clean_rebuild``                3f3c838   full sign-off    0.409     0.000     0.056      5        0        539,543
+``017_loop_fix_signoff``             903314e   full sign-off    0.575     0.000     0.056      65       0        545,227
+``018_channel2_congestion``          6b30e2d   detailed route   0.669     0.000     0.073      4        0        541,482
+``019_mutant_survivors``             3983525   proofs           n/a       n/a       n/a        n/a      n/a      n/a
+``020_unproved_points``              3983525   rtl check        n/a       n/a       n/a        n/a      n/a      n/a
+``021_clipper_sizing``               4b07963   synthesis        n/a       n/a       n/a        n/a      n/a      470,950
+``018_channel2_congestion`` (base)   921fe89   stream           0.722     0.000     0.096      0        0        540,201
+``018_channel2_congestion`` (final)  921fe89   global route     0.562     0.000     0.089      0        n/a      576,272
+==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -630,7 +630,9 @@ the cells that later steps put beside the SRAM pins (ties, pin buffers, hold and
 counts wire length straight through the macros, so left open it packed these strips, and the bay east of
 ``u_hist0`` and ``u_hist1`` above ``u_log``, with logic of other channels, whose nets then crowded the channels'
 east mouths (run 018). The strips and the bay therefore carry soft blockages, which global placement keeps
-clear and the later steps may use. Over the strips only Metal5 is open, and it
+clear and the later steps may use. For the same reason the placer put the histogram's registers in the band's
+bottom rows above ``u_hist1``, and their nets to the two banks went round its east end. They are held in a
+region just east of channel 3's mouth, which both banks face. Over the strips only Metal5 is open, and it
 runs east-west, so no north-south signal can cross them. The observation bus therefore crosses the block just
 east of the column, and a 40 um strip between the west edge and the column is the only other way past it. At
 10 um that strip overflowed with the nets between channel 3 and the band above the column.
@@ -677,6 +679,12 @@ TopMetal1 stripes over the whole core. The block's supply pins are the TopMetal1
 computed with feed points where the chip's TopMetal2 straps cross those stripes, at the pitch that the
 integration notes state, and must stay within 3% on each rail. The requirement allows signals on Metal1 to
 Metal5, and the flow keeps Metal1 for the rails and the cells' pins, routing signals on Metal2 to Metal5.
+
+The rails join the TopMetal1 stripes through stacked vias of two cuts. With as many cuts as fit under the 4 um
+stripe, the stacks' landing pads on Metal2 to Metal5 were as wide as the stripe at every row, and global
+routing found 7 of about 22 vertical tracks free in each gcell under a stripe, an eighth of the core's
+vertical capacity. Two cuts leave 18 and keep a spare cut in each via. The static drop rose from about 1.0 mV
+to 1.9 mV, 0.16% of the supply (run 018).
 
 Targets
 -------

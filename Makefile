@@ -374,8 +374,10 @@ endif
 utilization-check: $(BUILD)/final.def $(check_floorplan_inputs)
 	$(call check_floorplan,$(BUILD)/final.def)
 
+# SIGNOFF_FLAGS=--release holds the run to the release bars as well, and --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 revision-signoff: layout $(function_inputs)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) xsim-check XSIM_NETLIST=$(BUILD)/final.v
 	$(MAKE) utilization-check

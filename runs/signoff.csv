@@ -2,18 +2,37 @@ name,figure,value
 cfr,aspect_ratio,1.17768
 cfr,bench_delay_samples,54
 cfr,bench_samples_per_kcycle,1000
-cfr,cell_area_um2,545227
+cfr,cell_area_um2,540201
 cfr,core_area_um2,1.52787e+06
 cfr,delay_spread_samples,0
 cfr,die_area_um2,1.61708e+06
 cfr,excepted_endpoints,8106
 cfr,exceptions,9
-cfr,hold_slack_ns,0.056238
+cfr,hold_slack_ns,0.077296
 cfr,max_delays_ns,7.5
 cfr,period_ns,7.5
-cfr,power_mw,39.1449
-cfr,setup_slack_ns,0.574794
+cfr,power_mw,37.8627
+cfr,setup_slack_ns,0.537782
 cfr,synth_cells,31042
 cfr,throughput_msps,133.333
 cfr,timed_endpoints,24143
-cfr,wire_length_um,2.08822e+06
+cfr,wire_length_um,1.96531e+06
+cfr_final,aspect_ratio,1.17768
+cfr_final,bench_delay_samples,54
+cfr_final,bench_samples_per_kcycle,1000
+cfr_final,cell_area_um2,576272
+cfr_final,core_area_um2,1.52787e+06
+cfr_final,delay_spread_samples,0
+cfr_final,die_area_um2,1.61708e+06
+cfr_final,excepted_endpoints,9002
+cfr_final,exceptions,9
+cfr_final,free_utilization_pct,52.9855
+cfr_final,hold_slack_ns,0.098944
+cfr_final,max_delays_ns,7.5
+cfr_final,period_ns,7.5
+cfr_final,power_mw,31.1441
+cfr_final,setup_slack_ns,0.673265
+cfr_final,synth_cells,31763
+cfr_final,throughput_msps,133.333
+cfr_final,timed_endpoints,26609
+cfr_final,wire_length_um,1.99356e+06

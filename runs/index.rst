@@ -26,4 +26,7 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``021_clipper_sizing``               4b07963   synthesis        n/a       n/a       n/a        n/a      n/a      470,950
 ``018_channel2_congestion`` (base)   921fe89   stream           0.722     0.000     0.096      0        0        540,201
 ``018_channel2_congestion`` (final)  921fe89   global route     0.562     0.000     0.089      0        n/a      576,272
+``022_final_layout`` (final)         4421f8e   routed           0.711     0.000     0.100      8        0        579,089
+``023_signoff_both`` (base)          00c0546   full sign-off    0.538     0.000     0.077      0        0        540,201
+``023_signoff_both`` (final)         00c0546   full sign-off    0.673     0.000     0.099      0        0        576,272
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -308,8 +308,10 @@ no part in it worked cases through that specification alone (C1 to C9). The mode
      - Global route of the base ended 65 tracks over the adjusted capacity at channel 2's east mouth (5 in run
        015), where the clipper lands.
      - medium
-     - Fixed at its cause in the base's placement settings (run 018); the base was signed off again.
-     - Global route of both revisions with no overflow (runs 018 and 022).
+     - Fixed at its causes in the base's scripts (run 018): soft blockages over the channel strips, the
+       histogram's registers held by channel 3's mouth, and rail vias of two cuts under the TopMetal1 stripes.
+       The base was signed off again (run 023).
+     - Global route of both revisions with no overflow (runs 018 and 023).
    * - C1
      - Synthesized to the stated formulas, the clipper adds 7,000 to 7,800 cells (98,000 to 108,000 um2), and the
        final lands near 59 to 60% utilization against the plan's 53.6%.

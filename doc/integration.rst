@@ -5,10 +5,36 @@ These notes are for the chip team that places two instances of the block, one pe
 connects them to the timing unit, the predistortion block and the register ring. The block's function is in
 the block specification, and its ports and registers in the interface specification.
 
+The block comes in two revisions. The final revision adds a polar hard clipper in front of the output and the
+clip count as the loop's third input. It waits on the customer's approval of the EVM of its PA line, so both
+revisions are delivered. They have the same outline, pins, pin order, SRAM placement and supply stripes, so
+either drops into the same place on the chip and the same wiring serves both. ``make pins-check`` compares the
+two revisions' abstracts (size, pin names, directions, layers and shapes, and the obstructions on the pin
+layers) and pin orders, and fails on any difference.
+
+========================= =============================== ===============================
+Figure (run 023)          Base                            Final
+========================= =============================== ===============================
+Power, workload run       37.9 mW                         31.1 mW
+Static IR drop            1.90 mV (0.16%)                 1.95 mV (0.16%)
+``clk`` insertion delay   1.39 / 0.87 / 0.58 ns           1.42 / 0.91 / 0.62 ns
+(slow / typical / fast)
+``ring_clk`` insertion    1.43 / 0.90 / 0.61 ns           1.46 / 0.91 / 0.61 ns
+delay
+``ID`` register           0x43465201                      0x43465202
+========================= =============================== ===============================
+
+The final revision's registers (``CLIP_T``, ``CLIP_LIMIT``, ``CLIP_STEP``, ``CLIP_COUNT``, ``CTRL.clip_enable``
+and two ``STATUS`` flags) are in the interface specification. In the base these addresses answer BAD like any
+unmapped address, so software can tell the revisions apart by ``ID`` and should not write them to a base
+instance. The clipper is off after reset, and with ``CTRL.clip_enable`` low the final revision's outputs equal
+the base's, sample for sample. Its log records differ in their low 16 bits, where the final keeps the clip
+count and the clip code in place of the subframe number's high bits.
+
 Views
 -----
 
-``make handoff`` builds the views of the routed block into ``build/handoff/``:
+``make handoff`` builds the views of each routed revision into ``build/handoff/base/`` and ``build/handoff/final/``:
 
 ====================== ================================================================================
 View                   Content
@@ -39,20 +65,22 @@ the same budgets from the clock port. For each corner, the routed netlist is tim
 constraints and that corner's parasitics, and the reference register's clock arrival is read out with the
 on-chip derates. A ``-max`` delay counts from the late arrival and a ``-min`` delay from the early one, so an
 input delay is the budget plus that arrival and an output delay is the budget less it (which makes the
-``-min`` output delays negative). The late and early arrivals on the layout of run 017 were:
+``-min`` output delays negative). The late and early arrivals on the layouts of run 023 were:
 
-============ ======================== ======================== ========================
-Clock        Slow (ns)                Typical (ns)             Fast (ns)
-============ ======================== ======================== ========================
-``clk``      1.517 / 1.372            0.924 / 0.836            0.592 / 0.536
-``ring_clk`` 1.543 / 1.396            0.955 / 0.864            0.637 / 0.576
-============ ======================== ======================== ========================
+============ ========== ======================== ======================== ========================
+Clock        Revision   Slow (ns)                Typical (ns)             Fast (ns)
+============ ========== ======================== ======================== ========================
+``clk``      base       1.450 / 1.312            0.878 / 0.794            0.553 / 0.500
+``clk``      final      1.469 / 1.329            0.904 / 0.818            0.593 / 0.536
+``ring_clk`` base       1.512 / 1.368            0.931 / 0.843            0.613 / 0.555
+``ring_clk`` final      1.554 / 1.406            0.947 / 0.857            0.617 / 0.558
+============ ========== ======================== ======================== ========================
 
 This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
 output no credit for the clock path that the launching register shares with the reference register. A timer
 that takes the capture clock early for setup and late for hold would count an output's ``-max`` delay from
 the early arrival and its ``-min`` delay from the late one. That tightens every output path by the spread
-between the two, 0.145 ns on ``clk`` at the slow corner.
+between the two, 0.14 ns on ``clk`` at the slow corner.
 
 The functional files hold ``scan_en`` and ``test_mode`` at 0 by case analysis, as the chip does in operation,
 and the shift files hold both at 1. The clocks are propagated. The crossing bounds of the ring bridge name its
@@ -62,7 +90,7 @@ registers one by one.
 corner. The check fails unless every input and output has a ``-max`` and a ``-min`` delay, every name in the
 file matches an object, the case analysis is the mode's, and the worst setup and hold slack through every port
 is within 3 ps of what the block's own constraints give on the same netlist and parasitics, with the same case
-analysis. On the layout of run 017 the largest difference was 0.5 ps, the rounding of the written delays to
+analysis. On the layouts of run 023 the largest difference was 0.5 ps, the rounding of the written delays to
 1 ps.
 
 Parasitics
@@ -77,15 +105,15 @@ fast corner by the minimum-to-nominal ratio. Metal resistance then rises by 17% 
 Metal1 and 36% on TopMetal2) and falls by as much at the fast one, and the capacitance of each table changes by
 5 to 16%. Via resistances come from the technology LEF and are the same at every corner.
 
-========== ============================ =================================
-Corner     Wire capacitance (pF)        Resistance, against typical
-========== ============================ =================================
-Slow       380.7                        +10.4%
-Typical    332.9
-Fast       286.3                        -10.4%
-========== ============================ =================================
+========== ============================ ============================ =================================
+Corner     Wire capacitance, base (pF)  Wire capacitance, final (pF) Resistance, against typical
+========== ============================ ============================ =================================
+Slow       350.9                        353.8                        +10.4%
+Typical    306.8                        309.1
+Fast       263.9                        265.7                        -10.4%
+========== ============================ ============================ =================================
 
-The figures are the sums over all nets on the layout of run 017. ``make handoff`` fails unless the slow
+The figures are the sums over all nets on the layouts of run 023. ``make handoff`` fails unless the slow
 corner's wires hold more capacitance than the typical corner's, and those more than the fast corner's.
 Sign-off extracts its own parasitics with the platform's rules and scales only their capacitance, by 12% up
 at the slow corner and down at the fast one. The hand-off parasitics have not been timed against sign-off's.
@@ -117,9 +145,9 @@ Clocks and resets
 
 ``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from
 the mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin
-early by the block's insertion delay: 1.46 ns at the slow corner, 0.92 ns at the typical one and 0.62 ns at the
-fast one for ``clk``, and within 0.01 ns of that for ``ring_clk`` (run 017). Each reset is synchronized
-inside the block, in assertion as well as release, and must be held for at least four cycles of its clock.
+early by the block's insertion delay, which the table above gives for each revision and corner (run 023). The
+two revisions differ by at most 0.05 ns. Each reset is synchronized inside the block, in assertion as well as
+release, and must be held for at least four cycles of its clock.
 With ``test_mode`` high the synchronizers are bypassed for the tester.
 
 Register ring
@@ -135,7 +163,9 @@ Scan
 
 There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``. ``scan_en`` and
 ``test_mode`` are held high during shift, and both clocks run at 25 MHz. The chain order is written by the
-layout flow to ``build/flow/reports/scan_chains.rpt``.
+layout flow to ``build/flow/reports/scan_chains.rpt``, and the final revision's to
+``build/final/flow/reports/scan_chains.rpt``. Its chains are longer (559 to 560 flops on ``clk``), since its
+clipper adds registers.
 
 Power
 -----
@@ -145,6 +175,6 @@ each rail. The chip is expected to strap TopMetal2 east to west across the block
 rail, VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each
 crossing of a strap with a stripe of the same rail is a feed point of the block's static IR-drop check
 (``flow/feed_points.py`` writes them from the routed layout). The block's own static drop at these feed points
-was 0.93 mV, 0.08% of the supply, on the worse rail with the workload's 39.1 mW (run 017). The drops of the chip's
-grid and the block's add, so the chip keeps its own drop to the straps below the rest of the 3%, 2.92%, if it
-holds the block to the same 3% at its cells.
+was 1.90 mV for the base and 1.95 mV for the final revision, 0.16% of the supply, on the worse rail with the
+workload's 37.9 and 31.1 mW (run 023). The drops of the chip's grid and the block's add, so the chip keeps its
+own drop to the straps below the rest of the 3%, 2.84%, if it holds the block to the same 3% at its cells.

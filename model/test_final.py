@@ -221,6 +221,10 @@ class FinalRuleTest(unittest.TestCase):
         self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, clip_step=100)),
                          (19900, 2080, CODE_COUNT, True))
         self.assertEqual(final_step(4100, 2048, 160, count=1001).threshold, 4096)
+
+        # G rises on every count step and stops at G_MAX
+        self.assertEqual(final_step(20000, 4080, 160, count=1001).gain, 4095)
+        self.assertEqual(final_step(20000, 3000, 160, count=1001, g_max=3010).gain, 3010)
         self.assertEqual(outcome(final_step(20000, 2048, 160, count=1000)), (20000, 2048, CODE_NONE, False))
         self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, rules=without("count_step"))),
                          (20000, 2048, CODE_NONE, False))

@@ -1,6 +1,8 @@
 #!/bin/bash
-# Usage: tools/mutant_equivalence.sh NAME OUT_DIR, with NAME one of core_request, square_valid, payload, state_sync
-# or payload_free_clocks (the payload edit with both clocks free, which has to fail)
+# Usage: tools/mutant_equivalence.sh NAME OUT_DIR, with NAME one of core_request, square_valid, payload, state_sync,
+# stale, odd_tap and square_valid_final (both on the final revision's RTL), or one of the two cases that have to
+# fail: payload_free_clocks (the payload edit with both clocks free) and odd_tap_free_start (the odd tap edit with
+# starts that the allocator does not give)
 set -u -o pipefail
 
 name=$1
@@ -8,14 +10,24 @@ mkdir -p "$2"
 out=$(readlink -f "$2")
 threads=4
 
+rtl_dir=rtl
 case $name in
     core_request)        edit=core_request; miter=bridge_miter_free ;;
     payload)             edit=payload;      miter=bridge_miter_ratio ;;
     payload_free_clocks) edit=payload;      miter=bridge_miter_free ;;
     state_sync)          edit=state_sync;   miter=bridge_miter_ratio ;;
     square_valid)        edit=square_valid; miter=peak_miter ;;
+    stale)               edit=stale;        miter=loop_miter ;;
+    odd_tap)             edit=odd_tap;      miter=generator_miter; rtl_dir=build/final/rtl ;;
+    odd_tap_free_start)  edit=odd_tap;      miter=generator_miter; rtl_dir=build/final/rtl ;;
+    square_valid_final)  edit=square_valid_final; miter=peak_miter; rtl_dir=build/final/rtl ;;
     *) echo "unknown mutant $name" >&2; exit 2 ;;
 esac
+
+# The final revision's RTL is the base with its late change, built under build/
+if [ "$rtl_dir" != rtl ]; then
+    make --no-print-directory -s final-rtl > /dev/null || { echo "$name: make final-rtl failed" >&2; exit 2; }
+fi
 
 # Views as tools.mk takes them, the flow platform's copy before the kit's
 kit_view() {
@@ -30,33 +42,57 @@ lib_flags=$(for lib in $slow_libs; do printf -- '--lib %s ' "$lib"; done)
 
 # Mutated copy of the RTL
 rm -rf "$out/mutant" && mkdir -p "$out/mutant"
-cp -r rtl "$out/mutant/rtl"
+cp -r "$rtl_dir" "$out/mutant/rtl"
 patch -s -p1 -d "$out/mutant" < "tools/mutants/$edit.diff" || { echo "$name: the edit does not apply" >&2; exit 2; }
-sources=$(sed -e 's|//.*||' -e 's|#.*||' rtl/files.f | tr '\n' ' ')
+file_names=$(sed -e 's|//.*||' -e 's|#.*||' "$rtl_dir/files.f" | xargs -n1 basename)
+sources=$(for file in $file_names; do printf '%s ' "$rtl_dir/$file"; done)
 
 # Equivalence checker, the original RTL against the mutated RTL synthesized, from matching resets. The
 # bridge is compared on its own ports. The peak detector is compared inside cfr, because only there is
 # its sample enable cleared by the same reset, and the blocks that it does not reach are black boxes.
-if [ "$edit" = square_valid ]; then
-    top=cfr
-    boxes="pulse_allocator pulse_generator sram_1p_64x64 sram_2p_256x32 cancel_sum ccdf_histogram aclr_meter
-           loop_controller cfr_regs obs_pipe ring_node ring_bridge"
-    constants="scan_en: 0, test_mode: 0"
-    scope=$sources
-else
-    top=ring_bridge
-    boxes=""
-    constants="test_mode: 0"
-    scope="rtl/cfr_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ring_bridge.sv"
-fi
+# The loop controller is compared inside cfr with the meter, and the second generator with the allocator, for
+# the same reason. Modules with parameters stay in, because the checker cannot read a black box with parameters.
+case $edit in
+    square_valid)
+        top=cfr
+        boxes="pulse_allocator pulse_generator sram_1p_64x64 sram_2p_256x32 cancel_sum ccdf_histogram aclr_meter
+               loop_controller cfr_regs obs_pipe ring_node ring_bridge"
+        constants="scan_en: 0, test_mode: 0"
+        scope_names=$file_names ;;
+    square_valid_final)
+        top=cfr
+        boxes="pulse_allocator pulse_generator sram_1p_64x64 sram_2p_256x32 cancel_sum polar_clipper ccdf_histogram
+               aclr_meter loop_controller cfr_regs obs_pipe ring_node ring_bridge"
+        constants="scan_en: 0, test_mode: 0"
+        scope_names=$file_names ;;
+    stale)
+        top=cfr
+        boxes="peak_detector pulse_allocator pulse_generator sram_1p_64x64 sram_2p_256x32 cancel_sum ccdf_histogram
+               cfr_regs obs_pipe ring_node ring_bridge"
+        constants="scan_en: 0, test_mode: 0"
+        scope_names=$file_names ;;
+    odd_tap)
+        top=cfr
+        boxes="peak_detector sram_1p_64x64 sram_2p_256x32 cancel_sum polar_clipper ccdf_histogram aclr_meter
+               loop_controller cfr_regs obs_pipe ring_node ring_bridge"
+        constants="scan_en: 0, test_mode: 0"
+        scope_names=$file_names ;;
+    *)
+        top=ring_bridge
+        boxes=""
+        constants="test_mode: 0"
+        scope_names="cfr_pkg.sv sync_2ff.sv reset_sync.sv ring_bridge.sv" ;;
+esac
 box_flags=$(for module in $boxes; do printf -- '--blackbox %s ' "$module"; done)
+scope=$(for file in $scope_names; do printf '%s ' "$rtl_dir/$file"; done)
+mutant_scope=$(for file in $scope_names; do printf 'rtl/%s ' "$file"; done)
 
 eq=$out/eq
 rm -rf "$eq" && mkdir -p "$eq/in"
 gatesyn ref --top $top $lib_flags $box_flags --findings "$eq/in/ref.v.found" -o "$eq/in/ref.v" $scope \
     > "$eq/ref.log" 2>&1 || { tail -5 "$eq/ref.log"; exit 2; }
 (cd "$out/mutant" && gatesyn --top $top $lib_flags --lef "$tech_lef" --period 7500 --same-polarity --registers keep \
-    --threads $threads $box_flags --stages "$eq/in/stages" -o "$eq/in/mutant.v" $scope) \
+    --threads $threads $box_flags --stages "$eq/in/stages" -o "$eq/in/mutant.v" $mutant_scope) \
     > "$eq/synth.log" 2>&1 || { tail -5 "$eq/synth.log"; exit 2; }
 quoted_libs=$(for lib in $slow_libs; do printf "'%s', " "$lib"; done)
 sed -e "s|@TOP@|$top|" -e "s|@SLOW_LIBS@|${quoted_libs%, }|" -e "s|@CONSTANTS@|$constants|" \
@@ -68,11 +104,14 @@ echo "$name: equivalence checker exit $eq_status, ${eq_verdict:-no verdict}"
 
 # Model check of both designs side by side from a start of zeros, every output compared in every step, with
 # the asynchronous clears and both clocks kept as they are (clk2fflogic), then ABC's sequential prover.
-# An x of the RTL reads 0 in both copies.
+# An x of the RTL reads 0 in both copies. The clock gates take the project's model of the kit cell, and the
+# clk2fflogic pass turns its latch into logic on the same steps as the registers. The generator's harness compares
+# the inputs of the product and contribution registers where they load instead of the contributions, and the
+# loop's harness compares every register of the two controllers but stale, which makes those proofs tractable.
 mc=$out/model_check
 rm -rf "$mc" && mkdir -p "$mc"
 for file in $(sed -n 's|^+++ b/||p' "tools/mutants/$edit.diff"); do
-    module=$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' "$file" | head -1)
+    module=$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' "$out/mutant/$file" | head -1)
     renames="${renames:-} -e s/\\b$module\\b/${module}_mutant/g"
 done
 mutant_files=""
@@ -81,13 +120,28 @@ for file in $(sed -n 's|^+++ b/||p' "tools/mutants/$edit.diff"); do
     mutant_files="$mutant_files $mc/mutant_$(basename "$file")"
 done
 case $miter in
-    peak_miter) harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
-    *)          harness="tools/mutants/bridge_side.sv tools/mutants/$miter.sv" ;;
+    peak_miter)      harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
+    loop_miter)      harness="tools/mutants/loop_miter.sv" ;;
+    generator_miter) harness="tools/mutants/generator_side.sv tools/mutants/generator_miter.sv" ;;
+    *)               harness="tools/mutants/bridge_side.sv tools/mutants/$miter.sv" ;;
 esac
+parameters=""
+[ "$name" = odd_tap_free_start ] && parameters="-G FREE_START=1"
+
+# The loop controller's proof is a k-induction, which needs the core clock to toggle in every step. read_slang
+# keeps the gclk attribute but leaves its register on an ordinary clock, so that register is made a step
+# register here. The other proofs take ABC's sequential prover.
+step_clock=""
+prover="dprove -v -T 1500"
+if [ "$miter" = loop_miter ]; then
+    step_clock='formalff -clk2ff w:global_clock %co1:+[CLK] t:$dff %i'
+    prover="orpos; bmc3 -F 40 -v; ind -F 30 -v"
+fi
 cat > "$mc/miter.ys" <<EOF
-read_slang --top $miter $sources $mutant_files $harness
+read_slang --top $miter $parameters $sources tb/cells/sg13g2_slgcp_1.v $mutant_files $harness
 prep -top $miter
 flatten
+$step_clock
 techmap
 opt_clean
 setundef -undriven -anyseq
@@ -111,8 +165,12 @@ stat
 write_aiger -I -B -zinit $mc/miter.aig
 EOF
 yosys -q -l "$mc/miter.log" -s "$mc/miter.ys" > /dev/null 2>&1 || { tail -5 "$mc/miter.log"; exit 2; }
-timeout 1800 yosys-abc -c "read_aiger $mc/miter.aig; fold; strash; print_stats; dprove -v -T 1500" > "$mc/dprove.log" 2>&1
+# ABC writes an unsolved miter into its working folder, so it runs in the output folder.
+(cd "$mc" && timeout 1800 yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; $prover") > "$mc/dprove.log" 2>&1
 mc_verdict=$(grep -o 'Networks are [A-Za-z ]*' "$mc/dprove.log" | tail -1)
+if grep -q 'was asserted in frame' "$mc/dprove.log"; then
+    mc_verdict="Networks are NOT EQUIVALENT (an output was asserted)"
+fi
 echo "$name: model check ($miter): ${mc_verdict:-no verdict}"
 
 # The model check decides: 0 equivalent, 1 a difference, 2 no answer. An equivalence checker that could not

@@ -1,4 +1,5 @@
-// The peak detector behind the core reset synchronizer and the input register of cfr, as written there
+// The peak detector behind the core reset synchronizer and the input register of cfr, as written there. The
+// wildcard ties the final revision's scan_en low and leaves the base's module as it is.
 
 module peak_side_original (
   input  logic        clk,
@@ -15,9 +16,12 @@ module peak_side_original (
   logic core_rst_n;
   logic core_reset_pending_n;
   logic se;
+  logic scan_en;
 
   reset_sync u_core_reset (.clk(clk), .raw_rst_n(rst_n), .test_mode(test_mode),
     .reset_pending_n(core_reset_pending_n), .rst_sync_n(core_rst_n));
+
+  assign scan_en = 1'b0;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -27,7 +31,7 @@ module peak_side_original (
     end
   end
 
-  peak_detector u_peak_detector (.clk(clk), .rst_n(core_rst_n), .se(se), .x_i(x[15:0]), .x_q(x[31:16]),
+  peak_detector u_peak_detector (.*, .clk(clk), .rst_n(core_rst_n), .se(se), .x_i(x[15:0]), .x_q(x[31:16]),
     .threshold(threshold), .gain(gain), .detect_enable(detect_enable), .peak(out[0]), .exc_i(out[16:1]),
     .exc_q(out[32:17]), .power_clear(power_clear), .power_sum(out[64:33]));
 endmodule
@@ -47,9 +51,12 @@ module peak_side_mutant (
   logic core_rst_n;
   logic core_reset_pending_n;
   logic se;
+  logic scan_en;
 
   reset_sync u_core_reset (.clk(clk), .raw_rst_n(rst_n), .test_mode(test_mode),
     .reset_pending_n(core_reset_pending_n), .rst_sync_n(core_rst_n));
+
+  assign scan_en = 1'b0;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -59,7 +66,7 @@ module peak_side_mutant (
     end
   end
 
-  peak_detector_mutant u_peak_detector (.clk(clk), .rst_n(core_rst_n), .se(se), .x_i(x[15:0]), .x_q(x[31:16]),
+  peak_detector_mutant u_peak_detector (.*, .clk(clk), .rst_n(core_rst_n), .se(se), .x_i(x[15:0]), .x_q(x[31:16]),
     .threshold(threshold), .gain(gain), .detect_enable(detect_enable), .peak(out[0]), .exc_i(out[16:1]),
     .exc_q(out[32:17]), .power_clear(power_clear), .power_sum(out[64:33]));
 endmodule

@@ -434,7 +434,7 @@ bench-sim:
 
 # Equivalence of the base's surviving mutants with the RTL, each in build/mutants/NAME. The payload edit with
 # both clocks free is the bad case and has to end with a difference (exit 1).
-MUTANT_PROOFS := core_request square_valid payload
+MUTANT_PROOFS := core_request square_valid payload stale odd_tap square_valid_final
 .PHONY: mutant-equivalence
 mutant-equivalence:
 	@for name in $(MUTANT_PROOFS); do tools/mutant_equivalence.sh $$name build/mutants/$$name || exit 1; done

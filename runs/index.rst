@@ -30,4 +30,6 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``023_signoff_both`` (base)          00c0546   full sign-off    0.538     0.000     0.077      0        0        540,201
 ``023_signoff_both`` (final)         00c0546   full sign-off    0.673     0.000     0.099      0        0        576,272
 ``025_final_mutants``                5ba10c6   proofs           n/a       n/a       n/a        n/a      n/a      n/a
+``024_release`` (base)               6703aa4   release sign-off 0.538     0.000     0.077      0        0        540,201
+``024_release`` (final)              6703aa4   release sign-off 0.673     0.000     0.099      0        0        576,272
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -432,7 +432,7 @@ bench-sim:
 # The final revision's bench rules
 -include eco/final/bench.mk
 
-# Equivalence of the base's surviving mutants with the RTL, each in build/mutants/NAME. The payload edit with
+# Equivalence of the surviving mutants of both revisions with the RTL, each in build/mutants/NAME. The payload edit with
 # both clocks free is the bad case and has to end with a difference (exit 1).
 MUTANT_PROOFS := core_request square_valid payload stale odd_tap square_valid_final
 .PHONY: mutant-equivalence

@@ -168,7 +168,21 @@ frame 9 and the script's reading gives a difference. That copy was not kept. The
 folder, where an undecided ``dprove`` leaves its reduced miter.
 
 The new proofs are in the Makefile's ``MUTANT_PROOFS``, which ``make mutant-equivalence`` runs with the payload
-edit's bad case. Each proof takes 8 to 10 minutes, most of it the equivalence check's budget.
+edit's bad case. The same commands, with their output in ``build/h6c/all``, took 2237 s at four threads. The base's
+three proofs gave the miters and verdicts of run 019, and the bad case still ends with a difference (exit 1).
+Most of the time goes to the equivalence check's search.
+
+===================  ========
+Name                 Run time
+===================  ========
+core_request         125 s
+square_valid         474 s
+payload              68 s
+stale                520 s
+odd_tap              505 s
+square_valid_final   543 s
+payload_free_clocks  2 s
+===================  ========
 
 None of these proofs covers ``test_mode`` or ``scan_en`` high. The proofs start from one state of zeros, not
 from any two matching states after a reset, and the model check is not the project's equivalence check. The

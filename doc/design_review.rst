@@ -373,3 +373,51 @@ The reviewer also recomputed the clipper's bounds (its largest shortfall under t
 every bit width, the stage timing with hand-built gate netlists (slack +0.16 to +2.4 ns at the slow corner, the
 sign and select in front of the output register), the latency and the clip count's subframe boundary, which
 the specification gives correctly.
+
+Review of the plan for releases 1.1 and 1.2
+-------------------------------------------
+
+Release 1.0's plan for the next two releases of the final revision was reviewed against the final's
+specification. Release 1.1 is the final with spare cells and the final's function. Release 1.2 changes the loop's
+gain (see the block specification, Loop controller in release 1.2). The figures below are the reference model's,
+from the tests named with them, and the bench runs are release 1.2's (``tests/cases/final_gain``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Lowering G on the CCDF step up alone leaves the ratchet. In the count-against-CCDF case (count =
+       4 (T - 20000), M = 150, limit 1000) twelve count steps take T from 21000 to 20232 and G from 2048 to 2432,
+       and the dead band then holds, so no step up comes and G stays at 2432. With one lighter subframe (count 128)
+       between heavy ones, each gives one step up (G - 32) and four count steps back (G + 128), and G reaches 4095
+       after 18 of them (13 under the final's rule).
+     - high
+     - A count step raises G only while G is at or below unity, and the CCDF step up lowers G towards unity.
+     - ``RatchetTest.test_settles_near_unity`` (G 2080, against 2432) and ``test_lighter_subframes`` (G 2048 or
+       2080, against 4095 after 18 and 13), each failing under the final's rule; bench
+       ``loop_clip_and_loop_gain``, three runs of four count steps and a step up, G 2080 and back to 2048.
+   * - E2
+     - Releases 1.1 and 1.2 would share one model, one bench and one ``ID``, so neither could be tested or told
+       apart. With the clipper off, T = 20000, G = 2080 and M = 150, the base gives (20256, 2080) and release
+       1.2 gives (20256, 2048).
+     - medium
+     - Release 1.2 is a third revision of the model and the case generator, with its own bench patch and cases.
+       The final's model, cases and bench stay as they are. ``ID`` reads 0x43465203.
+     - The final's model tests and cases unchanged and passing. ``GainRuleTest.test_ccdf_step_up_returns_gain``
+       and ``test_clip_off_is_base_but_gain``, ``ReleaseModelTest.test_clip_off_run_is_base_but_gain`` and
+       ``test_identifier``. Every run of release 1.2's bench, which checks each executed ``ID`` read against
+       0x43465203; bench ``loop_clip_and_loop_gain``, a step up with the clipper off.
+   * - E4
+     - The new step down was clamped at ``G_MIN`` alone. With ``G_MIN`` = 2400 and G = 2080 the sum 2048 is
+       clamped up to 2400, so a step down raises G by 320, and with ``G_STEP`` = 512 and G = 2100, G falls to 1588.
+     - medium
+     - Where the step would take G under unity or under ``G_MIN``, G is kept.
+     - ``GainRuleTest.test_g_min_above_unity`` and ``test_large_step``, each failing under the final's rule and
+       giving 2400 and 1588 without the rule; bench ``loop_clip_and_loop_gain`` with ``G_MIN`` = 2400 and with
+       ``G_STEP`` = 512.

@@ -170,6 +170,17 @@ bits read as zero and ignore writes. ``CLIP_COUNT`` is latched at each accepted 
 with the loop's step 282 cycles later. A write to ``CLIP_T`` takes effect at most 18 cycles after it is executed
 (see the block specification, Polar clipper).
 
+Release 1.2 of the final revision keeps the final's ports, registers and log record. It changes only the loop's
+gain steps (see the block specification, Loop controller in release 1.2) and the value of ``ID``:
+
+================================ ============
+Revision and release             ``ID``
+================================ ============
+base                             0x43465201
+final, releases 1.0 and 1.1      0x43465202
+final, release 1.2               0x43465203
+================================ ============
+
 Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``commit_pending``.
 ``STATUS.strobe_missed`` is sticky and is cleared by writing 1 to it. Writing any other ``STATUS`` bit has no
 effect and completes with OK.

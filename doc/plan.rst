@@ -508,6 +508,48 @@ The clip code of each decision (none, COUNT, HELD or UNREACHABLE) goes into the 
 its low six bits, which are the record's own address, and the freed bits hold the subframe's count saturated at
 255 and the clip code.
 
+Loop controller in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 of the final revision changes the gain in two rows of the final's table. In the final, the count
+step and the CCDF row that lowers T both raise G by ``G_STEP``, and only an ACLR step lowers it. G therefore
+drifts up, and the pulses over-cancel, which costs EVM. Lowering G on the CCDF step up alone does not stop the
+drift, because a count step moves T by ``CLIP_STEP`` (64 at reset), less than a CCDF step up (64 to 256), so T
+climbs back in fewer steps than it took to come down. Release 1.2 therefore also stops the count step's gain at
+unity (2048 in Q1.11):
+
+=============================================== =====================================================
+Row of the final's table                        Gain in release 1.2
+=============================================== =====================================================
+count over the limit (code COUNT)               up by ``G_STEP`` up to ``G_MAX`` while G is at or
+                                                below 2048, else kept
+M below ``M_TARGET`` (CCDF step up)             down by ``G_STEP`` while G is above 2048, but kept
+                                                where G - ``G_STEP`` would fall under 2048 or under
+                                                ``G_MIN``
+=============================================== =====================================================
+
+Every other row is the final's, with its holds, its HELD and UNREACHABLE codes and all its T steps. An ACLR
+step still lowers G by ``G_STEP`` down to ``G_MIN``, and the CCDF step down still raises it up to ``G_MAX``,
+above unity as well. The dead band and an unreachable target take no step and leave G as it is. With
+``CTRL.clip_enable`` low the decision is the base's, except that the CCDF step up returns G towards unity. With
+T = 20000, G = 2080 and M = 150, for example, the base steps to T = 20256 and keeps G at 2080, and release 1.2
+steps to 20256 and 2048.
+
+The step up keeps G rather than clamp it, so it can never raise G or take it far under unity. Clamped at
+``G_MIN`` alone, it would raise G = 2080 to 2400 with ``G_MIN`` = 2400, and lower G = 2100 to 1588 with
+``G_STEP`` = 512. Release 1.2 keeps G in both cases, so G may rest up to one ``G_STEP`` above unity or above
+``G_MIN``.
+
+The final's case of the count against the CCDF shows the difference (count = 4 (T - 20000), M = 150,
+``CLIP_LIMIT`` = 1000). Twelve count steps take T from 21000 to 20232, where the dead band holds. The final
+ends with G at 2432 and release 1.2 at 2080. With a lighter subframe (count 128) between runs of heavy ones,
+each lighter subframe steps T up by 256 and four count steps bring it back. G then reaches 4095 after 13 such
+subframes in the final, and after 18 where only the step up lowers G. In release 1.2 it stays at 2048 or 2080.
+The reference model's ``RatchetTest`` runs these cases.
+
+Release 1.2 adds no register, pin, ring address or log field. Its ``ID`` reads 0x43465203, so that a host can
+tell it from the final's releases 1.0 and 1.1, which read 0x43465202.
+
 Memories
 --------
 

@@ -3,8 +3,8 @@ from dataclasses import dataclass
 
 from .arith import contribution, excess, histogram_bin, magnitude, sat16, saturate, tap_value
 from .clipper import RESET_THRESHOLD, clip
-from .loop import (CODE_HELD, CODE_NONE, CODE_UNREACHABLE, Bounds, ClipInputs, ccdf_search, decide,
-                   decide_final, pack_final_record, pack_record)
+from .loop import (CODE_HELD, CODE_NONE, CODE_UNREACHABLE, REVISION_RULES, Bounds, ClipInputs, ccdf_search,
+                   decide, decide_final, pack_final_record, pack_record)
 from .meter import AclrMeter
 
 # Ring statuses
@@ -46,8 +46,10 @@ LOG_BASE = 0x2000
 
 ID_VALUE = 0x43465201
 FINAL_ID_VALUE = 0x43465202
+FINAL_GAIN_ID_VALUE = 0x43465203
 UNMAPPED = object()
-REVISIONS = ("base", "final")
+REVISIONS = ("base", "final", "final_gain")
+ID_VALUES = {"base": ID_VALUE, "final": FINAL_ID_VALUE, "final_gain": FINAL_GAIN_ID_VALUE}
 
 # Read-write registers with reset value and field width
 FIELDS = {
@@ -126,9 +128,10 @@ class CfrModel:
             raise ValueError(f"revision must be one of {REVISIONS}")
         self.generators = generators
         self.revision = revision
-        self.final = revision == "final"
+        self.final = revision != "base"
         self.fields = FINAL_FIELDS if self.final else FIELDS
-        self.id_value = FINAL_ID_VALUE if self.final else ID_VALUE
+        self.id_value = ID_VALUES[revision]
+        self.rules = REVISION_RULES.get(revision)
 
         # Only samples within this many cycles of a CLIP_T change depend on it
         self.square_cycles = square_cycles
@@ -392,7 +395,7 @@ class CfrModel:
                                 registers[CLIP_STEP], dropped)
             result = decide_final(registers[THRESHOLD], registers[GAIN], measured, self.power,
                                   self.power_previous, self.meter.stored, self.meter.valid, bounds,
-                                  skipped, inputs, self.meter.fresh)
+                                  skipped, inputs, self.meter.fresh, self.rules)
             self.clip_code = result.clip_code
             record = pack_final_record(result, dropped, clipped, number)
         else:

@@ -103,6 +103,12 @@ class ClipInputs:
 # Rules of the final table that tests may leave out, to show that each one is needed
 FINAL_RULES = frozenset({"held", "count_step", "unreachable", "dead_band", "ceiling", "ceiling_hold", "dropped_hold"})
 
+# Release 1.2 of the final revision adds three gain rules: a count step raises G only up to unity, the CCDF step
+# up lowers G while it is above unity, and that step never takes G under unity or G_MIN
+UNITY_GAIN = 2048
+FINAL_GAIN_RULES = FINAL_RULES | {"count_gain_unity", "gain_return", "return_floor"}
+REVISION_RULES = {"final": FINAL_RULES, "final_gain": FINAL_GAIN_RULES}
+
 
 def decide_final(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, clip,
                  fresh=(True, True), rules=FINAL_RULES):
@@ -147,7 +153,8 @@ def decide_final(threshold, gain, measured, power, previous, stored, valid, boun
         code = CODE_HELD
     elif clip_over and "count_step" in rules:
         threshold = max(threshold - clip.step, bounds.t_min)
-        gain = min(gain + bounds.g_step, bounds.g_max)
+        if gain <= UNITY_GAIN or "count_gain_unity" not in rules:
+            gain = min(gain + bounds.g_step, bounds.g_max)
         code = CODE_COUNT
     elif unreachable and "unreachable" in rules:
         stepped = False
@@ -161,10 +168,23 @@ def decide_final(threshold, gain, measured, power, previous, stored, valid, boun
     elif below:
         step = min((bounds.m_target - measured) << 6, bounds.t_step_max)
         threshold = min(threshold + step, upper)
+        if "gain_return" in rules and gain > UNITY_GAIN:
+            gain = return_gain(gain, bounds, "return_floor" in rules)
     else:
         stepped = False
 
     return Decision(threshold, gain, measured, hold, aclr_over, aclr_valid, skipped, stepped, code)
+
+
+# A step that would end under unity or under G_MIN leaves G where it is. Without that floor a G_MIN above unity
+# turns the step down into a step up.
+def return_gain(gain, bounds, floor=True):
+    lowered = gain - bounds.g_step
+    if not floor:
+        return max(lowered, bounds.g_min)
+    if lowered < UNITY_GAIN or lowered < bounds.g_min:
+        return gain
+    return lowered
 
 
 # Log record layout
@@ -207,7 +227,7 @@ def record_fields(record, revision="base"):
         "dropped": record >> 16 & 0xFF,
         "number": record & 0xFFFF,
     }
-    if revision == "final":
+    if revision in ("final", "final_gain"):
         fields["clipped"] = record >> 8 & 0xFF
         fields["clip_code"] = record >> 6 & 3
         fields["number"] = record & 0x3F

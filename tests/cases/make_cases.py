@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import cfr_model as cm  # noqa: E402
 from model.arith import magnitude, pack, unpack  # noqa: E402
-from model.loop import record_fields  # noqa: E402
+from model.loop import UNITY_GAIN, record_fields  # noqa: E402
 
 import re  # noqa: E402
 
@@ -69,7 +69,7 @@ CTRL_COMMIT = 4
 CTRL_METER = 8
 CTRL_CLIP = 16
 
-REVISIONS = ("base", "final")
+REVISIONS = ("base", "final", "final_gain")
 
 
 def header(op, hop=0, done=0, status=0, reserved=0):
@@ -1782,7 +1782,12 @@ def run_loop_clip(run):
     assert fields[0]["hold"] and all(field["measured"] == target for field in fields), fields
     assert [field["threshold"] for field in fields[1:]] == [10679, 10358, 10037, 10000], fields
     assert all(field["clip_code"] == CODE_COUNT and field["clipped"] > 25 for field in fields[1:]), fields
-    assert [field["gain"] for field in fields[1:]] == [fields[0]["gain"] + 16 * k for k in range(1, 5)], fields
+    gains = [field["gain"] for field in fields]
+    if run.revision == "final":
+        assert gains[1:] == [gains[0] + 16 * k for k in range(1, 5)], fields
+    else:
+        # Release 1.2 raises G on a count step only up to unity, and G stands above it here
+        assert gains[0] > UNITY_GAIN and gains[1:] == [gains[0]] * 4, fields
 
     # A clipping threshold whose bin lies under the target: no step, code UNREACHABLE. One more and the CCDF
     # has its way again.
@@ -2026,6 +2031,93 @@ def run_clip_reset(run):
         run.read_log(range(2))
 
 
+#----------------------------------------------------------------------------------------------------------------
+# Release 1.2 of the final revision: the loop's gain rules and the identifier
+#----------------------------------------------------------------------------------------------------------------
+
+# Every subframe below runs with cancellation off, so the clip count follows the subframe's pattern and not T. A
+# heavy subframe clips 40 samples, over CLIP_LIMIT, and takes a count step. A light one clips 3, at most half the
+# limit, and with M under the target takes the CCDF step up.
+def run_loop_gain(run):
+    rng = np.random.default_rng(35)
+    target = 100
+    with run.ring_block():
+        read_final(run, (cm.ID, cm.CTRL, cm.GAIN, cm.G_MIN, cm.G_STEP))
+    assert model_value(run, cm.ID) == cm.FINAL_GAIN_ID_VALUE
+
+    # Loud samples stay clear of the subframe's last 100, which leave after its strobe
+    below = in_bin(target - 10, 1200, rng)
+    loud = [polar(16000 + 100 * k, 0.3 * k) for k in range(40)]
+    heavy = list(below)
+    for k, word in enumerate(loud):
+        heavy.insert(100 + 25 * k, word)
+    light = below[:500] + loud[:3] + below[500:]
+    above = in_bin(target + 5, 1200, rng)
+    subframes = {"heavy": heavy, "light": light, "above": above}
+
+    def play(names, settings=()):
+        if settings:
+            with run.ring_block():
+                configure(run, settings)
+        first = len(run.model.records)
+        for name in names:
+            run.samples(subframes[name])
+            run.strobe_quiet()
+            with run.ring_block():
+                read_final(run, (cm.GAIN, cm.THRESHOLD, cm.CLIP_COUNT))
+        fields = final_fields(run, first)
+        with run.ring_block():
+            run.read_log([field["number"] for field in fields])
+        codes = {"heavy": CODE_COUNT, "light": CODE_NONE, "above": CODE_NONE}
+        for name, field in zip(names, fields):
+            assert field["clip_code"] == codes[name] and not field["hold"], (name, fields)
+        return [field["gain"] for field in fields], [field["threshold"] for field in fields]
+
+    # The first strobe after the power-up reset takes no step
+    with run.ring_block():
+        configure(run, [(cm.CTRL, CTRL_LOOP | CTRL_CLIP), (cm.M_TARGET, target), (cm.CCDF_PROB, 3000),
+                        (cm.CLIP_T, 14000), (cm.CLIP_LIMIT, 20), (cm.THRESHOLD, 10000), (cm.GAIN, 2048)])
+    run.samples(light)
+    run.strobe_quiet()
+    assert record_fields(run.model.records[-1], "final")["skipped"]
+
+    # Four count steps to one CCDF step up, three times: G goes no further than one step over unity and comes
+    # back at each step up, where the final's rule ends at 2432
+    gains, thresholds = play(["heavy"] * 4 + ["light"] + ["heavy"] * 4 + ["light"] + ["heavy"] * 4 + ["light"])
+    assert gains == ([2080] * 4 + [2048]) * 3, gains
+    assert thresholds[:5] == [9936, 9872, 9808, 9744, 10000] and thresholds[-1] == 10000, thresholds
+
+    # G_MIN above unity: a step up never raises G, and lowers it only while it stays at or over G_MIN
+    gains, _ = play(["light"] * 2, [(cm.G_MIN, 2400), (cm.GAIN, 2080)])
+    assert gains == [2080, 2080], gains
+    gains, _ = play(["light"] * 4 + ["heavy"], [(cm.GAIN, 2500)])
+    assert gains == [2468, 2436, 2404, 2404, 2404], gains
+
+    # G_STEP larger than G's distance to unity: no step under unity, and a count step at unity goes one whole
+    # step over it
+    gains, _ = play(["light"], [(cm.G_MIN, 0), (cm.G_STEP, 512), (cm.GAIN, 2100)])
+    assert gains == [2100], gains
+    gains, _ = play(["heavy", "heavy", "light", "light"], [(cm.GAIN, 2048)])
+    assert gains == [2560, 2560, 2048, 2048], gains
+    gains, _ = play(["light", "light"], [(cm.GAIN, 3000)])
+    assert gains == [2488, 2488], gains
+
+    # Clipper off: the CCDF step up still returns G, as everywhere else the base's table holds
+    gains, thresholds = play(["light", "light"], [(cm.CTRL, CTRL_LOOP), (cm.G_STEP, 32), (cm.GAIN, 2080),
+                                                   (cm.THRESHOLD, 20000)])
+    assert gains == [2048, 2048] and thresholds == [20256, 20512], (gains, thresholds)
+
+    # The CCDF step down still raises G, above unity as well, and clamps at G_MAX
+    run.samples(above)
+    run.strobe_quiet()
+    assert record_fields(run.model.records[-1], "final")["hold"]
+    gains, thresholds = play(["above", "above"], [(cm.CTRL, CTRL_LOOP | CTRL_CLIP), (cm.GAIN, 3000),
+                                                  (cm.G_MAX, 3040)])
+    assert gains == [3032, 3040] and thresholds == [20256, 20000], (gains, thresholds)
+    with run.ring_block():
+        read_final(run, (cm.ID, cm.STATUS, cm.MEASURED))
+
+
 # Runs of the base revision played back to back with both resets between them, as at power-up, so that the
 # final's runs stay within the sign-off's twelve
 def power_up(run):
@@ -2047,7 +2139,7 @@ def in_turn(*parts):
         for index, part in enumerate(parts):
             if index:
                 power_up(run)
-            RUNS[part](run)
+            (RUNS[part] if isinstance(part, str) else part)(run)
     return run_parts
 
 
@@ -2065,7 +2157,11 @@ FINAL_RUNS = {
     "loop_clip": run_loop_clip,
     "clip_reset": run_clip_reset,
 }
-RUN_TABLES = {"base": RUNS, "final": FINAL_RUNS}
+
+# Release 1.2 runs every run of the final, on its own model, and its loop cases behind the final's loop case
+FINAL_GAIN_RUNS = {**FINAL_RUNS, "loop_clip_and_loop_gain": in_turn(run_loop_clip, run_loop_gain)}
+del FINAL_GAIN_RUNS["loop_clip"]
+RUN_TABLES = {"base": RUNS, "final": FINAL_RUNS, "final_gain": FINAL_GAIN_RUNS}
 
 
 def build(name, variant, revision="base", table=None):
@@ -2112,6 +2208,26 @@ def compare_revisions(name):
     return kinds
 
 
+def compare_releases(name):
+    """A run of the final on release 1.2 has the final's stimulus. Only the gain rules may change its output samples
+    and ring replies."""
+    final = build(name, VARIANTS[0], "final")
+    gain = build(name, VARIANTS[0], "final_gain", FINAL_RUNS)
+    for key in ("core", "ring"):
+        if final[key] != gain[key]:
+            raise SystemExit(f"{name}: {key} differs between the releases")
+    changed = sum(first != other for first, other in zip(final["output"], gain["output"]))
+    kinds = {}
+    for index, (first, other) in enumerate(zip(final["reply"], gain["reply"])):
+        if first != other:
+            address = gain["addresses"][index]
+            if address is None:
+                raise SystemExit(f"{name}: ring word {index} outside a frame differs between the releases")
+            kind = address_kind(address) or f"{address:#06x}"
+            kinds[kind] = kinds.get(kind, 0) + 1
+    return changed, len(gain["output"]), kinds
+
+
 def write_file(path, words, width, command=SCRIPT):
     lines = [f"// Generated by {command} from the reference model; do not edit."]
     lines += [f"{word:0{width}x}" for word in words]
@@ -2133,6 +2249,11 @@ def main():
         for name in RUNS:
             kinds = compare_revisions(name)
             print(f"{name} on the final: output samples as the base's, ring words changed: "
+                  + (", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"))
+    if revision == "final_gain" and not arguments.quick and not arguments.runs:
+        for name in FINAL_RUNS:
+            changed, total, kinds = compare_releases(name)
+            print(f"{name} on release 1.2: {changed} of {total} output samples changed, ring words changed: "
                   + (", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"))
     for name in runs:
         result = build(name, VARIANTS[0], revision)

@@ -7,12 +7,14 @@ set stage_checks {
     scan_swap {}
     pdn {power_grid}
     place {placement}
+    spares {placement}
     scan_stitch {placement}
     cts {placement clocked}
     grt {placement}
     route {placement routed}
     eco {placement routed}
     final {placement routed}
+    eco_gain {placement routed}
 }
 # From the clock tree on a stage times two corners, and these checks take the first, the slow one
 # (STA-1556). The router names the technology LEF's rules that no step keeps (DRT-9890): preferred

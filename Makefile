@@ -2,14 +2,17 @@
 
 include tools/tools.mk
 
-# Revision: base, or final (the late change, built in build/final from the base's floorplan)
+# Revision: base, final (the late change, built in build/final from the base's floorplan; release 1.1 with
+# its spare cells), or final_gain (release 1.2, the gain fix made in the metal layers of release 1.1)
 REVISION ?= base
-ifeq ($(filter base final,$(REVISION)),)
-$(error REVISION is base or final, not $(REVISION))
+ifeq ($(filter base final final_gain,$(REVISION)),)
+$(error REVISION is base, final or final_gain, not $(REVISION))
 endif
-FINAL_DIR := build/final
+FINAL_DIR ?= build/final
 FINAL_RTL := $(FINAL_DIR)/rtl
 BASE_FLOORPLAN := build/flow/floorplan.def
+GAIN_DIR := build/final_gain
+GAIN_RTL := $(GAIN_DIR)/rtl
 
 ifeq ($(REVISION),final)
 # Until the late change is in eco/final, the base's source list stands in for the final's
@@ -21,6 +24,11 @@ SIGNOFF_CONFIG := signoff/cfr_final.toml
 ifeq ($(RTL_LIST),rtl/files.f)
 $(info final revision: the base RTL stands in for the final's)
 endif
+else ifeq ($(REVISION),final_gain)
+RTL_LIST := $(GAIN_RTL)/files.f
+BUILD := $(GAIN_DIR)/flow
+REVISION_DIR := $(GAIN_DIR)
+SIGNOFF_CONFIG := signoff/cfr_final_gain.toml
 else
 RTL_LIST ?= rtl/files.f
 BUILD := build/flow
@@ -51,8 +59,14 @@ ifeq ($(wildcard $(RTL_LIST)),)
 rtl_sources = $(synth_sources)
 endif
 endif
+ifeq ($(REVISION),final_gain)
+synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch
+ifeq ($(wildcard $(RTL_LIST)),)
+rtl_sources = $(synth_sources)
+endif
+endif
 
-.PHONY: all synth floorplan scan pdn place stitch cts grt route eco final gds layout picture picture-layout \
+.PHONY: all synth floorplan scan pdn place spares stitch cts grt route eco final gds layout picture picture-layout \
 	check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
 all: grt picture check-floorplan
 
@@ -91,8 +105,15 @@ $(STAMPS)/pdn.hash: $(BUILD)/scan.def flow/pdn.tcl flow/settings/pdn.tcl $(setup
 	$(call stamp,$(PNR))
 $(STAMPS)/place.hash: $(BUILD)/pdn.def flow/place.tcl flow/settings/place.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
+ifeq ($(REVISION),final)
+$(STAMPS)/spares.hash: $(BUILD)/placed.def flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/scan_stitch.hash: $(BUILD)/spares.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+else
 $(STAMPS)/scan_stitch.hash: $(BUILD)/placed.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
+endif
 $(STAMPS)/cts.hash: $(BUILD)/stitched.def flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 $(STAMPS)/grt.hash: $(BUILD)/cts.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
@@ -125,8 +146,15 @@ $(BUILD)/pdn.def: $(STAMPS)/pdn.hash
 	$(call run_stage,pdn)
 $(BUILD)/placed.def: $(STAMPS)/place.hash
 	$(call run_stage,place)
+ifeq ($(REVISION),final)
+$(BUILD)/spares.def: $(STAMPS)/spares.hash
+	$(call run_stage,spares)
+$(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
+	STITCH_START=spares $(call run_stage,scan_stitch)
+else
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
 	$(call run_stage,scan_stitch)
+endif
 $(BUILD)/cts.def: $(STAMPS)/cts.hash
 	$(call run_stage,cts)
 $(BUILD)/grt.def: $(STAMPS)/grt.hash
@@ -135,13 +163,34 @@ $(BUILD)/routed.def: $(STAMPS)/route.hash
 	$(call run_stage,route)
 $(BUILD)/eco.def: $(STAMPS)/eco.hash
 	$(call run_stage,eco)
+ifeq ($(REVISION),final_gain)
+# Release 1.2 from release 1.1's routed database, which has to equal its released base layers first. The
+# patch is found again on the rebuilt netlist and has to equal the committed one.
+RELEASE_BUILD := $(FINAL_DIR)/flow
+ECO_PATCH := $(BUILD)/patch.tcl
+$(RELEASE_BUILD)/final.def $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.odb: FORCE
+	$(MAKE) REVISION=final final base-layers-check
+$(ECO_PATCH): $(RELEASE_BUILD)/final.v $(NETLIST) eco/final_gain/patch.py eco/final_gain/netlist.py
+	@mkdir -p $(BUILD)
+	python3 eco/final_gain/patch.py --netlist $(RELEASE_BUILD)/final.v --liberty $(firstword $(SLOW_LIBS)) \
+		--reference $(NETLIST) --out $@ > $(BUILD)/patch.log 2>&1 || { cat $(BUILD)/patch.log; exit 1; }
+	@cat $(BUILD)/patch.log
+	@cmp $@ eco/final_gain/patch.tcl || { echo "eco patch: the rebuilt patch differs from eco/final_gain/patch.tcl"; exit 1; }
+$(STAMPS)/eco_gain.hash: $(RELEASE_BUILD)/final.def $(ECO_PATCH) flow/eco_gain.tcl flow/settings/eco_gain.tcl \
+		flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/final.def: $(STAMPS)/eco_gain.hash
+	RELEASE_DB=$(RELEASE_BUILD)/final.odb ECO_PATCH=$(ECO_PATCH) $(call run_stage,eco_gain)
+else
 $(BUILD)/final.def: $(STAMPS)/final.hash
 	$(call run_stage,final)
+endif
 
 floorplan: $(BUILD)/floorplan.def
 scan: $(BUILD)/scan.def
 pdn: $(BUILD)/pdn.def
 place: $(BUILD)/placed.def
+spares: $(BUILD)/spares.def
 stitch: $(BUILD)/stitched.def
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
@@ -214,6 +263,27 @@ check-floorplan-bad:
 	@grep -q 'pin s_axis_tvalid is on the north edge' $(REPORTS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the broken floorplan failed on its three faults, as expected"
 endif
+
+# Base layers of release 1.1 against their committed digest, and once against a copy with one cell moved a
+# site, which has to fail
+RELEASE_DIGEST := eco/final/release_1.1_base_layers.txt
+.PHONY: base-layers-check base-layers-check-bad base-layers-write
+base-layers-check: $(FINAL_DIR)/flow/final.def
+	python3 flow/base_layers.py --def $< --check $(RELEASE_DIGEST)
+
+base-layers-check-bad: $(FINAL_DIR)/flow/final.def
+	@mkdir -p $(FINAL_DIR)/flow/reports
+	awk '!moved && $$1 == "-" && $$3 == "sg13g2_nand2_1" && $$5 == "PLACED" { $$7 += 480; moved = 1; $$0 = "    " $$0 } { print }' \
+		$< > $(FINAL_DIR)/flow/reports/moved_cell.def
+	@if python3 flow/base_layers.py --def $(FINAL_DIR)/flow/reports/moved_cell.def --check $(RELEASE_DIGEST) \
+		> $(FINAL_DIR)/flow/reports/base_layers_bad.log 2>&1; then echo "base-layers-check-bad: the moved cell passed"; exit 1; fi
+	@cat $(FINAL_DIR)/flow/reports/base_layers_bad.log
+	@grep -q '^base-layers: FAIL' $(FINAL_DIR)/flow/reports/base_layers_bad.log
+	@echo "base-layers-check-bad: the cell moved by one site failed the check, as expected"
+
+# Written once, for the release
+base-layers-write: $(FINAL_DIR)/flow/final.def
+	python3 flow/base_layers.py --def $< --write $(RELEASE_DIGEST) --release "release 1.1 of the final revision"
 
 # Continuous integration: through global placement, with the floorplan check
 ci-flow: place check-floorplan check-floorplan-bad
@@ -403,6 +473,16 @@ $(FINAL_RTL)/files.f: rtl/files.f $(base_rtl_sources) $(final_sources)
 	sed -i 's|^rtl/|$(FINAL_RTL)/|' $(FINAL_RTL)/files.f
 final-rtl: $(FINAL_RTL)/files.f
 
+# Release 1.2 of the final revision: the final's RTL copy with eco/final_gain/rtl.patch
+.PHONY: final-gain-rtl
+$(GAIN_RTL)/files.f: $(FINAL_RTL)/files.f eco/final_gain/rtl.patch
+	rm -rf $(GAIN_RTL) $(GAIN_DIR)/patched && mkdir -p $(GAIN_DIR)/patched
+	cp -r $(FINAL_RTL) $(GAIN_DIR)/patched/rtl
+	cd $(GAIN_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_gain/rtl.patch
+	mv $(GAIN_DIR)/patched/rtl $(GAIN_RTL) && rm -rf $(GAIN_DIR)/patched
+	sed -i 's|^$(FINAL_RTL)/|$(GAIN_RTL)/|' $(GAIN_RTL)/files.f
+final-gain-rtl: $(GAIN_RTL)/files.f
+
 # Small pictures for the README and a run record (make doc-pictures RUN=017), from the flow's full-size ones
 .PHONY: doc-pictures
 RUN ?= latest
@@ -431,6 +511,7 @@ bench-sim:
 
 # The final revision's bench rules
 -include eco/final/bench.mk
+-include eco/final_gain/bench.mk
 
 # Equivalence of the surviving mutants of both revisions with the RTL, each in build/mutants/NAME. The payload edit with
 # both clocks free is the bad case and has to end with a difference (exit 1).

@@ -3,7 +3,13 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/scan.tcl
-load_stage placed
+
+# The final revision stitches the database with its spare cells
+if {[info exists env(STITCH_START)]} {
+    load_stage $env(STITCH_START)
+} else {
+    load_stage placed
+}
 read_timing
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

@@ -66,7 +66,7 @@ rtl_sources = $(synth_sources)
 endif
 endif
 
-.PHONY: all synth floorplan scan pdn place spares stitch cts grt route eco final gds layout picture picture-layout \
+.PHONY: all synth floorplan scan pdn place spares reset-tree stitch cts sram-drivers grt route eco final gds layout picture picture-layout \
 	check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
 all: grt picture check-floorplan
 
@@ -108,7 +108,9 @@ $(STAMPS)/place.hash: $(BUILD)/pdn.def flow/place.tcl flow/settings/place.tcl $(
 ifeq ($(REVISION),final)
 $(STAMPS)/spares.hash: $(BUILD)/placed.def flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-$(STAMPS)/scan_stitch.hash: $(BUILD)/spares.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/reset_tree.hash: $(BUILD)/spares.def flow/reset_tree.tcl flow/settings/reset_tree.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/scan_stitch.hash: $(BUILD)/reset_tree.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 else
 $(STAMPS)/scan_stitch.hash: $(BUILD)/placed.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
@@ -116,8 +118,15 @@ $(STAMPS)/scan_stitch.hash: $(BUILD)/placed.def flow/scan_stitch.tcl flow/settin
 endif
 $(STAMPS)/cts.hash: $(BUILD)/stitched.def flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
+ifeq ($(REVISION),final)
+$(STAMPS)/sram_drivers.hash: $(BUILD)/cts.def flow/sram_drivers.tcl flow/settings/sram_drivers.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+$(STAMPS)/grt.hash: $(BUILD)/sram_drivers.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+	$(call stamp,$(PNR))
+else
 $(STAMPS)/grt.hash: $(BUILD)/cts.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
+endif
 $(STAMPS)/route.hash: $(BUILD)/grt.def flow/route.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 $(STAMPS)/eco.hash: $(BUILD)/routed.def flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(SDC_FUNC) $(setup_inputs) FORCE
@@ -149,16 +158,25 @@ $(BUILD)/placed.def: $(STAMPS)/place.hash
 ifeq ($(REVISION),final)
 $(BUILD)/spares.def: $(STAMPS)/spares.hash
 	$(call run_stage,spares)
+$(BUILD)/reset_tree.def: $(STAMPS)/reset_tree.hash
+	$(call run_stage,reset_tree)
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
-	STITCH_START=spares $(call run_stage,scan_stitch)
+	STITCH_START=reset_tree $(call run_stage,scan_stitch)
 else
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
 	$(call run_stage,scan_stitch)
 endif
 $(BUILD)/cts.def: $(STAMPS)/cts.hash
 	$(call run_stage,cts)
+ifeq ($(REVISION),final)
+$(BUILD)/sram_drivers.def: $(STAMPS)/sram_drivers.hash
+	$(call run_stage,sram_drivers)
+$(BUILD)/grt.def: $(STAMPS)/grt.hash
+	GRT_START=sram_drivers $(call run_stage,grt)
+else
 $(BUILD)/grt.def: $(STAMPS)/grt.hash
 	$(call run_stage,grt)
+endif
 $(BUILD)/routed.def: $(STAMPS)/route.hash
 	$(call run_stage,route)
 $(BUILD)/eco.def: $(STAMPS)/eco.hash
@@ -191,6 +209,8 @@ scan: $(BUILD)/scan.def
 pdn: $(BUILD)/pdn.def
 place: $(BUILD)/placed.def
 spares: $(BUILD)/spares.def
+reset-tree: $(BUILD)/reset_tree.def
+sram-drivers: $(BUILD)/sram_drivers.def
 stitch: $(BUILD)/stitched.def
 cts: $(BUILD)/cts.def
 grt: $(BUILD)/grt.def
@@ -223,7 +243,7 @@ picture-layout: $(REPORTS)/routed.png
 
 # Floorplan targets held against the placed design, and once against a broken case that must fail. The
 # final revision is held to its own utilization and to the base's SRAM places.
-ifeq ($(REVISION),final)
+ifneq ($(REVISION),base)
 check_floorplan = CHECK_DEF=$(1) CHECK_REVISION=final CHECK_BASE_DEF=$(BASE_FLOORPLAN) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 check_floorplan_inputs := $(BASE_FLOORPLAN)
 else
@@ -290,10 +310,15 @@ ci-flow: place check-floorplan check-floorplan-bad
 
 # Equivalence of the placed, scan-swapped netlist with the RTL
 EQ_DIR := $(BUILD)/eq
-equivalence: $(BUILD)/placed.def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
+ifeq ($(REVISION),final_gain)
+EQ_STAGE := final
+else
+EQ_STAGE := placed
+endif
+equivalence: $(BUILD)/$(EQ_STAGE).def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call EQ_REF,$(EQ_DIR)/in/ref.v,$(rtl_sources)) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	EQ_NETLIST=$(EQ_DIR)/in/placed.v $(PNR) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	EQ_STAGE=$(EQ_STAGE) EQ_NETLIST=$(EQ_DIR)/in/placed.v $(PNR) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	sed "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && /usr/bin/time -f 'equivalence %e s' $(EQCHECK) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
@@ -319,6 +344,8 @@ cases-check:
 # revision's bench is made from the base's by its own rules.
 ifeq ($(REVISION),final)
 function_inputs := final-bench
+else ifeq ($(REVISION),final_gain)
+function_inputs := final-gain-bench
 else
 function_inputs :=
 endif
@@ -350,7 +377,11 @@ SCAN_DIR := $(REVISION_DIR)/scan
 XSIM_DIR := $(REVISION_DIR)/xsim
 SCAN_DEF ?= $(BUILD)/stitched.def
 SCAN_NETLIST ?= $(SCAN_DIR)/stitched.v
+ifeq ($(REVISION),final_gain)
+SCAN_CHAINS ?= $(FINAL_DIR)/flow/reports/scan_chains.rpt
+else
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
+endif
 XSIM_NETLIST ?= $(SCAN_NETLIST)
 
 kit_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref

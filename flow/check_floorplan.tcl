@@ -170,11 +170,15 @@ foreach inst $macros {
         [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]]
 }
 set cell_area 0.0
+set spare_area 0.0
 set intruders 0
 foreach inst $cells {
     set master [$inst getMaster]
     if {[string match {sg13g2_fill_*} [$master getName]] || [string match {sg13g2_decap_*} [$master getName]]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         fail "cell [$inst getName] is not placed"
         continue
@@ -210,6 +214,8 @@ if {$revision eq "base"} {
     set target [expr {$utilization_base_pct * $utilization_final_growth}]
     puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision target %.1f%%" \
         $utilization $cell_area $free_area $target]
+    puts [format "utilization without spare cells: %.1f%% (%.0f um2 of spares left out)" \
+        [expr {100.0 * ($cell_area - $spare_area) / $free_area}] $spare_area]
     if {$utilization > $target + $utilization_tolerance_pct} {
         fail [format "utilization %.1f%% over the final target of %.1f%%" $utilization $target]
     }

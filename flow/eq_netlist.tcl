@@ -1,7 +1,12 @@
-# The placed netlist without the scan outputs, for the equivalence proof against the RTL
+# The placed netlist without the scan outputs, for the equivalence proof against the RTL. Release 1.2, which
+# has no placement of its own, gives its routed netlist.
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage placed
+if {[info exists env(EQ_STAGE)]} {
+    load_stage $env(EQ_STAGE)
+} else {
+    load_stage placed
+}
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {

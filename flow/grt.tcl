@@ -4,7 +4,13 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/floorplan.tcl
-load_stage cts
+
+# The final revision routes the database whose SRAM input drivers were sized
+if {[info exists env(GRT_START)]} {
+    load_stage $env(GRT_START)
+} else {
+    load_stage cts
+}
 set clock_tree_built 1
 read_timing
 set report_dir $build_dir/reports

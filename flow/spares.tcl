@@ -231,11 +231,11 @@ foreach centre $centres {
             }
         }
     }
-    foreach {kind pins output} [list tiehi $high_pins L_HI tielo $low_pins L_LO] {
+    foreach {kind level pins output} [list tiehi high $high_pins L_HI tielo low $low_pins L_LO] {
         set index 0
         for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_fanout} {
             set tie [$block findInst ${prefix}_${kind}_$index]
-            set net [odb::dbNet_create $block ${prefix}_${kind}_$index]
+            set net [odb::dbNet_create $block ${prefix}_${level}_$index]
             [$tie findITerm $output] connect $net
             set names {}
             foreach pin [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]] {

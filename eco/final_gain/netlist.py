@@ -83,8 +83,13 @@ class Netlist:
                 cell_pins = {}
             name = clean(name)
             connections = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+)|[^()\s]*)\s*\)", pins):
-                if net:
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)", pins):
+                if net.startswith("{"):
+                    bits = [clean(bit) for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        if bit:
+                            connections[f"{pin}[{index}]"] = bit
+                elif net:
                     connections[pin] = clean(net)
             self.instances[name] = (master, connections)
         for name, (master, connections) in self.instances.items():

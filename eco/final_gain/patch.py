@@ -27,9 +27,10 @@ KINDS = {
     "o21ai": (["A1", "A2", "B1"], "Y", "!((A1+A2)*B1)"),
     "a21oi": (["A1", "A2", "B1"], "Y", "!((A1*A2)+B1)"),
     "mux2": (["A0", "A1", "S"], "X", "(!S*A0)+(S*A1)"),
+    "buf": (["A"], "X", "A"),
 }
 MASTERS = {"nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "inv": "sg13g2_inv_1", "o21ai": "sg13g2_o21ai_1",
-           "a21oi": "sg13g2_a21oi_1", "mux2": "sg13g2_mux2_1"}
+           "a21oi": "sg13g2_a21oi_1", "mux2": "sg13g2_mux2_1", "buf": "sg13g2_buf_4"}
 
 
 def key_seed(key, seed):
@@ -182,6 +183,7 @@ def build_patch(netlist):
         # Threshold raised: the ACLR or the CCDF step up, in a copy for the gain cones alone
         ("raise_n", "a21oi", [below, clip_under, aclr_over]),
         ("raise", "inv", ["eco_gain_raise_n"]),
+        ("raise_n_drive", "buf", ["eco_gain_raise_n"]),
         ("low01", "nor2", [gain[0], gain[1]]),
         ("low23", "nor2", [gain[2], gain[3]]),
         ("low45", "nor2", [gain[4], gain[5]]),
@@ -207,9 +209,7 @@ def build_patch(netlist):
     ]
     reconnect = []
     for instance, pin, parity in aclr_entries:
-        if parity:
-            raise SystemExit(f"patch: {instance}/{pin} takes the ACLR decision inverted")
-        reconnect.append((instance, pin, "eco_gain_raise"))
+        reconnect.append((instance, pin, "eco_gain_raise_n_drive" if parity else "eco_gain_raise"))
     for instance, pin, parity in step_entries:
         reconnect.append((instance, pin, "eco_gain_step_n" if parity else "eco_gain_step"))
     reconnect.append((anchors.register("u_regs.read_data[0]"), "D", "eco_gain_id"))

@@ -8,8 +8,10 @@ set stage_checks {
     pdn {power_grid}
     place {placement}
     spares {placement}
+    reset_tree {placement}
     scan_stitch {placement}
     cts {placement clocked}
+    sram_drivers {placement clocked}
     grt {placement}
     route {placement routed}
     eco {placement routed}

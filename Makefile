@@ -366,9 +366,21 @@ $(final_checks): final-%:
 	$(MAKE) REVISION=final $*
 endif
 
+# Release 1.2's checks: its function checks and cases, then release 1.1 laid out and held to its digest (and
+# once to a moved cell), and the change in the metal layers with its equivalence proof
+gain_checks := final-gain-function-check final-gain-cases-check release-layers final-gain-equivalence
+.PHONY: $(gain_checks)
+final-gain-function-check:
+	$(MAKE) REVISION=final_gain function-check
+release-layers:
+	$(MAKE) REVISION=final final base-layers-check base-layers-check-bad
+	$(MAKE) REVISION=final_gain final
+final-gain-equivalence:
+	$(MAKE) REVISION=final_gain equivalence
+
 # Continuous integration, in about 20 minutes
-ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks)
-	@echo "ci: 10 passed, 0 failed"
+ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks)
+	@echo "ci: 14 passed, 0 failed"
 
 # Scan shift through every chain and a four-state run from an unknown start, both on the stitched
 # netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.
@@ -483,12 +495,15 @@ revision-signoff: layout $(function_inputs)
 	$(MAKE) xsim-check XSIM_NETLIST=$(BUILD)/final.v
 	$(MAKE) utilization-check
 
-ifeq ($(REVISION),final)
-signoff: revision-signoff
-else
+# The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2
+ifeq ($(REVISION),base)
 signoff:
 	$(MAKE) revision-signoff
 	$(MAKE) REVISION=final revision-signoff
+	$(MAKE) REVISION=final base-layers-check
+	$(MAKE) REVISION=final_gain revision-signoff
+else
+signoff: revision-signoff
 endif
 
 include handoff.mk

@@ -728,6 +728,89 @@ routing found 7 of about 22 vertical tracks free in each gcell under a stripe, a
 vertical capacity. Two cuts leave 18 and keep a spare cut in each via. The static drop rose from about 1.0 mV
 to 1.9 mV, 0.16% of the supply (run 018).
 
+Reset distribution
+------------------
+
+Each reset leaves its synchronizer through the test-mode mux and reaches its registers, and the clock gates'
+enables, through a tree. In the base revision that tree is what placement's repair left: the core reset
+passes up to eleven cells in series, the last ones ``sg13g2_buf_1`` with fanouts of six to eight. It meets
+recovery with 3.3 ns to spare, so the base keeps it. From release 1.1 on, the final revision builds both trees
+in a stage of its own after placement. The repair buffers behind each mux come out, and the loads are split in
+halves by place until no group holds more than eight, the Liberty fanout limit. A ``sg13g2_buf_4`` drives each
+group, stronger buffers drive the levels above (``buf_8``, then ``buf_16``), and the top buffer sits beside the
+mux. Loads that take the reset inverted, mostly clock-gate enables, hang on a branch of their own under a
+``sg13g2_inv_4``. The trees are kept out of later repairs. The core tree has 232 buffers in four levels for its
+1,601 loads, and three buffers and an inverter for the 17 inverted ones. On the routed layout it reaches its
+loads 0.75 to 1.33 ns after the mux at the slow corner, with slews under 0.18 ns. The ring tree has 35 buffers in
+three levels and reaches its loads 0.52 to 0.62 ns after the mux (run 027).
+
+SRAM input drivers
+------------------
+
+Every SRAM input path loses the 0.8 ns by which the SRAM clock leads, and its nets run along the 700 um
+strips. After the clock tree, timing repair sizes cells for slack and area together. Where a path meets its
+estimate it leaves one-drive cells on these long wires: in the base, two ``sg13g2_inv_1`` drive 83 and 109 fF
+on the worst path, ``u_histogram.inc_bank`` to ``u_hist0`` ``B_DIN[13]``. From release 1.1 on, the final revision
+checks each path into an SRAM input with less than 2.5 ns of slack after the clock tree. A driver on it whose
+output slew is over 0.3 ns at the slow corner, about half the SRAM pins' limit, takes the next stronger cell of
+its kind, or a ``sg13g2_buf_4`` behind it where there is none. Faster paths would only take hold margin from
+the SRAM inputs, so the others are left alone.
+
+Spare cells and changes in the metal layers
+-------------------------------------------
+
+The final revision waits for the customer's EVM approval, and its loop rules are the part most likely to
+change. Its base layers (wells, diffusion, poly and contacts, which every cell's master, place and orientation
+fix, fill included) are therefore frozen at release 1.1, and a later change of the final is made in the metal
+layers alone, on spare cells placed for it.
+
+A spare cluster holds the gates that the netlist uses most and that a change needs, and two flip-flops:
+
+=================================== ======= ======================================================
+Cell                                Count   Inputs held
+=================================== ======= ======================================================
+``sg13g2_nand2_1``                  3       low
+``sg13g2_nor2_1``                   3       low
+``sg13g2_inv_1``                    2       low
+``sg13g2_a21oi_1``                  2       ``A2`` high, others low
+``sg13g2_o21ai_1``                  2       ``B1`` high, others low
+``sg13g2_a22oi_1``                  1       ``A2`` and ``B2`` high, others low
+``sg13g2_xnor2_1``                  1       low
+``sg13g2_mux2_1``                   1       low
+``sg13g2_buf_4``                    1       low
+``sg13g2_dfrbpq_1``                 2       low (``D``, ``CLK`` and ``RESET_B``)
+``sg13g2_tiehi``, ``sg13g2_tielo``  1, 5    at most eight inputs each
+=================================== ======= ======================================================
+
+With ``A2`` high an AOI21 is a NOR of ``A1`` and ``B1``, and with ``B1`` low a NAND of ``A1`` and ``A2``, so
+each of the AOI and OAI cells also serves as a NAND or a NOR, and a change that needs the other level moves an
+input to the cluster's other tie. Outputs are left open. The gates and ties are kept out of every repair. The
+flip-flops are plain reset flops, which the scan stitcher skips, and with their clock tied low the tree builder
+has nothing to do with them. A cluster takes 290 um2. Twenty-two clusters, 6,400 um2 or 1.1% of the final's
+cell area, sit on a 220 um grid over the standard-cell area (15 clusters) and three, two and two more on a
+circle of 60 um round the registers of the loop controller, the ring node and the clipper, which a change of
+the loop rules most likely touches. None lies in a channel, in front of a channel's mouth (50 um deep) or in
+the bay above ``u_log``. They are placed right after global placement, before the reset trees, the scan chains
+and the clock tree, and legalized with the cells around them. Spares are not counted in the synthesis cell
+count, and the utilization is given with and without them.
+
+The released base layers of release 1.1 are recorded in ``eco/final/release_1.1_base_layers.txt``: every
+instance with its master, place and orientation, fill included, as one SHA-256 digest with one per row. A
+rebuild of release 1.1 must give the same digest before release 1.2 is made from it, because release 1.2 is
+judged against the masks that were released, not against a rebuild.
+
+Release 1.2 is made on release 1.1's routed database. The loop's decision pipeline registers every signal that
+the gain rows need, so the change is built on register outputs and on a few nets found by the function they
+carry, in ``eco/final_gain/patch.py``. In the gain cones alone, the ACLR decision that selects the step down is
+replaced by the threshold's raise decision (an ACLR step or a CCDF step up), and the step taken by a copy that
+is low where a new row keeps G: a count step with G above unity, or a CCDF step up that would end under unity
+or ``G_MIN``. The ``ID`` register's select sets the low bit of a register read. The patch is 22 spare gates and
+17 moved pins. It is checked by random simulation against the synthesized RTL of release 1.2 on every
+register, clock-gate enable and SRAM input before it is written. The layout stage takes for each gate the free
+spare of its kind nearest the cells it connects, moves the spares' inputs off their ties, routes the nets
+whose pins changed again, and writes the netlist, DEF and GDS. No cell is added, removed, moved or resized, and
+the fill stays as it is.
+
 Targets
 -------
 

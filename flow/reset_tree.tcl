@@ -131,7 +131,7 @@ proc build_tree {prefix loads top_master {top_place {}}} {
             set cell [odb::dbInst_create $::block $master ${prefix}_${level}_$index]
             $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $cell setPlacementStatus PLACED
-            set net [odb::dbNet_create $::block ${prefix}_${level}_$index]
+            set net [odb::dbNet_create $::block ${prefix}_net_${level}_$index]
             [output_pin $cell] connect $net
             foreach item $group {
                 set iterm [lindex $item 0]

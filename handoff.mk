@@ -1,12 +1,19 @@
-# Views of the routed block for the chip team, for the base and the final revision, each from its own layout
-# folder into a hand-off folder of its own. Each corner's timing view and parasitics come from a session of
-# their own, with the functional constraints less their input drivers.
-HANDOFF := build/handoff
-HANDOFF_SCRATCH := build/handoff_scratch
-HANDOFF_REVISIONS := base final
-# Layout folder of each revision, which holds final.def, final.odb, final.v and final.gds
-HANDOFF_LAYOUT_base ?= build/flow
-HANDOFF_LAYOUT_final ?= build/final/flow
+# Views of the routed block for the chip team, one hand-off folder for each revision from its own layout
+# folder. Each corner's parasitics are those of the revision's sign-off run, which must have read that very
+# layout, and its timing view is built on them in a session of its own, with the functional constraints less
+# their input drivers.
+HANDOFF ?= build/handoff
+HANDOFF_SCRATCH ?= build/handoff_scratch
+
+# Revisions: name, layout folder with final.def, final.odb, final.v and final.gds, and sign-off folder
+HANDOFF_REVISIONS :=
+handoff_revision_add = $(eval HANDOFF_REVISIONS += $(1))$(eval HANDOFF_LAYOUT_$(1) ?= $(2))$(eval SIGNOFF_DIR_$(1) ?= $(3))
+$(call handoff_revision_add,base,build/flow,build/signoff/cfr)
+$(call handoff_revision_add,final,build/final/flow,build/signoff/cfr_final)
+$(call handoff_revision_add,final_gain,build/final_gain/flow,build/signoff/cfr_final_gain)
+
+# Verdicts of the sign-off run that the hand-off takes
+HANDOFF_VERDICTS ?= PASS
 
 handoff_corners := slow typ fast
 handoff_modes := func shift
@@ -22,7 +29,7 @@ handoff_timer := openroad -no_init -no_splash -exit -threads 4
 # One session: $(1) scratch folder, $(2) its name, $(3) command, $(4) script
 handoff_session = /usr/bin/time -f '$(2) %e s' -a -o $(1)/times.txt $(3) flow/handoff_$(4).tcl > $(1)/$(2).log 2>&1 \
 	|| { grep '^FAIL' $(1)/$(2).log | head -20; tail -20 $(1)/$(2).log; exit 1; }
-handoff_check = HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) $(handoff_timer) flow/handoff_check.tcl
+handoff_check = HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_RECORD=$(3) $(handoff_timer) flow/handoff_check.tcl
 
 $(HANDOFF_SCRATCH)/cfr_func_model.sdc: $(SDC_FUNC)
 	@mkdir -p $(HANDOFF_SCRATCH)
@@ -43,11 +50,26 @@ $(HANDOFF)/$(1)/cfr.lef $(HANDOFF)/$(1)/cfr_pins.txt &: $(2)/final.def $(2)/fina
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_SCRATCH)/$(1)
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) $$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),abstract,$$(HANDOFF_PNR),abstract)
 
-$(HANDOFF)/$(1)/cfr_%.lib $(HANDOFF)/$(1)/cfr_%.spef: $(2)/final.def $(2)/final.odb $(HANDOFF_SCRATCH)/cfr_func_model.sdc \
+# The sign-off run of this layout and its parasitics, checked and copied at every call. The copies and the
+# record of the run change only with their content.
+$(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/cfr_$(corner).spef) $(HANDOFF_SCRATCH)/$(1)/signoff.txt &: \
+		$(2)/final.def $(2)/final.gds flow/handoff_signoff.tcl $(handoff_scripts) FORCE
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_SCRATCH)/$(1)
+	@HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$(1)) HANDOFF_VERDICTS="$(HANDOFF_VERDICTS)" \
+		HANDOFF_RECORD=$(HANDOFF_SCRATCH)/$(1)/signoff.txt tclsh flow/handoff_signoff.tcl
+
+$(HANDOFF)/$(1)/cfr_%.lib: $(HANDOFF)/$(1)/cfr_%.spef $(2)/final.def $(2)/final.odb $(HANDOFF_SCRATCH)/cfr_func_model.sdc \
 		flow/handoff_corner.tcl $(handoff_scripts)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_SCRATCH)/$(1)
-	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$(1) HANDOFF_CORNER=$$* \
-		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc $$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),$$*,$$(HANDOFF_PNR),corner)
+	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_CORNER=$$* HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc \
+		$$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),$$*,$$(HANDOFF_PNR),corner)
+
+# Port timing of the timing view at one corner against the sign-off's
+$(HANDOFF_SCRATCH)/$(1)/timing_%.passed: $(HANDOFF)/$(1)/cfr_%.lib $(HANDOFF)/$(1)/cfr_func_%.sdc $(HANDOFF)/$(1)/cfr.lef \
+		$(HANDOFF)/$(1)/cfr.v $(HANDOFF_SCRATCH)/$(1)/signoff.txt flow/handoff_timing.tcl $(handoff_scripts)
+	@HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_CORNER=$$* HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$(1)) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$(1) \
+		$$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),timing_$$*,$(handoff_timer),timing)
+	@grep '^cfr_' $(HANDOFF_SCRATCH)/$(1)/timing_$$*.log > $$@
 
 # Constraints of one mode and corner, cfr_MODE_CORNER.sdc, with the port slacks that the block's own give
 $(HANDOFF)/$(1)/cfr_%.sdc $(HANDOFF_SCRATCH)/$(1)/slacks_%.txt: $(HANDOFF)/$(1)/cfr.v \
@@ -67,9 +89,11 @@ $(HANDOFF_SCRATCH)/$(1)/sdc_check_%.passed: $(HANDOFF)/$(1)/cfr_%.sdc $(HANDOFF_
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_LAYOUT_$(revision)))))
 
-# The constraints and their reference slacks come from a chain of pattern rules, but they are kept
+# The timing views, the constraints and their reference slacks come from a chain of pattern rules, but they
+# are kept
 .NOTINTERMEDIATE: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/cfr_,$(addsuffix .sdc,$(handoff_cases))) \
-	$(addprefix $(HANDOFF_SCRATCH)/$(revision)/slacks_,$(addsuffix .txt,$(handoff_cases))))
+	$(addprefix $(HANDOFF_SCRATCH)/$(revision)/slacks_,$(addsuffix .txt,$(handoff_cases))) \
+	$(addprefix $(HANDOFF)/$(revision)/cfr_,$(addsuffix .lib,$(handoff_corners))))
 
 # The final revision's layout in its own folder comes from a make of that revision, which leaves it as it is
 # when it is up to date
@@ -82,22 +106,28 @@ endif
 .NOTPARALLEL: handoff handoff-check-bad pins-check pins-check-bad $(addprefix handoff-,$(HANDOFF_REVISIONS)) \
 	$(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS))
 
-# Every view of a revision, its constraints read back, then the views against its layout
+# Every view of a revision, its constraints read back, its timing views against the sign-off, then the
+# views against its layout
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(addprefix $(HANDOFF)/%/,$(handoff_views)) \
-		$(foreach case,$(handoff_cases),$(HANDOFF_SCRATCH)/%/sdc_check_$(case).passed)
+		$(foreach case,$(handoff_cases),$(HANDOFF_SCRATCH)/%/sdc_check_$(case).passed) \
+		$(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/%/timing_$(corner).passed)
 	@cat $(foreach case,$(handoff_cases),$(HANDOFF_SCRATCH)/$*/sdc_check_$(case).passed)
-	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LAYOUT_$*)) > $(HANDOFF_SCRATCH)/$*/check.log 2>&1; status=$$?; \
+	@cat $(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/$*/timing_$(corner).passed)
+	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check.log 2>&1; status=$$?; \
 		grep -E '^(cfr|FAIL|handoff check)' $(HANDOFF_SCRATCH)/$*/check.log || tail -20 $(HANDOFF_SCRATCH)/$*/check.log; \
 		exit $$status
 
 # The checks once on broken views of a revision. The view check gets an abstract of the wrong height, the
 # slow view in place of the fast one, a pin left out of the pin order, the typical parasitics in place of
 # the fast ones and the slow constraints in place of the fast ones. The constraint check gets the sample
-# output's -max delay changed, a bridge register renamed and the -min delay of scan_in[7] left out.
+# output's -max delay changed, a bridge register renamed and the -min delay of scan_in[7] left out. The
+# timing check gets a fast view built on the slow parasitics, the slow corner's session its parasitics without
+# the net of one output, and the sign-off check a run record whose DEF differs from the layout's, then no run
+# at all.
 handoff-check-bad: $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(addprefix $(HANDOFF)/%/,$(handoff_views)) \
-		$(HANDOFF_SCRATCH)/%/slacks_func_slow.txt
+		$(HANDOFF_SCRATCH)/%/slacks_func_slow.txt $(HANDOFF_SCRATCH)/cfr_func_model.sdc
 	@rm -rf $(HANDOFF_SCRATCH)/$*/bad && mkdir -p $(HANDOFF_SCRATCH)/$*/bad
 	cp $(addprefix $(HANDOFF)/$*/,$(handoff_views)) $(HANDOFF_SCRATCH)/$*/bad/
 	sed 's/^\(  SIZE [0-9.]*\) BY .*/\1 BY 1000 ;/' $(HANDOFF)/$*/cfr.lef > $(HANDOFF_SCRATCH)/$*/bad/cfr.lef
@@ -105,7 +135,7 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	grep -v '^rst_n ' $(HANDOFF)/$*/cfr_pins.txt > $(HANDOFF_SCRATCH)/$*/bad/cfr_pins.txt
 	cp $(HANDOFF)/$*/cfr_typ.spef $(HANDOFF_SCRATCH)/$*/bad/cfr_fast.spef
 	cp $(HANDOFF)/$*/cfr_func_slow.sdc $(HANDOFF_SCRATCH)/$*/bad/cfr_func_fast.sdc
-	@if $(call handoff_check,$(HANDOFF_SCRATCH)/$*/bad,$(HANDOFF_LAYOUT_$*)) > $(HANDOFF_SCRATCH)/$*/check_bad.log 2>&1; then \
+	@if $(call handoff_check,$(HANDOFF_SCRATCH)/$*/bad,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check_bad.log 2>&1; then \
 		echo "handoff-check-bad-$*: the broken views passed"; exit 1; fi
 	@grep FAIL $(HANDOFF_SCRATCH)/$*/check_bad.log
 	@grep -q 'FAIL cfr.lef is 1380.0 x 1000.0 um' $(HANDOFF_SCRATCH)/$*/check_bad.log
@@ -127,12 +157,44 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	@grep -q 'FAIL cfr_func_slow.sdc get_cells u_ring_bridge.core_address\[99\]\S* matches nothing' $(HANDOFF_SCRATCH)/$*/sdc_check_bad.log
 	@grep -q 'FAIL cfr_func_slow.sdc input scan_in\[7\] has no -min delay' $(HANDOFF_SCRATCH)/$*/sdc_check_bad.log
 	@echo "handoff-check-bad-$*: the broken constraints failed on their three faults, as expected"
+	@rm -rf $(HANDOFF_SCRATCH)/$*/bad_timing && mkdir -p $(HANDOFF_SCRATCH)/$*/bad_timing
+	cp $(addprefix $(HANDOFF)/$*/,cfr.v cfr.lef cfr_func_fast.sdc) $(HANDOFF_SCRATCH)/$*/bad_timing/
+	cp $(HANDOFF)/$*/cfr_slow.spef $(HANDOFF_SCRATCH)/$*/bad_timing/cfr_fast.spef
+	@HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_CORNER=fast \
+		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc $(call handoff_session,$(HANDOFF_SCRATCH)/$*/bad_timing,fast,$(HANDOFF_PNR),corner)
+	@if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_CORNER=fast HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$*) \
+		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$*/bad_timing $(handoff_timer) flow/handoff_timing.tcl > $(HANDOFF_SCRATCH)/$*/timing_bad.log 2>&1; then \
+		echo "handoff-check-bad-$*: the fast view on the slow parasitics passed"; exit 1; fi
+	@grep -v INFO $(HANDOFF_SCRATCH)/$*/timing_bad.log
+	@grep -q 'FAIL cfr_fast.lib output setup slack .* ps apart' $(HANDOFF_SCRATCH)/$*/timing_bad.log
+	@echo "handoff-check-bad-$*: the fast view on the slow parasitics failed on its port timing, as expected"
+	awk '$$2 == "m_axis_tdata[0]" && !id { id = $$1 } $$1 == "*D_NET" && $$2 == id { skip = 1 } !skip { print } \
+		skip && $$1 == "*END" { skip = 0 }' $(HANDOFF)/$*/cfr_slow.spef > $(HANDOFF_SCRATCH)/$*/bad_timing/cfr_slow.spef
+	@if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_CORNER=slow \
+		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc $(HANDOFF_PNR) flow/handoff_corner.tcl > $(HANDOFF_SCRATCH)/$*/corner_bad.log 2>&1; then \
+		echo "handoff-check-bad-$*: the slow parasitics without the net of m_axis_tdata[0] passed"; exit 1; fi
+	@grep '^Error' $(HANDOFF_SCRATCH)/$*/corner_bad.log
+	@grep -q 'leaves 1 loaded drivers without parasitics' $(HANDOFF_SCRATCH)/$*/corner_bad.log
+	@echo "handoff-check-bad-$*: the slow parasitics without the net of m_axis_tdata[0] failed, as expected"
+	@rm -rf $(HANDOFF_SCRATCH)/$*/bad_signoff && mkdir -p $(HANDOFF_SCRATCH)/$*/bad_signoff
+	sed -E 's/(\.def": ")[0-9a-f]{8}/\100000000/' $(SIGNOFF_DIR_$*)/report.json > $(HANDOFF_SCRATCH)/$*/bad_signoff/report.json
+	@: > $(HANDOFF_SCRATCH)/$*/signoff_bad.log; for run in $(HANDOFF_SCRATCH)/$*/bad_signoff $(HANDOFF_SCRATCH)/$*/bad_signoff/none; do \
+		if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_signoff/views HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_SIGNOFF=$$run \
+			HANDOFF_VERDICTS="$(HANDOFF_VERDICTS)" HANDOFF_RECORD=$(HANDOFF_SCRATCH)/$*/bad_signoff/signoff.txt \
+			tclsh flow/handoff_signoff.tcl >> $(HANDOFF_SCRATCH)/$*/signoff_bad.log; then \
+			echo "handoff-check-bad-$*: the sign-off in $$run passed"; exit 1; fi; \
+	done
+	@cat $(HANDOFF_SCRATCH)/$*/signoff_bad.log
+	@grep -q 'FAIL the sign-off in .*/bad_signoff read another .*final.def than' $(HANDOFF_SCRATCH)/$*/signoff_bad.log
+	@grep -q 'FAIL no sign-off run in .*/bad_signoff/none' $(HANDOFF_SCRATCH)/$*/signoff_bad.log
+	@echo "handoff-check-bad-$*: the run of another layout and the missing run failed, as expected"
 
-# The final revision keeps the base's pins: outline, pin names, directions and shapes, obstructions on the pin
-# layers, and pin order
-pins_views := $(foreach revision,base final,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
+# Releases 1.1 and 1.2 of the final revision keep the base's pins: outline, pin names, directions and shapes,
+# obstructions on the pin layers, and pin order
+pins_views := $(foreach revision,base final final_gain,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
 pins-check: $(pins_views) flow/compare_pins.py
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final
+	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_gain
 
 # The comparison once on a copy of the final views with sf_strobe moved one track north and ring_rst_n renamed
 pins-check-bad: $(pins_views) flow/compare_pins.py

@@ -45,7 +45,7 @@ View                   Content
 ``cfr_typ.lib``,       in its own session
 ``cfr_fast.lib``
 ``cfr.v``              routed netlist with the scan chains
-``cfr_*.spef``         parasitics at each corner, each extracted with that corner's rules
+``cfr_*.spef``         parasitics at each corner, as the revision's sign-off timed the layout with them
 ``cfr_func_*.sdc``,    constraints of the functional and scan shift modes, one file for each corner
 ``cfr_shift_*.sdc``
 ``cfr_pins.txt``       pin order: edge, position and layer of every pin
@@ -65,15 +65,16 @@ the same budgets from the clock port. For each corner, the routed netlist is tim
 constraints and that corner's parasitics, and the reference register's clock arrival is read out with the
 on-chip derates. A ``-max`` delay counts from the late arrival and a ``-min`` delay from the early one, so an
 input delay is the budget plus that arrival and an output delay is the budget less it (which makes the
-``-min`` output delays negative). The late and early arrivals on the layouts of run 023 were:
+``-min`` output delays negative). The late and early arrivals on the release 1.0 layouts (commit ``cf256aa``),
+with the sign-off's parasitics, were:
 
 ============ ========== ======================== ======================== ========================
 Clock        Revision   Slow (ns)                Typical (ns)             Fast (ns)
 ============ ========== ======================== ======================== ========================
-``clk``      base       1.450 / 1.312            0.878 / 0.794            0.553 / 0.500
-``clk``      final      1.469 / 1.329            0.904 / 0.818            0.593 / 0.536
-``ring_clk`` base       1.512 / 1.368            0.931 / 0.843            0.613 / 0.555
-``ring_clk`` final      1.554 / 1.406            0.947 / 0.857            0.617 / 0.558
+``clk``      base       1.461 / 1.322            0.917 / 0.829            0.606 / 0.549
+``clk``      final      1.494 / 1.352            0.955 / 0.864            0.656 / 0.593
+``ring_clk`` base       1.504 / 1.361            0.947 / 0.857            0.639 / 0.578
+``ring_clk`` final      1.537 / 1.390            0.954 / 0.864            0.636 / 0.576
 ============ ========== ======================== ======================== ========================
 
 This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
@@ -96,27 +97,50 @@ analysis. On the layouts of run 023 the largest difference was 0.5 ps, the round
 Parasitics
 ~~~~~~~~~~
 
-The kit's flow platform has one set of extraction rules, which the layout flow and sign-off extract with.
-The kit also has minimum, nominal and maximum rule sets of its own. These come from another model and give
-about 2.7 times the platform's wire capacitance on this block, so they are not used as they stand. The typical
-corner is extracted with the platform's rules. For the slow corner, every value of the platform's rule tables
-is multiplied by the kit's mean maximum-to-nominal ratio for the same layer, table and column, and for the
-fast corner by the minimum-to-nominal ratio. Metal resistance then rises by 17% at the slow corner (23% on
-Metal1 and 36% on TopMetal2) and falls by as much at the fast one, and the capacitance of each table changes by
-5 to 16%. Via resistances come from the technology LEF and are the same at every corner.
+The parasitics are the ones that signed the layout off. Sign-off extracts the routed layout once with the
+kit's OpenRCX rules (``IHP_rcx_patterns.rules``, which the flow platform also carries) and the kit's via
+resistances, and writes that extraction for each corner with its capacitance scaled in the file header:
+``*C_UNIT 1.12 PF`` at the slow corner, ``1 PF`` at the typical corner and ``0.88 PF`` at the fast one.
+Resistance is the same at every corner. ``make handoff`` copies these files unchanged, so a reader must honour
+the ``C_UNIT`` line, and builds each corner's timing view on them. The wire capacitance comes to:
 
-========== ============================ ============================ =================================
-Corner     Wire capacitance, base (pF)  Wire capacitance, final (pF) Resistance, against typical
-========== ============================ ============================ =================================
-Slow       350.9                        353.8                        +10.4%
-Typical    306.8                        309.1
-Fast       263.9                        265.7                        -10.4%
-========== ============================ ============================ =================================
+========== ============== ==============
+Corner     Base (pF)      Final (pF)
+========== ============== ==============
+Slow       336.3          337.7
+Typical    300.2          301.5
+Fast       264.2          265.3
+========== ============== ==============
 
-The figures are the sums over all nets on the layouts of run 023. ``make handoff`` fails unless the slow
-corner's wires hold more capacitance than the typical corner's, and those more than the fast corner's.
-Sign-off extracts its own parasitics with the platform's rules and scales only their capacitance, by 12% up
-at the slow corner and down at the fast one. The hand-off parasitics have not been timed against sign-off's.
+``make handoff`` takes the parasitics from the sign-off run of each revision (``build/signoff/cfr`` and
+``build/signoff/cfr_final``, as ``make signoff`` writes them). It fails when that run is missing, did not end
+in SIGNOFF PASS, or read another layout. The last is decided by content: the SHA-256 of the layout's
+``final.def``, and of its ``final.gds`` where the run read it, must equal the hashes in the run's report. The
+stream is written without time stamps, so the same DEF gives the same stream.
+
+Each timing view is then held against the sign-off. The view is timed as a black box in a wrapper with the
+block's ports and the functional constraint file of its corner. The view's arcs carry no on-chip derates, so
+the file's derates must be applied to it as well (without them the outputs came out up to 0.14 ns optimistic
+at the slow corner). The worst input setup, input hold, output setup and output hold slack over the ports must
+each lie within 5 ps of the sign-off's functional timing at that corner, and so must the setup and hold slack of
+every output. The ports that only a ``set_max_delay`` bounds (``rst_n``, ``ring_rst_n``, ``scan_en`` and
+``test_mode``) are left out. The scan shift mode is not compared. On the release 1.0 layouts (commit
+``cf256aa``), the differences of the view to the sign-off were, in ps:
+
+============ =========== =========== ============ ============ ====================
+Revision,    Input       Input       Output       Output       Largest, any
+corner       setup       hold        setup        hold         output
+============ =========== =========== ============ ============ ====================
+Base, slow   +1.4        +0.5        -2.1         +1.6         3.0
+Base, typ    +0.7        +0.2        -1.0         +1.2         1.7
+Base, fast   +1.1        -0.4        -1.2         +0.2         1.7
+Final, slow  +1.5        -0.7        -2.1         +1.1         2.9
+Final, typ   +0.8        -0.2        -0.8         +0.9         1.7
+Final, fast  +0.5        0.0         -0.7         +1.1         1.4
+============ =========== =========== ============ ============ ====================
+
+The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
+layer, were up to 39 ps off the sign-off's worst input slack and 42 ps off an output's on the base.
 
 Placement
 ---------

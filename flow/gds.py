@@ -51,5 +51,8 @@ missing = sorted(masters - provided)
 if missing:
     fail("no layout for " + ", ".join(missing))
 
-layout.write(out_gds)
+# No write time in the stream, so that the same DEF always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_gds, save_options)
 print(f"gds: {top.name} with {len(masters)} cell and SRAM layouts, written to {out_gds}")

@@ -137,8 +137,8 @@ foreach corner $corners {
 }
 
 # Parasitics
-# Each corner's extraction has its own rules, so the slow corner's wires hold the most capacitance and the
-# fast corner's the least.
+# They are the sign-off's, which scales the capacitance of one extraction by corner in each file's C_UNIT,
+# so the slow corner's wires hold the most capacitance and the fast corner's the least.
 set capacitances {}
 foreach corner $corners {
     set text [read_text $handoff_dir/cfr_$corner.spef]
@@ -147,15 +147,35 @@ foreach corner $corners {
         fail "cfr_$corner.spef is not the parasitics of cfr"
         continue
     }
+    if {![regexp -line {^\*C_UNIT ([0-9.]+) PF$} $text -> scale]} {
+        fail "cfr_$corner.spef gives capacitance in a unit other than pF"
+        continue
+    }
     set total 0.0
     foreach {-> capacitance} [regexp -all -inline -line {^\*D_NET \S+ ([0-9.eE+-]+)} $text] {
         set total [expr {$total + $capacitance}]
     }
-    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
-        fail "cfr_$corner.spef gives capacitance in a unit other than 1 pF"
-    }
-    puts [format "cfr_%s.spef: design cfr, %d nets, %.1f pF in all" $corner $nets $total]
+    set total [expr {$total * $scale}]
+    puts [format "cfr_%s.spef: design cfr, %d nets, %.1f pF in all, capacitance unit %s pF" $corner $nets $total $scale]
     dict set capacitances $corner $total
+}
+
+# Each file as the sign-off run of the layout wrote it
+set record {}
+foreach line [split [string trim [read_text $env(HANDOFF_RECORD)]] \n] {
+    if {[llength $line] == 3 && [lindex $line 0] in $corners} {
+        dict set record [lindex $line 0] [lrange $line 1 2]
+    }
+}
+foreach corner $corners {
+    if {![dict exists $record $corner]} {
+        fail "the record of the sign-off run names no parasitics of the $corner corner"
+        continue
+    }
+    lassign [dict get $record $corner] hash source
+    if {[lindex [exec sha256sum $handoff_dir/cfr_$corner.spef] 0] ne $hash} {
+        fail "cfr_$corner.spef is not the sign-off's $source"
+    }
 }
 foreach {larger smaller} {slow typ typ fast} {
     if {[dict exists $capacitances $larger] && [dict exists $capacitances $smaller]

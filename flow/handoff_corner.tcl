@@ -1,9 +1,8 @@
-# Parasitics and timing view of the routed block at one corner
+# Timing view of the routed block at one corner, on the parasitics that sign-off timed it with
 
 source [file join [file dirname [file normalize [info script]]] handoff_views.tcl]
 set corner $env(HANDOFF_CORNER)
 set handoff_dir $env(HANDOFF_DIR)
-set scratch_dir $env(HANDOFF_SCRATCH)
 
 read_corner_views $corner
 read_db $env(HANDOFF_LAYOUT)/final.odb
@@ -11,96 +10,40 @@ read_db $env(HANDOFF_LAYOUT)/final.odb
 # Functional constraints without the input drivers, which the model would otherwise count into every arc
 set clock_tree_built 1
 read_sdc $env(HANDOFF_SDC)
-source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# Extraction rules of the corner
-# The flow platform has one set of rules, which the flow and sign-off extract with. The kit's minimum,
-# nominal and maximum sets come from another model and give about 2.7 times the platform's capacitance on
-# this block, so we take only their spread: every value of a table in the platform's rules is scaled by the
-# kit's mean maximum-to-nominal ratio for that layer, table and column at the slow corner, and by the
-# minimum-to-nominal ratio at the fast one. The typical corner keeps the platform's rules.
-proc read_lines {path} {
-    set handle [open $path]
-    set lines [split [read $handle] \n]
-    close $handle
-    return $lines
-}
-proc is_value_row {line} {
-    if {[llength $line] < 3} { return 0 }
-    foreach word $line {
-        if {![string is double -strict $word]} { return 0 }
-    }
-    return 1
-}
-
-proc corner_factors {nominal_rules corner_rules} {
-    set nominal [read_lines $nominal_rules]
-    set other [read_lines $corner_rules]
-    if {[llength $nominal] != [llength $other]} {
-        error "$corner_rules has [llength $other] lines, $nominal_rules [llength $nominal]"
-    }
-    set table ""
-    set ratios {}
-    foreach line $nominal line_other $other {
-        if {[regexp {^Metal (\d+) (\w+)} $line -> layer kind]} {
-            set table "$layer $kind"
-            continue
-        }
-        if {![is_value_row $line]} continue
-        if {[lindex $line 0] != [lindex $line_other 0]} {
-            error "$corner_rules and $nominal_rules differ in the table rows of Metal $table"
-        }
-        for {set column 1} {$column < [llength $line]} {incr column} {
-            set value [lindex $line $column]
-            if {$value == 0} continue
-            dict lappend ratios "$table $column" [expr {[lindex $line_other $column] / $value}]
-        }
-    }
-    dict map {key values} $ratios { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
-}
-
-proc write_scaled_rules {rules factors out_file} {
-    set table ""
-    set scaled {}
-    foreach line [read_lines $rules] {
-        if {[regexp {^Metal (\d+) (\w+)} $line -> layer kind]} {
-            set table "$layer $kind"
-        } elseif {[is_value_row $line]} {
-            set words [list [lindex $line 0]]
-            for {set column 1} {$column < [llength $line]} {incr column} {
-                set value [lindex $line $column]
-                if {$value != 0 && ![dict exists $factors "$table $column"]} {
-                    error "the kit's corner rules have no ratio for Metal $table, column $column"
-                }
-                if {$value != 0} {
-                    set value [format %.6g [expr {$value * [dict get $factors "$table $column"]}]]
-                }
-                lappend words $value
-            }
-            set line [join $words " "]
-        }
-        lappend scaled $line
-    }
-    set handle [open $out_file w]
-    puts -nonewline $handle [join $scaled \n]
-    close $handle
-}
-
-set platform_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set kit_rules $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
-set rules $platform_rules
-if {$corner ne "typ"} {
-    set factors [corner_factors $kit_rules.nom.magic.rules $kit_rules.[dict get {slow max fast min} $corner].magic.rules]
-    set rules $scratch_dir/rcx_$corner.rules
-    write_scaled_rules $platform_rules $factors $rules
-    foreach layer {1 2 3 4 5 6 7} {
-        puts [format "rules at $corner: layer %d resistance x%.3f, ground capacitance x%.3f" $layer \
-            [dict get $factors "$layer OVER 3"] [dict get $factors "$layer OVER 2"]]
-    }
-}
 
 # Parasitics
-extract_parasitics -ext_model_file $rules -for_timing
-write_spef $handoff_dir/cfr_$corner.spef
+# The file is the sign-off's own extraction of this corner. Its capacitance scale stands in its C_UNIT line.
+set spef $handoff_dir/cfr_$corner.spef
+set handle [open $spef]
+set header [read $handle 2000]
+close $handle
+if {![regexp -line {^\*DESIGN "cfr"$} $header] || ![regexp -line {^\*C_UNIT ([0-9.]+) PF$} $header -> scale]} {
+    error "$spef is not the parasitics of cfr with its capacitance in pF"
+}
+read_spef $spef
+puts [format "parasitics at %s: %s, capacitance scale %s" $corner [file tail $spef] $scale]
+
+# Every driver with a load annotated
+# The SRAMs' unused data outputs drive nets without loads, which the extraction leaves out.
+with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    error "the annotation report of $spef has no counts"
+}
+set loaded {}
+foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter direction==input]]
+            || [llength [get_ports -quiet -of_objects $net -filter direction==output]]} {
+        lappend loaded $name
+    }
+}
+if {[llength $loaded] || $partial} {
+    error "$spef leaves [llength $loaded] loaded drivers without parasitics ([join [lrange $loaded 0 4] {, }])\
+        and $partial in part"
+}
+puts "parasitics at $corner: $unannotated drivers without parasitics, none of them with a load"
 
 write_timing_model -library_name cfr_$corner $handoff_dir/cfr_$corner.lib

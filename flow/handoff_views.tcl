@@ -9,6 +9,9 @@ set mode_names {func functional shift {scan shift}}
 # Supply and temperature of each corner's cell library
 set corner_conditions {slow {1.08 125} typ {1.20 25} fast {1.32 -40}}
 
+# The sign-off's name of each corner, which its parasitics and timing folders carry
+set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
 # Test controls as the chip holds them in each mode
 set mode_cases {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
 

@@ -536,6 +536,12 @@ doc-pictures: $(REPORTS)/routed.png $(REPORTS)/placed.png
 	convert $(REPORTS)/routed.png -resize 480x -colors 64 -strip doc/images/layout.png
 	convert $(REPORTS)/placed.png -resize 480x -colors 64 -strip runs/images/$(RUN)_placed.png
 
+# Picture of the final's layout with its spare cells in red (make REVISION=final spares-picture RUN=027)
+.PHONY: spares-picture
+spares-picture: $(BUILD)/final.def flow/spares_picture.py
+	python3 flow/spares_picture.py --def $(BUILD)/final.def --views $(BUILD)/final_views.txt --out $(REPORTS)/spares.svg
+	convert $(REPORTS)/spares.svg -resize 640x -colors 64 -strip runs/images/$(RUN)_spares.png
+
 # The top-level bench in the simulator, every run of design.json, four-state
 BENCH_SIM_DIR := build/bench_sim
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

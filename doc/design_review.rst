@@ -413,6 +413,16 @@ from the tests named with them, and the bench runs are release 1.2's (``tests/ca
        and ``test_clip_off_is_base_but_gain``, ``ReleaseModelTest.test_clip_off_run_is_base_but_gain`` and
        ``test_identifier``. Every run of release 1.2's bench, which checks each executed ``ID`` read against
        0x43465203; bench ``loop_clip_and_loop_gain``, a step up with the clipper off.
+   * - E3
+     - The check of release 1.2's base layers compares against a rebuild of release 1.1, not against the released
+       masks. No database or stream is committed, so a tool or thread-count change that moves one cell would pass
+       the comparison while the base layers differ from the masks already made.
+     - high
+     - A committed digest of release 1.1's base layers (``eco/final/release_1.1_base_layers.txt``: every instance
+       with master, place and orientation, fill included). The rebuilt release 1.1 must equal it before release
+       1.2 is made from it.
+     - ``make REVISION=final base-layers-check`` in ``make signoff`` and in CI, and ``base-layers-check-bad``, a
+       copy with one ``sg13g2_nand2_1`` moved one site, which fails on its row (run 027).
    * - E4
      - The new step down was clamped at ``G_MIN`` alone. With ``G_MIN`` = 2400 and G = 2080 the sum 2048 is
        clamped up to 2400, so a step down raises G by 320, and with ``G_STEP`` = 512 and G = 2100, G falls to 1588.
@@ -421,3 +431,66 @@ from the tests named with them, and the bench runs are release 1.2's (``tests/ca
      - ``GainRuleTest.test_g_min_above_unity`` and ``test_large_step``, each failing under the final's rule and
        giving 2400 and 1588 without the rule; bench ``loop_clip_and_loop_gain`` with ``G_MIN`` = 2400 and with
        ``G_STEP`` = 512.
+   * - E5
+     - The spare clusters as first written fail the flow and sign-off. A 20-cell cluster has about 47 inputs on
+       one tie cell against a fanout limit of 8, a spare scan flop with a tied clock stops the scan stitcher, one
+       tie level leaves an AOI21 or OAI21 usable only as a NAND, and a spare flop kept from repairs stops the tree
+       builder.
+     - medium
+     - Ties of both levels, at most eight inputs each (six ties a cluster), plain reset flops that the stitcher
+       skips, and gates and ties kept from repairs while the flops stay free.
+     - Release 1.1's layout: the sign-off's electrical and structure checks pass, the scan shift runs through all
+       eight chains, and the spare list with its tie nets is in run 027.
+
+Review of release 1.0
+---------------------
+
+The findings of the review of release 1.0, on its hand-off, run records and layouts, with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The sign-off extracts with the kit's rules and scales capacitance by 1.12 and 0.88 in its SPEF headers,
+       while the hand-off extracted with the platform's rules scaled per layer by the kit's maximum and minimum
+       ratios. The chip team would time the block on parasitics other than those that signed it off.
+     - medium
+     - The hand-off copies the sign-off run's SPEFs, builds the timing views on them, and fails when that run is
+       missing, did not pass, or read another DEF or stream.
+     - ``make handoff``: each corner's view within 5 ps of the sign-off's worst port slacks; bad cases with a
+       view built on another corner's SPEF, a run of another layout and a missing run (run 029).
+   * - H2
+     - The README names release 1.0 by the tag ``v1.0``, which the repository as it landed does not hold.
+     - low
+     - Each release is named by its commit hash as well.
+     - README, release notes.
+   * - H3
+     - Mutant survivor 17 of the base and 18 of the final (the bridge's core-state synchronizer with its first
+       stage inverted) stands on reasoning; no proof was tried.
+     - medium
+     - @H3_FIX@
+     - @H3_TEST@
+   * - H4
+     - In the base the core reset reaches ``u_regs`` through eleven cells in series (the test-mode mux and ten
+       buffers, the last six ``sg13g2_buf_1`` with fanouts of 6 to 8), 3.2 ns from the synchronizer's output with
+       0.33 ns slew at the end: a chain left by repair. Recovery slack is 3.33 ns, so nothing fails.
+     - low
+     - The base is kept as released. From release 1.1 the final builds both reset trees in a stage of its own
+       (see the block specification, Reset distribution).
+     - Run 027: the core tree reaches its loads 0.75 to 1.33 ns after the mux at the slow corner with slews under
+       0.18 ns; recovery and removal pass in the sign-off.
+   * - H5
+     - The base's worst path, ``u_histogram.inc_bank`` to ``u_hist0`` ``B_DIN[13]`` (+0.538 ns slow), spends
+       1.6 ns in two ``sg13g2_inv_1`` driving 83 and 109 fF on the long route into the SRAM column.
+     - low
+     - The cause is timing repair after the clock tree, which leaves one-drive cells on long wires where a path
+       meets its estimate. From release 1.1 the final strengthens or buffers the weak drivers on paths into SRAM
+       inputs (see the block specification, SRAM input drivers).
+     - Run 027: the same path in release 1.1 from +2.05 to +2.27 ns, and the worst path into an SRAM input from
+       +1.02 to +1.84 ns, with 7 drivers over 0.3 ns slew left of 106.

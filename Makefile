@@ -536,6 +536,11 @@ doc-pictures: $(REPORTS)/routed.png $(REPORTS)/placed.png
 	convert $(REPORTS)/routed.png -resize 480x -colors 64 -strip doc/images/layout.png
 	convert $(REPORTS)/placed.png -resize 480x -colors 64 -strip runs/images/$(RUN)_placed.png
 
+# List of the spare cells, their places and tie nets, and the ones that a change took
+.PHONY: spare-list
+spare-list: $(BUILD)/final.def flow/spare_list.py
+	python3 flow/spare_list.py --def $(BUILD)/final.def --out $(REPORTS)/spare_list.txt --title "Spare cells of $(REVISION)"
+
 # Picture of the final's layout with its spare cells in red (make REVISION=final spares-picture RUN=027)
 .PHONY: spares-picture
 spares-picture: $(BUILD)/final.def flow/spares_picture.py

@@ -145,7 +145,24 @@ dict for {net_name flag} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+set congestion_report $report_dir/eco_gain_congestion.rpt
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Overflow that the incremental route left, from its report, which it writes only where gcells overflow
+set overflow_tracks 0
+set overflow_gcells 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
+        incr overflow_tracks $tracks
+        incr overflow_gcells
+    }
+    close $handle
+    if {!$overflow_gcells} {
+        error "$congestion_report lists no congested gcell"
+    }
+}
 set_routing_layers -signal $signal_layer_low-$signal_layer_high
 detailed_route -output_drc $report_dir/eco_gain_drc.rpt -droute_end_iter $route_iterations \
     -droute_time_limit $route_time_limit -bottom_routing_layer $signal_layer_low -top_routing_layer $signal_layer_high
@@ -179,6 +196,7 @@ foreach gate $eco_gain_gates {
     puts $handle [format "%-26s %-20s %-16s %8.2f %8.2f" $name [$inst getName] [[$inst getMaster] getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+puts $handle "# Global route: overflow $overflow_tracks tracks over the adjusted capacity in $overflow_gcells congested gcells"
 puts $handle "# Nets routed again: [dict size $touched]"
 foreach net_name [lsort [dict keys $touched]] {
     puts $handle "net $net_name"

@@ -186,7 +186,7 @@ ifeq ($(REVISION),final_gain)
 # patch is found again on the rebuilt netlist and has to equal the committed one.
 RELEASE_BUILD := $(FINAL_DIR)/flow
 ECO_PATCH := $(BUILD)/patch.tcl
-$(RELEASE_BUILD)/final.def $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.odb: FORCE
+$(RELEASE_BUILD)/final.def $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.odb &: FORCE
 	$(MAKE) REVISION=final final base-layers-check
 $(ECO_PATCH): $(RELEASE_BUILD)/final.v $(NETLIST) eco/final_gain/patch.py eco/final_gain/netlist.py
 	@mkdir -p $(BUILD)

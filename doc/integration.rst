@@ -142,6 +142,60 @@ Final, fast  +0.5        0.0         -0.7         +1.1         1.4
 The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
 layer, were up to 39 ps off the sign-off's worst input slack and 42 ps off an output's on the base.
 
+Releases of the final revision
+------------------------------
+
+The final revision's base layers are frozen at release 1.1, and its later changes are made in the metal layers
+alone, on spare cells. Release 1.1 has the final's function and ``ID``. Release 1.2 changes two rows of the
+loop's gain steps and reads 0x43465203 in ``ID`` (see the block specification, Loop controller in release 1.2,
+and the interface specification). Both have the same outline, pins, pin order and supply stripes as the base,
+and the chip team may take either view set without a change to its own layout.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 holds 22 clusters of spare cells, 528 cells and 6,387 um2. Each cluster has three
+``sg13g2_nand2_1``, three ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, two ``sg13g2_a21oi_1``, two
+``sg13g2_o21ai_1``, one each of ``sg13g2_a22oi_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``, two
+``sg13g2_dfrbpq_1``, one ``sg13g2_tiehi`` and five ``sg13g2_tielo``. A cluster is named ``spare_NN``, its cells
+``spare_NN_KIND_N`` and its tie nets ``spare_NN_high_N`` and ``spare_NN_low_N``. The clusters and their centres
+(um) are:
+
+=============================================================== ===================================================
+Clusters                                                        Place
+=============================================================== ===================================================
+``spare_00`` to ``spare_08``                                    grid east of the SRAM column: x 820 (south of
+                                                                channel 1 only), 1040 and 1260; y 131, 351, 571,
+                                                                791
+``spare_09`` to ``spare_14``                                    grid in the band above the column: y 1011; x 160,
+                                                                380, 600, 820, 1040, 1260
+``spare_15`` to ``spare_17``                                    loop controller: (636, 1024), (532, 1024),
+                                                                (584, 934)
+``spare_18``, ``spare_19``                                      ring node: (858, 1135), (757, 1077)
+``spare_20``, ``spare_21``                                      clipper: (1225, 778), (1140, 693)
+=============================================================== ===================================================
+
+``make REVISION=final spare-list`` writes every cell's master and place and every tie net with the inputs it
+holds (``runs/027_spare_list.txt`` holds release 1.1's). Each tie holds at most eight inputs. ``A2`` of the AOI21
+cells, ``B1`` of the OAI21 cells and ``A2`` and ``B2`` of the AOI22 cell are held high, every other input low, and
+the flip-flops' ``D``, ``CLK`` and ``RESET_B`` low. Outputs are open.
+
+A change takes a spare by moving its inputs from the tie nets to the nets it needs and connecting its output,
+in the metal layers alone. An AOI21 with ``A2`` high is a NOR of ``A1`` and ``B1``; with ``B1`` low it is a NAND of
+``A1`` and ``A2``; an OAI21 likewise, so the AOI and OAI cells also stand in for NAND and NOR. An input that must
+sit at the other level moves to the cluster's other tie. A spare flip-flop joins a clock by its ``CLK`` pin and
+is not on a scan chain. Its clock branch and hold must then be checked by hand, because the tree was built
+without it. ``eco/final_gain/patch.py`` and ``flow/eco_gain.tcl`` are the scripts of release 1.2's change, and
+its run record lists the spares it took.
+
+Released base layers
+~~~~~~~~~~~~~~~~~~~~
+
+``eco/final/release_1.1_base_layers.txt`` records release 1.1's base layers, every instance with its master,
+place and orientation, fill included. ``make signoff`` and CI rebuild release 1.1 and fail if it differs. Release
+1.2's sign-off also holds its own layout to release 1.1's cells and places (the ``frozen`` check with
+``base_layers``).
+
 Placement
 ---------
 

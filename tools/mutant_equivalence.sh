@@ -1,8 +1,10 @@
 #!/bin/bash
 # Usage: tools/mutant_equivalence.sh NAME OUT_DIR, with NAME one of core_request, square_valid, payload, state_sync,
-# stale, odd_tap and square_valid_final (both on the final revision's RTL), or one of the two cases that have to
-# fail: payload_free_clocks (the payload edit with both clocks free) and odd_tap_free_start (the odd tap edit with
-# starts that the allocator does not give)
+# state_sync_path, state_sync_core, state_sync_core_control, state_sync_core_request, state_sync_core_response,
+# stale, odd_tap and square_valid_final (both on the final revision's RTL), or one of the cases that have to fail:
+# payload_free_clocks (the payload edit with both clocks free), odd_tap_free_start (the odd tap edit with starts
+# that the allocator does not give) and state_sync_core_words (the core-state edit with the bridge's request words
+# compared in every cycle)
 set -u -o pipefail
 
 name=$1
@@ -16,6 +18,12 @@ case $name in
     payload)             edit=payload;      miter=bridge_miter_ratio ;;
     payload_free_clocks) edit=payload;      miter=bridge_miter_free ;;
     state_sync)          edit=state_sync;   miter=bridge_miter_ratio ;;
+    state_sync_path)     edit=state_sync;   miter=register_path_miter ;;
+    state_sync_core)     edit=state_sync;   miter=bridge_core_miter ;;
+    state_sync_core_control) edit=state_sync; miter=bridge_core_miter ;;
+    state_sync_core_request) edit=state_sync; miter=bridge_core_miter ;;
+    state_sync_core_response) edit=state_sync; miter=bridge_core_miter ;;
+    state_sync_core_words) edit=state_sync; miter=bridge_core_miter ;;
     square_valid)        edit=square_valid; miter=peak_miter ;;
     stale)               edit=stale;        miter=loop_miter ;;
     odd_tap)             edit=odd_tap;      miter=generator_miter; rtl_dir=build/final/rtl ;;
@@ -123,20 +131,35 @@ case $miter in
     peak_miter)      harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
     loop_miter)      harness="tools/mutants/loop_miter.sv" ;;
     generator_miter) harness="tools/mutants/generator_side.sv tools/mutants/generator_miter.sv" ;;
+    register_path_miter) harness="tools/mutants/register_path_side.sv tools/mutants/register_path_miter.sv" ;;
+    bridge_core_miter) harness="tools/mutants/bridge_core_miter.sv" ;;
     *)               harness="tools/mutants/bridge_side.sv tools/mutants/$miter.sv" ;;
 esac
 parameters=""
 [ "$name" = odd_tap_free_start ] && parameters="-G FREE_START=1"
+[ "$name" = state_sync_core_control ] && parameters="-G RESPONSE_DATA=0 -G REQUEST_WORDS=0"
+[ "$name" = state_sync_core_request ] && parameters="-G RESPONSE_DATA=0"
+[ "$name" = state_sync_core_response ] && parameters="-G REQUEST_WORDS=0"
+[ "$name" = state_sync_core_words ] && parameters="-G WORDS_ALWAYS=1"
 
 # The loop controller's proof is a k-induction, which needs the core clock to toggle in every step. read_slang
 # keeps the gclk attribute but leaves its register on an ordinary clock, so that register is made a step
 # register here. The other proofs take ABC's sequential prover.
 step_clock=""
 prover="dprove -v -T 1500"
+prover_limit=1800
 if [ "$miter" = loop_miter ]; then
     step_clock='formalff -clk2ff w:global_clock %co1:+[CLK] t:$dff %i'
     prover="orpos; bmc3 -F 40 -v; ind -F 30 -v"
 fi
+
+# The bridge's data comparisons were undecided in dprove, whose interpolation takes its first few minutes, so
+# they take PDR alone with a longer limit.
+case $name in
+    state_sync_core_request|state_sync_core_response)
+        prover="scleanup; pdr -v -T 3000"
+        prover_limit=3300 ;;
+esac
 cat > "$mc/miter.ys" <<EOF
 read_slang --top $miter $parameters $sources tb/cells/sg13g2_slgcp_1.v $mutant_files $harness
 prep -top $miter
@@ -166,8 +189,11 @@ write_aiger -I -B -zinit $mc/miter.aig
 EOF
 yosys -q -l "$mc/miter.log" -s "$mc/miter.ys" > /dev/null 2>&1 || { tail -5 "$mc/miter.log"; exit 2; }
 # ABC writes an unsolved miter into its working folder, so it runs in the output folder.
-(cd "$mc" && timeout 1800 yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; $prover") > "$mc/dprove.log" 2>&1
+(cd "$mc" && timeout $prover_limit yosys-abc -c "read_aiger miter.aig; fold; strash; print_stats; $prover") > "$mc/dprove.log" 2>&1
 mc_verdict=$(grep -o 'Networks are [A-Za-z ]*' "$mc/dprove.log" | tail -1)
+if grep -q '^Property proved' "$mc/dprove.log"; then
+    mc_verdict="Networks are equivalent"
+fi
 if grep -q 'was asserted in frame' "$mc/dprove.log"; then
     mc_verdict="Networks are NOT EQUIVALENT (an output was asserted)"
 fi

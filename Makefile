@@ -570,10 +570,13 @@ bench-sim:
 -include eco/final/bench.mk
 -include eco/final_gain/bench.mk
 
-# Equivalence of the surviving mutants of both revisions with the RTL, each in build/mutants/NAME. The payload edit with
-# both clocks free is the bad case and has to end with a difference (exit 1).
-MUTANT_PROOFS := core_request square_valid payload stale odd_tap square_valid_final
+# Equivalence of the surviving mutants with the RTL, each in build/mutants/NAME; the core-state synchronizer's
+# mutant in part (its control and request words). The payload edit with both clocks free and the core-state
+# edit with the request words compared in every cycle are bad cases that have to end with a difference (exit 1).
+MUTANT_PROOFS := core_request square_valid payload stale odd_tap square_valid_final state_sync_core_control \
+	state_sync_core_request
 .PHONY: mutant-equivalence
 mutant-equivalence:
 	@for name in $(MUTANT_PROOFS); do tools/mutant_equivalence.sh $$name build/mutants/$$name || exit 1; done
 	@tools/mutant_equivalence.sh payload_free_clocks build/mutants/payload_free_clocks; test $$? -eq 1
+	@tools/mutant_equivalence.sh state_sync_core_words build/mutants/state_sync_core_words; test $$? -eq 1

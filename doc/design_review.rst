@@ -474,8 +474,13 @@ The findings of the review of release 1.0, on its hand-off, run records and layo
      - Mutant survivor 17 of the base and 18 of the final (the bridge's core-state synchronizer with its first
        stage inverted) stands on reasoning; no proof was tried.
      - medium
-     - @H3_FIX@
-     - @H3_TEST@
+     - None in the design. The mutant resets the whole bridge on a ring reset alone. A proof at the specified clock
+       ratio shows that the bridge takes, answers and passes on the same requests with the same request words;
+       the response data after a ring reset is undecided, and no input within the specification was found that
+       shows the mutant at the ports. It stays a listed survivor.
+     - Run 026: ``state_sync_core_control`` and ``state_sync_core_request`` proved equivalent, the whole harness
+       undecided (no difference in 359 steps, about 25 ring periods), ``state_sync_core_words`` failing as it
+       must; in ``make mutant-equivalence``. The final's harness was not built.
    * - H4
      - In the base the core reset reaches ``u_regs`` through eleven cells in series (the test-mode mux and ten
        buffers, the last six ``sg13g2_buf_1`` with fanouts of 6 to 8), 3.2 ns from the synchronizer's output with

@@ -20,19 +20,38 @@ cfr,wire_length_um,1.96531e+06
 cfr_final,aspect_ratio,1.17768
 cfr_final,bench_delay_samples,54
 cfr_final,bench_samples_per_kcycle,1000
-cfr_final,cell_area_um2,576272
+cfr_final,cell_area_um2,588027
 cfr_final,core_area_um2,1.52787e+06
 cfr_final,delay_spread_samples,0
 cfr_final,die_area_um2,1.61708e+06
 cfr_final,excepted_endpoints,9002
 cfr_final,exceptions,9
-cfr_final,free_utilization_pct,52.9855
-cfr_final,hold_slack_ns,0.098944
+cfr_final,free_utilization_pct,54.0664
+cfr_final,hold_slack_ns,0.041411
 cfr_final,max_delays_ns,7.5
 cfr_final,period_ns,7.5
-cfr_final,power_mw,31.1441
-cfr_final,setup_slack_ns,0.673265
+cfr_final,power_mw,31.5185
+cfr_final,setup_slack_ns,0.65326
 cfr_final,synth_cells,31763
 cfr_final,throughput_msps,133.333
 cfr_final,timed_endpoints,26609
-cfr_final,wire_length_um,1.99356e+06
+cfr_final,wire_length_um,2.01929e+06
+cfr_final_gain,aspect_ratio,1.17768
+cfr_final_gain,bench_delay_samples,54
+cfr_final_gain,bench_samples_per_kcycle,1000
+cfr_final_gain,cell_area_um2,588027
+cfr_final_gain,core_area_um2,1.52787e+06
+cfr_final_gain,delay_spread_samples,0
+cfr_final_gain,die_area_um2,1.61708e+06
+cfr_final_gain,excepted_endpoints,9002
+cfr_final_gain,exceptions,9
+cfr_final_gain,free_utilization_pct,54.0664
+cfr_final_gain,hold_slack_ns,0.041285
+cfr_final_gain,max_delays_ns,7.5
+cfr_final_gain,period_ns,7.5
+cfr_final_gain,power_mw,31.5197
+cfr_final_gain,setup_slack_ns,0.604621
+cfr_final_gain,synth_cells,31789
+cfr_final_gain,throughput_msps,133.333
+cfr_final_gain,timed_endpoints,26609
+cfr_final_gain,wire_length_um,2.02267e+06

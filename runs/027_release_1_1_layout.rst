@@ -1,5 +1,5 @@
 Run 027: release 1.1 of the final revision, spare cells, reset trees and SRAM drivers
-===================================================================================
+=====================================================================================
 
 Release 1.1 lays the final revision out again with three stages of its own: spare cells after placement, the
 reset trees, and stronger drivers on the paths into the SRAMs after the clock tree. The base does not have

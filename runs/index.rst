@@ -32,4 +32,10 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``025_final_mutants``                5ba10c6   proofs           n/a       n/a       n/a        n/a      n/a      n/a
 ``024_release`` (base)               6703aa4   release sign-off 0.538     0.000     0.077      0        0        540,201
 ``024_release`` (final)              6703aa4   release sign-off 0.673     0.000     0.099      0        0        576,272
+``026_core_state_mutant``            6601d85   proofs           n/a       n/a       n/a        n/a      n/a      n/a
+``027_release_1_1_layout`` (final)   e96310e   routed           0.726     0.000     0.091      0        0        588,027
+``028_release_1_2_metal_change``     801628d   routed           0.726     0.000     0.091      0        0        588,027
+``030_signoff_three_layouts`` (b)    1efb2cf   full sign-off    0.538     0.000     0.077      0        0        540,201
+``030_signoff_three_layouts`` (1.1)  1efb2cf   full sign-off    0.653     0.000     0.041      0        0        588,027
+``030_signoff_three_layouts`` (1.2)  1efb2cf   full sign-off    0.605     0.000     0.041      0        0        588,027
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -34,6 +34,10 @@ set loaded {}
 foreach line [split $report \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
+
+    # A spare cell's output is on no net at all
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
     if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter direction==input]]
             || [llength [get_ports -quiet -of_objects $net -filter direction==output]]} {

@@ -39,22 +39,20 @@ foreach check {parasitics slack} {
     }
 }
 
-# The layout that the run read, by content
-# A run with --only reads no GDS; the DEF is then the one file that ties it to the layout.
+# The layout that the run read, by content. A run of a later release also reads the start of its frozen
+# check, so the entry is the one of this layout's own file. A run with --only reads no GDS; the DEF is then
+# the one file that ties it to the layout.
 set compared {}
 foreach {extension required} {def 1 gds 0} {
-    set entries [dict filter [dict get $report inputs] key *.$extension]
-    if {[dict size $entries] > 1} {
-        fail "$report_file lists [dict size $entries] .$extension files"
-    }
+    set ours $layout_dir/final.$extension
+    set entries [dict filter [dict get $report inputs] key $ours]
     if {![dict size $entries]} {
         if {$required} {
-            fail "$report_file holds no hash of a DEF"
+            fail "$report_file holds no hash of $ours"
         }
         lappend compared "no GDS in that run"
         continue
     }
-    set ours $layout_dir/final.$extension
     if {![file exists $ours]} {
         fail "$ours is missing"
     }

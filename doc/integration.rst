@@ -7,22 +7,27 @@ the block specification, and its ports and registers in the interface specificat
 
 The block comes in two revisions. The final revision adds a polar hard clipper in front of the output and the
 clip count as the loop's third input. It waits on the customer's approval of the EVM of its PA line, so both
-revisions are delivered. They have the same outline, pins, pin order, SRAM placement and supply stripes, so
-either drops into the same place on the chip and the same wiring serves both. ``make pins-check`` compares the
-two revisions' abstracts (size, pin names, directions, layers and shapes, and the obstructions on the pin
-layers) and pin orders, and fails on any difference.
+revisions are delivered, the final as release 1.1 (spare cells added, function as release 1.0) and release 1.2
+(the loop's gain steps changed in the metal layers). The three layouts have the same outline, pins, pin order,
+SRAM placement and supply stripes, so any of them drops into the same place on the chip and the same wiring
+serves all. ``make pins-check`` compares the abstracts of both releases with the base's (size, pin names,
+directions, layers and shapes, and the obstructions on the pin layers) and the pin orders, and fails on any
+difference.
 
-========================= =============================== ===============================
-Figure (run 023)          Base                            Final
-========================= =============================== ===============================
-Power, workload run       37.9 mW                         31.1 mW
-Static IR drop            1.90 mV (0.16%)                 1.95 mV (0.16%)
-``clk`` insertion delay   1.39 / 0.87 / 0.58 ns           1.42 / 0.91 / 0.62 ns
+========================= ========================== ========================== ==========================
+Figure (run 030)          Base                       Final, release 1.1         Final, release 1.2
+========================= ========================== ========================== ==========================
+Power, workload run       37.9 mW                    31.5 mW                    31.5 mW
+Static IR drop            1.90 mV (0.16%)            1.93 mV (0.16%)            1.93 mV (0.16%)
+``clk`` insertion delay   1.46 / 0.92 / 0.61 ns      1.42 / 0.91 / 0.62 ns      1.42 / 0.91 / 0.62 ns
 (slow / typical / fast)
-``ring_clk`` insertion    1.43 / 0.90 / 0.61 ns           1.46 / 0.91 / 0.61 ns
+``ring_clk`` insertion    1.50 / 0.95 / 0.64 ns      1.44 / 0.91 / 0.62 ns      1.44 / 0.91 / 0.62 ns
 delay
-``ID`` register           0x43465201                      0x43465202
-========================= =============================== ===============================
+``ID`` register           0x43465201                 0x43465202                 0x43465203
+========================= ========================== ========================== ==========================
+
+The insertion delays are the late arrivals at the register nearest the mean, with the sign-off's parasitics
+(see Constraints).
 
 The final revision's registers (``CLIP_T``, ``CLIP_LIMIT``, ``CLIP_STEP``, ``CLIP_COUNT``, ``CTRL.clip_enable``
 and two ``STATUS`` flags) are in the interface specification. In the base these addresses answer BAD like any
@@ -65,17 +70,19 @@ the same budgets from the clock port. For each corner, the routed netlist is tim
 constraints and that corner's parasitics, and the reference register's clock arrival is read out with the
 on-chip derates. A ``-max`` delay counts from the late arrival and a ``-min`` delay from the early one, so an
 input delay is the budget plus that arrival and an output delay is the budget less it (which makes the
-``-min`` output delays negative). The late and early arrivals on the release 1.0 layouts (commit ``cf256aa``),
-with the sign-off's parasitics, were:
+``-min`` output delays negative). The late and early arrivals on the layouts of run 030, with the sign-off's
+parasitics, were:
 
-============ ========== ======================== ======================== ========================
-Clock        Revision   Slow (ns)                Typical (ns)             Fast (ns)
-============ ========== ======================== ======================== ========================
-``clk``      base       1.461 / 1.322            0.917 / 0.829            0.606 / 0.549
-``clk``      final      1.494 / 1.352            0.955 / 0.864            0.656 / 0.593
-``ring_clk`` base       1.504 / 1.361            0.947 / 0.857            0.639 / 0.578
-``ring_clk`` final      1.537 / 1.390            0.954 / 0.864            0.636 / 0.576
-============ ========== ======================== ======================== ========================
+============ ============ ======================== ======================== ========================
+Clock        Layout       Slow (ns)                Typical (ns)             Fast (ns)
+============ ============ ======================== ======================== ========================
+``clk``      base         1.461 / 1.322            0.917 / 0.829            0.606 / 0.549
+``clk``      release 1.1  1.422 / 1.287            0.911 / 0.824            0.624 / 0.565
+``clk``      release 1.2  1.423 / 1.287            0.911 / 0.824            0.624 / 0.565
+``ring_clk`` base         1.504 / 1.361            0.947 / 0.857            0.639 / 0.578
+``ring_clk`` release 1.1  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
+``ring_clk`` release 1.2  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
+============ ============ ======================== ======================== ========================
 
 This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
 output no credit for the clock path that the launching register shares with the reference register. A timer
@@ -91,7 +98,7 @@ registers one by one.
 corner. The check fails unless every input and output has a ``-max`` and a ``-min`` delay, every name in the
 file matches an object, the case analysis is the mode's, and the worst setup and hold slack through every port
 is within 3 ps of what the block's own constraints give on the same netlist and parasitics, with the same case
-analysis. On the layouts of run 023 the largest difference was 0.5 ps, the rounding of the written delays to
+analysis. On the layouts of run 030 the largest difference was 0.5 ps, the rounding of the written delays to
 1 ps.
 
 Parasitics
@@ -104,19 +111,19 @@ resistances, and writes that extraction for each corner with its capacitance sca
 Resistance is the same at every corner. ``make handoff`` copies these files unchanged, so a reader must honour
 the ``C_UNIT`` line, and builds each corner's timing view on them. The wire capacitance comes to:
 
-========== ============== ==============
-Corner     Base (pF)      Final (pF)
-========== ============== ==============
-Slow       336.3          337.7
-Typical    300.2          301.5
-Fast       264.2          265.3
-========== ============== ==============
+========== ============== ============== ==============
+Corner     Base (pF)      Release 1.1    Release 1.2
+========== ============== ============== ==============
+Slow       336.3          342.9          343.8
+Typical    300.2          306.2          307.0
+Fast       264.2          269.5          270.1
+========== ============== ============== ==============
 
-``make handoff`` takes the parasitics from the sign-off run of each revision (``build/signoff/cfr`` and
-``build/signoff/cfr_final``, as ``make signoff`` writes them). It fails when that run is missing, did not end
+``make handoff`` takes the parasitics from the sign-off run of each layout (``build/signoff/cfr``,
+``build/signoff/cfr_final`` and ``build/signoff/cfr_final_gain``, as ``make signoff`` writes them). It fails when that run is missing, did not end
 in SIGNOFF PASS, or read another layout. The last is decided by content: the SHA-256 of the layout's
-``final.def``, and of its ``final.gds`` where the run read it, must equal the hashes in the run's report. The
-stream is written without time stamps, so the same DEF gives the same stream.
+``final.def``, and of its ``final.gds`` where the run read it, must equal the hashes in the run's report (a release's run also reads
+the start of its frozen check, which is not compared). The stream is written without time stamps, so the same DEF gives the same stream.
 
 Each timing view is then held against the sign-off. The view is timed as a black box in a wrapper with the
 block's ports and the functional constraint file of its corner. The view's arcs carry no on-chip derates, so
@@ -124,19 +131,22 @@ the file's derates must be applied to it as well (without them the outputs came 
 at the slow corner). The worst input setup, input hold, output setup and output hold slack over the ports must
 each lie within 5 ps of the sign-off's functional timing at that corner, and so must the setup and hold slack of
 every output. The ports that only a ``set_max_delay`` bounds (``rst_n``, ``ring_rst_n``, ``scan_en`` and
-``test_mode``) are left out. The scan shift mode is not compared. On the release 1.0 layouts (commit
-``cf256aa``), the differences of the view to the sign-off were, in ps:
+``test_mode``) are left out. The scan shift mode is not compared. On the layouts of run 030, the differences of
+the view to the sign-off were, in ps:
 
 ============ =========== =========== ============ ============ ====================
-Revision,    Input       Input       Output       Output       Largest, any
+Layout,      Input       Input       Output       Output       Largest, any
 corner       setup       hold        setup        hold         output
 ============ =========== =========== ============ ============ ====================
 Base, slow   +1.4        +0.5        -2.1         +1.6         3.0
 Base, typ    +0.7        +0.2        -1.0         +1.2         1.7
 Base, fast   +1.1        -0.4        -1.2         +0.2         1.7
-Final, slow  +1.5        -0.7        -2.1         +1.1         2.9
-Final, typ   +0.8        -0.2        -0.8         +0.9         1.7
-Final, fast  +0.5        0.0         -0.7         +1.1         1.4
+1.1, slow    +1.9        -0.3        -1.9         +1.4         3.1
+1.1, typ     +1.1        -0.9        -1.2         +1.3         1.9
+1.1, fast    +1.1        -0.5        -1.2         +0.3         1.5
+1.2, slow    +1.5        -0.3        -1.5         +1.9         2.7
+1.2, typ     +1.5        -0.9        -1.5         +1.6         2.3
+1.2, fast    +1.3        -0.7        -1.4         +0.5         1.7
 ============ =========== =========== ============ ============ ====================
 
 The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
@@ -223,8 +233,8 @@ Clocks and resets
 
 ``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from
 the mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin
-early by the block's insertion delay, which the table above gives for each revision and corner (run 023). The
-two revisions differ by at most 0.05 ns. Each reset is synchronized inside the block, in assertion as well as
+early by the block's insertion delay, which the table above gives for each layout and corner (run 030). The
+layouts differ by at most 0.05 ns. Each reset is synchronized inside the block, in assertion as well as
 release, and must be held for at least four cycles of its clock.
 With ``test_mode`` high the synchronizers are bypassed for the tester.
 
@@ -253,6 +263,6 @@ each rail. The chip is expected to strap TopMetal2 east to west across the block
 rail, VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each
 crossing of a strap with a stripe of the same rail is a feed point of the block's static IR-drop check
 (``flow/feed_points.py`` writes them from the routed layout). The block's own static drop at these feed points
-was 1.90 mV for the base and 1.95 mV for the final revision, 0.16% of the supply, on the worse rail with the
-workload's 37.9 and 31.1 mW (run 023). The drops of the chip's grid and the block's add, so the chip keeps its
+was 1.90 mV for the base and 1.93 mV for both releases of the final, 0.16% of the supply, on the worse rail
+with the workload's 37.9 and 31.5 mW (run 030). The drops of the chip's grid and the block's add, so the chip keeps its
 own drop to the straps below the rest of the 3%, 2.84%, if it holds the block to the same 3% at its cells.

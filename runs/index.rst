@@ -38,4 +38,8 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``030_signoff_three_layouts`` (b)    1efb2cf   full sign-off    0.538     0.000     0.077      0        0        540,201
 ``030_signoff_three_layouts`` (1.1)  1efb2cf   full sign-off    0.653     0.000     0.041      0        0        588,027
 ``030_signoff_three_layouts`` (1.2)  1efb2cf   full sign-off    0.605     0.000     0.041      0        0        588,027
+``029_handoff_parasitics``           2eb27ce   hand-off         n/a       n/a       n/a        n/a      n/a      n/a
+``031_releases_1_1_and_1_2`` (b)     94e3fe2   release sign-off 0.538     0.000     0.077      0        0        540,201
+``031_releases_1_1_and_1_2`` (1.1)   94e3fe2   release sign-off 0.653     0.000     0.041      0        0        588,027
+``031_releases_1_1_and_1_2`` (1.2)   94e3fe2   release sign-off 0.605     0.000     0.041      0        0        588,027
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -21,9 +21,9 @@ by tracing their fan-out through buffers and inverters to the registers, stoppin
 
 The first patch missed the log's ACLR bit. The netlist reader skipped bus pins written as concatenations, so
 the SRAM inputs were invisible, and an inverter that feeds both the gain cone and ``u_log``'s ``A_DIN[26]`` was
-taken as the gain cone's alone. The equivalence checker and the sign-off's equiv check both found it::
+taken as the gain cone's alone. The equivalence checker found a difference at that SRAM pin, and so did the
+sign-off's equiv check::
 
-    eqcheck: Found difference for PO: u_log.u_macro.A_DIN[26] (index 0)
     FAIL  equiv   5 of 6 items passed
             fail macros: 1 of 1758 macro inputs differ from the synthesised netlist: u_log.u_macro/A_DIN[26]
 
@@ -89,9 +89,8 @@ Proofs
 ------
 
 ``make REVISION=final_gain equivalence`` proves the routed netlist of release 1.2 equal to its RTL with the
-equivalence checker (``scan_en`` at 0, 128 s)::
-
-    Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 41353 in the candidate
+equivalence checker (``scan_en`` at 0, 128 s, exit 0). It dropped 41,353 instances of the layout that no compared
+point reads, the fill and the spare cells among them.
 
 The sign-off's equiv check compares it with the synthesized RTL of release 1.2 and its rtl check with the RTL,
 both passing (runs 030 and 031). The bench of release 1.2 (12 runs, cases from the model's ``final_gain``

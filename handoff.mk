@@ -1,7 +1,8 @@
 # Views of the routed block for the chip team, one hand-off folder for each revision from its own layout
 # folder. Each corner's parasitics are those of the revision's sign-off run, which must have read that very
-# layout, and its timing view is built on them in a session of its own, with the functional constraints less
-# their input drivers.
+# layout. Each mode's timing view of a corner is built on them in a session of its own, with that mode's
+# constraints less their input drivers and with the test controls free: cfr_CORNER.lib for the functional
+# mode, cfr_shift_CORNER.lib for scan shift.
 HANDOFF ?= build/handoff
 HANDOFF_SCRATCH ?= build/handoff_scratch
 
@@ -19,7 +20,8 @@ handoff_corners := slow typ fast
 handoff_modes := func shift
 handoff_cases := $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(mode)_$(corner)))
 handoff_views := cfr.gds cfr.v cfr.lef cfr_pins.txt \
-	$(foreach corner,$(handoff_corners),cfr_$(corner).lib cfr_$(corner).spef) $(addprefix cfr_,$(addsuffix .sdc,$(handoff_cases)))
+	$(foreach corner,$(handoff_corners),cfr_$(corner).lib cfr_shift_$(corner).lib cfr_$(corner).spef) \
+	$(addprefix cfr_,$(addsuffix .sdc,$(handoff_cases)))
 handoff_scripts := flow/views.tcl flow/handoff_views.tcl tools/tools.mk
 handoff_timer := openroad -no_init -no_splash -exit -threads 4
 
@@ -35,6 +37,14 @@ $(HANDOFF_SCRATCH)/cfr_func_model.sdc: $(SDC_FUNC)
 	@mkdir -p $(HANDOFF_SCRATCH)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets an input driver"; rm $@; exit 1; fi
+
+# The shift view is written with scan_en and test_mode free, as the functional view is, and the chip team's
+# constraints hold them at its ports. Held by case analysis while the view was written, the slow view of
+# run 031's base layout timed the setup from ring_rst_n 28 ps more optimistic than the sign-off.
+$(HANDOFF_SCRATCH)/cfr_shift_model.sdc: constraints/cfr_shift.sdc
+	@mkdir -p $(HANDOFF_SCRATCH)
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_case_analysis/d' $< > $@
+	@if grep -q 'set_driving_cell\|set_case_analysis' $@; then echo "$@ still sets an input driver or a case"; rm $@; exit 1; fi
 
 # Views of one revision: $(1) the revision, $(2) its layout folder
 define handoff_revision
@@ -64,12 +74,24 @@ $(HANDOFF)/$(1)/cfr_%.lib: $(HANDOFF)/$(1)/cfr_%.spef $(2)/final.def $(2)/final.
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_CORNER=$$* HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc \
 		$$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),$$*,$$(HANDOFF_PNR),corner)
 
-# Port timing of the timing view at one corner against the sign-off's
+$(HANDOFF)/$(1)/cfr_shift_%.lib: $(HANDOFF)/$(1)/cfr_%.spef $(2)/final.def $(2)/final.odb $(HANDOFF_SCRATCH)/cfr_shift_model.sdc \
+		flow/handoff_corner.tcl $(handoff_scripts)
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_SCRATCH)/$(1)
+	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_MODE=shift HANDOFF_CORNER=$$* \
+		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_shift_model.sdc $$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),shift_$$*,$$(HANDOFF_PNR),corner)
+
+# Port timing of the timing view at one corner against the sign-off's, one rule for each mode
 $(HANDOFF_SCRATCH)/$(1)/timing_%.passed: $(HANDOFF)/$(1)/cfr_%.lib $(HANDOFF)/$(1)/cfr_func_%.sdc $(HANDOFF)/$(1)/cfr.lef \
 		$(HANDOFF)/$(1)/cfr.v $(HANDOFF_SCRATCH)/$(1)/signoff.txt flow/handoff_timing.tcl $(handoff_scripts)
 	@HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_CORNER=$$* HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$(1)) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$(1) \
 		$$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),timing_$$*,$(handoff_timer),timing)
 	@grep '^cfr_' $(HANDOFF_SCRATCH)/$(1)/timing_$$*.log > $$@
+
+$(HANDOFF_SCRATCH)/$(1)/timing_shift_%.passed: $(HANDOFF)/$(1)/cfr_shift_%.lib $(HANDOFF)/$(1)/cfr_shift_%.sdc $(HANDOFF)/$(1)/cfr.lef \
+		$(HANDOFF)/$(1)/cfr.v $(HANDOFF_SCRATCH)/$(1)/signoff.txt flow/handoff_timing.tcl $(handoff_scripts)
+	@HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_MODE=shift HANDOFF_CORNER=$$* HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$(1)) \
+		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$(1) $$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),timing_shift_$$*,$(handoff_timer),timing)
+	@grep '^cfr_' $(HANDOFF_SCRATCH)/$(1)/timing_shift_$$*.log > $$@
 
 # Constraints of one mode and corner, cfr_MODE_CORNER.sdc, with the port slacks that the block's own give
 $(HANDOFF)/$(1)/cfr_%.sdc $(HANDOFF_SCRATCH)/$(1)/slacks_%.txt: $(HANDOFF)/$(1)/cfr.v \
@@ -93,7 +115,8 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 # are kept
 .NOTINTERMEDIATE: $(foreach revision,$(HANDOFF_REVISIONS),$(addprefix $(HANDOFF)/$(revision)/cfr_,$(addsuffix .sdc,$(handoff_cases))) \
 	$(addprefix $(HANDOFF_SCRATCH)/$(revision)/slacks_,$(addsuffix .txt,$(handoff_cases))) \
-	$(addprefix $(HANDOFF)/$(revision)/cfr_,$(addsuffix .lib,$(handoff_corners))))
+	$(addprefix $(HANDOFF)/$(revision)/cfr_,$(addsuffix .lib,$(handoff_corners))) \
+	$(addprefix $(HANDOFF)/$(revision)/cfr_shift_,$(addsuffix .lib,$(handoff_corners))))
 
 # The final revision's layout in its own folder comes from a make of that revision, which leaves it as it is
 # when it is up to date
@@ -111,9 +134,10 @@ endif
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(addprefix $(HANDOFF)/%/,$(handoff_views)) \
 		$(foreach case,$(handoff_cases),$(HANDOFF_SCRATCH)/%/sdc_check_$(case).passed) \
-		$(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/%/timing_$(corner).passed)
+		$(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/%/timing_$(corner).passed $(HANDOFF_SCRATCH)/%/timing_shift_$(corner).passed)
 	@cat $(foreach case,$(handoff_cases),$(HANDOFF_SCRATCH)/$*/sdc_check_$(case).passed)
 	@cat $(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/$*/timing_$(corner).passed)
+	@cat $(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/$*/timing_shift_$(corner).passed)
 	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check.log 2>&1; status=$$?; \
 		grep -E '^(cfr|FAIL|handoff check)' $(HANDOFF_SCRATCH)/$*/check.log || tail -20 $(HANDOFF_SCRATCH)/$*/check.log; \
 		exit $$status
@@ -123,11 +147,12 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(addprefix $(HANDOFF)/%/
 # the fast ones and the slow constraints in place of the fast ones. The constraint check gets the sample
 # output's -max delay changed, a bridge register renamed and the -min delay of scan_in[7] left out. The
 # timing check gets a fast view built on the slow parasitics, the slow corner's session its parasitics without
-# the net of one output, and the sign-off check a run record whose DEF differs from the layout's, then no run
-# at all.
+# the net of one output, the shift mode's check a fast shift view built on the slow parasitics and then the
+# functional view in place of the slow shift view, and the sign-off check a run record whose DEF differs from
+# the layout's, then no run at all.
 handoff-check-bad: $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(addprefix $(HANDOFF)/%/,$(handoff_views)) \
-		$(HANDOFF_SCRATCH)/%/slacks_func_slow.txt $(HANDOFF_SCRATCH)/cfr_func_model.sdc
+		$(HANDOFF_SCRATCH)/%/slacks_func_slow.txt $(HANDOFF_SCRATCH)/cfr_func_model.sdc $(HANDOFF_SCRATCH)/cfr_shift_model.sdc
 	@rm -rf $(HANDOFF_SCRATCH)/$*/bad && mkdir -p $(HANDOFF_SCRATCH)/$*/bad
 	cp $(addprefix $(HANDOFF)/$*/,$(handoff_views)) $(HANDOFF_SCRATCH)/$*/bad/
 	sed 's/^\(  SIZE [0-9.]*\) BY .*/\1 BY 1000 ;/' $(HANDOFF)/$*/cfr.lef > $(HANDOFF_SCRATCH)/$*/bad/cfr.lef
@@ -176,6 +201,22 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	@grep '^Error' $(HANDOFF_SCRATCH)/$*/corner_bad.log
 	@grep -q 'leaves 1 loaded drivers without parasitics' $(HANDOFF_SCRATCH)/$*/corner_bad.log
 	@echo "handoff-check-bad-$*: the slow parasitics without the net of m_axis_tdata[0] failed, as expected"
+	cp $(HANDOFF)/$*/cfr_shift_fast.sdc $(HANDOFF)/$*/cfr_shift_slow.sdc $(HANDOFF_SCRATCH)/$*/bad_timing/
+	@HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_MODE=shift HANDOFF_CORNER=fast \
+		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_shift_model.sdc $(call handoff_session,$(HANDOFF_SCRATCH)/$*/bad_timing,shift_fast,$(HANDOFF_PNR),corner)
+	@if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_MODE=shift HANDOFF_CORNER=fast HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$*) \
+		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$*/bad_timing $(handoff_timer) flow/handoff_timing.tcl > $(HANDOFF_SCRATCH)/$*/timing_shift_bad.log 2>&1; then \
+		echo "handoff-check-bad-$*: the shift fast view on the slow parasitics passed"; exit 1; fi
+	@grep -v INFO $(HANDOFF_SCRATCH)/$*/timing_shift_bad.log
+	@grep -q 'FAIL cfr_shift_fast.lib output setup slack .* ps apart' $(HANDOFF_SCRATCH)/$*/timing_shift_bad.log
+	@echo "handoff-check-bad-$*: the shift fast view on the slow parasitics failed on its port timing, as expected"
+	sed 's/^library (cfr_slow)/library (cfr_shift_slow)/' $(HANDOFF)/$*/cfr_slow.lib > $(HANDOFF_SCRATCH)/$*/bad_timing/cfr_shift_slow.lib
+	@if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_MODE=shift HANDOFF_CORNER=slow HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$*) \
+		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$*/bad_timing $(handoff_timer) flow/handoff_timing.tcl > $(HANDOFF_SCRATCH)/$*/timing_mode_bad.log 2>&1; then \
+		echo "handoff-check-bad-$*: the functional view in place of the shift view passed"; exit 1; fi
+	@grep -v INFO $(HANDOFF_SCRATCH)/$*/timing_mode_bad.log
+	@grep -q 'FAIL cfr_shift_slow.lib input rst_n has no hold slack in the view' $(HANDOFF_SCRATCH)/$*/timing_mode_bad.log
+	@echo "handoff-check-bad-$*: the functional view in place of the shift view failed on the resets' hold, as expected"
 	@rm -rf $(HANDOFF_SCRATCH)/$*/bad_signoff && mkdir -p $(HANDOFF_SCRATCH)/$*/bad_signoff
 	sed -E 's/(\.def": ")[0-9a-f]{8}/\100000000/' $(SIGNOFF_DIR_$*)/report.json > $(HANDOFF_SCRATCH)/$*/bad_signoff/report.json
 	@: > $(HANDOFF_SCRATCH)/$*/signoff_bad.log; for run in $(HANDOFF_SCRATCH)/$*/bad_signoff $(HANDOFF_SCRATCH)/$*/bad_signoff/none; do \

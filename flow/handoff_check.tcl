@@ -37,6 +37,9 @@ foreach corner $corners {
     lappend views cfr_$corner.lib cfr_$corner.spef
     foreach mode $handoff_modes {
         lappend views cfr_${mode}_$corner.sdc
+        if {$mode ne "func"} {
+            lappend views [view_name $mode $corner].lib
+        }
     }
 }
 foreach view $views {
@@ -102,38 +105,41 @@ puts [format "cfr.lef: block cfr %.1f x %.1f um, %d pins (%d signal), obstructio
     $width $height [llength $lef_pins] [llength $signal_pins] [join $obstructed ", "]]
 
 # Timing views, each read by the timer
-# Each corner's view must carry its own libraries' voltage and temperature.
-foreach corner $corners {
-    set lib_file $handoff_dir/cfr_$corner.lib
-    if {[catch {read_liberty $lib_file} message]} {
-        fail "cfr_$corner.lib cannot be read: $message"
-        continue
+# Each view must carry its own corner's voltage and temperature.
+foreach mode $handoff_modes {
+    foreach corner $corners {
+        set view [view_name $mode $corner]
+        set lib_file $handoff_dir/$view.lib
+        if {[catch {read_liberty $lib_file} message]} {
+            fail "$view.lib cannot be read: $message"
+            continue
+        }
+        set cell [get_lib_cells -quiet $view/cfr]
+        if {![llength $cell]} {
+            fail "$view.lib has no cell cfr in a library $view"
+            continue
+        }
+        set lib_pins [lmap pin [get_lib_pins -quiet $view/cfr/*] { if {[$pin is_bus]} continue; get_name $pin }]
+        set differences [name_differences $signal_pins $lib_pins]
+        if {$differences ne ""} {
+            fail "$view.lib pins: $differences"
+        }
+        set text [read_text $lib_file]
+        if {![regexp {nom_voltage : ([-0-9.]+)} $text -> voltage] || ![regexp {nom_temperature : ([-0-9.]+)} $text -> temperature]} {
+            fail "$view.lib states no voltage or temperature"
+            continue
+        }
+        lassign [dict get $corner_conditions $corner] want_voltage want_temperature
+        if {$voltage != $want_voltage || $temperature != $want_temperature} {
+            fail "$view.lib is at $voltage V $temperature C, the $corner corner at $want_voltage V $want_temperature C"
+        }
+        set arcs {}
+        foreach kind {setup_rising hold_rising rising_edge} {
+            lappend arcs [regexp -all "timing_type : $kind\\M" $text]
+        }
+        puts [format "%s.lib: cell cfr, %d pins, %.2f V %g C, %d setup, %d hold and %d clock-to-output arcs" \
+            $view [llength $lib_pins] $voltage $temperature {*}$arcs]
     }
-    set cell [get_lib_cells -quiet cfr_$corner/cfr]
-    if {![llength $cell]} {
-        fail "cfr_$corner.lib has no cell cfr in a library cfr_$corner"
-        continue
-    }
-    set lib_pins [lmap pin [get_lib_pins -quiet cfr_$corner/cfr/*] { if {[$pin is_bus]} continue; get_name $pin }]
-    set differences [name_differences $signal_pins $lib_pins]
-    if {$differences ne ""} {
-        fail "cfr_$corner.lib pins: $differences"
-    }
-    set text [read_text $lib_file]
-    if {![regexp {nom_voltage : ([-0-9.]+)} $text -> voltage] || ![regexp {nom_temperature : ([-0-9.]+)} $text -> temperature]} {
-        fail "cfr_$corner.lib states no voltage or temperature"
-        continue
-    }
-    lassign [dict get $corner_conditions $corner] want_voltage want_temperature
-    if {$voltage != $want_voltage || $temperature != $want_temperature} {
-        fail "cfr_$corner.lib is at $voltage V $temperature C, the $corner corner at $want_voltage V $want_temperature C"
-    }
-    set arcs {}
-    foreach kind {setup_rising hold_rising rising_edge} {
-        lappend arcs [regexp -all "timing_type : $kind\\M" $text]
-    }
-    puts [format "cfr_%s.lib: cell cfr, %d pins, %.2f V %g C, %d setup, %d hold and %d clock-to-output arcs" \
-        $corner [llength $lib_pins] $voltage $temperature {*}$arcs]
 }
 
 # Parasitics

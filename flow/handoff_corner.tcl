@@ -1,13 +1,15 @@
-# Timing view of the routed block at one corner, on the parasitics that sign-off timed it with
+# Timing view of the routed block in one mode at one corner, on the parasitics that sign-off timed it with
 
 source [file join [file dirname [file normalize [info script]]] handoff_views.tcl]
 set corner $env(HANDOFF_CORNER)
 set handoff_dir $env(HANDOFF_DIR)
+set mode [expr {[info exists env(HANDOFF_MODE)] ? $env(HANDOFF_MODE) : "func"}]
+set view [view_name $mode $corner]
 
 read_corner_views $corner
 read_db $env(HANDOFF_LAYOUT)/final.odb
 
-# Functional constraints without the input drivers, which the model would otherwise count into every arc
+# The mode's constraints without the input drivers, which the model would otherwise count into every arc
 set clock_tree_built 1
 read_sdc $env(HANDOFF_SDC)
 
@@ -50,4 +52,4 @@ if {[llength $loaded] || $partial} {
 }
 puts "parasitics at $corner: $unannotated drivers without parasitics, none of them with a load"
 
-write_timing_model -library_name cfr_$corner $handoff_dir/cfr_$corner.lib
+write_timing_model -library_name $view $handoff_dir/$view.lib

@@ -1,14 +1,15 @@
-# Port timing of the timing view at one corner, in the functional mode, against the sign-off's timing of the
-# routed block with the same parasitics
+# Port timing of the timing view of one mode at one corner against the sign-off's timing of the routed block
+# in that mode with the same parasitics
 
 package require json
 source [file join [file dirname [file normalize [info script]]] handoff_views.tcl]
 set corner $env(HANDOFF_CORNER)
+set mode [expr {[info exists env(HANDOFF_MODE)] ? $env(HANDOFF_MODE) : "func"}]
 set handoff_dir $env(HANDOFF_DIR)
 set signoff_dir $env(HANDOFF_SIGNOFF)
 set scratch_dir $env(HANDOFF_SCRATCH)
 set signoff_corner [dict get $signoff_corners $corner]
-set view cfr_$corner.lib
+set view [view_name $mode $corner].lib
 # Largest difference of a worst port slack to the sign-off's, in ns
 set tolerance 0.005
 
@@ -35,7 +36,7 @@ proc note_slack {figures kind slack port} {
 }
 
 # Constraints as commands
-set sdc_file $handoff_dir/cfr_func_$corner.sdc
+set sdc_file $handoff_dir/cfr_${mode}_$corner.sdc
 set commands {}
 set command ""
 foreach line [split [read_text $sdc_file] \n] {
@@ -50,21 +51,25 @@ foreach line [split [read_text $sdc_file] \n] {
 set kept {set create_clock set_clock_uncertainty set_timing_derate set_propagated_clock set_driving_cell set_load
     set_input_delay set_output_delay set_case_analysis set_max_delay set_false_path}
 
-# Ports that no clock budget times, only a bound, are left out on both sides
+# Ports that no clock budget times, only a bound, are left out on both sides. The functional mode bounds
+# the resets and test controls, and the shift mode times every port against the tester's clocks.
 set bounded {}
 foreach command $commands {
     if {[regexp {^set_max_delay .*-from \[get_ports \{?([^\]\}]+)\}?\]} $command -> names]} {
         lappend bounded {*}$names
     }
 }
-if {![llength $bounded]} {
+if {$mode eq "func" && ![llength $bounded]} {
     fail "[file tail $sdc_file] bounds no port by set_max_delay"
+}
+if {$mode ne "func" && [llength $bounded]} {
+    fail "[file tail $sdc_file] bounds [join $bounded {, }], which the $mode mode leaves to its clocks"
 }
 
 # Sign-off
 # Its timing of each mode and corner holds the ports and, for each end of a path, the worst slack with the
 # start of that path.
-set table $signoff_dir/timing/func/$signoff_corner/sta.tsv
+set table $signoff_dir/timing/$mode/$signoff_corner/sta.tsv
 if {![file exists $table]} {
     fail "$table is missing"
     exit 1
@@ -78,6 +83,7 @@ foreach line $lines {
 }
 set signoff {}
 set signoff_outputs {}
+set signoff_inputs {}
 foreach line $lines {
     if {![string match "slack\t*" $line]} continue
     set fields [split $line \t]
@@ -95,9 +101,15 @@ foreach line $lines {
             note_slack signoff output_hold $slack $end
             dict set signoff_outputs $end hold $slack
         }
-        setup - hold {
+        setup - hold - recovery - removal {
+            # A reset that reaches the register clears directly, as in shift, is checked for recovery and
+            # removal, which the view gives as the setup and hold of its input.
+            set check [dict get {setup setup hold hold recovery setup removal hold} $type]
             if {[dict exists $directions $start] && [dict get $directions $start] eq "input" && $start ni $bounded} {
-                note_slack signoff input_$type $slack $start
+                note_slack signoff input_$check $slack $start
+                if {![dict exists $signoff_inputs $start $check] || $slack < [dict get $signoff_inputs $start $check]} {
+                    dict set signoff_inputs $start $check $slack
+                }
             }
         }
     }
@@ -111,7 +123,7 @@ foreach kind $kinds {
 # The table's worst outputs are those of the run's report
 set report [json::json2dict [read_text $signoff_dir/report.json]]
 foreach kind {output_setup output_hold} {
-    set item_name $kind/func/$signoff_corner
+    set item_name $kind/$mode/$signoff_corner
     set items [lmap item [dict get $report checks slack items] {
         if {[dict get $item name] ne $item_name} continue
         dict get $item text
@@ -152,7 +164,7 @@ if {![llength $names]} {
     fail "cfr.v declares no ports"
     exit 1
 }
-set wrapper $scratch_dir/cfr_chip_$corner.v
+set wrapper $scratch_dir/cfr_chip_[string range [view_name $mode $corner] 4 end].v
 set handle [open $wrapper w]
 puts $handle "module cfr_chip ([join $names {, }]);"
 puts $handle [join $declarations \n]
@@ -162,7 +174,7 @@ close $handle
 read_verilog $wrapper
 link_design cfr_chip
 
-# Constraints of the functional mode at this corner, as the chip team gets them. Only their commands on
+# Constraints of the mode at this corner, as the chip team gets them. Only their commands on
 # clocks and ports apply to the view: the exceptions inside the block name its registers. The derates apply
 # as well, because the view's arcs are written without them.
 set read_count 0
@@ -237,7 +249,35 @@ puts [format "%s: %d outputs, largest difference to the sign-off %.1f ps (%s)" $
 if {[lindex $largest 0] > $tolerance} {
     fail [format "output %s slack differs from the sign-off's by %.1f ps" [lindex $largest 1] [expr {[lindex $largest 0] * 1000}]]
 }
-puts "$view: left out as bounded alone [join $bounded {, }]; untimed in the view [join $untimed {, }]"
+# Every input check that the sign-off times, shift mode only
+# The table holds an input's path only where it is the worst at its end, so its figure bounds the input's
+# slack from above. The view must time each such check, and no more than the tolerance above that figure.
+# This catches a functional view put in place of a shift view, which passes the worst figures and every
+# output but leaves the resets' hold untimed. The functional views keep their earlier comparison.
+if {$mode ne "func"} {
+    set largest {0.0 none}
+    set compared 0
+    foreach port [lsort [dict keys $signoff_inputs]] {
+        dict for {check slack} [dict get $signoff_inputs $port] {
+            incr compared
+            if {![dict exists $view_slacks $port $check]} {
+                fail [format "input %s has no %s slack in the view, the sign-off times it at %.4f ns" $port $check $slack]
+                continue
+            }
+            set excess [expr {[dict get $view_slacks $port $check] - $slack}]
+            if {$excess > [lindex $largest 0]} {
+                set largest [list $excess "$port $check"]
+            }
+        }
+    }
+    puts [format "%s: %d input checks of %d inputs in the sign-off, largest excess of the view over it %.1f ps (%s)" \
+        $view $compared [dict size $signoff_inputs] [expr {[lindex $largest 0] * 1000}] [lindex $largest 1]]
+    if {[lindex $largest 0] > $tolerance} {
+        fail [format "input %s slack exceeds the sign-off's by %.1f ps" [lindex $largest 1] [expr {[lindex $largest 0] * 1000}]]
+    }
+}
+set bounded_text [expr {[llength $bounded] ? [join $bounded {, }] : "none"}]
+puts "$view: left out as bounded alone $bounded_text; untimed in the view [join $untimed {, }]"
 if {$failures} {
     puts "timing check: $failures failures in $view"
     exit 1

@@ -15,6 +15,14 @@ set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
 # Test controls as the chip holds them in each mode
 set mode_cases {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
 
+# Timing view of a mode at a corner. The functional views keep their earlier names (cfr_slow.lib).
+proc view_name {mode corner} {
+    if {$mode ni $::handoff_modes || $corner ni $::handoff_corners} {
+        error "no timing view of mode $mode at corner $corner"
+    }
+    expr {$mode eq "func" ? "cfr_$corner" : "cfr_${mode}_$corner"}
+}
+
 set typ_libs [list [kit_view lib sg13g2_stdcell sg13g2_stdcell_typ_1p20V_25C.lib]]
 foreach master $sram_masters {
     lappend typ_libs [kit_view lib sg13g2_sram ${master}_typ_1p20V_25C.lib]

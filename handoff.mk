@@ -252,3 +252,23 @@ pins-check-bad: $(pins_views) flow/compare_pins.py
 	@grep -q '^FAIL cfr_pins.txt pin sf_strobe: ' $(HANDOFF_SCRATCH)/pins_bad/compare.log
 	@grep -q '^FAIL cfr_pins.txt pins: .* lacks ring_rst_n$$' $(HANDOFF_SCRATCH)/pins_bad/compare.log
 	@echo "pins-check-bad: the moved pin sf_strobe and the renamed pin ring_rst_n failed, as expected"
+
+# Stricter antenna check of a revision's stream: the kit's deck made at run time to count a diode only where the
+# gate's own metal reaches it
+ANTENNA_BAD ?= build/antenna_bad
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict: $(BUILD)/final.gds flow/antenna_strict.sh flow/antenna_report.py
+	flow/antenna_strict.sh $< cfr $(BUILD)/antenna_strict
+
+# The check once on a test stream: the two gates on 300 um Metal1 wires must fail, one of them with a diode
+# that only Metal2 joins, and the gate at a ratio of 206 must stand
+antenna-strict-bad: flow/antenna_bad_gds.py flow/antenna_strict.sh flow/antenna_report.py
+	@rm -rf $(ANTENNA_BAD) && mkdir -p $(ANTENNA_BAD)
+	klayout -b -r flow/antenna_bad_gds.py -rd out=$(ANTENNA_BAD)/antenna_bad.gds
+	@if flow/antenna_strict.sh $(ANTENNA_BAD)/antenna_bad.gds antenna_bad $(ANTENNA_BAD)/run > $(ANTENNA_BAD)/run.log 2>&1; then \
+		echo "antenna-strict-bad: the test stream passed"; exit 1; fi
+	@grep -v '^marker' $(ANTENNA_BAD)/run.log
+	@grep -q '^marker Ant.b_Metal1 ratio 369.75 at (0.500, 0.500) .*: FAIL, over the allowance' $(ANTENNA_BAD)/run.log
+	@grep -q '^marker Ant.b_Metal1 ratio 369.75 at (20.500, 0.500) .*: FAIL, over the allowance' $(ANTENNA_BAD)/run.log
+	@grep -q '^marker Ant.b_Metal1 ratio 206.06 at (10.500, 0.500) .*: stands' $(ANTENNA_BAD)/run.log
+	@echo "antenna-strict-bad: both long wires failed and the gate within the allowance stood, as expected"

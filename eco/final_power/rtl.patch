@@ -1,0 +1,337 @@
+--- a/rtl/ccdf_histogram.sv
++++ b/rtl/ccdf_histogram.sv
+@@ -10,6 +10,7 @@
+     input  logic        clk,
+     input  logic        rst_n,
+     input  logic        reset_pending_n,
++    input  logic        scan_en,
+ 
+     input  logic        se_y,
+     input  logic [31:0] y,
+@@ -94,8 +95,32 @@
+     logic        sweep_clear0;
+     logic        sweep_clear1;
+ 
+-    // bank select and clear pass
+-    always_ff @(posedge clk or negedge rst_n) begin
++    logic        in_load;
++    logic        read_pending0;
++    logic        read_pending1;
++    logic        bank_clk;
++    logic        input_clk;
++    logic        abs_clk;
++    logic        hilo_clk;
++    logic        bin_clk;
++    logic        capture_clk;
++    logic        increment_clk;
++    logic        read0_clk;
++    logic        read1_clk;
++    logic        write1_clk;
++    logic        write2_clk;
++
++    // bank select, clear pass and sweep clear
++    // The reset sets clear_busy, which holds this gate open until the clear pass is done. The gates of cleared
++    // registers also open while the reset is held, since a simulator applies the clear only on an edge.
++    clock_gate u_bank_gate (
++        .clk         (clk),
++        .enable      (clear_busy || swap || sweep_read || sweep_clear_valid || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (bank_clk)
++    );
++
++    always_ff @(posedge bank_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             active_bank <= 1'b0;
+         end else if (swap) begin
+@@ -103,7 +128,7 @@
+         end
+     end
+ 
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge bank_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             clear_busy    <= 1'b1;
+             clear_address <= 8'd0;
+@@ -116,17 +141,32 @@
+     end
+ 
+     // input register
++    assign in_load = se_y && !clear_busy;
++
++    clock_gate u_input_gate (
++        .clk         (clk),
++        .enable      (in_load || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (input_clk)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             in_valid <= 1'b0;
+-            in_bank  <= 1'b0;
+         end else begin
+-            in_valid <= se_y && !clear_busy;
+-            in_bank  <= active_bank ^ swap;
++            in_valid <= in_load;
++        end
++    end
++
++    always_ff @(posedge input_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            in_bank <= 1'b0;
++        end else begin
++            in_bank <= active_bank ^ swap;
+         end
+     end
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge input_clk) begin
+         in_i <= y[15:0];
+         in_q <= y[31:16];
+     end
+@@ -136,33 +176,59 @@
+     assign i_negated = -in_i;
+     assign q_negated = -in_q;
+ 
++    clock_gate u_abs_gate (
++        .clk         (clk),
++        .enable      (in_valid || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (abs_clk)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             abs_valid <= 1'b0;
+-            abs_bank  <= 1'b0;
+         end else begin
+             abs_valid <= in_valid;
+-            abs_bank  <= in_bank;
+         end
+     end
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge abs_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            abs_bank <= 1'b0;
++        end else begin
++            abs_bank <= in_bank;
++        end
++    end
++
++    always_ff @(posedge abs_clk) begin
+         abs_i <= in_i[15] ? i_negated : in_i;
+         abs_q <= in_q[15] ? q_negated : in_q;
+     end
+ 
+     // magnitude, larger and smaller part
++    clock_gate u_hilo_gate (
++        .clk         (clk),
++        .enable      (abs_valid || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (hilo_clk)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             hilo_valid <= 1'b0;
+-            hilo_bank  <= 1'b0;
+         end else begin
+             hilo_valid <= abs_valid;
+-            hilo_bank  <= abs_bank;
+         end
+     end
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge hilo_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            hilo_bank <= 1'b0;
++        end else begin
++            hilo_bank <= abs_bank;
++        end
++    end
++
++    always_ff @(posedge hilo_clk) begin
+         if (abs_i >= abs_q) begin
+             hilo_hi <= abs_i;
+             hilo_lo <= abs_q;
+@@ -178,15 +244,28 @@
+     assign magnitude        = ((hilo_lo >> 1) >= (hilo_hi >> 3)) ? magnitude_sum : hilo_hi;
+     assign magnitude_coarse = 9'(magnitude >> 7);
+ 
++    clock_gate u_bin_gate (
++        .clk         (clk),
++        .enable      (hilo_valid || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (bin_clk)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             rd_valid <= 1'b0;
+-            rd_bank  <= 1'b0;
+-            rd_bin   <= 8'd0;
+         end else begin
+             rd_valid <= hilo_valid;
+-            rd_bank  <= hilo_bank;
+-            rd_bin   <= magnitude_coarse[8] ? 8'd255 : magnitude_coarse[7:0];
++        end
++    end
++
++    always_ff @(posedge bin_clk or negedge rst_n) begin
++        if (!rst_n) begin
++            rd_bank <= 1'b0;
++            rd_bin  <= 8'd0;
++        end else begin
++            rd_bank <= hilo_bank;
++            rd_bin  <= magnitude_coarse[8] ? 8'd255 : magnitude_coarse[7:0];
+         end
+     end
+ 
+@@ -198,15 +277,28 @@
+     assign rmw_read  = rd_valid && !match_cap && !match_inc;
+ 
+     // read data capture
++    clock_gate u_capture_gate (
++        .clk         (clk),
++        .enable      (rd_valid || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (capture_clk)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            cap_valid    <= 1'b0;
++            cap_valid <= 1'b0;
++        end else begin
++            cap_valid <= rd_valid;
++        end
++    end
++
++    always_ff @(posedge capture_clk or negedge rst_n) begin
++        if (!rst_n) begin
+             cap_bank     <= 1'b0;
+             cap_bin      <= 8'd0;
+             cap_forward1 <= 1'b0;
+             cap_forward2 <= 1'b0;
+         end else begin
+-            cap_valid    <= rd_valid;
+             cap_bank     <= rd_bank;
+             cap_bin      <= rd_bin;
+             cap_forward1 <= match_cap;
+@@ -214,15 +306,28 @@
+         end
+     end
+ 
++    clock_gate u_increment_gate (
++        .clk         (clk),
++        .enable      (cap_valid || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (increment_clk)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            inc_valid    <= 1'b0;
++            inc_valid <= 1'b0;
++        end else begin
++            inc_valid <= cap_valid;
++        end
++    end
++
++    always_ff @(posedge increment_clk or negedge rst_n) begin
++        if (!rst_n) begin
+             inc_bank     <= 1'b0;
+             inc_bin      <= 8'd0;
+             inc_forward1 <= 1'b0;
+             inc_forward2 <= 1'b0;
+         end else begin
+-            inc_valid    <= cap_valid;
+             inc_bank     <= cap_bank;
+             inc_bin      <= cap_bin;
+             inc_forward1 <= cap_forward1;
+@@ -230,8 +335,37 @@
+         end
+     end
+ 
+-    always_ff @(posedge clk) begin
++    // Each bank's capture loads in the cycle after a read of that bank, sample or sweep. The macro keeps its
++    // read data until the next read, so the register holds what a capture in every cycle would take.
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            read_pending0 <= 1'b0;
++            read_pending1 <= 1'b0;
++        end else begin
++            read_pending0 <= hist0_a_enable;
++            read_pending1 <= hist1_a_enable;
++        end
++    end
++
++    clock_gate u_read0_gate (
++        .clk         (clk),
++        .enable      (read_pending0),
++        .test_enable (scan_en),
++        .gated_clk   (read0_clk)
++    );
++
++    clock_gate u_read1_gate (
++        .clk         (clk),
++        .enable      (read_pending1),
++        .test_enable (scan_en),
++        .gated_clk   (read1_clk)
++    );
++
++    always_ff @(posedge read0_clk) begin
+         read_data0 <= hist0_a_read_data;
++    end
++
++    always_ff @(posedge read1_clk) begin
+         read_data1 <= hist1_a_read_data;
+     end
+ 
+@@ -250,13 +384,33 @@
+ 
+     assign count_next = (count_base == 32'hFFFF_FFFF) ? count_base : count_base + 32'd1;
+ 
+-    always_ff @(posedge clk) begin
++    // write history
++    // The sample one behind takes write1_data in the next cycle, and the sample two behind takes the same count
++    // from write2_data a cycle later. Each register loads only for a count that such a sample will take.
++    clock_gate u_write1_gate (
++        .clk         (clk),
++        .enable      ((cap_valid && cap_forward1) || match_inc),
++        .test_enable (scan_en),
++        .gated_clk   (write1_clk)
++    );
++
++    clock_gate u_write2_gate (
++        .clk         (clk),
++        .enable      (cap_valid && cap_forward2),
++        .test_enable (scan_en),
++        .gated_clk   (write2_clk)
++    );
++
++    always_ff @(posedge write1_clk) begin
+         write1_data <= count_next;
++    end
++
++    always_ff @(posedge write2_clk) begin
+         write2_data <= write1_data;
+     end
+ 
+     // sweep clear, one cycle behind its read
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge bank_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             sweep_clear_valid   <= 1'b0;
+             sweep_clear_address <= 8'd0;
+--- a/rtl/cfr.sv
++++ b/rtl/cfr.sv
+@@ -410,6 +410,7 @@
+     .clk                (clk),
+     .rst_n              (core_rst_n),
+     .reset_pending_n    (core_reset_pending_n),
++    .scan_en            (scan_en),
+     .se_y               (se_y),
+     .y                  (y),
+     .swap               (strobe_accepted),

@@ -335,3 +335,121 @@
      .se_y               (se_y),
      .y                  (y),
      .swap               (strobe_accepted),
+--- a/rtl/cfr_regs.sv
++++ b/rtl/cfr_regs.sv
+@@ -109,6 +109,8 @@
+   // Clocks of the decode and response registers
+   logic                         request_clk;
+   logic                         response_clk;
++  logic                         access_busy;
++  logic                         access_clk;
+ 
+   // Register writes
+   logic                         threshold_clk;
+@@ -140,6 +142,8 @@
+   logic                         log_issue;
+   logic                         log_reading;
+   logic                         log_captured;
++  logic                         log_accessed;
++  logic                         log_word_clk;
+   logic [63:0]                  log_word;
+ 
+   // Request decode
+@@ -165,7 +169,21 @@
+ 
+   assign bad = !(register_hit || pulse_hit || log_hit) || (request_write && read_only);
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // Access sequencing, control fields and done
++  // Every register on this clock loads only from a request or while one is served, from the request's first
++  // cycle to the cycle after its done. The core's own values (status flags, counts, CLIP_COUNT) are not held
++  // here but read through the read multiplexer when the response loads.
++  assign access_busy = request || register_phase || (|pulse_pending) || refusing || log_pending || log_reading
++                    || log_captured || done;
++
++  clock_gate u_access_gate (
++    .clk         (clk),
++    .enable      (access_busy || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (access_clk)
++  );
++
++  always_ff @(posedge access_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       register_phase <= 1'b0;
+       register_bad <= 1'b0;
+@@ -199,7 +217,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge access_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       enable <= 1'b0;
+       loop_enable <= 1'b0;
+@@ -437,9 +455,9 @@
+     end
+   end
+ 
+-  // The narrow fields keep their load enables. A gate would cost more than their selects, and the tree builder
+-  // may leave a clock of ten registers or fewer without a tree.
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // The narrow fields keep their load enables on the access clock. A gate of their own would cost more than
++  // their selects, and the tree builder may leave a clock of ten registers or fewer without a tree.
++  always_ff @(posedge access_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       m_target <= RESET_M_TARGET;
+       jump_shift <= RESET_JUMP_SHIFT;
+@@ -500,7 +518,7 @@
+   end
+ 
+   // Pulse-table access
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge access_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       pulse_pending <= '0;
+       refusing <= 1'b0;
+@@ -555,7 +573,7 @@
+   assign log_ram_write_data = log_write_data;
+   assign log_ram_write_mask = {64{1'b1}};
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge access_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       log_pending <= 1'b0;
+       log_reading <= 1'b0;
+@@ -571,9 +589,24 @@
+     end
+   end
+ 
+-  // Read capture at the macro pins
++  // Read capture at the macro pins, in the cycle after each access of the log, a log write or a ring read
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
++      log_accessed <= 1'b0;
++    end else begin
++      log_accessed <= log_ram_enable;
++    end
++  end
++
++  clock_gate u_log_word_gate (
++    .clk         (clk),
++    .enable      (log_accessed || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (log_word_clk)
++  );
++
++  always_ff @(posedge log_word_clk or negedge rst_n) begin
++    if (!rst_n) begin
+       log_word <= 64'd0;
+     end else begin
+       log_word <= log_ram_read_data;
+@@ -581,7 +614,7 @@
+   end
+ 
+   // Response, status and read data loaded only with done
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge access_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       done <= 1'b0;
+     end else begin

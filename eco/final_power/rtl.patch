@@ -453,3 +453,90 @@
      if (!rst_n) begin
        done <= 1'b0;
      end else begin
+--- a/rtl/loop_controller.sv
++++ b/rtl/loop_controller.sv
+@@ -176,6 +176,8 @@
+     logic        decide2_clk;
+     logic        decide3_clk;
+     logic        log_clk;
++    logic        sequence_enable;
++    logic        sequence_clk;
+ 
+     // strobe acceptance
+     always_ff @(posedge clk or negedge rst_n) begin
+@@ -191,7 +193,20 @@
+     assign power_clear     = strobe_accepted;
+     assign dropped_clear   = strobe_accepted;
+ 
+-    always_ff @(posedge clk or negedge rst_n) begin
++    // sequence, sweep and status flags
++    // The clock runs with a strobe, the sequence, a commit, a clear of the missed flag or a stored channel, and
++    // through the histogram's clear pass, whose clear_busy the reset sets.
++    assign sequence_enable = strobe_q || sweep_busy || clear_busy || commit || strobe_missed_clear
++                          || lower_stored || upper_stored;
++
++    clock_gate u_sequence_gate (
++        .clk         (clk),
++        .enable      (sequence_enable || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (sequence_clk)
++    );
++
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             strobe_missed <= 1'b0;
+         end else if (strobe_q && (sweep_busy || clear_busy)) begin
+@@ -202,7 +217,7 @@
+     end
+ 
+     // pulse bank commit
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             commit_pending <= 1'b0;
+             bank_sel       <= 1'b0;
+@@ -293,7 +308,7 @@
+     end
+ 
+     // sequence
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             state         <= IDLE;
+             multiply_bit  <= 4'd0;
+@@ -407,7 +422,7 @@
+     assign sweep_read  = (state == SWEEP) && !drain_busy;
+     assign sweep_clear = sweep_read;
+ 
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             read_delay <= 1'b0;
+             data_valid <= 1'b0;
+@@ -420,7 +435,7 @@
+     // running sum, saturating
+     assign cumulative_sum = {1'b0, cumulative} + {1'b0, sweep_data};
+ 
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             cumulative_valid <= 1'b0;
+         end else begin
+@@ -451,7 +466,7 @@
+     end
+ 
+     // first bin above the bound, bin 0 if none
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             found     <= 1'b0;
+             sweep_bin <= 8'd0;
+@@ -467,7 +482,7 @@
+     // A step answers to the larger channel only once that channel has been measured with the last step in
+     // place. Otherwise each measurement drives two steps, one on a stale value, and the loop jumps across the
+     // margin below the limit and cycles.
+-    always_ff @(posedge clk or negedge rst_n) begin
++    always_ff @(posedge sequence_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             lower_fresh <= 1'b0;
+             upper_fresh <= 1'b0;

@@ -540,3 +540,61 @@
          if (!rst_n) begin
              lower_fresh <= 1'b0;
              upper_fresh <= 1'b0;
+--- a/rtl/pulse_generator.sv
++++ b/rtl/pulse_generator.sv
+@@ -68,6 +68,7 @@
+ 
+   // Gated datapath
+   logic        datapath_enable;
++  logic        control_clk;
+   logic        excess_clk;
+   logic        excess_hold_clk;
+   logic        capture_clk;
+@@ -118,8 +119,19 @@
+   assign idle = !reading && !start;
+   assign bank_held = start ? bank_sel : bank_latched;
+ 
++  // Sequence and access flags, clocked from a start until the last contribution has cleared, and from a ring
++  // request until its done
++  assign datapath_enable = start || reading || read_pending || tap_active || product_valid || contrib_valid;
++
++  clock_gate u_control_gate (
++    .clk         (clk),
++    .enable      (datapath_enable || access_request || access_pending || access_done || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (control_clk)
++  );
++
+   // Read sequence, one word at offsets 0, 2, .., 62 after the start
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge control_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       reading <= 1'b0;
+       position <= '0;
+@@ -144,7 +156,7 @@
+   assign tap_take = se && (start11 || tap_active);
+   assign tap_odd = tap_active && tap_index[0];
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge control_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       start10 <= 1'b0;
+       start11 <= 1'b0;
+@@ -170,7 +182,7 @@
+   end
+ 
+   // Ring access, done two cycles after the grant
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge control_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       access_pending <= 1'b0;
+       access_read_pending <= 1'b0;
+@@ -196,8 +208,6 @@
+   // Datapath clocks. Each register group is clocked only in the cycles in which it loads, within the span
+   // from the start until the last contribution has cleared. The contribution's gate also opens while the reset
+   // is held, since a simulator applies the asynchronous clear only on an edge.
+-  assign datapath_enable = start || reading || read_pending || tap_active || product_valid || contrib_valid;
+-
+   clock_gate u_excess_gate (
+     .clk         (clk),
+     .enable      (se && start),

@@ -327,7 +327,45 @@
              sweep_clear_address <= 8'd0;
 --- a/rtl/cfr.sv
 +++ b/rtl/cfr.sv
-@@ -410,6 +410,7 @@
+@@ -68,6 +68,7 @@
+   logic        output_open;
+   logic        se_y;
+   logic        output_clk;
++  logic        warmup_clk;
+ 
+   // Delay SRAM
+   logic        delay_a_enable;
+@@ -395,13 +396,25 @@
+ 
+   always_ff @(posedge clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+-      warmup <= '0;
+       m_axis_tvalid <= 1'b0;
+     end else begin
+       m_axis_tvalid <= se_y;
+-      if (se && !output_open) begin
+-        warmup <= warmup + 6'd1;
+-      end
++    end
++  end
++
++  // Warm-up count, clocked only until the output opens
++  clock_gate u_warmup_gate (
++    .clk         (clk),
++    .enable      ((se && !output_open) || !core_rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (warmup_clk)
++  );
++
++  always_ff @(posedge warmup_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      warmup <= '0;
++    end else if (se && !output_open) begin
++      warmup <= warmup + 6'd1;
+     end
+   end
+ 
+@@ -410,6 +423,7 @@
      .clk                (clk),
      .rst_n              (core_rst_n),
      .reset_pending_n    (core_reset_pending_n),
@@ -453,6 +491,34 @@
      if (!rst_n) begin
        done <= 1'b0;
      end else begin
+--- a/rtl/delay_line.sv
++++ b/rtl/delay_line.sv
+@@ -27,6 +27,7 @@
+ 
+   logic [7:0] write_address;
+   logic       sample_clk;
++  logic       address_clk;
+ 
+   assign ram_a_enable = se && reset_pending_n;
+   assign ram_a_address = write_address;
+@@ -35,7 +36,16 @@
+   assign ram_b_address = write_address + READ_OFFSET;
+ 
+   // Write address, advancing once per sample
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // Its gate is apart from the capture's because it also opens while the reset is held, since a simulator
++  // applies the asynchronous clear only on an edge.
++  clock_gate u_address_gate (
++    .clk         (clk),
++    .enable      (se || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (address_clk)
++  );
++
++  always_ff @(posedge address_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       write_address <= '0;
+     end else if (se) begin
 --- a/rtl/loop_controller.sv
 +++ b/rtl/loop_controller.sv
 @@ -176,6 +176,8 @@
@@ -540,6 +606,33 @@
          if (!rst_n) begin
              lower_fresh <= 1'b0;
              upper_fresh <= 1'b0;
+--- a/rtl/pulse_allocator.sv
++++ b/rtl/pulse_allocator.sv
+@@ -28,6 +28,7 @@
+   logic                  sample_clk;
+   logic                  peaks_clk;
+   logic                  dropped_clk;
++  logic                  subframe_clk;
+ 
+   // Lowest idle generator
+   always_comb begin
+@@ -98,7 +99,15 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  // Peaks dropped in the subframe, cleared at the strobe
++  clock_gate u_subframe_gate (
++    .clk         (clk),
++    .enable      (dropped_clear || dropped || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (subframe_clk)
++  );
++
++  always_ff @(posedge subframe_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       dropped_in_subframe <= '0;
+     end else begin
 --- a/rtl/pulse_generator.sv
 +++ b/rtl/pulse_generator.sv
 @@ -68,6 +68,7 @@

@@ -606,6 +606,167 @@
          if (!rst_n) begin
              lower_fresh <= 1'b0;
              upper_fresh <= 1'b0;
+--- a/rtl/polar_clipper.sv
++++ b/rtl/polar_clipper.sv
+@@ -3,7 +3,8 @@
+ // table of 1/sqrt(x) that never reads high, so the clipped magnitude stays at
+ // or below C. Five stages form the squares, the sum and its normalization, the
+ // table value, the scale and the products, on a clock gated by the sample
+-// enable. C^2 comes from a serial square of CLIP_T, and C and C^2 change
++// enable. The operands of each stage load only for a sample that can still be
++// clipped. C^2 comes from a serial square of CLIP_T, and C and C^2 change
+ // together.
+ module polar_clipper
+   import cfr_pkg::*;
+@@ -139,8 +140,14 @@
+   logic [3:0]  threshold_shift;
+   logic [15:0] threshold_normalized;
+ 
+-  // Sample clock
++  // Sample, flag and operand clocks
+   logic        sample_clk;
++  logic        flag_clk;
++  logic        clip_active;
++  logic        compare_clk;
++  logic        normalize_clk;
++  logic        table_clk;
++  logic        scale_clk;
+ 
+   // Stage 1, squares
+   logic [30:0] square_i;
+@@ -316,36 +323,109 @@
+     .gated_clk   (sample_clk)
+   );
+ 
+-  // The pipeline has no reset, as the output register stays invalid until
+-  // y[0]. A square of 2^31 or more is never exceeded, since S is at most 2^31,
+-  // so its top bit goes into the enable and stage 1 keeps the other 31.
+-  always_ff @(posedge sample_clk) begin
++  // A square of 2^31 or more is never exceeded, since S is at most 2^31, so
++  // its top bit goes into the enable and stage 1 keeps the other 31.
++  assign clip_active = clip_enable && !working_square[31];
++
++  // Flag and operand clocks. Each stage's operands load only with the flag
++  // that lets a clip use them, so they hold while the clipper is off, and the
++  // reciprocal and the scale also hold between clips.
++  clock_gate u_flag_gate (
++    .clk         (clk),
++    .enable      (se || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (flag_clk)
++  );
++
++  clock_gate u_compare_gate (
++    .clk         (clk),
++    .enable      (se && clip_active),
++    .test_enable (scan_en),
++    .gated_clk   (compare_clk)
++  );
++
++  clock_gate u_normalize_gate (
++    .clk         (clk),
++    .enable      (se && enable1),
++    .test_enable (scan_en),
++    .gated_clk   (normalize_clk)
++  );
++
++  clock_gate u_table_gate (
++    .clk         (clk),
++    .enable      (se && over2),
++    .test_enable (scan_en),
++    .gated_clk   (table_clk)
++  );
++
++  clock_gate u_scale_gate (
++    .clk         (clk),
++    .enable      ((se && over3) || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (scale_clk)
++  );
++
++  // Clip flags
++  always_ff @(posedge flag_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      enable1 <= 1'b0;
++      over2 <= 1'b0;
++      over3 <= 1'b0;
++      over4 <= 1'b0;
++      over5 <= 1'b0;
++    end else begin
++      enable1 <= clip_active;
++      over2 <= enable1 && (power > {1'b0, square_limit1});
++      over3 <= over2;
++      over4 <= over3;
++      over5 <= over4;
++    end
++  end
++
++  // Operand and sample registers have no reset, as the output register stays
++  // invalid until y[0].
++  always_ff @(posedge compare_clk) begin
+     square_i1 <= square_i;
+     square_q1 <= square_q;
+-    enable1 <= clip_enable && !working_square[31];
+     square_limit1 <= working_square[30:0];
+     mantissa1 <= 12'(threshold_normalized >> 4);
+     shift1 <= threshold_shift;
+-    sample1 <= sample_in;
++  end
+ 
+-    over2 <= enable1 && (power > {1'b0, square_limit1});
++  always_ff @(posedge normalize_clk) begin
+     pairs2 <= pairs;
+     index2 <= power_top[12] ? {1'b1, power_top[11:7]} : {1'b0, power_top[10:6]};
+     frac2 <= power_top[12] ? power_top[6:1] : power_top[5:0];
+     mantissa2 <= mantissa1;
+     shift2 <= shift1;
++  end
++
++  always_ff @(posedge sample_clk) begin
++    sample1 <= sample_in;
+     sample2 <= sample1;
+   end
+ 
++  always_ff @(posedge table_clk) begin
++    rsqrt3 <= base - {6'd0, slope_drop};
++    mantissa3 <= mantissa2[11:2];
++  end
++
++  // The scale starts at zero, so the stage 5 products stay quiet until the
++  // first clip after a reset.
++  always_ff @(posedge scale_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      scale4 <= 12'd0;
++    end else begin
++      scale4 <= 12'(scale_product >> 12);
++    end
++  end
++
+   // From stage 3 on, a sample that passes needs only its own bits and a
+   // clipped one only its signs and what is derived from it, so both share
+   // held3 to held5. For a passing sample they hold its bits below the two sign
+   // bits. For a clipped one held3 and held4 hold an, bn, the shift and the
+   // mantissa's low two bits, and held5 the two magnitudes.
+   always_ff @(posedge sample_clk) begin
+-    over3 <= over2;
+-    rsqrt3 <= base - {6'd0, slope_drop};
+-    mantissa3 <= mantissa2[11:2];
+     signs3 <= {sample2[31], sample2[15]};
+     if (over2) begin
+       held3 <= {normalized_q, normalized_i, shift2, mantissa2[1:0]};
+@@ -353,12 +433,9 @@
+       held3 <= {sample2[30:16], sample2[14:0]};
+     end
+ 
+-    over4 <= over3;
+-    scale4 <= 12'(scale_product >> 12);
+     signs4 <= signs3;
+     held4 <= held3;
+ 
+-    over5 <= over4;
+     signs5 <= signs4;
+     if (over4) begin
+       held5 <= {magnitude_q, magnitude_i};
 --- a/rtl/pulse_allocator.sv
 +++ b/rtl/pulse_allocator.sv
 @@ -28,6 +28,7 @@

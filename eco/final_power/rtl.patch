@@ -1,3 +1,136 @@
+--- a/rtl/aclr_meter.sv
++++ b/rtl/aclr_meter.sv
+@@ -4,7 +4,8 @@
+ // dump over 16 samples, and add the power of each dump to a saturating sum for the subframe. The mixer takes the
+ // top 12 bits of each sample and forms the complex product with three multipliers. An accepted strobe stores
+ // the sum for the channel just measured and switches to the other channel, the lower one first after reset. The
+-// meter runs on a gated clock that stops while it is disabled and opens for the strobe.
++// meter runs on a gated clock that stops while it is disabled and opens for the strobe. Within it the mixer
++// loads only for a valid sample and the squarer and its sum only around a dump.
+ module aclr_meter (
+     input  logic        clk,
+     input  logic        rst_n,
+@@ -31,6 +32,11 @@
+     logic        phase_clk;
+     logic        integral_clk;
+     logic        power_clk;
++    logic        strobe_clk;
++    logic        mixer_clk;
++    logic        dump_clk;
++    logic        square_clk;
++    logic        dump;
+     logic [7:1]  strobe_delay;
+     logic [7:1]  store_delay;
+     logic        upper_channel;
+@@ -166,8 +172,16 @@
+ 
+     // strobe along the pipeline
+     // Blocks already in the pipeline at a strobe belong to the finished channel, so the integrator restarts
+-    // when the strobe reaches its stage, and the sum is stored once the last such block has been added.
+-    always_ff @(posedge clk or negedge rst_n) begin
++    // when the strobe reaches its stage, and the sum is stored once the last such block has been added. Both
++    // delay lines are zero and stay so while no strobe is in them, so their clock stops then.
++    clock_gate u_strobe_gate (
++        .clk         (clk),
++        .enable      (strobe || (|strobe_delay) || !rst_n),
++        .test_enable (scan_en),
++        .gated_clk   (strobe_clk)
++    );
++
++    always_ff @(posedge strobe_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             strobe_delay <= '0;
+             store_delay  <= '0;
+@@ -225,6 +239,31 @@
+         .gated_clk   (power_clk)
+     );
+ 
++    // The mixer's products and shifted sums load for a valid sample only, and the dump, square and energy
++    // registers only in the cycles of a dump that feed the next power sum.
++    assign dump = shifted_valid && (dump_count == 4'd15);
++
++    clock_gate u_mixer_gate (
++        .clk         (clk),
++        .enable      (meter_active && (sample_valid || product_valid)),
++        .test_enable (scan_en),
++        .gated_clk   (mixer_clk)
++    );
++
++    clock_gate u_dump_gate (
++        .clk         (clk),
++        .enable      (meter_active && (dump || dump_ready)),
++        .test_enable (scan_en),
++        .gated_clk   (dump_clk)
++    );
++
++    clock_gate u_square_gate (
++        .clk         (clk),
++        .enable      (meter_active && (dump_ready || square_valid)),
++        .test_enable (scan_en),
++        .gated_clk   (square_clk)
++    );
++
+     // channel and stored powers
+     // A disabled meter stores nothing, so that a channel it did not measure is never taken as valid. The
+     // channel still alternates with every strobe. The store comes seven cycles after the strobe, when the
+@@ -295,7 +334,8 @@
+         end
+     end
+ 
+-    always_ff @(posedge meter_clk) begin
++    // Sample and table registers load with the phase
++    always_ff @(posedge phase_clk) begin
+         sample_i     <= truncated_i;
+         sample_q     <= truncated_q;
+         sample_sum   <= {truncated_i[11], truncated_i} + {truncated_q[11], truncated_q};
+@@ -318,7 +358,7 @@
+     assign mix_i      = $signed(sample_i) * $signed(cosine_plus);
+     assign mix_q      = $signed(sample_q) * $signed(cosine_minus);
+ 
+-    always_ff @(posedge meter_clk) begin
++    always_ff @(posedge mixer_clk) begin
+         product_common <= mix_common;
+         product_i      <= mix_i;
+         product_q      <= mix_q;
+@@ -336,7 +376,7 @@
+         end
+     end
+ 
+-    always_ff @(posedge meter_clk) begin
++    always_ff @(posedge mixer_clk) begin
+         shifted_i <= 17'(sum_i >> 7);
+         shifted_q <= 17'(sum_q >> 7);
+     end
+@@ -349,7 +389,7 @@
+         if (!rst_n) begin
+             dump_ready <= 1'b0;
+         end else begin
+-            dump_ready <= shifted_valid && (dump_count == 4'd15);
++            dump_ready <= dump;
+         end
+     end
+ 
+@@ -376,9 +416,9 @@
+ 
+     // The squarer reads dump_i only, and the Q sum moves into it one cycle after the dump. We keep the top 17
+     // bits of each sum, which moves a dump's power by less than 0.01% of full scale and makes the squarer smaller.
+-    always_ff @(posedge meter_clk) begin
++    always_ff @(posedge dump_clk) begin
+         dump_q <= 17'(integral_q_next >> 4);
+-        if (shifted_valid && (dump_count == 4'd15)) begin
++        if (dump) begin
+             dump_i <= 17'(integral_i_next >> 4);
+         end else begin
+             dump_i <= dump_q;
+@@ -402,7 +442,7 @@
+         end
+     end
+ 
+-    always_ff @(posedge meter_clk) begin
++    always_ff @(posedge square_clk) begin
+         square <= square_product;
+         energy <= square_first ? square : energy + square;
+     end
 --- a/rtl/ccdf_histogram.sv
 +++ b/rtl/ccdf_histogram.sv
 @@ -10,6 +10,7 @@

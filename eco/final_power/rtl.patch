@@ -739,6 +739,109 @@
          if (!rst_n) begin
              lower_fresh <= 1'b0;
              upper_fresh <= 1'b0;
+--- a/rtl/peak_detector.sv
++++ b/rtl/peak_detector.sv
+@@ -2,7 +2,8 @@
+ // against the threshold and both neighbours in two, and scale the sample by
+ // the excess ratio 1 - T/m and the pulse gain in three more, with one multiply
+ // per stage. Threshold, gain and enable are sampled as the magnitude leaves
+-// stage 3, and the input power accumulates from that stage too.
++// stage 3, and the input power accumulates from that stage too. From stage 5
++// on the excess pipeline loads only for a sample that can still be a peak.
+ module peak_detector
+   import cfr_pkg::*;
+ (
+@@ -82,6 +83,10 @@
+   logic        magnitude_clk;
+   logic        sample_clk;
+   logic        power_clk;
++  logic        candidate_clk;
++  logic        ratio_clk;
++  logic        scale_clk;
++  logic        excess_clk;
+ 
+   // Combinational terms
+   logic [16:0] hi_next;
+@@ -142,6 +147,37 @@
+     .gated_clk   (sample_clk)
+   );
+ 
++  // Excess clocks. A sample in stage 4 that is enabled, above the threshold
++  // and rising is the only one that can become a peak, and from stage 5 on
++  // only a peak goes on, so each stage loads for that sample alone.
++  clock_gate u_candidate_gate (
++    .clk         (clk),
++    .enable      (se && enable4 && above4 && rising4),
++    .test_enable (scan_en),
++    .gated_clk   (candidate_clk)
++  );
++
++  clock_gate u_ratio_gate (
++    .clk         (clk),
++    .enable      (se && peak5),
++    .test_enable (scan_en),
++    .gated_clk   (ratio_clk)
++  );
++
++  clock_gate u_scale_gate (
++    .clk         (clk),
++    .enable      (se && peak6),
++    .test_enable (scan_en),
++    .gated_clk   (scale_clk)
++  );
++
++  clock_gate u_excess_gate (
++    .clk         (clk),
++    .enable      (se && peak7),
++    .test_enable (scan_en),
++    .gated_clk   (excess_clk)
++  );
++
+   // Magnitude pipeline, reset so that samples before the first one count as zero
+   always_ff @(posedge magnitude_clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -175,7 +211,7 @@
+     end
+   end
+ 
+-  // Sample and excess pipeline, written by every sample before a peak reads it
++  // Sample and excess pipeline up to stage 4, written by every sample
+   always_ff @(posedge sample_clk) begin
+     i1 <= x_i;
+     q1 <= x_q;
+@@ -189,18 +225,32 @@
+     gain4 <= gain;
+     i4 <= i3;
+     q4 <= q3;
++  end
++
++  // Stages 5 to 7 and the excess output hold between peaks. The allocator
++  // passes the excess on only with the peak flag.
++  always_ff @(posedge candidate_clk) begin
+     recip5 <= RECIP_TABLE[17*index4 +: 16];
+     excess5 <= excess4 << shift4;
+     gain5 <= gain4;
+     i5 <= i4;
+     q5 <= q4;
++  end
++
++  always_ff @(posedge ratio_clk) begin
+     ratio6 <= 13'(ratio_product >> 21);
+     gain6 <= gain5;
+     i6 <= i5;
+     q6 <= q5;
++  end
++
++  always_ff @(posedge scale_clk) begin
+     scale7 <= 13'(scale_product >> 11);
+     i7 <= i6;
+     q7 <= q6;
++  end
++
++  always_ff @(posedge excess_clk) begin
+     exc_i <= sat16(scaled_i);
+     exc_q <= sat16(scaled_q);
+   end
 --- a/rtl/polar_clipper.sv
 +++ b/rtl/polar_clipper.sv
 @@ -3,7 +3,8 @@

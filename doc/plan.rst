@@ -811,6 +811,225 @@ spare of its kind nearest the cells it connects, moves the spares' inputs off th
 whose pins changed again, and writes the netlist, DEF and GDS. No cell is added, removed, moved or resized, and
 the fill stays as it is.
 
+Release 2.0: power recovery
+---------------------------
+
+Release 2.0 is an all-layer release of the final revision with release 1.2's function, registers and ``ID``
+(0x43465203). It must draw at most 28.3 mW on the workload run, 10% under release 1.2's 31.52 mW, with every
+other target unchanged. The function is what release 1.2's bench checks, unchanged, in every cycle of every
+output, valid or not, so no saving may change ``m_axis_tdata``, ``obs_out_data`` or the ring while their valid is
+low. The RTL is release 1.2's copy with ``eco/final_power/rtl.patch``, and the layout is built anew from the
+base's floorplan with the spares, reset trees and SRAM drivers of release 1.1.
+
+Run 032 splits release 1.2's power. SRAM accesses take 8.8 mW and are all used ones, so they stay. Register clock
+pins take about 7.8 mW and the clock tree 4.6 mW, and 776 registers run on the free clock, each drawing about
+5.8 uW whether its data moves or not. In the workload, samples enter in half the cycles, the clipper is off, a
+qualified peak comes about once in 750 samples and the meter reads its energy once in 16 samples, yet the
+histogram's registers, the clipper's squares and products, the detector's excess products and the meter's dump
+squarer work in every cycle. Release 2.0 stops this in two ways. Register groups that hold for most cycles go
+behind clock gates, and operand registers load only when their result will be used, so the logic behind them
+holds still. Both are clock gates in front of registers, never gates on the data path.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is the ``clock_gate`` wrapper on ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so that
+shift clocks every register. A gate's enable is the OR of every condition under which any register of its group
+loads, from every writer that this specification names, and not only the traffic of the workload. Each gated
+register keeps its own load condition, so with the gate open it loads exactly as in release 1.2. A gate whose
+registers have an asynchronous clear also opens while ``rst_n`` is low, because a simulator applies the clear
+only on an edge. The enables are registers or small functions of registers, so they reach the gate early in the
+cycle. Every register that makes an enable is cleared by the same reset as the registers it gates, the core
+reset, except ``request``, which is the bridge's and is cleared with the bridge. The registers behind that gate
+load only while ``request`` is high, and a core reset opens the gate by its ``!rst_n`` term.
+
+.. list-table:: New clock gates of release 2.0
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Gate
+     - Registers
+     - Enable terms
+     - Writer of the specification
+   * - ``u_histogram.u_bank_gate``
+     - 19
+     - ``clear_busy``, ``swap``, ``sweep_read``, ``sweep_clear_valid``
+     - clear pass after reset (set by the reset, open until the 256 bins are cleared), bank swap at the strobe, sweep read and sweep clear
+   * - ``u_histogram.u_input_gate``
+     - 33
+     - ``se_y && !clear_busy``
+     - an output sample counted
+   * - ``u_histogram.u_abs_gate``
+     - 33
+     - ``in_valid``
+     - a sample in the stage ahead
+   * - ``u_histogram.u_hilo_gate``
+     - 32
+     - ``abs_valid``
+     - a sample in the stage ahead
+   * - ``u_histogram.u_bin_gate``
+     - 9
+     - ``hilo_valid``
+     - a sample in the stage ahead
+   * - ``u_histogram.u_capture_gate``
+     - 11
+     - ``rd_valid``
+     - a sample in the stage ahead
+   * - ``u_histogram.u_increment_gate``
+     - 11
+     - ``cap_valid``
+     - a sample in the stage ahead
+   * - ``u_histogram.u_read0_gate``, ``u_read1_gate``
+     - 32 each
+     - ``read_pending0``, ``read_pending1``
+     - an update or sweep read of that bank in the cycle before
+   * - ``u_histogram.u_write1_gate``
+     - 32
+     - ``cap_valid && cap_forward1``, ``match_inc``
+     - a count forwarded to the next sample or to the one after
+   * - ``u_histogram.u_write2_gate``
+     - 32
+     - ``cap_valid && cap_forward2``
+     - a count forwarded to the sample two behind
+   * - ``u_regs.u_access_gate``
+     - 31
+     - ``request``, ``register_phase``, ``pulse_pending``, ``refusing``, ``log_pending``, ``log_reading``, ``log_captured``, ``done``
+     - a ring access (register, pulse table or log) from its request to the cycle after its done
+   * - ``u_regs.u_log_word_gate``
+     - 64
+     - ``log_accessed``
+     - a log write or a granted ring read of ``u_log`` in the cycle before
+   * - ``u_loop.u_sequence_gate``
+     - 35
+     - ``strobe_q``, ``sweep_busy``, ``clear_busy``, ``commit``, ``strobe_missed_clear``, ``lower_stored``, ``upper_stored``
+     - the strobe, then the multiply, sweep, decision and log write; the clear pass after reset; ring writes of the commit and missed-flag bits; a channel stored by the meter
+   * - ``u_gen[k].u_generator.u_control_gate``
+     - 23 each
+     - ``start``, ``reading``, ``read_pending``, ``tap_active``, ``product_valid``, ``contrib_valid``, ``access_request``, ``access_pending``, ``access_done``
+     - an allocation and the pulse it plays; a ring access of the pulse table from request to done
+   * - ``u_allocator.u_subframe_gate``
+     - 8
+     - ``dropped_clear``, ``dropped``
+     - the strobe's clear of the dropped-peak count; a dropped peak
+   * - ``u_delay_line.u_address_gate``
+     - 8
+     - ``se``
+     - a delay-line write
+   * - ``u_warmup_gate``
+     - 6
+     - ``se && !output_open``
+     - a sample during the warm-up after a reset
+   * - ``u_clipper.u_flag_gate``
+     - 5
+     - ``se``
+     - a sample (the clip flags, which now have a reset)
+   * - ``u_clipper.u_compare_gate``
+     - 109
+     - ``se && clip_active``
+     - a sample that may be clipped (clipper on and ``CLIP_T`` squared below 2^31)
+   * - ``u_clipper.u_normalize_gate``
+     - 32
+     - ``se && enable1``
+     - that sample one stage on
+   * - ``u_clipper.u_table_gate``
+     - 22
+     - ``se && over2``
+     - a sample over the threshold
+   * - ``u_clipper.u_scale_gate``
+     - 12
+     - ``se && over3``
+     - a sample over the threshold, one stage on
+   * - ``u_meter.u_mixer_gate``
+     - 109
+     - ``meter_active && (sample_valid || product_valid)``
+     - a measured sample in the mixer or the shift stage
+   * - ``u_meter.u_dump_gate``
+     - 34
+     - ``meter_active && (dump || dump_ready)``
+     - the last sample of an integration block
+   * - ``u_meter.u_square_gate``
+     - 66
+     - ``meter_active && (dump_ready || square_valid)``
+     - the energy of that block
+   * - ``u_meter.u_strobe_gate``
+     - 14
+     - ``strobe``, ``strobe_delay`` not zero
+     - an accepted strobe, for the seven cycles it travels
+   * - ``u_peak_detector.u_candidate_gate``
+     - 77
+     - ``se && enable4 && above4 && rising4``
+     - a sample that can still pass the local maximum test
+   * - ``u_peak_detector.u_ratio_gate``
+     - 57
+     - ``se && peak5``
+     - a qualified peak
+   * - ``u_peak_detector.u_scale_gate``
+     - 45
+     - ``se && peak6``
+     - a qualified peak, one stage on
+   * - ``u_peak_detector.u_excess_gate``
+     - 32
+     - ``se && peak7``
+     - a qualified peak's excess, for the allocator
+
+The meter's sample and table registers move onto its existing phase gate. ``meter_active`` is the enable of
+the meter's own clock (``CTRL.meter_enable``, the accepted strobe or a strobe still in the meter), so a group
+stops and resumes with the meter as before.
+
+Three review cases shaped the enables. A log read between strobes must find the log read register open, so its
+gate opens after a granted ring read as well as after a log write. After a core reset the loop's bank clear must
+run although no strobe has come, so the histogram's ``clear_busy``, which the reset sets, holds the histogram's
+and the loop's gates open until the clear pass is done. ``CLIP_COUNT``, the status flags, the peak counts and
+the input power are not copied into the register file. They are read through the read multiplexer in the cycle
+that loads the response, so a read after a strobe with no frame in flight returns the new value whatever the
+gates do.
+
+Registers that stay on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node's input stage, both synchronizers of the ring bridge and the bridge's handshake toggles, payload
+and response stay on clocks without gates. A frame's header is the first sign of a frame, and a gate opened
+from a register would open a cycle late and lose it. The bridge must finish a handshake while one domain is in
+reset, and a gate whose enable register the core reset clears would leave a write in flight unacknowledged, so
+that the core executes it after the reset instead of refusing it. They run at 25 MHz or hold little, so this
+costs about 0.6 mW. The observation bus pipeline, whose outputs count in every cycle, the output register and
+the histogram's valid bits stay as they are. 273 registers stay on the free core clock.
+
+Two gates were left out because their enables do not come from registers: one on the input register, opened by
+the port ``s_axis_tvalid`` (about 0.09 mW), and one on the detector's stage 4, opened by the threshold and
+neighbour compares (about 0.4 mW).
+
+SRAM enables
+~~~~~~~~~~~~
+
+Every SRAM enable stays as in release 1.2, because each is already set only for an access whose data is used.
+A pulse SRAM is enabled for a pulse read or a granted ring access of its table, ``u_log`` for a log write or a
+granted ring read, a histogram bank for an update read (dropped when the count is forwarded), an update write,
+a sweep read, a sweep clear or the clear pass, and the delay line for the write and the read of each sample.
+The bench's power-intent check fails when an SRAM is enabled in a cycle with none of these requesters, or a
+gate is open with none of its enable terms true.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+=========================================================== =========================
+Change                                                      Expected on the workload
+=========================================================== =========================
+Histogram gates (276 registers)                             1.0 mW
+Register file gates (95)                                    0.5 mW
+Loop controller gate (35)                                   0.18 mW
+Generators' control gates (46)                              0.24 mW
+Dropped-peak count, delay-line address, warm-up (22)        0.09 mW
+Clipper operands held while it cannot clip                  1.0 to 1.3 mW
+Meter mixer, dump and energy held, strobe delays gated      0.9 mW
+Detector stages held between candidate peaks                1.6 to 2.0 mW
+Total, RTL, before the clock tree behind the gates          5.5 to 6.2 mW
+=========================================================== =========================
+
+These are estimates from a workload simulation of each step: the cycles in which a gate is closed times
+5.5 uW a register, and the logic scaled by the toggles of the registers that feed it (run 032). The sign-off's
+power of the routed layout is the figure that counts.
+
 Targets
 -------
 

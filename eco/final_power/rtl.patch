@@ -432,7 +432,7 @@
 +    // from write2_data a cycle later. Each register loads only for a count that such a sample will take.
 +    clock_gate u_write1_gate (
 +        .clk         (clk),
-+        .enable      ((cap_valid && cap_forward1) || match_inc),
++        .enable      ((cap_valid && cap_forward1) || (rd_valid && match_inc)),
 +        .test_enable (scan_en),
 +        .gated_clk   (write1_clk)
 +    );

@@ -64,19 +64,24 @@ proc reaches_port {net port} {
     return 0
 }
 
-# Net of the port that a net comes from through buffers alone
-proc port_net {net} {
+# Net of the port that a net comes from through buffers and inverters, the repeaters on the way and
+# whether they invert
+proc port_path {net} {
+    set repeaters {}
+    set inverted 0
     while {![llength [$net getBTerms]]} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![repeater $driver] || [inverter $driver]} {
+        if {$driver eq "" || ![repeater $driver]} {
             return ""
         }
+        lappend repeaters $driver
+        set inverted [expr {$inverted ^ [inverter $driver]}]
         set net [[input_pin $driver] getNet]
     }
-    return $net
+    return [list $net $repeaters $inverted]
 }
 
 # Clusters of loads by halving along the longer side, each as full as the count allows. Items are a
@@ -170,6 +175,7 @@ foreach {name pattern} $reset_trees {
     # Buffers between the synchronizer and the test mode mux
     set net $synchronizer_net
     set chain {}
+    set chain_inverted 0
     set mux ""
     while {$mux eq ""} {
         set loads [loads_of $net]
@@ -179,9 +185,7 @@ foreach {name pattern} $reset_trees {
         set load [lindex $loads 0]
         set inst [$load getInst]
         if {[repeater $inst]} {
-            if {[inverter $inst]} {
-                error "reset $name: inverter [$inst getName] ahead of the test mode mux"
-            }
+            set chain_inverted [expr {$chain_inverted ^ [inverter $inst]}]
             lappend chain $inst
             set net [[output_pin $inst] getNet]
             continue
@@ -200,11 +204,30 @@ foreach {name pattern} $reset_trees {
     set raw_port ""
     foreach iterm [$mux getITerms] {
         if {![$iterm isInputSignal] || $iterm eq $mux_input || $iterm eq $select} continue
-        set raw_net [port_net [$iterm getNet]]
-        if {$raw_net eq ""} {
+        set path [port_path [$iterm getNet]]
+        if {$path eq ""} {
             error "reset $name: the mux's other input [pin_name $iterm] comes from no port"
         }
+        lassign $path raw_net raw_repeaters raw_inverted
         set raw_port [[lindex [$raw_net getBTerms] 0] getName]
+
+        # Synthesis may hand the mux both resets inverted. Both inputs then take the resets themselves, and the
+        # loads of the mux's output take their polarity from the tree below.
+        if {$raw_inverted != $chain_inverted} {
+            error "reset $name: the mux selects the reset and the port's reset at opposite polarities"
+        }
+        if {$chain_inverted} {
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $raw_net
+            foreach inst $raw_repeaters {
+                set out_net [[output_pin $inst] getNet]
+                if {[llength [loads_of $out_net]] == 0} {
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $out_net
+                }
+            }
+        }
     }
     set raw_loads [lmap iterm [$raw_net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -235,7 +258,7 @@ foreach {name pattern} $reset_trees {
     set removed {}
     set inverters 0
     set depth 0
-    set nets [list [list $root 0]]
+    set nets [list [list $root $chain_inverted]]
     while {[llength $nets]} {
         set next {}
         foreach entry $nets {

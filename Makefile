@@ -1,18 +1,26 @@
 # Jabuticaba-CFR block build
 
 include tools/tools.mk
+include tools/power_stages.mk
 
 # Revision: base, final (the late change, built in build/final from the base's floorplan; release 1.1 with
-# its spare cells), or final_gain (release 1.2, the gain fix made in the metal layers of release 1.1)
+# its spare cells), final_gain (release 1.2, the gain fix made in the metal layers of release 1.1) or
+# final_power (release 2.0, release 1.2's function laid out anew for lower power)
 REVISION ?= base
-ifeq ($(filter base final final_gain,$(REVISION)),)
-$(error REVISION is base, final or final_gain, not $(REVISION))
+ifeq ($(filter base final final_gain final_power,$(REVISION)),)
+$(error REVISION is base, final, final_gain or final_power, not $(REVISION))
 endif
 FINAL_DIR ?= build/final
 FINAL_RTL := $(FINAL_DIR)/rtl
 BASE_FLOORPLAN := build/flow/floorplan.def
 GAIN_DIR := build/final_gain
 GAIN_RTL := $(GAIN_DIR)/rtl
+POWER_DIR ?= build/final_power
+POWER_RTL := $(POWER_DIR)/rtl
+
+# Revisions laid out by the final's stages from the base's floorplan
+FINAL_LIKE := final final_power
+final_like := $(filter $(REVISION),$(FINAL_LIKE))
 
 ifeq ($(REVISION),final)
 # Until the late change is in eco/final, the base's source list stands in for the final's
@@ -29,6 +37,11 @@ RTL_LIST := $(GAIN_RTL)/files.f
 BUILD := $(GAIN_DIR)/flow
 REVISION_DIR := $(GAIN_DIR)
 SIGNOFF_CONFIG := signoff/cfr_final_gain.toml
+else ifeq ($(REVISION),final_power)
+RTL_LIST := $(POWER_RTL)/files.f
+BUILD := $(POWER_DIR)/flow
+REVISION_DIR := $(POWER_DIR)
+SIGNOFF_CONFIG := signoff/cfr_final_power.toml
 else
 RTL_LIST ?= rtl/files.f
 BUILD := build/flow
@@ -65,8 +78,15 @@ ifeq ($(wildcard $(RTL_LIST)),)
 rtl_sources = $(synth_sources)
 endif
 endif
+ifeq ($(REVISION),final_power)
+synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch eco/final_power/rtl.patch
+ifeq ($(wildcard $(RTL_LIST)),)
+rtl_sources = $(synth_sources)
+endif
+endif
 
 .PHONY: all synth floorplan scan pdn place spares reset-tree stitch cts sram-drivers grt route eco final gds layout picture picture-layout \
+	clock-gates gate-buffers port-drivers \
 	check-floorplan check-floorplan-bad ci-flow equivalence clean FORCE
 all: grt picture check-floorplan
 
@@ -91,8 +111,25 @@ $(NETLIST): $(STAMPS)/synth.hash
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before. The final revision's floorplan is the base's,
-# taken over by the final netlist.
-ifeq ($(REVISION),final)
+# taken over by the final netlist. Release 2.0 runs the final's stages with its own between them: a shared
+# stage that one of these follows writes into $(PLAIN), and the new stage saves under the name that the
+# next shared stage loads.
+ifeq ($(REVISION),final_power)
+PLAIN := $(BUILD)/plain
+frozen_floorplan := $(PLAIN)/floorplan.def
+frozen_env := env FLOW_BUILD=$(PLAIN) BASE_FLOORPLAN=$(BASE_FLOORPLAN)
+stitch_start := clock_gates
+grt_start := port_drivers
+cts_hook := power_stage
+cts_inputs := flow/settings/clock_gates.tcl $(POWER_PNR_INPUTS)
+else
+frozen_floorplan := $(BUILD)/floorplan.def
+frozen_env := env BASE_FLOORPLAN=$(BASE_FLOORPLAN)
+stitch_start := reset_tree
+grt_start := sram_drivers
+endif
+
+ifneq ($(final_like),)
 $(STAMPS)/floorplan.hash: $(NETLIST) flow/floorplan_frozen.tcl flow/settings/floorplan.tcl $(BASE_FLOORPLAN) $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 else
@@ -105,23 +142,23 @@ $(STAMPS)/pdn.hash: $(BUILD)/scan.def flow/pdn.tcl flow/settings/pdn.tcl $(setup
 	$(call stamp,$(PNR))
 $(STAMPS)/place.hash: $(BUILD)/pdn.def flow/place.tcl flow/settings/place.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-ifeq ($(REVISION),final)
+ifneq ($(final_like),)
 $(STAMPS)/spares.hash: $(BUILD)/placed.def flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 $(STAMPS)/reset_tree.hash: $(BUILD)/spares.def flow/reset_tree.tcl flow/settings/reset_tree.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-$(STAMPS)/scan_stitch.hash: $(BUILD)/reset_tree.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/scan_stitch.hash: $(BUILD)/$(stitch_start).def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 else
 $(STAMPS)/scan_stitch.hash: $(BUILD)/placed.def flow/scan_stitch.tcl flow/settings/scan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 endif
-$(STAMPS)/cts.hash: $(BUILD)/stitched.def flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/cts.hash: $(BUILD)/stitched.def flow/cts.tcl flow/settings/cts.tcl $(SDC_FUNC) $(setup_inputs) $(cts_inputs) FORCE
 	$(call stamp,$(PNR))
-ifeq ($(REVISION),final)
+ifneq ($(final_like),)
 $(STAMPS)/sram_drivers.hash: $(BUILD)/cts.def flow/sram_drivers.tcl flow/settings/sram_drivers.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-$(STAMPS)/grt.hash: $(BUILD)/sram_drivers.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/grt.hash: $(BUILD)/$(grt_start).def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 else
 $(STAMPS)/grt.hash: $(BUILD)/cts.def flow/grt.tcl flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
@@ -134,12 +171,13 @@ $(STAMPS)/eco.hash: $(BUILD)/routed.def flow/eco.tcl flow/settings/eco.tcl flow/
 $(STAMPS)/final.hash: $(BUILD)/eco.def flow/final.tcl flow/settings/route.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 
-run_stage = /usr/bin/time -f '$(1) %e s' -a -o $(BUILD)/times.txt $(call pnr_stage,$(1)) > $(BUILD)/$(1).log 2>&1 \
+# A stage by name, under the hook that the second word names (pnr_stage unless given)
+run_stage = /usr/bin/time -f '$(1) %e s' -a -o $(BUILD)/times.txt $(call $(or $(2),pnr_stage),$(1)) > $(BUILD)/$(1).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1).log; exit 1; }
 
-ifeq ($(REVISION),final)
-$(BUILD)/floorplan.def: $(STAMPS)/floorplan.hash
-	/usr/bin/time -f 'floorplan_frozen %e s' -a -o $(BUILD)/times.txt env BASE_FLOORPLAN=$(BASE_FLOORPLAN) $(PNR) flow/floorplan_frozen.tcl \
+ifneq ($(final_like),)
+$(frozen_floorplan): $(STAMPS)/floorplan.hash $(if $(PLAIN),| $(PLAIN))
+	/usr/bin/time -f 'floorplan_frozen %e s' -a -o $(BUILD)/times.txt $(frozen_env) $(PNR) flow/floorplan_frozen.tcl \
 		> $(BUILD)/floorplan_frozen.log 2>&1 || { tail -20 $(BUILD)/floorplan_frozen.log; exit 1; }
 
 # The base's floorplan, made first where it is missing
@@ -155,32 +193,72 @@ $(BUILD)/pdn.def: $(STAMPS)/pdn.hash
 	$(call run_stage,pdn)
 $(BUILD)/placed.def: $(STAMPS)/place.hash
 	$(call run_stage,place)
-ifeq ($(REVISION),final)
+ifneq ($(final_like),)
 $(BUILD)/spares.def: $(STAMPS)/spares.hash
 	$(call run_stage,spares)
 $(BUILD)/reset_tree.def: $(STAMPS)/reset_tree.hash
 	$(call run_stage,reset_tree)
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
-	STITCH_START=reset_tree $(call run_stage,scan_stitch)
+	STITCH_START=$(stitch_start) $(call run_stage,scan_stitch)
 else
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
 	$(call run_stage,scan_stitch)
 endif
 $(BUILD)/cts.def: $(STAMPS)/cts.hash
-	$(call run_stage,cts)
-ifeq ($(REVISION),final)
+	$(call run_stage,cts,$(cts_hook))
+ifneq ($(final_like),)
 $(BUILD)/sram_drivers.def: $(STAMPS)/sram_drivers.hash
 	$(call run_stage,sram_drivers)
 $(BUILD)/grt.def: $(STAMPS)/grt.hash
-	GRT_START=sram_drivers $(call run_stage,grt)
+	GRT_START=$(grt_start) $(call run_stage,grt)
 else
 $(BUILD)/grt.def: $(STAMPS)/grt.hash
 	$(call run_stage,grt)
 endif
 $(BUILD)/routed.def: $(STAMPS)/route.hash
 	$(call run_stage,route)
+ifeq ($(REVISION),final_power)
+# The shared ECO stage loads routed.odb from the folder that it writes into
+$(PLAIN)/eco.def: $(STAMPS)/eco.hash | $(PLAIN)
+	ln -sfn ../routed.odb $(PLAIN)/routed.odb
+	FLOW_BUILD=$(PLAIN) $(call run_stage,eco)
+else
 $(BUILD)/eco.def: $(STAMPS)/eco.hash
 	$(call run_stage,eco)
+endif
+
+# Release 2.0's own stages: net weights from the workload's activity ahead of placement, the clock gates
+# placed and cloned by their registers, the buffers that serve one gate alone moved behind it, drivers of
+# busy nets sized to their loads, and power recovery after the ECO
+ifeq ($(REVISION),final_power)
+ACTIVITY := eco/final_power/activity.txt
+power_inputs := $(setup_inputs) $(POWER_PNR_INPUTS)
+activity_inputs := flow/activity.tcl flow/settings/activity.tcl $(ACTIVITY)
+
+$(PLAIN):
+	mkdir -p $@
+$(STAMPS)/net_weights.hash: $(PLAIN)/floorplan.def flow/net_weights.tcl $(activity_inputs) $(SDC_FUNC) $(power_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/floorplan.def: $(STAMPS)/net_weights.hash
+	$(call run_stage,net_weights,power_stage)
+$(STAMPS)/clock_gates.hash: $(BUILD)/reset_tree.def flow/clock_gates.tcl flow/settings/clock_gates.tcl $(SDC_FUNC) $(power_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/clock_gates.def: $(STAMPS)/clock_gates.hash
+	$(call run_stage,clock_gates,power_stage)
+$(STAMPS)/gate_buffers.hash: $(BUILD)/sram_drivers.def flow/gate_buffers.tcl flow/settings/clock_gates.tcl $(SDC_FUNC) $(power_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/gate_buffers.def: $(STAMPS)/gate_buffers.hash
+	$(call run_stage,gate_buffers,power_stage)
+$(STAMPS)/port_drivers.hash: $(BUILD)/gate_buffers.def flow/port_drivers.tcl $(activity_inputs) $(SDC_FUNC) $(power_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/port_drivers.def: $(STAMPS)/port_drivers.hash
+	$(call run_stage,port_drivers,power_stage)
+$(STAMPS)/power_recovery.hash: $(PLAIN)/eco.def flow/power_recovery.tcl flow/settings/power_recovery.tcl flow/settings/eco.tcl \
+		flow/settings/route.tcl flow/settings/floorplan.tcl $(activity_inputs) $(SDC_FUNC) $(power_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/eco.def: $(STAMPS)/power_recovery.hash
+	$(call run_stage,power_recovery,power_stage)
+endif
 ifeq ($(REVISION),final_gain)
 # Release 1.2 from release 1.1's routed database, which has to equal its released base layers first. The
 # patch is found again on the rebuilt netlist and has to equal the committed one.
@@ -217,6 +295,9 @@ grt: $(BUILD)/grt.def
 route: $(BUILD)/routed.def
 eco: $(BUILD)/eco.def
 final: $(BUILD)/final.def
+clock-gates: $(BUILD)/clock_gates.def
+gate-buffers: $(BUILD)/gate_buffers.def
+port-drivers: $(BUILD)/port_drivers.def
 
 # Stream of the routed design with the layouts of the cells and SRAMs
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
@@ -254,7 +335,7 @@ endif
 check-floorplan: $(BUILD)/placed.def $(check_floorplan_inputs)
 	$(call check_floorplan,$(BUILD)/placed.def)
 
-ifeq ($(REVISION),final)
+ifneq ($(final_like),)
 # A copy of the placed design with u_delay 0.4 um north of its base place. That is short of the first row
 # above its halo, so only the comparison with the base's floorplan can see it.
 MOVED_DEF := $(REPORTS)/floorplan_moved.def
@@ -325,7 +406,7 @@ equivalence: $(BUILD)/$(EQ_STAGE).def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/final_views.txt \
-		$(STAMPS) $(REPORTS) $(EQ_DIR) $(BUILD)/times.txt
+		$(STAMPS) $(REPORTS) $(EQ_DIR) $(BUILD)/times.txt$(if $(PLAIN), $(PLAIN))
 
 FORCE:
 
@@ -346,6 +427,8 @@ ifeq ($(REVISION),final)
 function_inputs := final-bench
 else ifeq ($(REVISION),final_gain)
 function_inputs := final-gain-bench
+else ifeq ($(REVISION),final_power)
+function_inputs := final-power-bench
 else
 function_inputs :=
 endif
@@ -470,7 +553,7 @@ xsim-check-bad: $(XSIM_NETLIST)
 
 # Feed points of the static IR check, where the chip's straps cross the block's TopMetal1 stripes. The
 # final revision shares the base's grid and so its points, which its own layout must give again.
-ifeq ($(REVISION),final)
+ifneq ($(final_like),)
 feed-points: $(BUILD)/final.def flow/feed_points.py
 	python3 flow/feed_points.py $(BUILD)/final.def $(BUILD)/cfr_feeds.toml
 	@cmp $(BUILD)/cfr_feeds.toml signoff/cfr_feeds.toml \
@@ -529,6 +612,16 @@ $(GAIN_RTL)/files.f: $(FINAL_RTL)/files.f eco/final_gain/rtl.patch
 	sed -i 's|^$(FINAL_RTL)/|$(GAIN_RTL)/|' $(GAIN_RTL)/files.f
 final-gain-rtl: $(GAIN_RTL)/files.f
 
+# Release 2.0 of the final revision: release 1.2's RTL copy with eco/final_power/rtl.patch, which may be empty
+.PHONY: final-power-rtl
+$(POWER_RTL)/files.f: $(GAIN_RTL)/files.f eco/final_power/rtl.patch
+	rm -rf $(POWER_RTL) $(POWER_DIR)/patched && mkdir -p $(POWER_DIR)/patched
+	cp -r $(GAIN_RTL) $(POWER_DIR)/patched/rtl
+	cd $(POWER_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_power/rtl.patch
+	mv $(POWER_DIR)/patched/rtl $(POWER_RTL) && rm -rf $(POWER_DIR)/patched
+	sed -i 's|^$(GAIN_RTL)/|$(POWER_RTL)/|' $(POWER_RTL)/files.f
+final-power-rtl: $(POWER_RTL)/files.f
+
 # Small pictures for the README and a run record (make doc-pictures RUN=017), from the flow's full-size ones
 .PHONY: doc-pictures
 RUN ?= latest
@@ -569,6 +662,7 @@ bench-sim:
 # The final revision's bench rules
 -include eco/final/bench.mk
 -include eco/final_gain/bench.mk
+-include eco/final_power/bench.mk
 
 # Equivalence of the surviving mutants with the RTL, each in build/mutants/NAME; the core-state synchronizer's
 # mutant in part (its control and request words). The payload edit with both clocks free and the core-state

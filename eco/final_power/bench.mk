@@ -1,0 +1,29 @@
+# Release 2.0 of the final revision: release 1.2's locked bench, unchanged, on release 2.0's RTL
+
+POWER_DIR ?= build/final_power
+GAIN_DIR ?= build/final_gain
+GAIN_TB ?= $(GAIN_DIR)/tb
+
+.PHONY: final-power-bench
+final-power-bench: final-power-rtl $(GAIN_TB)/cfr_tb.sv
+
+# Every run of the bench in the simulator, four-state
+POWER_BENCH_SIM_DIR := $(POWER_DIR)/bench_sim
+.PHONY: final-power-bench-sim
+final-power-bench-sim: final-power-bench
+	@rm -rf $(POWER_BENCH_SIM_DIR) && mkdir -p $(POWER_BENCH_SIM_DIR)
+	@{ cat $(POWER_DIR)/rtl/files.f; \
+	   for model in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+	       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do echo $(SRAM_MODELS)/$$model.v; done; \
+	   echo $(GAIN_TB)/cells/sg13g2_slgcp_1.v; echo $(GAIN_TB)/cfr_tb.sv; } > $(POWER_BENCH_SIM_DIR)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('eco/final_power/design.json'))['bench']['plusargs']))" \
+		> $(POWER_BENCH_SIM_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+	    name=$$(echo $$plusargs | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); \
+	    /usr/bin/time -f '%e s' -o $(POWER_BENCH_SIM_DIR)/$$name.time $(call SIM,$(POWER_BENCH_SIM_DIR)/files.f,cfr_tb) \
+	        $(SIM_NO_TIMING) $$plusargs +period_ns=7.5 > $(POWER_BENCH_SIM_DIR)/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 $(POWER_BENCH_SIM_DIR)/$$name.log | grep -q '^BENCH PASS'; then \
+	        echo "pass $$name ($$(cat $(POWER_BENCH_SIM_DIR)/$$name.time))"; \
+	    else echo "FAIL $$name (see $(POWER_BENCH_SIM_DIR)/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < $(POWER_BENCH_SIM_DIR)/runs.txt; \
+	echo "final-power-bench-sim: $$(wc -l < $(POWER_BENCH_SIM_DIR)/runs.txt) runs, $$failed failed"; test $$failed -eq 0

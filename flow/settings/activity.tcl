@@ -6,10 +6,12 @@ set activity_clock clk
 
 # Net weights in global placement. The placer shortens the sum of weight times length, and a net's switching
 # power goes with its toggles times its length, so a busy net weighs 1 + gain x toggles per cycle, rounded
-# (3 for random data, which toggles 0.5 times a cycle). Nets of 0.2 toggles a cycle and more carried 3.8 of
-# the 4.8 mW of switching power outside the clock tree in run 031. The others keep a weight of 1.
+# (2 for random data, which toggles 0.5 times a cycle). Nets of 0.2 toggles a cycle and more carried 3.8 of
+# the 4.8 mW of switching power outside the clock tree in run 031. The others keep a weight of 1. With a
+# gain of 4 the datapath of release 2.0 packed so tightly that global routing ended one track over the
+# adjusted capacity on Metal2.
 set weight_floor 0.2
-set weight_gain 4
+set weight_gain 2
 
 # Input port buffers on busy nets, sized to their loads. The repairs leave port buffers alone, so each is
 # given the size at which it and its loads draw least at the slow corner with the workload's activity. A

@@ -17,6 +17,7 @@ PNR_INPUTS := tools/hooks/laypnr_stage.tcl tools/tools.mk
 # Equivalence: the reference written from the RTL without the scan outputs, then the job in its own folder
 EQ_REF = gatesyn ref --top cfr $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --findings $(1).found -o $(1) $(2)
 EQ_JOB := tools/eqcheck_job.yaml
+EQ_NETLISTS_JOB := tools/eqcheck_netlists_job.yaml
 EQCHECK := eqcheck --config job.yaml
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version

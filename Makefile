@@ -404,6 +404,19 @@ equivalence: $(BUILD)/$(EQ_STAGE).def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
 	sed "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && /usr/bin/time -f 'equivalence %e s' $(EQCHECK) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# Release 2.0's routed netlist against its placed one, which equivalence proves equal to the RTL. Proved
+# straight against the RTL, the routed netlist left the 13 product bits of the detector's ratio undecided in
+# 30 minutes, since the repairs after placement leave the synthesis stages no help in matching the multiplier.
+ROUTED_EQ_DIR := $(BUILD)/eq_routed
+routed-equivalence: equivalence $(BUILD)/final.def $(EQ_NETLISTS_JOB)
+	rm -rf $(ROUTED_EQ_DIR) && mkdir -p $(ROUTED_EQ_DIR)/in
+	cp $(EQ_DIR)/in/placed.v $(ROUTED_EQ_DIR)/in/golden.v
+	cp $(EQ_DIR)/in/ref.v.boxes $(ROUTED_EQ_DIR)/in/
+	EQ_STAGE=final EQ_NETLIST=$(ROUTED_EQ_DIR)/in/routed.v $(PNR) flow/eq_netlist.tcl > $(ROUTED_EQ_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(ROUTED_EQ_DIR)/netlist.log; exit 1; }
+	sed "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(EQ_NETLISTS_JOB) > $(ROUTED_EQ_DIR)/job.yaml
+	cd $$(readlink -f $(ROUTED_EQ_DIR)) && /usr/bin/time -f 'routed equivalence %e s' $(EQCHECK) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.log $(BUILD)/*.v $(BUILD)/*.gds $(BUILD)/final_views.txt \
 		$(STAMPS) $(REPORTS) $(EQ_DIR) $(BUILD)/times.txt$(if $(PLAIN), $(PLAIN))
@@ -461,9 +474,37 @@ release-layers:
 final-gain-equivalence:
 	$(MAKE) REVISION=final_gain equivalence
 
+# Release 2.0's checks: release 1.2's bench on its RTL with the sign-off's function checks, its own bench,
+# and its flow through global placement with the equivalence proof and the early sign-off
+power_checks := final-power-function-check power-bench final-power-ci-flow final-power-equivalence final-power-early-check
+.PHONY: $(power_checks) formal-equivalence formal-equivalence-bad routed-equivalence
+final-power-function-check:
+	$(MAKE) REVISION=final_power function-check
+final-power-ci-flow:
+	$(MAKE) REVISION=final_power ci-flow
+final-power-equivalence:
+	$(MAKE) REVISION=final_power equivalence
+final-power-early-check:
+	$(MAKE) REVISION=final_power early-check
+power-bench: final-power-rtl
+
+# Release 2.0's RTL against release 1.2's at the ports from reset, module by module, and once against a
+# release 1.2 with one bit of the delay line's read address flipped, which must fail
+formal-equivalence: final-power-rtl final-gain-rtl
+	tests/formal/run.sh $(POWER_RTL) $(GAIN_RTL) build/formal
+formal-equivalence-bad: final-gain-rtl
+	rm -rf build/formal_planted && mkdir -p build/formal_planted
+	cp -r $(GAIN_RTL) build/formal_planted/rtl
+	patch -p1 -s -d build/formal_planted/rtl < tests/formal/planted.diff
+	@if FORMAL_MODULES=delay_line tests/formal/run.sh build/formal_planted/rtl $(GAIN_RTL) build/formal_planted/out \
+		> build/formal_planted/run.log 2>&1; then cat build/formal_planted/run.log; \
+		echo "formal-equivalence-bad: the planted change passed"; exit 1; fi
+	@grep 'delay_line: FAILED' build/formal_planted/run.log
+	@echo "formal-equivalence-bad: the planted change in the delay line failed, as expected"
+
 # Continuous integration, in about 20 minutes
-ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks)
-	@echo "ci: 14 passed, 0 failed"
+ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks) $(power_checks)
+	@echo "ci: 19 passed, 0 failed"
 
 # Scan shift through every chain and a four-state run from an unknown start, both on the stitched
 # netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.
@@ -578,13 +619,17 @@ revision-signoff: layout $(function_inputs)
 	$(MAKE) xsim-check XSIM_NETLIST=$(BUILD)/final.v
 	$(MAKE) utilization-check
 
-# The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2
+# The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2,
+# then release 2.0 with its routed netlist proved equal to its RTL and its RTL to release 1.2's
 ifeq ($(REVISION),base)
 signoff:
 	$(MAKE) revision-signoff
 	$(MAKE) REVISION=final revision-signoff
 	$(MAKE) REVISION=final base-layers-check
 	$(MAKE) REVISION=final_gain revision-signoff
+	$(MAKE) REVISION=final_power revision-signoff
+	$(MAKE) REVISION=final_power routed-equivalence
+	$(MAKE) formal-equivalence formal-equivalence-bad power-bench
 else
 signoff: revision-signoff
 endif
@@ -663,6 +708,7 @@ bench-sim:
 -include eco/final/bench.mk
 -include eco/final_gain/bench.mk
 -include eco/final_power/bench.mk
+include tests/power/bench.mk
 
 # Equivalence of the surviving mutants with the RTL, each in build/mutants/NAME; the core-state synchronizer's
 # mutant in part (its control and request words). The payload edit with both clocks free and the core-state

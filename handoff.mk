@@ -12,6 +12,7 @@ handoff_revision_add = $(eval HANDOFF_REVISIONS += $(1))$(eval HANDOFF_LAYOUT_$(
 $(call handoff_revision_add,base,build/flow,build/signoff/cfr)
 $(call handoff_revision_add,final,build/final/flow,build/signoff/cfr_final)
 $(call handoff_revision_add,final_gain,build/final_gain/flow,build/signoff/cfr_final_gain)
+$(call handoff_revision_add,final_power,build/final_power/flow,build/signoff/cfr_final_power)
 
 # Verdicts of the sign-off run that the hand-off takes
 HANDOFF_VERDICTS ?= PASS
@@ -230,12 +231,13 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	@grep -q 'FAIL no sign-off run in .*/bad_signoff/none' $(HANDOFF_SCRATCH)/$*/signoff_bad.log
 	@echo "handoff-check-bad-$*: the run of another layout and the missing run failed, as expected"
 
-# Releases 1.1 and 1.2 of the final revision keep the base's pins: outline, pin names, directions and shapes,
-# obstructions on the pin layers, and pin order
-pins_views := $(foreach revision,base final final_gain,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
+# Releases 1.1, 1.2 and 2.0 of the final revision keep the base's pins: outline, pin names, directions and
+# shapes, obstructions on the pin layers, and pin order
+pins_views := $(foreach revision,base final final_gain final_power,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
 pins-check: $(pins_views) flow/compare_pins.py
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_gain
+	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_power
 
 # The comparison once on a copy of the final views with sf_strobe moved one track north and ring_rst_n renamed
 pins-check-bad: $(pins_views) flow/compare_pins.py

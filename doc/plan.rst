@@ -1009,6 +1009,33 @@ a sweep read, a sweep clear or the clear pass, and the delay line for the write 
 The bench's power-intent check fails when an SRAM is enabled in a cycle with none of these requesters, or a
 gate is open with none of its enable terms true.
 
+Layout of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is laid out anew from the base's floorplan, with the SRAMs in the base's places, the spares, reset
+trees and SRAM drivers of release 1.1 and the scan chains stitched by place. Its own stages add the following,
+each judged on layouts of release 1.2's RTL first (run 033).
+
+* Busy nets weigh more in global placement. A net's switching power goes with its toggles times its length,
+  so a net of 0.2 toggles a cycle or more, from release 1.2's workload activity, weighs 1 + 2 x its toggles.
+  A gain of 4 packed the 2.0 datapath so tightly that global routing ended one track over.
+* Each clock gate moves to the centre of its registers before the tree is built, and a gate whose registers
+  spread beyond 300 um (about four buffer distances) is copied, one copy with the same enable and test enable
+  for each cluster of at least 16 registers. A copy's clock pin switches in every cycle, so a copy pays only
+  where it saves a trunk of more than one stage. Release 2.0 has 14 copies.
+* The register trees are built of inverters with a ``sg13g2_buf_16`` root. An inverter passes an edge for
+  about a third of a buffer's internal energy, and buffer trees drew about 0.7 mW more.
+* No buffer stands ahead of a gate that the gate could drive. The tree builder pads short gated branches with
+  cells on the free part of the tree, and a stage moves them behind the gate.
+* Input port buffers on busy nets take the size at which they and their loads draw least, within the setup
+  margin.
+* After the ECO stage, cells on paths with spare slack are made smaller while every path keeps 0.40 ns of setup
+  at the slow corner in the flow's own extraction, which has read 0.08 to 0.13 ns more than the sign-off. The
+  release asks for 0.25 ns after the ECO stage, at the sign-off.
+
+On release 1.2's RTL these measures together took a fresh layout from 32.05 to 31.00 mW, most of it from the
+inverter trees, and release 1.2 itself draws 31.52 mW. The rest of the saving is the RTL's.
+
 Expected saving
 ~~~~~~~~~~~~~~~
 

@@ -28,7 +28,15 @@
     .hist1_read_enable  (dut.u_hist1.u_macro.A_MEN),
     .hist1_write_enable (dut.u_hist1.u_macro.B_MEN),
     .delay_write_enable (dut.u_delay.u_macro.A_MEN),
-    .delay_read_enable  (dut.u_delay.u_macro.B_MEN)
+    .delay_read_enable  (dut.u_delay.u_macro.B_MEN),
+    .write_pins         ({dut.u_delay.u_macro.B_WEN, dut.u_delay.u_macro.A_WEN, dut.u_hist1.u_macro.B_WEN,
+                          dut.u_hist1.u_macro.A_WEN, dut.u_hist0.u_macro.B_WEN, dut.u_hist0.u_macro.A_WEN,
+                          dut.u_log.u_macro.A_WEN, dut.u_gen[1].u_pulse.u_macro.A_WEN,
+                          dut.u_gen[0].u_pulse.u_macro.A_WEN}),
+    .read_pins          ({dut.u_delay.u_macro.B_REN, dut.u_delay.u_macro.A_REN, dut.u_hist1.u_macro.B_REN,
+                          dut.u_hist1.u_macro.A_REN, dut.u_hist0.u_macro.B_REN, dut.u_hist0.u_macro.A_REN,
+                          dut.u_log.u_macro.A_REN, dut.u_gen[1].u_pulse.u_macro.A_REN,
+                          dut.u_gen[0].u_pulse.u_macro.A_REN})
   );
 
   // Events of the gated groups

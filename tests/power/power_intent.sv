@@ -13,8 +13,9 @@ endpackage
 // requesters are rebuilt here from the units' request and grant nets: a generator's pulse read from its start
 // and the sample enable, a ring access from the bridge's request and the generator's grant, a log write, a
 // histogram update from the output sample enable, the sweep from the loop's sweep reads, the clear pass, and a
-// delay-line access from the sample enable. Values are taken at the rising edge, so they are those of the
-// cycle that the edge closes.
+// delay-line access from the sample enable. Each enabled port's read and write enables are checked against the
+// read and write requesters apart. Values are taken at the rising edge, so they are those of the cycle that the
+// edge closes.
 module power_intent #(
   parameter int GENERATORS = 2,
   parameter int UPDATE_READ_LAG = 4,
@@ -50,7 +51,11 @@ module power_intent #(
   input logic                  hist1_read_enable,
   input logic                  hist1_write_enable,
   input logic                  delay_write_enable,
-  input logic                  delay_read_enable
+  input logic                  delay_read_enable,
+
+  // Write and read enables at the same macro ports, in the order of the port enables
+  input logic [GENERATORS+6:0] write_pins,
+  input logic [GENERATORS+6:0] read_pins
 );
 
   localparam int SRAM_PINS = GENERATORS + 7;
@@ -99,6 +104,8 @@ module power_intent #(
   // Requesters of the cycle
   logic [SRAM_PINS-1:0] pin;
   logic [SRAM_PINS-1:0] requested;
+  logic [SRAM_PINS-1:0] read_requested;
+  logic [SRAM_PINS-1:0] write_requested;
   logic [1:0]           update_read;
   logic [1:0]           update_write;
   logic                 sweep_bank;
@@ -110,20 +117,26 @@ module power_intent #(
       update_write[bank] = update_valid[UPDATE_WRITE_LAG-1] && update_bank[UPDATE_WRITE_LAG-1] == bank[0];
     end
 
+    read_requested = '0;
+    write_requested = '0;
     for (int g = 0; g < GENERATORS; g++) begin
-      requested[g] = (se && (start[g] || (reading[g] && !position[g][0])))
-                     || (ring_pulse_pending[g] && access_granted[g]);
+      read_requested[g] = (se && (start[g] || (reading[g] && !position[g][0])))
+                          || (ring_pulse_pending[g] && access_granted[g] && !core_write);
+      write_requested[g] = ring_pulse_pending[g] && access_granted[g] && core_write;
     end
-    requested[GENERATORS] = log_write || log_read_pending;
-    requested[GENERATORS + 1] = update_read[0] || (sweep_read && sweep_bank == 1'b0);
-    requested[GENERATORS + 2] = clear_busy || sweep_clear_pending[0] || update_write[0];
-    requested[GENERATORS + 3] = update_read[1] || (sweep_read && sweep_bank == 1'b1);
-    requested[GENERATORS + 4] = clear_busy || sweep_clear_pending[1] || update_write[1];
-    requested[GENERATORS + 5] = se;
-    requested[GENERATORS + 6] = se;
+    read_requested[GENERATORS] = log_read_pending && !log_write;
+    write_requested[GENERATORS] = log_write;
+    read_requested[GENERATORS + 1] = update_read[0] || (sweep_read && sweep_bank == 1'b0);
+    write_requested[GENERATORS + 2] = clear_busy || sweep_clear_pending[0] || update_write[0];
+    read_requested[GENERATORS + 3] = update_read[1] || (sweep_read && sweep_bank == 1'b1);
+    write_requested[GENERATORS + 4] = clear_busy || sweep_clear_pending[1] || update_write[1];
+    write_requested[GENERATORS + 5] = se;
+    read_requested[GENERATORS + 6] = se;
 
     // Once the reset is seen, no access starts
-    requested = requested & {SRAM_PINS{reset_pending_n === 1'b1}};
+    read_requested = read_requested & {SRAM_PINS{reset_pending_n === 1'b1}};
+    write_requested = write_requested & {SRAM_PINS{reset_pending_n === 1'b1}};
+    requested = read_requested | write_requested;
 
     pin = {delay_read_enable, delay_write_enable, hist1_write_enable, hist1_read_enable, hist0_write_enable,
            hist0_read_enable, log_enable, pulse_enable};
@@ -140,6 +153,18 @@ module power_intent #(
             if (violations <= MAX_REPORTS) begin
               $display("ERROR at %0.1f ns: power intent: %s enabled (%b) with no requester", $realtime,
                        pin_name[index], pin[index]);
+            end
+          end else if (read_pins[index] !== 1'b0 && read_requested[index] !== 1'b1) begin
+            violations++;
+            if (violations <= MAX_REPORTS) begin
+              $display("ERROR at %0.1f ns: power intent: %s reads (read enable %b) with no read requester",
+                       $realtime, pin_name[index], read_pins[index]);
+            end
+          end else if (write_pins[index] !== 1'b0 && write_requested[index] !== 1'b1) begin
+            violations++;
+            if (violations <= MAX_REPORTS) begin
+              $display("ERROR at %0.1f ns: power intent: %s writes (write enable %b) with no write requester",
+                       $realtime, pin_name[index], write_pins[index]);
             end
           end
         end

@@ -1340,6 +1340,108 @@ module power_tb;
     expect_register(ADDR_ID, RELEASE_ID, "ID after the ring resets in test mode");
   endtask
 
+  // Ring resets alone across writes, with test_mode low. The bridge between the clocks is reset only when both
+  // domains are, so a write that the bridge has taken must still land while the ring node is cleared. The reply
+  // is lost with the node. The reset moves across the frame's entry, its decision and its execution.
+  task automatic run_ring_reset();
+    logic [15:0] addresses [8] = '{ADDR_T_MIN, ADDR_T_MAX, ADDR_G_MIN, ADDR_G_MAX, ADDR_T_STEP_MAX, ADDR_G_STEP,
+                                   ADDR_CCDF_PROB, ADDR_NCO_FREQ};
+    logic [31:0] widths [8] = '{32'hFFFF, 32'hFFFF, 32'hFFF, 32'hFFF, 32'hFFFF, 32'hFFF, 32'hFFFF, 32'hFFFF};
+    logic [15:0] targets [$];
+    logic [31:0] old_values [$];
+    logic [31:0] new_values [$];
+    logic [31:0] masks [$];
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [31:0] clip_value;
+    int landed;
+    int frame;
+
+    pulse_used = 2'b10;
+    power_up();
+    random_amplitude = 3;
+    gap_level = 40;
+    traffic = TRAFFIC_RANDOM;
+    write_taps(1, 0, 0, 23, 6);
+    strobe(1);
+    cycles(320);
+    for (int k = 0; k < 8; k++) begin
+      ring_read(addresses[k], value);
+      old_values.push_back(value);
+    end
+    for (int k = 0; k < 24; k++) old_values.push_back(tap_data(1, 0, k, 6) & TAP_BITS);
+
+    // Registers first, then taps, each write followed by a ring reset at a later point
+    for (int k = 0; k < 8; k++) begin
+      targets.push_back(addresses[k]);
+      new_values.push_back(32'h0000_3C00 + 32'(k * 211));
+      masks.push_back(widths[k]);
+    end
+    for (int k = 0; k < 24; k++) begin
+      targets.push_back(tap_address(1, 0, k));
+      new_values.push_back(32'h0345_0678 + 32'(k * 32'h0001_0003));
+      masks.push_back(TAP_BITS);
+    end
+
+    ring_words_exact = 0;
+    foreach (targets[k]) begin
+      queue_frame(header(OP_WRITE), targets[k], new_values[k], frame);
+      wait (frame_sent.exists(frame));
+      #(10.0 * k);
+      ring_rst_n = 1'b0;
+      ring_cycles(5);
+      ring_rst_n = 1'b1;
+      ring_cycles(16);
+    end
+    ring_words_exact = 1;
+    expect_register(ADDR_ID, RELEASE_ID, "ID after the ring resets");
+
+    // Each write either landed or was dropped with the frame
+    landed = 0;
+    foreach (targets[k]) begin
+      ring_read(targets[k], value);
+      check((value & masks[k]) === (old_values[k] & masks[k]) || (value & masks[k]) === (new_values[k] & masks[k]),
+            $sformatf("%h reads %h after a write of %h across a ring reset, held %h", targets[k], value,
+                      new_values[k], old_values[k]));
+      if ((value & masks[k]) === (new_values[k] & masks[k])) landed++;
+    end
+    check(landed > 0 && landed < targets.size(),
+          $sformatf("%0d of %0d writes across a ring reset landed, expected some but not all", landed,
+                    targets.size()));
+    if (!lockstep_only) begin
+      $display("run %s: writes across a ring reset: %0d of %0d landed", test_name, landed, targets.size());
+    end
+
+    // CLIP_T written across a ring reset with the clipper on, so that a write lost by the bridge shows at
+    // m_axis too. With a core clock slower than specified, the ring reset can reach the bridge's core half
+    // before the core takes the request, and the replies come too late for their frames, so only m_axis tells.
+    ring_write(ADDR_CTRL, CTRL_CLIP);
+    ring_read(ADDR_CLIP_T, clip_value);
+    random_amplitude = 6;
+    gap_level = 0;
+    ring_words_exact = 0;
+    for (int k = 0; k < 16; k++) begin
+      value = 32'(2000 + 700 * k);
+      queue_frame(header(OP_WRITE), ADDR_CLIP_T, value, frame);
+      wait (frame_sent.exists(frame));
+      #(10.0 * k + 60.0);
+      ring_rst_n = 1'b0;
+      ring_cycles(5);
+      ring_rst_n = 1'b1;
+      ring_cycles(16);
+      ring_words_exact = 1;
+      ring_read(ADDR_CLIP_T, readback);
+      ring_words_exact = 0;
+      check(readback === value || readback === clip_value,
+            $sformatf("CLIP_T reads %0d after a write of %0d across a ring reset, held %0d", readback, value,
+                      clip_value));
+      clip_value = readback;
+    end
+    ring_words_exact = 1;
+    traffic = TRAFFIC_QUEUE;
+    gap_level = 0;
+  endtask
+
   // The bridge carries each request's address and data: frames for this node at the closest spacing with other
   // nodes' frames between them, reads after writes to other addresses, and taps of both generators
   task automatic run_bridge_address();
@@ -1554,6 +1656,7 @@ module power_tb;
       "log_traffic": run_log_traffic();
       "workload": run_workload();
       "test_mode": run_test_mode();
+      "ring_reset": run_ring_reset();
       "bridge_address": run_bridge_address();
       "saturation": run_saturation();
       default: bench_fail({"unknown run ", test_name});

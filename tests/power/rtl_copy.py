@@ -70,6 +70,12 @@ EDITS = {
     # Ring-side payload loaded in every ring cycle
     "payload_every_cycle": ("ring_bridge.sv", r"end else if \(load\) begin\n(\s*)payload_write <= ring_write;",
                             "end else begin\n\\1payload_write <= ring_write;"),
+    # Bridge reset by a ring reset alone, as if the core were always in reset
+    "ring_reset_alone": ("ring_bridge.sv",
+                         r"assign ring_side_raw_n = ring_rst_n \|\| \(core_running_ring && !test_mode\);",
+                         "assign ring_side_raw_n = ring_rst_n;"),
+    # Pulse-table and log SRAMs reading in every access, a write included
+    "read_in_write": ("sram_1p_64x64.sv", r"\.A_REN\s*\(~write_enable\)", ".A_REN       (1'b1)"),
     # Core-side request registers loaded in every core cycle
     "request_every_cycle": ("ring_bridge.sv", r"end else if \(new_request\) begin\n(\s*)core_write <= payload_write;",
                             "end else begin\n\\1core_write <= payload_write;"),

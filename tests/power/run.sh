@@ -76,6 +76,8 @@ runs=(
     "log_traffic +test=log_traffic"
     "workload +test=workload"
     "test_mode +test=test_mode"
+    "ring_reset +test=ring_reset"
+    "ring_reset_slow +test=ring_reset +period_ns=90 +lockstep_only"
     "bridge_address +test=bridge_address"
     "bridge_address_slow +test=bridge_address +period_ns=45 +lockstep_only"
     "saturation +test=saturation"
@@ -100,13 +102,14 @@ for entry in "${runs[@]}"; do
 done
 
 # Planted faults: each must fail, and through the check that it is planted for, where a gated group names its
-# row (a dot stands for a space). The first four go into the release under test, the others into release 1.2's
+# row (a dot stands for a space). The first five go into the release under test, the others into release 1.2's
 # RTL, to show that the directed runs see what they aim at.
 bad_runs=(
     "bad_sram_enable delay_read_enable test power.intent: +test=log_read"
     "bad_gate_enable request_gate_enable test gated.group:.u_regs.u_request_gate. +test=log_read"
     "bad_log_word_gate log_word_gate_enable test gated.group:.u_regs.u_log_word_gate. +test=log_read"
     "bad_output output_load_early test lockstep: +test=log_read"
+    "bad_read_in_write read_in_write test power.intent:.u_log.reads +test=log_read"
     "bad_log_read log_read_gated r12 specification: +test=log_read"
     "bad_clear_pass no_clear_pass r12 specification: +test=hist_clear"
     "bad_clip_count stale_clip_count r12 specification: +test=clip_count"
@@ -116,6 +119,7 @@ bad_runs=(
     "bad_payload payload_every_cycle r12 lockstep: +test=test_mode"
     "bad_payload_slow payload_every_cycle r12 lockstep: +test=bridge_address +period_ns=45 +lockstep_only"
     "bad_request request_every_cycle r12 lockstep: +test=test_mode"
+    "bad_ring_reset ring_reset_alone r12 lockstep: +test=ring_reset +period_ns=90 +lockstep_only"
 )
 unseen=0
 bad_count=0

@@ -486,7 +486,7 @@ final-power-equivalence:
 	$(MAKE) REVISION=final_power equivalence
 final-power-early-check:
 	$(MAKE) REVISION=final_power early-check
-power-bench: final-power-rtl
+power-bench: final-power-rtl final-gain-rtl
 
 # Release 2.0's RTL against release 1.2's at the ports from reset, module by module, and once against a
 # release 1.2 with one bit of the delay line's read address flipped, which must fail

@@ -2,9 +2,9 @@
 # Every run of the extra bench, then the planted faults that must fail, with one line each and a summary
 set -u
 
-usage="usage: tests/power/run.sh [--rtl DIR] [--out DIR] [--only RUN] [--no-bad] [--verilator]"
+usage="usage: tests/power/run.sh [--rtl DIR] [--reference DIR] [--out DIR] [--only RUN] [--no-bad] [--verilator]"
 rtl=build/final_power/rtl
-reference=build/ref12/rtl
+reference=build/final_gain/rtl
 out=build/power_bench
 only=""
 bad=1
@@ -12,6 +12,7 @@ verilator=0
 while [ $# -gt 0 ]; do
     case "$1" in
         --rtl) rtl=$2; shift 2 ;;
+        --reference) reference=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --only) only=$2; shift 2 ;;
         --no-bad) bad=0; shift ;;

@@ -499,3 +499,95 @@ The findings of the review of release 1.0, on its hand-off, run records and layo
        inputs (see the block specification, SRAM input drivers).
      - Run 027: the same path in release 1.1 from +2.05 to +2.27 ns, and the worst path into an SRAM input from
        +1.02 to +1.84 ns, with 7 drivers over 0.3 ns slew left of 106.
+
+Review of the plan for release 2.0
+----------------------------------
+
+A review of the release 2.0 section of the specification, by a reviewer with no part in it, found three faults,
+each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Gates built on the idle periods of the workload lose work that other writers do. A log read between
+       strobes finds the log read register shut and returns the last word it held. After a core reset the loop's
+       enable registers are 0, so its gate stays shut until the first strobe, the bank clear never runs and the
+       second strobe's search reads a bank that was never cleared. ``CLIP_COUNT`` and the status flags are
+       written by the core at the strobe, so a register-file gate opened only by frames keeps a stale count.
+     - high
+     - Each gate's enable is the OR of every condition under which a register of its group loads, from every
+       writer that the specification names. The log read register opens after a log write or a granted ring
+       read. The reset sets ``clear_busy``, which holds the histogram's and the loop's gates open until the
+       clear pass is done. ``CLIP_COUNT``, the flags and the counts are read through the read multiplexer, not
+       copied into gated registers.
+     - Extra bench runs ``log_read``, ``hist_clear`` and ``clip_count`` with values from the interface
+       specification, each seen failing on release 1.2's RTL with the fault it is aimed at planted; the
+       power-intent check of every gate's enable terms.
+   * - P2
+     - Gating the ring node and the bridge loses transfers. A frame after an idle gap loses its header, because
+       an enable taken from a register opens a cycle late. A write in flight when ``rst_n`` alone is asserted is
+       never acknowledged if the bridge's core-side registers wait on an enable register that the core reset
+       clears, and the core executes it after the reset.
+     - medium
+     - The ring node's input stage, both synchronizers and the bridge's toggles, payload and response stay on
+       clocks without gates. An enable register is reset by the same reset as the registers it gates.
+     - Release 1.2's bench (its ring and reset runs) on the 2.0 RTL and netlists; extra bench runs ``ring_gap``
+       and ``reset_write``, each seen failing on a planted late header and a bridge that never answers.
+   * - P3
+     - A power-intent check that fails whenever an SRAM or a gated group is enabled while its unit is idle
+       rejects correct traffic, such as a pulse load into an idle generator's inactive bank or a log read between
+       strobes, and once loosened by hand it no longer catches an SRAM enable held high.
+     - medium
+     - The check is derived from the specified requesters: an SRAM enable only with a generator's pulse read, a
+       granted ring access, a log write, a histogram sweep, clear or update, or a delay-line sample; a gate open
+       only with one of its enable terms true.
+     - Extra bench: the check passes on ``workload``, ``pulse_load``, ``log_read`` and ``log_traffic``, fails on
+       a planted delay-line read enable held high and on two gate enables held high. It found the write-history
+       gate of the first 2.0 RTL open with no forward due, which the RTL then fixed.
+
+Review of releases 1.1 and 1.2
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A mutant draw with another seed on release 1.2 left six survivors with neither test nor proof: two that
+       differ only with ``test_mode`` high, two SRAM read enables held high, the bridge address register loaded
+       every cycle and a saturation bound moved by one.
+     - medium
+     - Each is answered on the 2.0 RTL, where the same draw (``--seed 2``) leaves six survivors and the signed-off
+       draw seven: by a test in the extra bench of release 2.0 or a proof. The bench runs release 1.2 beside
+       the release under test and compares every output in every cycle, also with ``test_mode`` high, and its
+       power-intent check holds every SRAM read and write enable to a requester of its own.
+     - Run 034: both ``test_mode`` mutants, the bridge's request and payload registers loaded every cycle
+       and both pulse SRAM enable mutants fail bench runs (the read enable held high through a new read and
+       write check); the saturation bound is proved equivalent. Listed: the bridge's core-state synchronizer
+       inverted is seen only at a 90 ns core clock, and one lost reset (``access_done``) rests on an argument.
+   * - K2
+     - The hand-off views were held to the sign-off's port timing in the functional mode only.
+     - low
+     - The shift mode's views are written for each corner in a session of their own and held to the sign-off's
+       shift port timing with the same tolerance; every input check that the sign-off times must be timed in the
+       view.
+     - ``make handoff``: every view of the base and releases 1.1 and 1.2 within 3.1 ps of the sign-off in both
+       modes; a fast shift view on slow parasitics and the functional view in place of the shift view fail.
+   * - K3
+     - The kit's stricter antenna deck was not run on the streams of releases 1.1 and 1.2.
+     - low
+     - ``make antenna-strict`` builds the stricter deck at run time and runs it on a revision's stream.
+     - No marker on the base and releases 1.1 and 1.2 of run 031 (about 9 minutes each); a test stream with two
+       long Metal1 antennas fails.

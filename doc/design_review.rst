@@ -583,11 +583,13 @@ Review of releases 1.1 and 1.2
      - The shift mode's views are written for each corner in a session of their own and held to the sign-off's
        shift port timing with the same tolerance; every input check that the sign-off times must be timed in the
        view.
-     - ``make handoff``: every view of the base and releases 1.1 and 1.2 within 3.1 ps of the sign-off in both
-       modes; a fast shift view on slow parasitics and the functional view in place of the shift view fail.
+     - ``make handoff`` (run 035): every view of the base and releases 1.1 and 1.2 within 3.1 ps of the
+       sign-off in both modes; release 2.0's shift views time the hold of ``scan_in[7]`` 13 to 16 ps above the
+       sign-off, over the tolerance, a listed miss; a fast shift view on slow parasitics and the functional view
+       in place of the shift view fail.
    * - K3
      - The kit's stricter antenna deck was not run on the streams of releases 1.1 and 1.2.
      - low
      - ``make antenna-strict`` builds the stricter deck at run time and runs it on a revision's stream.
-     - No marker on the base and releases 1.1 and 1.2 of run 031 (about 9 minutes each); a test stream with two
-       long Metal1 antennas fails.
+     - No marker on the base and releases 1.1, 1.2 and 2.0 of run 035 (9 to 10 minutes each); a test stream
+       with two long Metal1 antennas fails.

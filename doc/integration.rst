@@ -7,24 +7,25 @@ the block specification, and its ports and registers in the interface specificat
 
 The block comes in two revisions. The final revision adds a polar hard clipper in front of the output and the
 clip count as the loop's third input. It waits on the customer's approval of the EVM of its PA line, so both
-revisions are delivered, the final as release 1.1 (spare cells added, function as release 1.0) and release 1.2
-(the loop's gain steps changed in the metal layers). The three layouts have the same outline, pins, pin order,
-SRAM placement and supply stripes, so any of them drops into the same place on the chip and the same wiring
-serves all. ``make pins-check`` compares the abstracts of both releases with the base's (size, pin names,
+revisions are delivered, the final as release 1.1 (spare cells added, function as release 1.0), release 1.2
+(the loop's gain steps changed in the metal layers) and release 2.0 (release 1.2's function laid out anew for
+lower power). The four layouts have the same outline, pins, pin order, SRAM placement and supply stripes, so any
+of them drops into the same place on the chip and the same wiring serves all. ``make pins-check`` compares the
+abstracts of the releases with the base's (size, pin names,
 directions, layers and shapes, and the obstructions on the pin layers) and the pin orders, and fails on any
 difference.
 
-========================= ========================== ========================== ==========================
-Figure (run 030)          Base                       Final, release 1.1         Final, release 1.2
-========================= ========================== ========================== ==========================
-Power, workload run       37.9 mW                    31.5 mW                    31.5 mW
-Static IR drop            1.90 mV (0.16%)            1.93 mV (0.16%)            1.93 mV (0.16%)
-``clk`` insertion delay   1.46 / 0.92 / 0.61 ns      1.42 / 0.91 / 0.62 ns      1.42 / 0.91 / 0.62 ns
+========================= ======================= ======================= ======================= =======================
+Figure (run 035)          Base                    Final, release 1.1      Final, release 1.2      Final, release 2.0
+========================= ======================= ======================= ======================= =======================
+Power, workload run       37.9 mW                 31.5 mW                 31.5 mW                 24.3 mW
+Static IR drop            1.90 mV (0.16%)         1.93 mV (0.16%)         1.93 mV (0.16%)         2.98 mV (0.25%)
+``clk`` insertion delay   1.46 / 0.92 / 0.61 ns   1.42 / 0.91 / 0.62 ns   1.42 / 0.91 / 0.62 ns   1.52 / 0.99 / 0.69 ns
 (slow / typical / fast)
-``ring_clk`` insertion    1.50 / 0.95 / 0.64 ns      1.44 / 0.91 / 0.62 ns      1.44 / 0.91 / 0.62 ns
+``ring_clk`` insertion    1.50 / 0.95 / 0.64 ns   1.44 / 0.91 / 0.62 ns   1.44 / 0.91 / 0.62 ns   1.53 / 0.96 / 0.65 ns
 delay
-``ID`` register           0x43465201                 0x43465202                 0x43465203
-========================= ========================== ========================== ==========================
+``ID`` register           0x43465201              0x43465202              0x43465203              0x43465203
+========================= ======================= ======================= ======================= =======================
 
 The insertion delays are the late arrivals at the register nearest the mean, with the sign-off's parasitics
 (see Constraints).
@@ -39,16 +40,18 @@ count and the clip code in place of the subframe number's high bits.
 Views
 -----
 
-``make handoff`` builds the views of each routed revision into ``build/handoff/base/`` and ``build/handoff/final/``:
+``make handoff`` builds the views of each routed layout into ``build/handoff/base/``, ``build/handoff/final/``,
+``build/handoff/final_gain/`` and ``build/handoff/final_power/``:
 
 ====================== ================================================================================
 View                   Content
 ====================== ================================================================================
 ``cfr.gds``            layout, kit cells and SRAMs merged, with fill
 ``cfr.lef``            abstract with pins and routing obstructions
-``cfr_slow.lib``,      timing models at the slow (1.08 V, 125 C), typical and fast corners, each written
-``cfr_typ.lib``,       in its own session
+``cfr_slow.lib``,      timing models of the functional mode at the slow (1.08 V, 125 C), typical and fast
+``cfr_typ.lib``,       corners, each written in its own session
 ``cfr_fast.lib``
+``cfr_shift_*.lib``    timing models of the scan shift mode at the same corners, likewise
 ``cfr.v``              routed netlist with the scan chains
 ``cfr_*.spef``         parasitics at each corner, as the revision's sign-off timed the layout with them
 ``cfr_func_*.sdc``,    constraints of the functional and scan shift modes, one file for each corner
@@ -82,6 +85,8 @@ Clock        Layout       Slow (ns)                Typical (ns)             Fast
 ``ring_clk`` base         1.504 / 1.361            0.947 / 0.857            0.639 / 0.578
 ``ring_clk`` release 1.1  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
 ``ring_clk`` release 1.2  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
+``clk``      release 2.0  1.518 / 1.373            0.993 / 0.898            0.693 / 0.627
+``ring_clk`` release 2.0  1.528 / 1.382            0.959 / 0.868            0.651 / 0.589
 ============ ============ ======================== ======================== ========================
 
 This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
@@ -111,16 +116,17 @@ resistances, and writes that extraction for each corner with its capacitance sca
 Resistance is the same at every corner. ``make handoff`` copies these files unchanged, so a reader must honour
 the ``C_UNIT`` line, and builds each corner's timing view on them. The wire capacitance comes to:
 
-========== ============== ============== ==============
-Corner     Base (pF)      Release 1.1    Release 1.2
-========== ============== ============== ==============
-Slow       336.3          342.9          343.8
-Typical    300.2          306.2          307.0
-Fast       264.2          269.5          270.1
-========== ============== ============== ==============
+========== ============== ============== ============== ==============
+Corner     Base (pF)      Release 1.1    Release 1.2    Release 2.0
+========== ============== ============== ============== ==============
+Slow       336.3          342.9          343.8          343.5
+Typical    300.2          306.2          307.0          306.7
+Fast       264.2          269.5          270.1          269.9
+========== ============== ============== ============== ==============
 
 ``make handoff`` takes the parasitics from the sign-off run of each layout (``build/signoff/cfr``,
-``build/signoff/cfr_final`` and ``build/signoff/cfr_final_gain``, as ``make signoff`` writes them). It fails when that run is missing, did not end
+``build/signoff/cfr_final``, ``build/signoff/cfr_final_gain`` and ``build/signoff/cfr_final_power``, as ``make
+signoff`` writes them). It fails when that run is missing, did not end
 in SIGNOFF PASS, or read another layout. The last is decided by content: the SHA-256 of the layout's
 ``final.def``, and of its ``final.gds`` where the run read it, must equal the hashes in the run's report (a release's run also reads
 the start of its frozen check, which is not compared). The stream is written without time stamps, so the same DEF gives the same stream.
@@ -131,8 +137,10 @@ the file's derates must be applied to it as well (without them the outputs came 
 at the slow corner). The worst input setup, input hold, output setup and output hold slack over the ports must
 each lie within 5 ps of the sign-off's functional timing at that corner, and so must the setup and hold slack of
 every output. The ports that only a ``set_max_delay`` bounds (``rst_n``, ``ring_rst_n``, ``scan_en`` and
-``test_mode``) are left out. The scan shift mode is not compared. On the layouts of run 030, the differences of
-the view to the sign-off were, in ps:
+``test_mode``) are left out. The scan shift mode's views are written with ``scan_en`` and ``test_mode`` free, as
+the functional ones are, and held the same way to the sign-off's shift timing, where in addition every input
+check that the sign-off times must be timed in the view and be no more than 5 ps above it. On the layouts of run
+035 (the first three equal to run 030's), the differences of the view to the sign-off were, in ps:
 
 ============ =========== =========== ============ ============ ====================
 Layout,      Input       Input       Output       Output       Largest, any
@@ -147,7 +155,17 @@ Base, fast   +1.1        -0.4        -1.2         +0.2         1.7
 1.2, slow    +1.5        -0.3        -1.5         +1.9         2.7
 1.2, typ     +1.5        -0.9        -1.5         +1.6         2.3
 1.2, fast    +1.3        -0.7        -1.4         +0.5         1.7
+2.0, slow    +2.1        -0.7        -1.4         +1.3         2.4
+2.0, typ     +1.3        -0.1        -0.8         +1.2         1.9
+2.0, fast    -0.4        -0.3        -0.9         +0.6         1.4
 ============ =========== =========== ============ ============ ====================
+
+The shift mode's views of the base and releases 1.1 and 1.2 lie within 3.1 ps of the sign-off on every figure
+and output, and within 2.2 ps on every input check. Release 2.0's lie within 2.4 ps on the worst figures and every
+output, and on every input check but one: they time the hold of ``scan_in[7]`` 16.1, 15.8 and 13.3 ps above the
+sign-off at the slow, typical and fast corners (sign-off +1.141 ns at the slow corner), so ``make handoff``
+fails on release 2.0 and the miss stands in ``signoff/pending``. A chip timed with these views sees that one
+hold up to 16 ps better than it is.
 
 The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
 layer, were up to 39 ps off the sign-off's worst input slack and 42 ps off an output's on the base.
@@ -158,8 +176,10 @@ Releases of the final revision
 The final revision's base layers are frozen at release 1.1, and its later changes are made in the metal layers
 alone, on spare cells. Release 1.1 has the final's function and ``ID``. Release 1.2 changes two rows of the
 loop's gain steps and reads 0x43465203 in ``ID`` (see the block specification, Loop controller in release 1.2,
-and the interface specification). Both have the same outline, pins, pin order and supply stripes as the base,
-and the chip team may take either view set without a change to its own layout.
+and the interface specification). Release 2.0 has release 1.2's function, registers and ``ID`` in a new layout
+of every layer, with clock gates on idle register groups (see the block specification, Release 2.0: power
+recovery). All have the same outline, pins, pin order and supply stripes as the base, and the chip team may
+take any view set without a change to its own layout.
 
 Spare cells
 ~~~~~~~~~~~
@@ -233,8 +253,9 @@ Clocks and resets
 
 ``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from
 the mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin
-early by the block's insertion delay, which the table above gives for each layout and corner (run 030). The
-layouts differ by at most 0.05 ns. Each reset is synchronized inside the block, in assertion as well as
+early by the block's insertion delay, which the table above gives for each layout and corner (runs 030 and
+035). The base and releases 1.1 and 1.2 differ by at most 0.05 ns, and release 2.0's inverter trees arrive up to
+0.1 ns later. Each reset is synchronized inside the block, in assertion as well as
 release, and must be held for at least four cycles of its clock.
 With ``test_mode`` high the synchronizers are bypassed for the tester.
 
@@ -252,8 +273,9 @@ Scan
 There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``. ``scan_en`` and
 ``test_mode`` are held high during shift, and both clocks run at 25 MHz. The chain order is written by the
 layout flow to ``build/flow/reports/scan_chains.rpt``, and the final revision's to
-``build/final/flow/reports/scan_chains.rpt``. Its chains are longer (559 to 560 flops on ``clk``), since its
-clipper adds registers.
+``build/final/flow/reports/scan_chains.rpt`` (``build/final_power/flow`` for release 2.0). Its chains are longer
+(559 to 560 flops on ``clk``), since its clipper adds registers. The clock gates pass the clock while ``scan_en``
+is high, so shift clocks every register of every release.
 
 Power
 -----
@@ -263,6 +285,6 @@ each rail. The chip is expected to strap TopMetal2 east to west across the block
 rail, VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each
 crossing of a strap with a stripe of the same rail is a feed point of the block's static IR-drop check
 (``flow/feed_points.py`` writes them from the routed layout). The block's own static drop at these feed points
-was 1.90 mV for the base and 1.93 mV for both releases of the final, 0.16% of the supply, on the worse rail
-with the workload's 37.9 and 31.5 mW (run 030). The drops of the chip's grid and the block's add, so the chip keeps its
+was 1.90 mV for the base and 1.93 mV for releases 1.1 and 1.2, 0.16% of the supply, on the worse rail with the
+workload's 37.9 and 31.5 mW, and 2.98 mV (0.25%) for release 2.0 at 24.3 mW (runs 030 and 035). The drops of the chip's grid and the block's add, so the chip keeps its
 own drop to the straps below the rest of the 3%, 2.84%, if it holds the block to the same 3% at its cells.

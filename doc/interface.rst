@@ -178,8 +178,10 @@ Revision and release             ``ID``
 ================================ ============
 base                             0x43465201
 final, releases 1.0 and 1.1      0x43465202
-final, release 1.2               0x43465203
+final, releases 1.2 and 2.0      0x43465203
 ================================ ============
+
+Release 2.0 behaves as release 1.2 at every port in every cycle, so software cannot and need not tell them apart.
 
 Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``commit_pending``.
 ``STATUS.strobe_missed`` is sticky and is cleared by writing 1 to it. Writing any other ``STATUS`` bit has no

@@ -42,4 +42,11 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``031_releases_1_1_and_1_2`` (b)     94e3fe2   release sign-off 0.538     0.000     0.077      0        0        540,201
 ``031_releases_1_1_and_1_2`` (1.1)   94e3fe2   release sign-off 0.653     0.000     0.041      0        0        588,027
 ``031_releases_1_1_and_1_2`` (1.2)   94e3fe2   release sign-off 0.605     0.000     0.041      0        0        588,027
+``032_release_1_2_power``            94e3fe2   power breakdown  n/a       n/a       n/a        n/a      n/a      n/a
+``033_release_2_0_power``            16c9a46   full sign-off    0.281     0.000     0.069      0        0        595,038
+``034_release_2_0_mutants``          a2806d4   mutants, proofs  n/a       n/a       n/a        n/a      n/a      n/a
+``035_release_2_0`` (b)              a2806d4   release sign-off 0.538     0.000     0.077      0        0        540,201
+``035_release_2_0`` (1.1)            a2806d4   release sign-off 0.653     0.000     0.041      0        0        588,027
+``035_release_2_0`` (1.2)            a2806d4   release sign-off 0.605     0.000     0.041      0        0        588,027
+``035_release_2_0`` (2.0)            a2806d4   release sign-off 0.281     0.000     0.069      0        0        595,038
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

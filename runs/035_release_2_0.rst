@@ -69,6 +69,12 @@ long wire into the bridge with a 0.85 ns edge. Giving every quiet input buffer a
 (``sg13g2_buf_4`` there) changed the excess to 13.3 to 18.0 ps, so the edge is not the cause, and that
 change was taken out. The cause was not found. The miss stands in ``signoff/pending``.
 
+The failed timing checks stop release 2.0's hand-off target before its view check, which was then run by hand
+with the target's own command (``flow/handoff_check.tcl`` on ``build/handoff/final_power``): passed, 19 views,
+39,065 nets with 343.5, 306.7 and 269.9 pF at the three corners. Its six constraint checks passed, and every
+planted fault of ``handoff-check-bad`` failed on each of the four layouts. The whole command took 27 min 42 s
+and ended non-zero on the three shift timing checks of release 2.0 alone.
+
 CI
 --
 

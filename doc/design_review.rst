@@ -585,8 +585,9 @@ Review of releases 1.1 and 1.2
        view.
      - ``make handoff`` (run 035): every view of the base and releases 1.1 and 1.2 within 3.1 ps of the
        sign-off in both modes; release 2.0's shift views time the hold of ``scan_in[7]`` 13 to 16 ps above the
-       sign-off, over the tolerance, a listed miss; a fast shift view on slow parasitics and the functional view
-       in place of the shift view fail.
+       sign-off, over the tolerance, a listed miss (its port buffer moved 830 um from the pin; a trial layout
+       with it at the pin came within 2.4 ps); a fast shift view on slow parasitics and the functional view in
+       place of the shift view fail.
    * - K3
      - The kit's stricter antenna deck was not run on the streams of releases 1.1 and 1.2.
      - low

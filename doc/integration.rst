@@ -165,7 +165,8 @@ and output, and within 2.2 ps on every input check. Release 2.0's lie within 2.4
 output, and on every input check but one: they time the hold of ``scan_in[7]`` 16.1, 15.8 and 13.3 ps above the
 sign-off at the slow, typical and fast corners (sign-off +1.141 ns at the slow corner), so ``make handoff``
 fails on release 2.0 and the miss stands in ``signoff/pending``. A chip timed with these views sees that one
-hold up to 16 ps better than it is.
+hold up to 16 ps better than it is. The port's buffer sits 830 um from the pin in release 2.0, and a layout
+that keeps it at the pin came within 2.4 ps (run 035).
 
 The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
 layer, were up to 39 ps off the sign-off's worst input slack and 42 ps off an output's on the base.

@@ -67,7 +67,13 @@ The sign-off's hold slack there is +1.141 ns at the slow corner. Its path runs f
 ``scan_in_buffer_7``, which the clock tree stage's repair shrank to ``sg13g2_buf_1`` and which then drives its
 long wire into the bridge with a 0.85 ns edge. Giving every quiet input buffer an edge of 0.5 ns at most
 (``sg13g2_buf_4`` there) changed the excess to 13.3 to 18.0 ps, so the edge is not the cause, and that
-change was taken out. The cause was not found. The miss stands in ``signoff/pending``.
+change was taken out. The same repair had also moved the buffer 830 um north of its pin at the south edge,
+where release 1.2 keeps it, so the port's own net runs 830 um before the buffer. A trial layout (a scratch
+clone of ``b9e2d28`` whose tree stage keeps the scan input buffers out of the repair) left the buffer at its pin
+as ``sg13g2_buf_2``, drew 24.244 mW and passed every sign-off check but DRC, which could not run because the
+disk had filled. Its views came within 2.4 ps of the sign-off on every shift input check and within 2.9 ps on
+every output, and its view check passed. The long port net is therefore the cause. The fix needs a new release
+run of the four layouts, which was not made, so the miss stands in ``signoff/pending``.
 
 The failed timing checks stop release 2.0's hand-off target before its view check, which was then run by hand
 with the target's own command (``flow/handoff_check.tcl`` on ``build/handoff/final_power``): passed, 19 views,

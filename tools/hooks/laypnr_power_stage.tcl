@@ -4,6 +4,7 @@ set stage $env(FLOW_STAGE)
 set stage_checks {
     net_weights {}
     clock_gates {placement}
+    port_buffers {placement}
     cts {placement clocked}
     gate_buffers {placement clocked}
     port_drivers {placement clocked}

@@ -198,8 +198,14 @@ $(BUILD)/spares.def: $(STAMPS)/spares.hash
 	$(call run_stage,spares)
 $(BUILD)/reset_tree.def: $(STAMPS)/reset_tree.hash
 	$(call run_stage,reset_tree)
+ifeq ($(REVISION),final_power)
+# The shared stitching stage writes into $(PLAIN), and the port buffer stage saves the stitched layout
+$(PLAIN)/stitched.def: $(STAMPS)/scan_stitch.hash | $(PLAIN)
+	FLOW_BUILD=$(PLAIN) STITCH_START=../$(stitch_start) $(call run_stage,scan_stitch)
+else
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
 	STITCH_START=$(stitch_start) $(call run_stage,scan_stitch)
+endif
 else
 $(BUILD)/stitched.def: $(STAMPS)/scan_stitch.hash
 	$(call run_stage,scan_stitch)
@@ -245,6 +251,10 @@ $(STAMPS)/clock_gates.hash: $(BUILD)/reset_tree.def flow/clock_gates.tcl flow/se
 	$(call stamp,$(PNR))
 $(BUILD)/clock_gates.def: $(STAMPS)/clock_gates.hash
 	$(call run_stage,clock_gates,power_stage)
+$(STAMPS)/port_buffers.hash: $(PLAIN)/stitched.def flow/port_buffers.tcl flow/settings/port_buffers.tcl $(SDC_FUNC) $(power_inputs) FORCE
+	$(call stamp,$(PNR))
+$(BUILD)/stitched.def: $(STAMPS)/port_buffers.hash
+	$(call run_stage,port_buffers,power_stage)
 $(STAMPS)/gate_buffers.hash: $(BUILD)/sram_drivers.def flow/gate_buffers.tcl flow/settings/clock_gates.tcl $(SDC_FUNC) $(power_inputs) FORCE
 	$(call stamp,$(PNR))
 $(BUILD)/gate_buffers.def: $(STAMPS)/gate_buffers.hash
@@ -365,6 +375,47 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the broken floorplan failed on its three faults, as expected"
 endif
 
+# Port buffers at their pins: the floorplan check on the layout after stitching, after the clock tree and
+# routed. Release 1.2 is release 1.1's layout up to its metal change, so only its routed layout is its own.
+# A layout whose failures are listed in signoff/pending as port-buffers-REVISION reports them and goes on.
+ifeq ($(REVISION),final_gain)
+port_buffer_stages := final:routed
+else
+port_buffer_stages := stitched:stitched cts:tree final:routed
+endif
+port_buffer_listed = grep -q '^port-buffers-$(REVISION) ' signoff/pending
+.PHONY: port-buffers-check port-buffers-check-bad
+port-buffers-check: $(foreach pair,$(port_buffer_stages),$(BUILD)/$(firstword $(subst :, ,$(pair))).def) $(check_floorplan_inputs) \
+		flow/settings/port_buffers.tcl
+	@mkdir -p $(REPORTS)
+	@failed=0; for pair in $(port_buffer_stages); do def=$${pair%%:*}; \
+		log=$(REPORTS)/port_buffers_$$def.log; \
+		if CHECK_PORT_BUFFERS=$${pair##*:} $(call check_floorplan,$(BUILD)/$$def.def) > $$log 2>&1; then \
+			echo "port buffers: $$def.def passed"; \
+		elif grep -q '^floorplan check: [0-9]* failures' $$log; then \
+			echo "port buffers: $$def.def failed"; grep FAIL $$log; failed=1; \
+		else tail -5 $$log; echo "port buffers: the check did not run on $$def.def"; exit 1; fi; \
+		grep '^port buffers,' $$log; done; \
+	if [ $$failed = 0 ] && $(port_buffer_listed); then \
+		echo "port-buffers-check: $(REVISION) passes, and its row in signoff/pending is out of date"; exit 1; fi; \
+	if [ $$failed = 1 ] && $(port_buffer_listed); then \
+		echo "port-buffers-check: $(REVISION) misses, as listed in signoff/pending"; exit 0; fi; \
+	exit $$failed
+
+# One port buffer moved 100 um into the core in a copy of a layout, which has to fail on that buffer alone
+PORT_BUFFERS_BAD_DEF ?= $(BUILD)/final.def
+PORT_BUFFERS_BAD_STAGE ?= routed
+port-buffers-check-bad: $(PORT_BUFFERS_BAD_DEF) $(check_floorplan_inputs) flow/move_port_buffer.py
+	@mkdir -p $(REPORTS)
+	python3 flow/move_port_buffer.py --def $(PORT_BUFFERS_BAD_DEF) --port sf_strobe --east 100 \
+		--out $(REPORTS)/port_buffer_moved.def
+	@if CHECK_PORT_BUFFERS=$(PORT_BUFFERS_BAD_STAGE) $(call check_floorplan,$(REPORTS)/port_buffer_moved.def) > $(REPORTS)/port_buffers_bad.log 2>&1; then \
+		echo "port-buffers-check-bad: the moved buffer passed"; exit 1; fi
+	@grep FAIL $(REPORTS)/port_buffers_bad.log
+	@test "$$(grep -c FAIL $(REPORTS)/port_buffers_bad.log)" -eq 1 && grep -q '^FAIL port sf_strobe: .* deep' $(REPORTS)/port_buffers_bad.log \
+		|| { echo "port-buffers-check-bad: the check failed on more than the moved buffer"; exit 1; }
+	@echo "port-buffers-check-bad: the moved buffer failed the check, as expected"
+
 # Base layers of release 1.1 against their committed digest, and once against a copy with one cell moved a
 # site, which has to fail
 RELEASE_DIGEST := eco/final/release_1.1_base_layers.txt
@@ -469,8 +520,8 @@ gain_checks := final-gain-function-check final-gain-cases-check release-layers f
 final-gain-function-check:
 	$(MAKE) REVISION=final_gain function-check
 release-layers:
-	$(MAKE) REVISION=final final base-layers-check base-layers-check-bad
-	$(MAKE) REVISION=final_gain final
+	$(MAKE) REVISION=final final base-layers-check base-layers-check-bad port-buffers-check
+	$(MAKE) REVISION=final_gain final port-buffers-check
 final-gain-equivalence:
 	$(MAKE) REVISION=final_gain equivalence
 
@@ -481,7 +532,10 @@ power_checks := final-power-function-check power-bench final-power-ci-flow final
 final-power-function-check:
 	$(MAKE) REVISION=final_power function-check
 final-power-ci-flow:
-	$(MAKE) REVISION=final_power ci-flow
+	$(MAKE) REVISION=final_power ci-flow stitch
+	$(MAKE) REVISION=final_power port-buffers-check port_buffer_stages=stitched:stitched
+	$(MAKE) REVISION=final_power port-buffers-check-bad PORT_BUFFERS_BAD_DEF=build/final_power/flow/stitched.def \
+		PORT_BUFFERS_BAD_STAGE=stitched
 final-power-equivalence:
 	$(MAKE) REVISION=final_power equivalence
 final-power-early-check:
@@ -515,6 +569,8 @@ SCAN_DEF ?= $(BUILD)/stitched.def
 SCAN_NETLIST ?= $(SCAN_DIR)/stitched.v
 ifeq ($(REVISION),final_gain)
 SCAN_CHAINS ?= $(FINAL_DIR)/flow/reports/scan_chains.rpt
+else ifeq ($(REVISION),final_power)
+SCAN_CHAINS ?= $(PLAIN)/reports/scan_chains.rpt
 else
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
 endif
@@ -618,6 +674,7 @@ revision-signoff: layout $(function_inputs)
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/final.v
 	$(MAKE) xsim-check XSIM_NETLIST=$(BUILD)/final.v
 	$(MAKE) utilization-check
+	$(MAKE) port-buffers-check
 
 # The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2,
 # then release 2.0 with its routed netlist proved equal to its RTL and its RTL to release 1.2's
@@ -628,6 +685,7 @@ signoff:
 	$(MAKE) REVISION=final base-layers-check
 	$(MAKE) REVISION=final_gain revision-signoff
 	$(MAKE) REVISION=final_power revision-signoff
+	$(MAKE) REVISION=final_power port-buffers-check-bad
 	$(MAKE) REVISION=final_power routed-equivalence
 	$(MAKE) formal-equivalence formal-equivalence-bad power-bench
 else

@@ -1057,6 +1057,46 @@ These are estimates from a workload simulation of each step: the cycles in which
 5.5 uW a register, and the logic scaled by the toggles of the registers that feed it (run 032). The sign-off's
 power of the routed layout is the figure that counts.
 
+Release 2.1: port buffers at their pins
+---------------------------------------
+
+Release 2.1 is release 2.0's RTL laid out again with every port's buffer at its pin. The chip team budgets
+each port with the block's input load or output driver at the pin, so a port buffer that a later stage pulls
+into the core is a layout fault even where timing still closes. In release 2.0 the clock tree stage's timing
+repair moved the buffer of ``scan_in[7]`` 832 um and that of ``scan_in[0]`` 510 um into the core, and the repairs
+of the reset tree, stitching and clock tree stages put their own cells on the nets of ``rst_n``, ``scan_en`` and
+``test_mode`` (run 037). Function, registers, ``ID``, configuration and limits are release 2.0's.
+
+A stage after the stitching takes each port's buffer (the one buffer on an input's net, or the one that drives
+an output's net) to the free site nearest its pin, shallowest rows first, adds a buffer at the pin where a net
+has none, and fixes it. The buffer and the net between it and the port are then kept out of every later repair,
+so the clock tree, ECO, port sizing and power recovery stages cannot move, remove or bypass them. A port sizing
+stage may still give a buffer another size, and legalizes it again beside its pin. The clock tree stage puts one
+root buffer at each clock pin ahead of the tree.
+
+Bounds
+~~~~~~
+
+Each port's buffer must lie in the rows within 20 um of the core boundary that faces its pin, measured to the
+buffer's far side, and its centre within 30 um of the pin's centre along that edge. Both figures come from the
+west edge, where the rows are fewest.
+
+* The 34 west inputs have their pins over 71 um at the west end of channel 1, but the channel has rows only in
+  its two 15 um strips beside ``u_delay`` and ``u_pulse0``, four rows each, since its middle is kept for wires.
+  A pin in the middle of the channel lies up to 18 um from the nearest row's centre, so 30 um along the edge
+  gives every pin two to four rows and the outer pins the four rows of their strip.
+* In a depth of 20 um a row holds eight ``sg13g2_buf_2`` (2.4 um), so the eight rows hold 64 buffers, and the
+  34 west buffers take about half of them. The other half is left for the SRAM ties and drivers that later
+  stages put into the same strips.
+* The 73 ``obs_in`` buffers have their pins over 85 um of the north edge. Five rows lie within 20 um, and along
+  the pins and 30 um to each side they offer room for about 300 buffers, of which the observation bus takes a
+  quarter. The 73 ``obs_out`` buffers, over 73 um of the south edge, take about the same share.
+
+The floorplan check holds every layout to these bounds after stitching, after the clock tree and routed
+(``make port-buffers-check``), clock ports from the tree on. The base and releases 1.1 and 1.2 stay as released
+and miss them (``signoff/pending``): each has a repair cell of ``scan_en`` 147 to 322 um into the core, and
+releases 1.1 and 1.2 also one of ``rst_n`` 155 um in.
+
 Targets
 -------
 

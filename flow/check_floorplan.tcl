@@ -198,9 +198,13 @@ if {$intruders > 10} {
 
 # Utilization: cell area without fill over the core less the macros. The base is held to its target and
 # to what the final revision would reach with its growth, the final to the target times the growth.
+# Between placement and the routed layout the tree and repairs add cells that recovery takes back, so the
+# port buffer check leaves the limits out there.
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-if {$revision eq "base"} {
+if {[info exists env(CHECK_PORT_BUFFERS)] && $env(CHECK_PORT_BUFFERS) in {stitched tree}} {
+    puts [format "utilization: %.1f%%, not held to its limits at this stage" $utilization]
+} elseif {$revision eq "base"} {
     set final_utilization [expr {$utilization * $utilization_final_growth}]
     puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), final revision about %.1f%%" \
         $utilization $cell_area $free_area $final_utilization]
@@ -298,6 +302,91 @@ foreach bterm [$block getBTerms] {
 for {set group 0} {$group < [llength $groups] / 4} {incr group} {
     if {![dict exists $matched_groups $group]} {
         fail "no pin of [lindex $groups [expr {$group * 4 + 1}]]"
+    }
+}
+
+# Port buffers, once the stitching has made them (CHECK_PORT_BUFFERS=stitched, tree or routed): each port's net
+# reaches one buffer, which lies in the rows within a depth of the core boundary that faces the pin and
+# within a distance of the pin along that edge. Clock ports count from the tree on, since their root
+# buffers come with it.
+if {[info exists env(CHECK_PORT_BUFFERS)]} {
+    set stage $env(CHECK_PORT_BUFFERS)
+    if {$stage ni {stitched tree routed}} {
+        error "CHECK_PORT_BUFFERS is stitched, tree or routed, not $stage"
+    }
+    source $flow_dir/settings/port_buffers.tcl
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    set clock_ports {}
+    set handle [open $env(SDC_FUNC)]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*create_clock\s.*\[get_ports\s+\{?(\w+)\}?\]} $line -> port]} { lappend clock_ports $port }
+    }
+    close $handle
+    if {![llength $clock_ports]} {
+        fail "no clock port found in $env(SDC_FUNC)"
+    }
+    lassign [list [$block getCoreArea] [$block getDieArea]] core die
+    set worst {}
+    set misplaced 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set clock [expr {$name in $clock_ports}]
+        if {$clock && $stage eq "stitched"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} {
+            fail "port $name reaches no cell"
+            continue
+        }
+        set iterms [$net getITerms]
+        if {!$clock && ([llength $iterms] != 1 || [llength [$net getBTerms]] != 1)} {
+            fail "port $name: its net has [llength $iterms] cells and [llength [$net getBTerms]] ports, not one buffer"
+            continue
+        }
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set cell [get_lib_cells -quiet [$master getName]]
+            if {!$clock && (![llength $cell] || ![get_property $cell is_buffer])} {
+                fail "port $name: [$inst getName] ([$master getName]) is not a buffer"
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$pin xMin] <= [$die xMin]} {
+                lassign [list west [expr {[$box xMax] - [$core xMin]}] [expr {([$box yMin] + [$box yMax]) / 2 - $pin_y}]] edge depth along
+            } elseif {[$pin xMax] >= [$die xMax]} {
+                lassign [list east [expr {[$core xMax] - [$box xMin]}] [expr {([$box yMin] + [$box yMax]) / 2 - $pin_y}]] edge depth along
+            } elseif {[$pin yMax] >= [$die yMax]} {
+                lassign [list north [expr {[$core yMax] - [$box yMin]}] [expr {([$box xMin] + [$box xMax]) / 2 - $pin_x}]] edge depth along
+            } else {
+                lassign [list south [expr {[$box yMax] - [$core yMin]}] [expr {([$box xMin] + [$box xMax]) / 2 - $pin_x}]] edge depth along
+            }
+            set depth [um $depth]
+            set along [expr {abs([um $along])}]
+            if {![dict exists $worst $edge]} { dict set worst $edge {0 {} 0 {}} }
+            lassign [dict get $worst $edge] worst_depth depth_port worst_along along_port
+            if {$depth > $worst_depth} { lassign [list $depth $name] worst_depth depth_port }
+            if {$along > $worst_along} { lassign [list $along $name] worst_along along_port }
+            dict set worst $edge [list $worst_depth $depth_port $worst_along $along_port]
+            if {$depth > $port_buffer_depth || $along > $port_buffer_along} {
+                if {[incr misplaced] <= 10} {
+                    fail [format "port %s: %s (%s) lies %.2f um deep and %.2f um along the %s edge from its pin" \
+                        $name [$inst getName] [$master getName] $depth $along $edge]
+                }
+            }
+        }
+    }
+    if {$misplaced > 10} {
+        fail "[expr {$misplaced - 10}] more port buffers lie beyond their bounds"
+    }
+    dict for {edge figures} $worst {
+        puts [format "port buffers, %s edge: deepest %.2f um (%s), furthest along %.2f um (%s); bounds %.1f and %.1f um" \
+            $edge {*}$figures $port_buffer_depth $port_buffer_along]
     }
 }
 

@@ -55,7 +55,9 @@ read_timing
 estimate_parasitics -placement
 
 # A clock root starts later, one buffer at a time ahead of its loads at the port, until a figure of
-# the arrivals reaches its aim; returns the number of buffers
+# the arrivals reaches its aim; returns the number of buffers. The first buffer goes in even where the aim
+# is met without it, because the tree builder places its root where its sinks pull it, and the port's load
+# has to sit at the pin.
 proc delay_clock_root {port avoid figure aim limit} {
     set block [ord::get_db_block]
     set root_pins {}
@@ -67,7 +69,7 @@ proc delay_clock_root {port avoid figure aim limit} {
     lassign [[$block findBTerm $port] getFirstPinLocation] found port_x port_y
     set location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] - 20.0}]]
     set count 0
-    while {[$figure] < $aim && $count < $limit} {
+    while {($count == 0 || [$figure] < $aim) && $count < $limit} {
         set delay [insert_buffer -buffer_cell $::root_delay_buffer -load_pins [get_pins $root_pins] \
             -location $location -buffer_name ${port}_root_delay -net_name ${port}_root_delay]
         set root_pins [list [get_full_name $delay]/A]

@@ -1,5 +1,6 @@
-# Input port buffers of release 2.0 on busy nets, sized to their loads for power. The repairs leave port
-# buffers alone, so each keeps whatever size the port buffering gave it unless this stage picks another.
+# Input port buffers on busy nets, sized to their loads for power. The repairs leave port buffers alone, so
+# each keeps whatever size the port buffering gave it unless this stage picks another. A resized buffer is
+# legalized again near its pin and then fixed and kept as before.
 
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
@@ -45,6 +46,7 @@ estimate_parasitics -placement
 set summary [timing_summary]
 set lines {}
 set changed 0
+set resized {}
 set buffers 0
 set saved 0.0
 foreach bterm [$block getBTerms] {
@@ -57,6 +59,8 @@ foreach bterm [$block getBTerms] {
         if {$toggles < $port_driver_toggles} continue
         incr buffers
 
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         lassign [driver_figures $inst] power_before slack_before slew_before
         set floor [expr {min($port_driver_setup_margin, $slack_before)}]
         set best $before
@@ -72,7 +76,9 @@ foreach bterm [$block getBTerms] {
             }
         }
         $inst swapMaster $best
+        $inst setDoNotTouch $kept
         if {$best ne $before} {
+            lappend resized $inst
             incr changed
             set saved [expr {$saved + $power_before - $best_power}]
         }
@@ -80,8 +86,18 @@ foreach bterm [$block getBTerms] {
             [$inst getName] $toggles [$before getName] [$best getName] $power_before $best_power]
     }
 }
+set fixed {}
+foreach inst $resized {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend fixed $inst
+    }
+}
 detailed_placement
 check_placement -verbose
+foreach inst $fixed {
+    $inst setPlacementStatus FIRM
+}
 
 estimate_parasitics -placement
 set handle [open $report_dir/port_drivers.rpt w]

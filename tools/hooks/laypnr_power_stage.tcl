@@ -11,24 +11,30 @@ set stage_checks {
     power_recovery {placement routed}
 }
 # As in laypnr_stage.tcl: the checks take the first of two corners (STA-1556), and the router names the
-# technology LEF's rules that no step keeps (DRT-9890).
-check_run -allow {STA-1556 DRT-9890} [dict get $stage_checks $stage]
+# technology LEF's rules that no step keeps (DRT-9890). The clock tree stage may try its register trees
+# again (CTS-0900, below).
+check_run -allow {STA-1556 DRT-9890} -handled CTS-0900 [dict get $stage_checks $stage]
 
 # The shared clock tree stage builds release 2.0's register trees from the cells that its settings name, and
 # leaves the SRAM branch, built after them, to the tree builder. set_cts_config checks the names against the
 # libraries, which the stage reads first, so the list is given as the stage first calls the tree builder and
-# taken back when that call returns.
-proc tree_cells_on {args} {
+# taken back when that call returns. Where the tree builder stops short of the root (CTS-0900), which leaves
+# the design as it was, the call is made again with the next root cell of the settings.
+proc register_trees {args} {
+    rename clock_tree_synthesis {}
+    rename tree_builder clock_tree_synthesis
     source flow/settings/clock_gates.tcl
-    set_cts_config -buf_list $clock_tree_cells -root_buf $clock_root_cell
-}
-proc tree_cells_off {args} {
-    set_cts_config -buf_list {} -root_buf {}
-    trace remove execution clock_tree_synthesis enter tree_cells_on
-    trace remove execution clock_tree_synthesis leave tree_cells_off
+    foreach root $clock_root_cells {
+        set_cts_config -buf_list $clock_tree_cells -root_buf $root
+        set failed [catch {clock_tree_synthesis {*}$args} message options]
+        set_cts_config -buf_list {} -root_buf {}
+        if {!$failed || ![string match *CTS-0900* $message]} break
+        puts "register trees with the root cell $root: $message"
+    }
+    return -options $options $message
 }
 if {$stage eq "cts"} {
-    trace add execution clock_tree_synthesis enter tree_cells_on
-    trace add execution clock_tree_synthesis leave tree_cells_off
+    rename clock_tree_synthesis tree_builder
+    rename register_trees clock_tree_synthesis
 }
 source [file join flow $stage.tcl]

@@ -11,12 +11,58 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Output function of a cell from the Liberty: its inputs and a Tcl expression over them, or nothing for a
+# cell with state or more than one output
+set cell_functions {}
+proc cell_function {master} {
+    set name [$master getName]
+    if {[dict exists $::cell_functions $name]} {
+        return [dict get $::cell_functions $name]
+    }
+    set function {}
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$cell ne ""} {
+        set inputs {}
+        set outputs {}
+        foreach pin [get_lib_pins -of_objects $cell] {
+            switch [get_property $pin direction] {
+                input { lappend inputs [get_property $pin name] }
+                output { lappend outputs [get_property $pin function] }
+            }
+        }
+        set names [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} [lindex $outputs 0]]
+        if {[llength $outputs] == 1 && [llength $names] && ![llength [lmap pin $names { if {$pin in $inputs} continue; set pin }]]
+                && [regexp {^[A-Za-z0-9_!*+^&|() ]+$} [lindex $outputs 0]]} {
+            set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} [lindex $outputs 0] {$value(&)}]
+            set function [list $inputs [string map {* && & && + || | ||} $expression]]
+        }
+    }
+    dict set ::cell_functions $name $function
+    return $function
+}
+
+# Output of a cell for values of its inputs, a list of pin and value
+proc evaluate {function values} {
+    array set value $values
+    expr [lindex $function 1] ? 1 : 0
+}
+
+# 0 for a cell that passes its one input, 1 for one that inverts it, empty for any other
+proc repeater_polarity {inst} {
+    set function [cell_function [$inst getMaster]]
+    if {[llength [lindex $function 0]] != 1} { return "" }
+    set pin [lindex $function 0]
+    set low [evaluate $function [list $pin 0]]
+    if {$low == [evaluate $function [list $pin 1]]} { return "" }
+    return $low
+}
+
 proc repeater {inst} {
-    regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+    expr {[repeater_polarity $inst] ne ""}
 }
 
 proc inverter {inst} {
-    regexp {^sg13g2_inv_} [[$inst getMaster] getName]
+    expr {[repeater_polarity $inst] eq "1"}
 }
 
 proc input_pin {inst} {
@@ -46,22 +92,6 @@ proc loads_of {net} {
 
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# A net comes from the port through buffers and inverters alone
-proc reaches_port {net port} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} { return 1 }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![repeater $driver]} { return 0 }
-        set net [[input_pin $driver] getNet]
-    }
-    return 0
 }
 
 # Net of the port that a net comes from through buffers and inverters, the repeaters on the way and
@@ -157,6 +187,75 @@ proc build_tree {prefix loads top_master {top_place {}}} {
     return [list [lindex $loads 0] $levels]
 }
 
+# Test mode mux that a load of the synchronizer's path stands for: the cell has to pass the reset that
+# reaches the load while the test mode port is low, and the reset of another port while it is high. Returns
+# the mux's pins and polarities, or an error.
+proc test_mux {name load} {
+    set inst [$load getInst]
+    set function [cell_function [$inst getMaster]]
+    set others {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $load} { lappend others $iterm }
+    }
+    if {[llength [lindex $function 0]] != 3 || [llength $others] != 2} {
+        error "reset $name: [pin_name $load] takes the synchronizer's output ahead of the test mode mux"
+    }
+    set select ""
+    set raw ""
+    foreach iterm $others {
+        set path [port_path [$iterm getNet]]
+        if {$path eq ""} {
+            error "reset $name: [pin_name $iterm] of the cell behind the synchronizer comes from no port"
+        }
+        if {[[lindex [[lindex $path 0] getBTerms] 0] getName] eq $::reset_test_port} {
+            set select $iterm
+            set select_path $path
+        } else {
+            set raw $iterm
+            set raw_path $path
+        }
+    }
+    if {$select eq "" || $raw eq ""} {
+        error "reset $name: [$inst getName] follows the synchronizer, and no $::reset_test_port selects it between two resets"
+    }
+
+    # Output for each test mode, raw reset and synchronized reset, by the cell's function
+    set pins [lmap iterm [list $select $raw $load] {[$iterm getMTerm] getName}]
+    set table {}
+    foreach test {0 1} {
+        foreach raw_value {0 1} {
+            foreach reset_value {0 1} {
+                lappend table [evaluate $function [list [lindex $pins 0] [expr {$test ^ [lindex $select_path 2]}] \
+                    [lindex $pins 1] $raw_value [lindex $pins 2] $reset_value]]
+            }
+        }
+    }
+    lassign $table off00 off01 off10 off11 on00 on01 on10 on11
+    if {$off00 != $off10 || $off01 != $off11 || $off00 == $off01 || $on00 != $on01 || $on10 != $on11 || $on00 == $on10} {
+        error "reset $name: [$inst getName] ([[$inst getMaster] getName]) does not select the port's reset in test mode and the synchronizer's outside it"
+    }
+    if {$on00 != $off00} {
+        error "reset $name: [$inst getName] ([[$inst getMaster] getName]) passes the two resets at opposite polarities"
+    }
+    return [dict create inst $inst input $load select $select raw $raw raw_net [lindex $raw_path 0] \
+        raw_repeaters [lindex $raw_path 1] raw_inverted [lindex $raw_path 2] output_inverted $off00]
+}
+
+# Repeaters that are left without loads, from a net back towards its source
+proc drop_unloaded {net} {
+    while {![llength [$net getBTerms]] && ![llength [loads_of $net]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![repeater $driver] || [$driver isDoNotTouch]} return
+        set next [[input_pin $driver] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Trees, one a reset
 set summary {}
 foreach {name pattern} $reset_trees {
@@ -172,60 +271,71 @@ foreach {name pattern} $reset_trees {
     set synchronizer [lindex $matches 0]
     set synchronizer_net [[output_pin $synchronizer] getNet]
 
-    # Buffers between the synchronizer and the test mode mux
-    set net $synchronizer_net
+    # Buffers and inverters between the synchronizer and the test mode muxes. Synthesis may copy the mux, and
+    # every copy has to take the same two resets.
     set chain {}
-    set chain_inverted 0
-    set mux ""
-    while {$mux eq ""} {
-        set loads [loads_of $net]
-        if {[llength $loads] != 1} {
-            error "reset $name: [$net getName] has [llength $loads] loads ahead of the test mode mux"
+    set muxes {}
+    set nets [list [list $synchronizer_net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        foreach load [loads_of $net] {
+            set inst [$load getInst]
+            if {[repeater $inst]} {
+                lappend chain $inst
+                lappend nets [list [[output_pin $inst] getNet] [expr {$inverted ^ [inverter $inst]}]]
+                continue
+            }
+            set record [test_mux $name $load]
+            dict set record chain_inverted $inverted
+            if {[dict get $record raw_inverted] != $inverted} {
+                error "reset $name: the mux selects the reset and the port's reset at opposite polarities"
+            }
+            lappend muxes $record
         }
-        set load [lindex $loads 0]
-        set inst [$load getInst]
-        if {[repeater $inst]} {
-            set chain_inverted [expr {$chain_inverted ^ [inverter $inst]}]
-            lappend chain $inst
-            set net [[output_pin $inst] getNet]
-            continue
+    }
+    if {![llength $muxes]} {
+        error "reset $name: no test mode mux follows the synchronizer"
+    }
+    set mux_record [lindex $muxes 0]
+    set mux [dict get $mux_record inst]
+    set mux_input [dict get $mux_record input]
+    set chain_inverted [dict get $mux_record chain_inverted]
+    set mux_inverted [dict get $mux_record output_inverted]
+    set raw_net [dict get $mux_record raw_net]
+    set raw_port [[lindex [$raw_net getBTerms] 0] getName]
+
+    # Copies of the mux go, and their loads join the tree of the first
+    set copies {}
+    foreach record [lrange $muxes 1 end] {
+        if {[dict get $record raw_net] ne $raw_net} {
+            error "reset $name: the muxes behind the synchronizer take the resets of two ports"
         }
-        set select [$inst findITerm S]
-        if {$select eq "NULL" || ![reaches_port [$select getNet] $reset_test_port]} {
-            error "reset $name: [$inst getName] follows the synchronizer, and no $reset_test_port selects it"
+        set copy [dict get $record inst]
+        set copy_net [[output_pin $copy] getNet]
+        lappend copies [list $copy_net [expr {[dict get $record chain_inverted] ^ [dict get $record output_inverted] ^ $mux_inverted}]]
+        set inputs [list [[dict get $record select] getNet] [[dict get $record raw] getNet]]
+        odb::dbInst_destroy $copy
+        foreach net $inputs {
+            drop_unloaded $net
         }
-        set mux $inst
-        set mux_input $load
     }
 
     # The raw reset keeps one buffer at its port, which sign-off asks for. It also gives the port's path to
     # the first stage its hold time in scan shift, which the layout's constraints leave untimed. Left free,
     # the clock tree's repair once joined the first stage straight to the port.
-    set raw_port ""
-    foreach iterm [$mux getITerms] {
-        if {![$iterm isInputSignal] || $iterm eq $mux_input || $iterm eq $select} continue
-        set path [port_path [$iterm getNet]]
-        if {$path eq ""} {
-            error "reset $name: the mux's other input [pin_name $iterm] comes from no port"
-        }
-        lassign $path raw_net raw_repeaters raw_inverted
-        set raw_port [[lindex [$raw_net getBTerms] 0] getName]
-
-        # Synthesis may hand the mux both resets inverted. Both inputs then take the resets themselves, and the
-        # loads of the mux's output take their polarity from the tree below.
-        if {$raw_inverted != $chain_inverted} {
-            error "reset $name: the mux selects the reset and the port's reset at opposite polarities"
-        }
-        if {$chain_inverted} {
-            set old_net [$iterm getNet]
-            $iterm disconnect
-            $iterm connect $raw_net
-            foreach inst $raw_repeaters {
-                set out_net [[output_pin $inst] getNet]
-                if {[llength [loads_of $out_net]] == 0} {
-                    odb::dbInst_destroy $inst
-                    odb::dbNet_destroy $out_net
-                }
+    #
+    # Synthesis may hand the mux both resets inverted. Both inputs then take the resets themselves, and the
+    # loads of the mux's output take their polarity from the tree below.
+    if {$chain_inverted} {
+        set iterm [dict get $mux_record raw]
+        $iterm disconnect
+        $iterm connect $raw_net
+        foreach inst [dict get $mux_record raw_repeaters] {
+            set out_net [[output_pin $inst] getNet]
+            if {[llength [loads_of $out_net]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $out_net
             }
         }
     }
@@ -252,13 +362,13 @@ foreach {name pattern} $reset_trees {
     }
     $mux_input connect $synchronizer_net
 
-    # Buffers and inverters behind the mux, and the loads by the polarity they take
+    # Buffers and inverters behind the mux and its copies, and the loads by the polarity they take
     set root [[output_pin $mux] getNet]
     set sinks [dict create 0 {} 1 {}]
     set removed {}
     set inverters 0
     set depth 0
-    set nets [list [list $root $chain_inverted]]
+    set nets [concat [list [list $root $chain_inverted]] $copies]
     while {[llength $nets]} {
         set next {}
         foreach entry $nets {
@@ -298,6 +408,9 @@ foreach {name pattern} $reset_trees {
     lassign [build_tree reset_$name $loads "" [list $mux_x $mux_y]] top levels
     $top connect $root
     lappend tree_nets $root
+    foreach entry $copies {
+        odb::dbNet_destroy [lindex $entry 0]
+    }
 
     set registers 0
     set others 0
@@ -307,7 +420,7 @@ foreach {name pattern} $reset_trees {
         }
     }
     dict set summary $name [dict create synchronizer [$synchronizer getName] mux [$mux getName] raw_port $raw_port \
-        port_buffer "[$port_buffer getName] ([[$port_buffer getMaster] getName])" \
+        port_buffer "[$port_buffer getName] ([[$port_buffer getMaster] getName])" copies [llength $copies] \
         mux_master [[$mux getMaster] getName] mux_pin [pin_name [output_pin $mux]] chain [llength $chain] \
         removed [llength $removed] inverters $inverters depth $depth registers $registers others $others \
         inverted [llength [dict get $sinks 1]] levels $levels inverted_levels $inverted_levels \
@@ -405,6 +518,9 @@ set handle [open $report_dir/reset_tree.rpt w]
 dict for {name record} $summary {
     dict with record {
         puts $handle "reset $name: synchronizer $synchronizer, test mode mux $mux ($mux_master)"
+        if {$copies} {
+            puts $handle "  copies of the mux from synthesis: $copies, removed, and their loads moved to this tree"
+        }
         puts $handle "  raw reset $raw_port behind its port buffer $port_buffer, which later repairs keep"
         puts $handle "  repair cells removed: $chain ahead of the mux, $removed behind it ($inverters of them inverters), up to $depth in series"
         puts $handle "  loads: $registers register pins and $others other pins, $inverted of them inverted"

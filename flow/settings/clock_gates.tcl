@@ -5,9 +5,10 @@
 # 1.2's RTL, and their trees drew about 0.7 mW more at sign-off's typical corner than one of inverters.
 set clock_tree_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
-# The root of each register tree is a buffer. With inverters alone from the root, the tree builder failed on
-# one placement of release 1.2's RTL, finding no tree that reached its root with the right polarity.
-set clock_root_cell sg13g2_buf_16
+# Root cells of the register trees, tried in turn. Whether the tree builder closes a tree with a given root
+# cell is not known ahead: with inverters alone from the root it failed on one placement of release 1.2's
+# RTL, and with the buffer root on the netlist of the ACLR meter's step (55c49b3), which the inverter closed.
+set clock_root_cells {sg13g2_buf_16 sg13g2_inv_16}
 
 set clock_gate_cell sg13g2_slgcp_1
 

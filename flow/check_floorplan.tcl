@@ -354,7 +354,6 @@ if {[info exists env(CHECK_PORT_BUFFERS)]} {
             set cell [get_lib_cells -quiet [$master getName]]
             if {!$clock && (![llength $cell] || ![get_property $cell is_buffer])} {
                 fail "port $name: [$inst getName] ([$master getName]) is not a buffer"
-                continue
             }
             set box [$inst getBBox]
             if {[$pin xMin] <= [$die xMin]} {

@@ -416,6 +416,20 @@ port-buffers-check-bad: $(PORT_BUFFERS_BAD_DEF) $(check_floorplan_inputs) flow/m
 		|| { echo "port-buffers-check-bad: the check failed on more than the moved buffer"; exit 1; }
 	@echo "port-buffers-check-bad: the moved buffer failed the check, as expected"
 
+# Worst setup paths at the slow corner and hold paths at the fast one, timed with the parasitics of the
+# revision's sign-off (signoff run $(SIGNOFF_CONFIG) --only slack, or a whole run)
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+worst_paths = /usr/bin/time -f 'worst-paths $(1) %e s' env PATHS_CORNER=$(1) PATHS_NETLIST=$(BUILD)/final.v \
+	PATHS_SIGNOFF=$(SIGNOFF_OUT) PATHS_SDC=$(SDC_FUNC) PATHS_REPORT=$(REPORTS)/worst_paths_$(1).rpt \
+	openroad -no_init -no_splash -exit -threads 4 flow/worst_paths.tcl > $(REPORTS)/worst_paths_$(1).log 2>&1 \
+	|| { tail -20 $(REPORTS)/worst_paths_$(1).log; exit 1; }
+.PHONY: worst-paths
+worst-paths: $(BUILD)/final.v flow/worst_paths.tcl
+	@mkdir -p $(REPORTS)
+	$(call worst_paths,slow)
+	$(call worst_paths,fast)
+	@tail -q -n 2 $(REPORTS)/worst_paths_slow.log $(REPORTS)/worst_paths_fast.log
+
 # Base layers of release 1.1 against their committed digest, and once against a copy with one cell moved a
 # site, which has to fail
 RELEASE_DIGEST := eco/final/release_1.1_base_layers.txt

@@ -58,19 +58,19 @@ cfr_final_gain,wire_length_um,2.02267e+06
 cfr_final_power,aspect_ratio,1.17768
 cfr_final_power,bench_delay_samples,54
 cfr_final_power,bench_samples_per_kcycle,1000
-cfr_final_power,cell_area_um2,595038
+cfr_final_power,cell_area_um2,595874
 cfr_final_power,core_area_um2,1.52787e+06
 cfr_final_power,delay_spread_samples,0
 cfr_final_power,die_area_um2,1.61708e+06
-cfr_final_power,excepted_endpoints,9096
+cfr_final_power,excepted_endpoints,9094
 cfr_final_power,exceptions,9
-cfr_final_power,free_utilization_pct,54.711
-cfr_final_power,hold_slack_ns,0.068677
+cfr_final_power,free_utilization_pct,54.7879
+cfr_final_power,hold_slack_ns,0.092531
 cfr_final_power,max_delays_ns,7.5
 cfr_final_power,period_ns,7.5
-cfr_final_power,power_mw,24.2575
-cfr_final_power,setup_slack_ns,0.281033
+cfr_final_power,power_mw,24.1201
+cfr_final_power,setup_slack_ns,0.325723
 cfr_final_power,synth_cells,32636
 cfr_final_power,throughput_msps,133.333
-cfr_final_power,timed_endpoints,26798
-cfr_final_power,wire_length_um,2.05619e+06
+cfr_final_power,timed_endpoints,26795
+cfr_final_power,wire_length_um,2.0466e+06

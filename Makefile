@@ -689,6 +689,7 @@ revision-signoff: layout $(function_inputs)
 	$(MAKE) xsim-check XSIM_NETLIST=$(BUILD)/final.v
 	$(MAKE) utilization-check
 	$(MAKE) port-buffers-check
+	$(MAKE) worst-paths
 
 # The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2,
 # then release 2.0 with its routed netlist proved equal to its RTL and its RTL to release 1.2's

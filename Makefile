@@ -5,10 +5,11 @@ include tools/power_stages.mk
 
 # Revision: base, final (the late change, built in build/final from the base's floorplan; release 1.1 with
 # its spare cells), final_gain (release 1.2, the gain fix made in the metal layers of release 1.1) or
-# final_power (release 2.0, release 1.2's function laid out anew for lower power)
+# final_power (releases 2.0 and 2.1, release 1.2's function laid out anew for lower power) or final_fast
+# (release 3.0, the final power revision at 150 MHz)
 REVISION ?= base
-ifeq ($(filter base final final_gain final_power,$(REVISION)),)
-$(error REVISION is base, final, final_gain or final_power, not $(REVISION))
+ifeq ($(filter base final final_gain final_power final_fast,$(REVISION)),)
+$(error REVISION is base, final, final_gain, final_power or final_fast, not $(REVISION))
 endif
 FINAL_DIR ?= build/final
 FINAL_RTL := $(FINAL_DIR)/rtl
@@ -17,10 +18,16 @@ GAIN_DIR := build/final_gain
 GAIN_RTL := $(GAIN_DIR)/rtl
 POWER_DIR ?= build/final_power
 POWER_RTL := $(POWER_DIR)/rtl
+FAST_DIR ?= build/final_fast
+FAST_RTL := $(FAST_DIR)/rtl
 
 # Revisions laid out by the final's stages from the base's floorplan
-FINAL_LIKE := final final_power
+FINAL_LIKE := final final_power final_fast
 final_like := $(filter $(REVISION),$(FINAL_LIKE))
+
+# Revisions laid out with the final power revision's own stages as well
+POWER_LIKE := final_power final_fast
+power_like := $(filter $(REVISION),$(POWER_LIKE))
 
 ifeq ($(REVISION),final)
 # Until the late change is in eco/final, the base's source list stands in for the final's
@@ -42,6 +49,11 @@ RTL_LIST := $(POWER_RTL)/files.f
 BUILD := $(POWER_DIR)/flow
 REVISION_DIR := $(POWER_DIR)
 SIGNOFF_CONFIG := signoff/cfr_final_power.toml
+else ifeq ($(REVISION),final_fast)
+RTL_LIST := $(FAST_RTL)/files.f
+BUILD := $(FAST_DIR)/flow
+REVISION_DIR := $(FAST_DIR)
+SIGNOFF_CONFIG := signoff/cfr_final_fast.toml
 else
 RTL_LIST ?= rtl/files.f
 BUILD := build/flow
@@ -52,7 +64,11 @@ STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 
 export FLOW_BUILD := $(BUILD)
+ifeq ($(REVISION),final_fast)
+export SDC_FUNC := constraints/cfr_fast_func.sdc
+else
 export SDC_FUNC := constraints/cfr_func.sdc
+endif
 export NETLIST := $(BUILD)/synth/cfr.v
 
 comma := ,
@@ -80,6 +96,12 @@ endif
 endif
 ifeq ($(REVISION),final_power)
 synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch eco/final_power/rtl.patch
+ifeq ($(wildcard $(RTL_LIST)),)
+rtl_sources = $(synth_sources)
+endif
+endif
+ifeq ($(REVISION),final_fast)
+synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch eco/final_power/rtl.patch eco/final_fast/rtl.patch
 ifeq ($(wildcard $(RTL_LIST)),)
 rtl_sources = $(synth_sources)
 endif
@@ -114,7 +136,7 @@ synth: $(NETLIST)
 # taken over by the final netlist. Release 2.0 runs the final's stages with its own between them: a shared
 # stage that one of these follows writes into $(PLAIN), and the new stage saves under the name that the
 # next shared stage loads.
-ifeq ($(REVISION),final_power)
+ifneq ($(power_like),)
 PLAIN := $(BUILD)/plain
 frozen_floorplan := $(PLAIN)/floorplan.def
 frozen_env := env FLOW_BUILD=$(PLAIN) BASE_FLOORPLAN=$(BASE_FLOORPLAN)
@@ -198,7 +220,7 @@ $(BUILD)/spares.def: $(STAMPS)/spares.hash
 	$(call run_stage,spares)
 $(BUILD)/reset_tree.def: $(STAMPS)/reset_tree.hash
 	$(call run_stage,reset_tree)
-ifeq ($(REVISION),final_power)
+ifneq ($(power_like),)
 # The shared stitching stage writes into $(PLAIN), and the port buffer stage saves the stitched layout
 $(PLAIN)/stitched.def: $(STAMPS)/scan_stitch.hash | $(PLAIN)
 	FLOW_BUILD=$(PLAIN) STITCH_START=../$(stitch_start) $(call run_stage,scan_stitch)
@@ -223,7 +245,7 @@ $(BUILD)/grt.def: $(STAMPS)/grt.hash
 endif
 $(BUILD)/routed.def: $(STAMPS)/route.hash
 	$(call run_stage,route)
-ifeq ($(REVISION),final_power)
+ifneq ($(power_like),)
 # The shared ECO stage loads routed.odb from the folder that it writes into
 $(PLAIN)/eco.def: $(STAMPS)/eco.hash | $(PLAIN)
 	ln -sfn ../routed.odb $(PLAIN)/routed.odb
@@ -236,8 +258,8 @@ endif
 # Release 2.0's own stages: net weights from the workload's activity ahead of placement, the clock gates
 # placed and cloned by their registers, the buffers that serve one gate alone moved behind it, drivers of
 # busy nets sized to their loads, and power recovery after the ECO
-ifeq ($(REVISION),final_power)
-ACTIVITY := eco/final_power/activity.txt
+ifneq ($(power_like),)
+ACTIVITY ?= eco/final_power/activity.txt
 power_inputs := $(setup_inputs) $(POWER_PNR_INPUTS)
 activity_inputs := flow/activity.tcl flow/settings/activity.tcl $(ACTIVITY)
 
@@ -583,7 +605,7 @@ SCAN_DEF ?= $(BUILD)/stitched.def
 SCAN_NETLIST ?= $(SCAN_DIR)/stitched.v
 ifeq ($(REVISION),final_gain)
 SCAN_CHAINS ?= $(FINAL_DIR)/flow/reports/scan_chains.rpt
-else ifeq ($(REVISION),final_power)
+else ifneq ($(power_like),)
 SCAN_CHAINS ?= $(PLAIN)/reports/scan_chains.rpt
 else
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
@@ -739,6 +761,16 @@ $(POWER_RTL)/files.f: $(GAIN_RTL)/files.f eco/final_power/rtl.patch
 	mv $(POWER_DIR)/patched/rtl $(POWER_RTL) && rm -rf $(POWER_DIR)/patched
 	sed -i 's|^$(GAIN_RTL)/|$(POWER_RTL)/|' $(POWER_RTL)/files.f
 final-power-rtl: $(POWER_RTL)/files.f
+
+# Release 3.0 of the final revision: release 2.0's RTL copy with eco/final_fast/rtl.patch, which may be empty
+.PHONY: final-fast-rtl
+$(FAST_RTL)/files.f: $(POWER_RTL)/files.f eco/final_fast/rtl.patch
+	rm -rf $(FAST_RTL) $(FAST_DIR)/patched && mkdir -p $(FAST_DIR)/patched
+	cp -r $(POWER_RTL) $(FAST_DIR)/patched/rtl
+	cd $(FAST_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_fast/rtl.patch
+	mv $(FAST_DIR)/patched/rtl $(FAST_RTL) && rm -rf $(FAST_DIR)/patched
+	sed -i 's|^$(POWER_RTL)/|$(FAST_RTL)/|' $(FAST_RTL)/files.f
+final-fast-rtl: $(FAST_RTL)/files.f
 
 # Small pictures for the README and a run record (make doc-pictures RUN=017), from the flow's full-size ones
 .PHONY: doc-pictures

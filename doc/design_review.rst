@@ -594,3 +594,110 @@ Review of releases 1.1 and 1.2
      - ``make antenna-strict`` builds the stricter deck at run time and runs it on a revision's stream.
      - No marker on the base and releases 1.1, 1.2 and 2.0 of run 035 (9 to 10 minutes each); a test stream
        with two long Metal1 antennas fails.
+
+Review of release 2.0
+---------------------
+
+The findings of the review of release 2.0, on its layout, run records and hand-off, with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V2
+     - Two intermediate netlists of release 2.0 stopped the layout: the reset tree stage on a second copy of
+       the core reset's test-mode mux that synthesis made (step 6), and the clock tree stage on the tree
+       builder's CTS-0900 with the ``sg13g2_buf_16`` root (step 7).
+     - medium
+     - The reset tree stage finds buffers, inverters and the test-mode mux by their Liberty functions, walks
+       every repeater behind the synchronizer and folds copies of the mux into the first one's tree. The
+       register trees of the final power revision try a second root cell (``sg13g2_inv_16``) where the tree
+       builder stops short of the root.
+     - Run 036: both netlists laid out to the final stage, each routed netlist proved equal to its RTL; the
+       base and release 1.1 rebuilt byte for byte; three planted faults still stop the reset tree stage.
+   * - V3
+     - Release 2.0's net weights and port sizing read release 1.2's workload activity, which overstates the
+       toggles of every register that 2.0 holds.
+     - low
+     - ``eco/final_power/activity.txt`` is written again from the power check of release 2.0's layout.
+     - Run 037: 7,197 weighted nets in place of 12,640, global route from one track over to none, 24.38 to
+       24.12 mW at sign-off.
+   * - V4
+     - The run records named no layout's worst paths, which the next release starts from.
+     - low
+     - ``make worst-paths`` lists ten setup paths at the slow corner and five hold paths at the fast one with
+       depth, cell and wire shares and skew, timed with the sign-off's parasitics; ``make signoff`` runs it on
+       every layout.
+     - Run 037: the paths of the four layouts, each list's worst equal to the sign-off's to the picosecond.
+
+Review of releases 2.1 and 3.0
+------------------------------
+
+One reviewer with no part in the plan read the requirements, the plan, the block specification and the run
+records, and worked cases through the sections for release 2.1 (port buffers at their pins) and release 3.0
+(the 150 MHz speed grade). Five faults and one low point, each fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A buffer-to-pin bound of 20 um cannot be met on the west edge, where the rows start 40.32 um inside the
+       die, and on the north and south edges only two or three rows lie within 20 um of the die edge for the
+       73 ``obs_in`` and 73 ``obs_out`` buffers.
+     - high
+     - The distance is measured from the core boundary that faces the pin, as a depth into the rows and a
+       distance along the edge, both derived in the block specification (Release 2.1: port buffers at their
+       pins): 20 um deep and 30 um along.
+     - ``make port-buffers-check`` on every layout (run 037): release 2.1 passes after stitching, after the
+       tree and routed, the observation buffers at most 7.6 um deep and 2.9 um along; the base and releases 1.1
+       and 1.2 miss and are listed in ``signoff/pending`` with their figures.
+   * - S2
+     - The floorplan check reads the placed layout, which has no port buffers yet, and release 2.0's 830 um
+       move came from the clock tree stage, so the new check would have passed on release 2.0.
+     - medium
+     - The check reads the layout after stitching, after the clock tree and routed, in ``make signoff`` and as
+       far as CI lays out.
+     - ``make port-buffers-check-bad``: a routed layout with one buffer moved 100 um fails on that buffer alone
+       (in CI on the stitched layout); release 2.0's routed layout fails with seven misses (run 037).
+   * - S3
+     - Release 1.2's locked cases fix the landing cycle of ring writes for 7.5 ns; at 6.666 ns the phase between
+       the clocks drifts and a correct RTL lands a write one sample later and fails them. The sequential check's
+       harness allows five or six core edges a ring period, and 150 MHz needs six or seven.
+     - medium
+     - The locked bench runs at 7.5 ns on the 3.0 RTL and netlists. At 6.666 ns it runs cases generated with the
+       period as a parameter, in which a phase-dependent landing accepts each landing that the specification
+       allows. The harness allows five to seven edges.
+     - Release 3.0 (not yet built).
+   * - S4
+     - A timing wall taken on release 2.1's recovered layout reads every recovered path near -0.55 ns at
+       6.666 ns whatever its depth, and sends them to the RTL.
+     - medium
+     - The wall is timed on release 2.1's netlist laid out through the ECO stage without recovery, and recovery
+       runs last with its margin stated at 6.666 ns.
+     - Release 3.0 (not yet built).
+   * - S5
+     - Release 2.0 uses 54.71% of the 55% cap, about 3,100 um2 left, and one 32-bit add split across a register
+       adds about 1,100 um2.
+     - medium
+     - An area budget for the RTL and layout steps set from release 2.1's utilization; each patch records its
+       flops and area; moving logic comes before adding registers; a budget overrun is listed, and the cap is
+       not raised.
+     - Release 3.0 (not yet built).
+   * - S6
+     - A leading SRAM clock was said to cost the SRAM inputs little setup; it costs its full value, since the
+       enables need up to about 0.9 ns of setup, and the worst SRAM input path of release 1.1 comes to about
+       +1.0 ns at 6.666 ns.
+     - low
+     - The lead is bounded by the SRAM input paths and stated per macro.
+     - Release 3.0 (not yet built).

@@ -529,6 +529,8 @@ else ifeq ($(REVISION),final_gain)
 function_inputs := final-gain-bench
 else ifeq ($(REVISION),final_power)
 function_inputs := final-power-bench
+else ifeq ($(REVISION),final_fast)
+function_inputs := final-fast-rtl final-fast-bench
 else
 function_inputs :=
 endif
@@ -813,6 +815,7 @@ bench-sim:
 -include eco/final/bench.mk
 -include eco/final_gain/bench.mk
 -include eco/final_power/bench.mk
+-include eco/final_fast/bench.mk
 include tests/power/bench.mk
 
 # Equivalence of the surviving mutants with the RTL, each in build/mutants/NAME; the core-state synchronizer's

@@ -630,6 +630,48 @@ the ring reset ends, a word with ``ring_in_sof`` starts a frame.
 Every crossing between the two clocks goes through ``sync_2ff`` or is a payload held stable by the handshake.
 Each crossing has a bounded ``set_max_delay`` in the constraints.
 
+Landing of a ring write
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring write takes effect in a ``clk`` cycle that is set by the edges of both clocks. The node hands a frame to
+``ring_bridge`` at the rising ``ring_clk`` edge after the one that samples the frame's fourth word, and the
+request toggles there. The first rising ``clk`` edge after that ``ring_clk`` edge takes the toggle into the first
+stage of its synchronizer, and the write is executed in the ``clk`` cycle that begins four ``clk`` cycles later, with
+the fifth rising ``clk`` edge after the request's ``ring_clk`` edge. A request whose ``ring_clk`` edge falls within
+the setup and hold window of a rising ``clk`` edge may be taken by that edge or the next one, so the write may
+land one cycle later than this rule gives. Release 1.2 has these latencies, and release 3.0 keeps them in cycles
+of each clock.
+
+The time from the request to its landing therefore lies between four and five ``clk`` cycles, and where it falls
+depends on the phase of ``ring_clk`` against ``clk``. At 7.5 ns and 40 ns the two clocks meet at the same three
+phases in turn. At 6.666 ns the phase drifts by 4 ps per ``ring_clk`` cycle and passes through every value in
+about 1,667 ``ring_clk`` cycles. No frequency tolerance is given for the clocks, and any offset from the nominal
+periods makes the phase drift at 7.5 ns as well.
+
+A testbench counts the landing from a point of its own. Ours sends a write while its sample stream waits, gives
+its token at the falling ``ring_clk`` edge after the fourth word, and restarts the stream with sample 0 at the
+first falling ``clk`` edge after the token. The write then lands in the sample-enable cycle of sample 6 when the
+request's ``ring_clk`` edge comes before the rising ``clk`` edge that accepts sample 2, and of sample 7 when it
+comes at or after that edge.
+
+=============== ============================================================== ================
+Clocks          Request's ``ring_clk`` edge against the rising ``clk`` edges    Landing sample
+=============== ============================================================== ================
+7.5 ns, 40 ns   0.85, 3.35 or 5.85 ns before one, in turn, at the testbench's   6
+                phase
+7.5 ns, 40 ns   any phase, or with the periods off their nominal values         6 or 7
+6.666 ns, 40 ns any phase, drifting by 4 ps per ``ring_clk`` cycle              6 or 7, in spans
+                                                                                of about 833
+                                                                                ``ring_clk``
+                                                                                cycles each
+=============== ============================================================== ================
+
+At the testbench's phase and 7.5 ns the nearest edges are 0.85 ns apart, more than the clock uncertainty of
+0.25 ns, so every write lands with sample 6 there. A case that places a write next to a strobe or a peak must
+accept every landing that its clocks allow and fail on any other. At 6.666 ns a commit can therefore meet the
+strobe that it was meant to precede, and it then stays pending until the next accepted strobe (see the interface
+specification, Requests that meet).
+
 Test
 ----
 

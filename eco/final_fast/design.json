@@ -50,12 +50,12 @@
  "bench": {
   "top": "cfr_tb",
   "files": [
-   "build/final_gain/tb/cells/sg13g2_slgcp_1.v",
-   "build/final_gain/tb/cfr_tb.sv"
+   "build/final_fast/tb/cells/sg13g2_slgcp_1.v",
+   "build/final_fast/tb/cfr_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases/final_gain"
+   "tests/cases/final_fast"
   ],
   "seconds": 3,
   "timescale": "1ns/1ps",

@@ -25,8 +25,11 @@ GENERATORS = int(re.search(r"localparam\s+int\s+GENERATORS\s*=\s*(\d+)",
 HERE = pathlib.Path(__file__).resolve().parent
 SCRIPT = "tests/cases/make_cases.py"
 
+# Clock periods of the bench. The core period is the generator's --period, and ring_clk rises first
+# RING_PHASE_NS after the bench starts.
 CLK_NS = 7.5
 RING_NS = 40.0
+RING_PHASE_NS = 2.9
 START_CYCLES = 300
 QUIET = 600
 
@@ -57,11 +60,43 @@ OK, REFUSED, BUSY, BAD = cm.OK, cm.REFUSED, cm.BUSY, cm.BAD
 # Valid gaps of a 122.88 MSPS stream on a 133.33 MHz clock: 20/256 of the cycles are empty
 GAP_RADIO = 20
 
-# A write sent by write_ahead lands in the sample-enable cycle of this sample of the stream that follows it,
-# counted from 0. With the bench's clock periods and ring phase, the ring token and the write's crossing keep
-# the same distance in core cycles at each of the three phases between the clocks. The commit case in
-# pulse_bank checks the landing from the output.
-COMMIT_LANDING = 6
+# The node hands a frame to the bridge at the rising ring_clk edge after the ring's token, and the first rising
+# clk edge after that one takes the request into its synchronizer. The write lands in the sample-enable cycle
+# of the fourth sample after the one accepted at that clk edge. These are the only two latencies that give
+# release 1.2's landing, sample 6, at each of the three phases of the clocks at 7.5 ns. The stream restarts at
+# the first falling clk edge after the token, so the landing follows the phase of the clocks at the token.
+# The bench's edges fall on whole picoseconds, and an edge that meets one of the other clock may count on
+# either side of it.
+REQUEST_AFTER_TOKEN_PS = 20000
+LANDING_AFTER_CAPTURE = 4
+
+
+def write_landings(clk_ns):
+    """Samples of the stream after the token that a write sent by write_ahead can land with, over every phase
+    of the clocks that the bench meets."""
+    half = round(clk_ns * 500)
+    period = 2 * half
+    ring = round(RING_NS * 1000)
+    first_fall = round(RING_PHASE_NS * 1000) + ring // 2
+    landings = set()
+    for cycle in range(period // math.gcd(period, ring)):
+        token = first_fall + cycle * ring
+        resumes = [-(-token // period) * period]
+        if resumes[0] == token:
+            resumes.append(token + period)
+        request = token + REQUEST_AFTER_TOKEN_PS
+        captures = [(request - half) // period * period + period + half]
+        if captures[0] - period == request:
+            captures.append(request)
+        for resume in resumes:
+            for capture in captures:
+                landings.add((capture - resume - half) // period + LANDING_AFTER_CAPTURE)
+    return tuple(sorted(landings))
+
+
+# A write sent by write_ahead lands in the sample-enable cycle of one of these samples, in order. The commit
+# case in pulse_bank checks the landing from the output.
+LANDINGS = write_landings(CLK_NS)
 
 CTRL_ENABLE = 1
 CTRL_LOOP = 2
@@ -91,6 +126,8 @@ class Variant:
     strobe_shift: int = 0
     wait_factor: float = 1.0
     square_cycles: int = 18
+    # Where the clocks allow more than one landing, the index in LANDINGS of each write sent ahead, in turn
+    landings: tuple = (0,)
 
 
 VARIANTS = [
@@ -98,6 +135,14 @@ VARIANTS = [
     Variant(clear_cycles=250, sweep_cycles=262, strobe_shift=-2, wait_factor=0.5, square_cycles=16),
     Variant(clear_cycles=266, sweep_cycles=300, strobe_shift=2, wait_factor=2.0),
 ]
+
+
+def landing_variants():
+    """Every write sent ahead at the latest landing, and the two alternations with the earliest."""
+    if len(LANDINGS) == 1:
+        return []
+    last = len(LANDINGS) - 1
+    return [Variant(landings=choice) for choice in ((last,), (0, last), (last, 0))]
 
 
 class Run:
@@ -126,6 +171,7 @@ class Run:
         self.ring_cycles = 0
         self.wait_cycles = 0
         self.transfers = 0
+        self.writes_ahead = 0
         self.block_open = False
         self.stimulus_cycles = START_CYCLES
 
@@ -345,8 +391,8 @@ class Run:
 
     def write_ahead(self, address, value):
         """A write frame sent while the sample stream waits, which goes on in the cycle after the ring's last
-        word. The write lands a fixed number of cycles later, so the caller applies the returned action to the
-        model in the cycle of the sample that it lands with."""
+        word. The write lands with one of the samples in LANDINGS, the one that the variant picks, so the caller
+        applies the returned action to the model in the cycle of the returned sample."""
         words = [header(WRITE), address, value >> 16 & 0xFFFF, value & 0xFFFF]
         self.ring_wait(self.core_signal())
         self._send(words, [(word, None, 0) for word in self._reply(words, OK)], 0)
@@ -359,7 +405,10 @@ class Run:
 
         def land():
             assert self.model.write(address, value) == OK, f"{self.name}: write of {address:#x} not executed"
-        return land
+        choices = self.variant.landings
+        landing = LANDINGS[choices[self.writes_ahead % len(choices)]]
+        self.writes_ahead += 1
+        return landing, land
 
     def write_unsure(self, address, value, other_status, spacing=8):
         """A write that is either executed (OK) or not (other_status), which the bench cannot know beforehand."""
@@ -809,22 +858,28 @@ def run_pulse_bank(run):
     # landing sample. Two peaks straddle that sample, one before it and one on it or after it, so the output
     # shows that the write landed where the model put it. Their pulses start after the strobe, on the bank
     # that the strobe left.
+    #
+    # Where the clocks allow two landings, the strobe comes one sample after the later one, with the earlier
+    # one or one sample before the earlier one, and the peaks straddle both, so that either landing gives the
+    # same output. A strobe then meets the commit in its own cycle only where the write takes the earlier one.
     def peak(mag, angle):
         return pack(int(mag * math.cos(angle)), int(mag * math.sin(angle)))
 
-    first = COMMIT_LANDING - 3
+    earliest = LANDINGS[0]
+    latest = LANDINGS[-1]
     for offset in (-1, 0, 1):
+        strobe = latest - offset if offset < 0 else earliest - offset
         for late in (0, 1):
             with run.ring_block(quiet=True):
                 run.write(cm.CTRL, CTRL_METER)
             bank = run.model.bank_sel
             decisions = len(run.model.records)
             run.samples(constant_words(1500, 100, rng))
-            land = run.write_ahead(cm.CTRL, CTRL_ENABLE | CTRL_METER | CTRL_COMMIT)
+            landing, land = run.write_ahead(cm.CTRL, CTRL_ENABLE | CTRL_METER | CTRL_COMMIT)
             words = constant_words(1500, 200, rng)
-            words[first - 2 + late] = peak(15000, 0.4 + offset)
-            words[first + late] = peak(16000, -0.3 * offset)
-            run.samples(words, strobes=[COMMIT_LANDING - offset], actions={COMMIT_LANDING: land}, exact=True)
+            words[earliest - 5 + late] = peak(15000, 0.4 + offset)
+            words[latest - 3 + late] = peak(16000, -0.3 * offset)
+            run.samples(words, strobes=[strobe], actions={landing: land}, exact=True)
             taken = run.model.bank_sel != bank
             assert taken == (offset < 0) and run.model.commit_pending == (offset >= 0)
             with run.ring_block(quiet=True):
@@ -1976,11 +2031,11 @@ def run_clip_reset(run):
     ledger = ClipLedger(run)
     quiet = [polar(3000, angle) for angle in rng.uniform(-math.pi, math.pi, 400)]
     ledger.samples(quiet[:20])
-    land = run.write_ahead(cm.CTRL, CTRL_CLIP | CTRL_METER)
+    landing, land = run.write_ahead(cm.CTRL, CTRL_CLIP | CTRL_METER)
     loud = [polar(33000 + 40 * (k % 90), 0.3 + 0.009 * k) for k in range(200)]
     words = quiet[20:26] + quiet[26:30] + loud[:100] + quiet[30:100] + loud[100:200] + quiet[100:160]
-    ledger.set(enable=True, landing=COMMIT_LANDING)
-    ledger.samples(words, actions={COMMIT_LANDING: land}, exact=True)
+    ledger.set(enable=True, landing=landing)
+    ledger.samples(words, actions={landing: land}, exact=True)
     run.idle(QUIET)
     run.strobe()
     ledger.boundaries.append(len(ledger.inputs))
@@ -2234,17 +2289,35 @@ def write_file(path, words, width, command=SCRIPT):
     path.write_text("\n".join(lines) + "\n")
 
 
+# Release 3.0 runs release 1.2's cases at a clk period of 6.666 ns, made into tests/cases/final_fast with
+# --revision final_gain --period 6.666 --out tests/cases/final_fast.
 def main():
+    global CLK_NS, LANDINGS
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--revision", choices=REVISIONS, default="base")
+    parser.add_argument("--period", type=float, default=CLK_NS, metavar="NS", help="clk period of the bench")
+    parser.add_argument("--landings", type=int, nargs="+", metavar="SAMPLE",
+                        help="landings of a write sent ahead, in place of those that the clocks allow")
     parser.add_argument("--quick", action="store_true", help="skip the model variants")
     parser.add_argument("--out", type=pathlib.Path, help="folder for the run folders")
     arguments = parser.parse_args()
     revision = arguments.revision
     runs = arguments.runs or list(RUN_TABLES[revision])
-    out = arguments.out or (HERE if revision == "base" else HERE / revision)
     command = SCRIPT if revision == "base" else f"{SCRIPT} --revision {revision}"
+    if arguments.period != CLK_NS:
+        if arguments.out is None:
+            parser.error("--period needs --out")
+        command += f" --period {arguments.period:g}"
+    CLK_NS = arguments.period
+    LANDINGS = write_landings(CLK_NS)
+    if arguments.landings:
+        LANDINGS = tuple(sorted(set(arguments.landings)))
+        command += " --landings " + " ".join(str(landing) for landing in LANDINGS)
+    print(f"clk {CLK_NS:g} ns, ring_clk {RING_NS:g} ns: writes sent ahead land with sample "
+          + " or ".join(str(landing) for landing in LANDINGS))
+    out = arguments.out or (HERE if revision == "base" else HERE / revision)
+    variants = VARIANTS + landing_variants()
     if revision == "final" and not arguments.quick and not arguments.runs:
         for name in RUNS:
             kinds = compare_revisions(name)
@@ -2256,9 +2329,9 @@ def main():
             print(f"{name} on release 1.2: {changed} of {total} output samples changed, ring words changed: "
                   + (", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"))
     for name in runs:
-        result = build(name, VARIANTS[0], revision)
+        result = build(name, variants[0], revision)
         if not arguments.quick:
-            for variant in VARIANTS[1:]:
+            for variant in variants[1:]:
                 compare(name, result, build(name, variant, revision), variant)
         folder = out / name
         folder.mkdir(parents=True, exist_ok=True)

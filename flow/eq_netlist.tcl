@@ -8,9 +8,14 @@ if {[info exists env(EQ_STAGE)]} {
     load_stage placed
 }
 
+# A routed layout keeps its port nets out of repairs, which also bars taking their ports away
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 0
+        }
         odb::dbBTerm_destroy $bterm
     }
 }

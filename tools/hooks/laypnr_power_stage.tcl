@@ -37,4 +37,12 @@ if {$stage eq "cts"} {
     rename clock_tree_synthesis tree_builder
     rename register_trees clock_tree_synthesis
 }
+# Release 3.0's stages give the slack beyond their aims back as area and power, as laypnr_fast_stage.tcl says
+proc spend_slack {args} {
+    set_opt_config -spend_slack 1
+    trace remove execution read_db leave spend_slack
+}
+if {$env(FLOW_REVISION) eq "final_fast"} {
+    trace add execution read_db leave spend_slack
+}
 source [file join flow $stage.tcl]

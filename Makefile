@@ -162,7 +162,10 @@ $(STAMPS)/scan_swap.hash: $(BUILD)/floorplan.def flow/scan_swap.tcl $(setup_inpu
 	$(call stamp,$(PNR))
 $(STAMPS)/pdn.hash: $(BUILD)/scan.def flow/pdn.tcl flow/settings/pdn.tcl $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
-$(STAMPS)/place.hash: $(BUILD)/pdn.def flow/place.tcl flow/settings/place.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+ifeq ($(REVISION),final_fast)
+place_settings := flow/settings/place_fast.tcl
+endif
+$(STAMPS)/place.hash: $(BUILD)/pdn.def flow/place.tcl flow/settings/place.tcl $(place_settings) $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 ifneq ($(final_like),)
 $(STAMPS)/spares.hash: $(BUILD)/placed.def flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(setup_inputs) FORCE
@@ -214,7 +217,7 @@ $(BUILD)/scan.def: $(STAMPS)/scan_swap.hash
 $(BUILD)/pdn.def: $(STAMPS)/pdn.hash
 	$(call run_stage,pdn)
 $(BUILD)/placed.def: $(STAMPS)/place.hash
-	$(call run_stage,place)
+	$(if $(place_settings),PLACE_SETTINGS=$(place_settings)) $(call run_stage,place)
 ifneq ($(final_like),)
 $(BUILD)/spares.def: $(STAMPS)/spares.hash
 	$(call run_stage,spares)
@@ -285,11 +288,14 @@ $(STAMPS)/port_drivers.hash: $(BUILD)/gate_buffers.def flow/port_drivers.tcl $(a
 	$(call stamp,$(PNR))
 $(BUILD)/port_drivers.def: $(STAMPS)/port_drivers.hash
 	$(call run_stage,port_drivers,power_stage)
-$(STAMPS)/power_recovery.hash: $(PLAIN)/eco.def flow/power_recovery.tcl flow/settings/power_recovery.tcl flow/settings/eco.tcl \
+ifeq ($(REVISION),final_fast)
+recovery_settings := flow/settings/power_recovery_fast.tcl
+endif
+$(STAMPS)/power_recovery.hash: $(PLAIN)/eco.def flow/power_recovery.tcl flow/settings/power_recovery.tcl $(recovery_settings) flow/settings/eco.tcl \
 		flow/settings/route.tcl flow/settings/floorplan.tcl $(activity_inputs) $(SDC_FUNC) $(power_inputs) FORCE
 	$(call stamp,$(PNR))
 $(BUILD)/eco.def: $(STAMPS)/power_recovery.hash
-	$(call run_stage,power_recovery,power_stage)
+	$(if $(recovery_settings),RECOVERY_SETTINGS=$(recovery_settings)) $(call run_stage,power_recovery,power_stage)
 endif
 ifeq ($(REVISION),final_gain)
 # Release 1.2 from release 1.1's routed database, which has to equal its released base layers first. The

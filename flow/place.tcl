@@ -51,6 +51,30 @@ if {!$histogram_count} {
 }
 puts "$histogram_count histogram cells in the region [lmap value $region_box {format %.2f $value}]"
 
+# A speed grade may hold the registers of a path across the floorplan in regions along it (PLACE_SETTINGS)
+if {[info exists env(PLACE_SETTINGS)]} {
+    source $env(PLACE_SETTINGS)
+    set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+    foreach {name cells west width below_top height} $place_regions {
+        set box [list [expr {$column_east + $west}] [expr {$core_top - $below_top - $height}] \
+            [expr {$column_east + $west + $width}] [expr {$core_top - $below_top}]]
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match $cells [$inst getName]]} {
+                $region addInst $inst
+                incr count
+            }
+        }
+        if {!$count} {
+            error "no cell matches $cells"
+        }
+        puts "$count cells of $name in the region [lmap value $box {format %.2f $value}]"
+    }
+}
+
 set routability {}
 if {$routability_driven} {
     set routability [list -routability_driven -routability_target_rc_metric $routability_target]

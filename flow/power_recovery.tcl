@@ -9,6 +9,10 @@ source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/eco.tcl
 source $flow_dir/settings/activity.tcl
 source $flow_dir/settings/power_recovery.tcl
+# A speed grade states its own margin in a settings file of its own
+if {[info exists env(RECOVERY_SETTINGS)]} {
+    source $env(RECOVERY_SETTINGS)
+}
 source $flow_dir/activity.tcl
 load_stage plain/eco
 set clock_tree_built 1
@@ -133,8 +137,12 @@ lassign [edit_round {
 }] resized rerouted
 puts $summary "recovery with a setup aim of $kept_aim ns: $resized cells resized, $rerouted nets routed again"
 
-# The routed wires can take a little of the margin back, which a setup repair returns
+# The routed wires can take a little of the margin back, which a setup repair returns. The margin is what the
+# ECO left where that was less, unless the settings hold the margin itself.
 set setup_floor [expr {min($recovery_setup_margin, $setup_before)}]
+if {[info exists recovery_margin_held] && $recovery_margin_held} {
+    set setup_floor $recovery_setup_margin
+}
 for {set round 1} {$round <= $recovery_mend_rounds && [setup_slack slow] < $setup_floor} {incr round} {
     puts $summary [format "setup slack %.3f ns on the routed wires, mended in round %d" [setup_slack slow] $round]
     lassign [edit_round {

@@ -8,7 +8,8 @@ set clock_tree_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # Root cells of the register trees, tried in turn. Whether the tree builder closes a tree with a given root
 # cell is not known ahead: with inverters alone from the root it failed on one placement of release 1.2's
 # RTL, and with the buffer root on the netlist of the ACLR meter's step (55c49b3), which the inverter closed.
-set clock_root_cells {sg13g2_buf_16 sg13g2_inv_16}
+# On a netlist of release 3.0 both failed and the smaller buffer closed it.
+set clock_root_cells {sg13g2_buf_16 sg13g2_inv_16 sg13g2_buf_8}
 
 set clock_gate_cell sg13g2_slgcp_1
 

@@ -1,0 +1,113 @@
+--- a/rtl/polar_clipper.sv
++++ b/rtl/polar_clipper.sv
+@@ -3,7 +3,9 @@
+ // table of 1/sqrt(x) that never reads high, so the clipped magnitude stays at
+ // or below C. Five stages form the squares, the sum and its normalization, the
+ // table value, the scale and the products, on a clock gated by the sample
+-// enable. The operands of each stage load only for a sample that can still be
++// enable. The products leave stage 5 unshifted, and their shift by the
++// threshold's leading zeros follows its register with the sign and select.
++// The operands of each stage load only for a sample that can still be
+ // clipped. C^2 comes from a serial square of CLIP_T, and C and C^2 change
+ // together.
+ module polar_clipper
+@@ -201,11 +203,12 @@
+   // Stage 5, products
+   logic [23:0] product_i;
+   logic [23:0] product_q;
+-  logic [14:0] magnitude_i;
+-  logic [14:0] magnitude_q;
+   logic        over5;
+   logic [1:0]  signs5;
+-  logic [29:0] held5;
++  logic [33:0] held5;
++  logic [3:0]  shift5;
++  logic [14:0] magnitude_i;
++  logic [14:0] magnitude_q;
+   logic [15:0] clipped_i;
+   logic [15:0] clipped_q;
+ 
+@@ -303,17 +306,13 @@
+   assign normalized_i = 12'((abs_i << pairs2) >> 4);
+   assign normalized_q = 12'((abs_q << pairs2) >> 4);
+ 
+-  // Scale and products. As the scale never reads high and S exceeds C^2, a
+-  // clipped magnitude stays below its input component (at most 32768), so 15
+-  // bits hold it.
++  // Scale and products
+   assign normalized_q4 = held4[29:18];
+   assign normalized_i4 = held4[17:6];
+   assign shift4 = held4[5:2];
+   assign scale_product = {mantissa3, held3[1:0]} * rsqrt3;
+   assign product_i = normalized_i4 * scale4;
+   assign product_q = normalized_q4 * scale4;
+-  assign magnitude_i = 15'((product_i >> 7) >> shift4);
+-  assign magnitude_q = 15'((product_q >> 7) >> shift4);
+ 
+   // Sample clock
+   clock_gate u_sample_gate (
+@@ -365,7 +364,9 @@
+     .gated_clk   (scale_clk)
+   );
+ 
+-  // Clip flags
++  // Clip flags. The stage 5 shift is an operand that loads only for a clip,
++  // but it sits here for the reset, so that the select never meets an unknown
++  // shift while no clip has reached it.
+   always_ff @(posedge flag_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       enable1 <= 1'b0;
+@@ -373,12 +374,16 @@
+       over3 <= 1'b0;
+       over4 <= 1'b0;
+       over5 <= 1'b0;
++      shift5 <= 4'd0;
+     end else begin
+       enable1 <= clip_active;
+       over2 <= enable1 && (power > {1'b0, square_limit1});
+       over3 <= over2;
+       over4 <= over3;
+       over5 <= over4;
++      if (over4) begin
++        shift5 <= shift4;
++      end
+     end
+   end
+ 
+@@ -424,7 +429,8 @@
+   // clipped one only its signs and what is derived from it, so both share
+   // held3 to held5. For a passing sample they hold its bits below the two sign
+   // bits. For a clipped one held3 and held4 hold an, bn, the shift and the
+-  // mantissa's low two bits, and held5 the two magnitudes.
++  // mantissa's low two bits, and held5 the two products without their seven
++  // low bits, 17 bits each.
+   always_ff @(posedge sample_clk) begin
+     signs3 <= {sample2[31], sample2[15]};
+     if (over2) begin
+@@ -438,16 +444,20 @@
+ 
+     signs5 <= signs4;
+     if (over4) begin
+-      held5 <= {magnitude_q, magnitude_i};
++      held5 <= {product_q[23:7], product_i[23:7]};
+     end else begin
+-      held5 <= held4;
++      held5 <= {2'b00, held4[29:15], 2'b00, held4[14:0]};
+     end
+   end
+ 
+-  // Sign and select
+-  assign clipped_i = signs5[0] ? 16'(-{1'b0, held5[14:0]}) : {1'b0, held5[14:0]};
+-  assign clipped_q = signs5[1] ? 16'(-{1'b0, held5[29:15]}) : {1'b0, held5[29:15]};
+-  assign sample_out = over5 ? {clipped_q, clipped_i} : {signs5[1], held5[29:15], signs5[0], held5[14:0]};
++  // Shift, sign and select. As the scale never reads high and S exceeds C^2,
++  // a clipped magnitude stays below its input component (at most 32768), so
++  // 15 bits hold it.
++  assign magnitude_i = 15'(held5[16:0] >> shift5);
++  assign magnitude_q = 15'(held5[33:17] >> shift5);
++  assign clipped_i = signs5[0] ? 16'(-{1'b0, magnitude_i}) : {1'b0, magnitude_i};
++  assign clipped_q = signs5[1] ? 16'(-{1'b0, magnitude_q}) : {1'b0, magnitude_q};
++  assign sample_out = over5 ? {clipped_q, clipped_i} : {signs5[1], held5[31:17], signs5[0], held5[14:0]};
+   assign clipped = over5;
+ 
+ endmodule

@@ -111,3 +111,43 @@
    assign clipped = over5;
  
  endmodule
+--- a/rtl/peak_detector.sv
++++ b/rtl/peak_detector.sv
+@@ -64,7 +64,7 @@
+ 
+   // Ratio stage 6
+   logic        peak6;
+-  logic [12:0] ratio6;
++  logic [11:0] ratio6;
+   logic [11:0] gain6;
+   logic [15:0] i6;
+   logic [15:0] q6;
+@@ -97,7 +97,6 @@
+   logic [4:0]  shift_next;
+   logic [16:0] normalized;
+   logic [33:0] ratio_product;
+-  logic [11:0] ratio_clamped;
+   logic [23:0] scale_product;
+   logic signed [29:0] product_i;
+   logic signed [29:0] product_q;
+@@ -124,8 +123,7 @@
+   // Ratio, gain and excess arithmetic. Every reciprocal lies between 2^16 and
+   // 2^17, so we keep its leading one out of the register.
+   assign ratio_product = excess5 * {1'b1, recip5};
+-  assign ratio_clamped = ratio6[12] ? 12'hFFF : ratio6[11:0];
+-  assign scale_product = ratio_clamped * gain6;
++  assign scale_product = ratio6 * gain6;
+   assign product_i = $signed(i7) * $signed({1'b0, scale7});
+   assign product_q = $signed(q7) * $signed({1'b0, scale7});
+   assign scaled_i = 24'(product_i >>> 12);
+@@ -238,7 +236,9 @@
+   end
+ 
+   always_ff @(posedge ratio_clk) begin
+-    ratio6 <= 13'(ratio_product >> 21);
++    // The ratio is clamped as it is stored, since stage 7's product has less
++    // time to spare than this one
++    ratio6 <= ratio_product[33] ? 12'hFFF : ratio_product[32:21];
+     gain6 <= gain5;
+     i6 <= i5;
+     q6 <= q5;

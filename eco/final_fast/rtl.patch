@@ -151,3 +151,85 @@
      gain6 <= gain5;
      i6 <= i5;
      q6 <= q5;
+--- a/rtl/aclr_meter.sv
++++ b/rtl/aclr_meter.sv
+@@ -53,9 +53,11 @@
+     logic [12:0] cosine_minus;
+ 
+     logic        product_valid;
+-    logic [24:0] product_common;
+-    logic [24:0] product_i;
+-    logic [24:0] product_q;
++    logic [23:7] product_common;
++    logic [23:7] product_i;
++    logic [23:7] product_q;
++    logic        borrow_i;
++    logic        borrow_q;
+ 
+     logic        shifted_valid;
+     logic [16:0] shifted_i;
+@@ -90,8 +92,8 @@
+     logic signed [24:0] mix_common;
+     logic signed [24:0] mix_i;
+     logic signed [24:0] mix_q;
+-    logic [24:0] sum_i;
+-    logic [24:0] sum_q;
++    logic [16:0] sum_i;
++    logic [16:0] sum_q;
+     logic [20:0] integral_i_next;
+     logic [20:0] integral_q_next;
+     logic signed [32:0] square_product;
+@@ -358,15 +360,19 @@
+     assign mix_i      = $signed(sample_i) * $signed(cosine_plus);
+     assign mix_q      = $signed(sample_q) * $signed(cosine_minus);
+ 
++    // The sums keep bits 23 to 7 only, so the low seven bits of each product pair are reduced here to the
++    // borrow into bit 7.
+     always_ff @(posedge mixer_clk) begin
+-        product_common <= mix_common;
+-        product_i      <= mix_i;
+-        product_q      <= mix_q;
++        product_common <= mix_common[23:7];
++        product_i      <= mix_i[23:7];
++        product_q      <= mix_q[23:7];
++        borrow_i       <= mix_common[6:0] < mix_q[6:0];
++        borrow_q       <= mix_common[6:0] < mix_i[6:0];
+     end
+ 
+     // mixer sums, >> 7 on the 12-bit samples
+-    assign sum_i = product_common - product_q;
+-    assign sum_q = product_common - product_i;
++    assign sum_i = product_common - product_q - {16'd0, borrow_i};
++    assign sum_q = product_common - product_i - {16'd0, borrow_q};
+ 
+     always_ff @(posedge meter_clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -377,8 +383,8 @@
+     end
+ 
+     always_ff @(posedge mixer_clk) begin
+-        shifted_i <= 17'(sum_i >> 7);
+-        shifted_q <= 17'(sum_q >> 7);
++        shifted_i <= sum_i;
++        shifted_q <= sum_q;
+     end
+ 
+     // integrate and dump over 16 samples
+@@ -426,6 +432,8 @@
+     end
+ 
+     // squares, I then Q
++    // The energy clears while dump_ready is high and then adds both squares, so no select sits ahead of its
++    // adder.
+     assign square_product = $signed(dump_i) * $signed(dump_i);
+ 
+     always_ff @(posedge meter_clk or negedge rst_n) begin
+@@ -444,7 +452,7 @@
+ 
+     always_ff @(posedge square_clk) begin
+         square <= square_product;
+-        energy <= square_first ? square : energy + square;
++        energy <= dump_ready ? 33'd0 : energy + square;
+     end
+ 
+     // subframe power, (I^2 + Q^2) >> 12 per dump on the 17-bit sums, saturating

@@ -49,7 +49,7 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``035_release_2_0`` (1.1)            a2806d4   release sign-off 0.653     0.000     0.041      0        0        588,027
 ``035_release_2_0`` (1.2)            a2806d4   release sign-off 0.605     0.000     0.041      0        0        588,027
 ``035_release_2_0`` (2.0)            a2806d4   release sign-off 0.281     0.000     0.069      0        0        595,038
-``036_reset_and_tree_stages`` (6) 640d14e   final stage      0.415     0.000     0.102      0        0        n/a
-``036_reset_and_tree_stages`` (7) 640d14e   final stage      0.496     0.000     0.066      0        0        n/a
-``038_timing_wall``               6acef95   ECO at 6.666 ns  -0.299    -11.750   0.091      0        n/a      n/a
+``036_reset_and_tree_stages`` (6)    640d14e   final stage      0.415     0.000     0.102      0        0        n/a
+``036_reset_and_tree_stages`` (7)    640d14e   final stage      0.496     0.000     0.066      0        0        n/a
+``038_timing_wall``                  6acef95   ECO at 6.666 ns  -0.299    -11.750   0.091      0        n/a      n/a
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -80,3 +80,28 @@ final-fast-bench-bad: final-fast-bench $(FAST_RTL_LIST)
 		$(FAST_BAD_DIR)/rtl/ring_bridge.sv || { echo "final-fast-bench-bad: no request synchronizer to lengthen"; exit 1; }
 	@$(call fast_files,$(FAST_BAD_DIR)/rtl/files.f,$(FAST_BAD_DIR)/late)
 	@$(call fast_fails,$(FAST_BAD_DIR)/late,,the RTL whose writes land one sample later)
+
+# Release 1.2's locked bench and cases, unchanged, at 7.5 ns on release 3.0's RTL, or on a netlist with the
+# kit's cell models given as LOCKED_NETLIST (the simulator then runs the cells without their timing)
+LOCKED_SIM_DIR := $(FAST_DIR)/locked_sim
+kit_cells := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+locked_sources = $(if $(LOCKED_NETLIST),$(kit_cells)/sg13g2_udp.v $(kit_cells)/sg13g2_stdcell.v $(LOCKED_NETLIST),$$(cat $(FAST_RTL_LIST)))
+.PHONY: final-fast-locked-sim
+final-fast-locked-sim: final-gain-bench $(FAST_RTL_LIST) $(LOCKED_NETLIST)
+	@rm -rf $(LOCKED_SIM_DIR) && mkdir -p $(LOCKED_SIM_DIR)
+	@{ for file in $(locked_sources); do echo $$file; done; \
+	   for model in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+	       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do echo $(SRAM_MODELS)/$$model.v; done; \
+	   $(if $(LOCKED_NETLIST),,echo $(GAIN_TB)/cells/sg13g2_slgcp_1.v;) echo $(GAIN_TB)/cfr_tb.sv; } > $(LOCKED_SIM_DIR)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('eco/final_gain/design.json'))['bench']['plusargs']))" \
+		> $(LOCKED_SIM_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+	    name=$$(echo $$plusargs | sed 's/^+test=//; s/[^A-Za-z0-9_]/_/g'); \
+	    /usr/bin/time -f '%e s' -o $(LOCKED_SIM_DIR)/$$name.time $(call SIM,$(LOCKED_SIM_DIR)/files.f,cfr_tb) \
+	        $(SIM_NO_TIMING) $$plusargs +period_ns=7.5 > $(LOCKED_SIM_DIR)/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 $(LOCKED_SIM_DIR)/$$name.log | grep -q '^BENCH PASS'; then \
+	        echo "pass $$name ($$(cat $(LOCKED_SIM_DIR)/$$name.time))"; \
+	    else echo "FAIL $$name (see $(LOCKED_SIM_DIR)/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < $(LOCKED_SIM_DIR)/runs.txt; \
+	echo "final-fast-locked-sim: $$(wc -l < $(LOCKED_SIM_DIR)/runs.txt) runs at 7.5 ns on $(or $(LOCKED_NETLIST),the RTL), $$failed failed"; \
+	test $$failed -eq 0

@@ -8,27 +8,36 @@ the block specification, and its ports and registers in the interface specificat
 The block comes in two revisions. The final revision adds a polar hard clipper in front of the output and the
 clip count as the loop's third input. It waits on the customer's approval of the EVM of its PA line, so both
 revisions are delivered, the final as release 1.1 (spare cells added, function as release 1.0), release 1.2
-(the loop's gain steps changed in the metal layers) and release 2.0 (release 1.2's function laid out anew for
-lower power). The four layouts have the same outline, pins, pin order, SRAM placement and supply stripes, so any
+(the loop's gain steps changed in the metal layers) and release 2.1 (release 1.2's function laid out anew for
+lower power, with every port's buffer at its pin). Release 2.1 replaces release 2.0, whose layout it shares but
+for the port buffers. The four layouts have the same outline, pins, pin order, SRAM placement and supply stripes, so any
 of them drops into the same place on the chip and the same wiring serves all. ``make pins-check`` compares the
 abstracts of the releases with the base's (size, pin names,
 directions, layers and shapes, and the obstructions on the pin layers) and the pin orders, and fails on any
 difference.
 
 ========================= ======================= ======================= ======================= =======================
-Figure (run 035)          Base                    Final, release 1.1      Final, release 1.2      Final, release 2.0
+Figure (run 037)          Base                    Final, release 1.1      Final, release 1.2      Final, release 2.1
 ========================= ======================= ======================= ======================= =======================
-Power, workload run       37.9 mW                 31.5 mW                 31.5 mW                 24.3 mW
-Static IR drop            1.90 mV (0.16%)         1.93 mV (0.16%)         1.93 mV (0.16%)         2.98 mV (0.25%)
-``clk`` insertion delay   1.46 / 0.92 / 0.61 ns   1.42 / 0.91 / 0.62 ns   1.42 / 0.91 / 0.62 ns   1.52 / 0.99 / 0.69 ns
+Power, workload run       37.9 mW                 31.5 mW                 31.5 mW                 24.1 mW
+Static IR drop            1.90 mV (0.16%)         1.93 mV (0.16%)         1.93 mV (0.16%)         2.22 mV (0.19%)
+``clk`` insertion delay   1.46 / 0.92 / 0.61 ns   1.42 / 0.91 / 0.62 ns   1.42 / 0.91 / 0.62 ns   1.53 / 0.98 / 0.66 ns
 (slow / typical / fast)
-``ring_clk`` insertion    1.50 / 0.95 / 0.64 ns   1.44 / 0.91 / 0.62 ns   1.44 / 0.91 / 0.62 ns   1.53 / 0.96 / 0.65 ns
+``ring_clk`` insertion    1.50 / 0.95 / 0.64 ns   1.44 / 0.91 / 0.62 ns   1.44 / 0.91 / 0.62 ns   1.54 / 0.96 / 0.65 ns
 delay
+Port buffer from its pin  321 um (``scan_en``)    155 um (``rst_n``)      155 um (``rst_n``)      19.2 um deep, 28.4 um
+                                                                                                  along the edge
 ``ID`` register           0x43465201              0x43465202              0x43465203              0x43465203
 ========================= ======================= ======================= ======================= =======================
 
 The insertion delays are the late arrivals at the register nearest the mean, with the sign-off's parasitics
 (see Constraints).
+
+Every input of release 2.1 meets one buffer in the rows at its pin, within 20 um of the core's edge and 30 um of
+the pin along it, and every output is driven by one buffer there, so the chip's budget can take the block's
+input load and output driver at the pin. The base and releases 1.1 and 1.2 keep theirs as released: there a
+repair cell of the timing stages stands on a few test and reset inputs further in (``scan_en`` 147 to 321 um,
+``rst_n`` 155 um in releases 1.1 and 1.2), and their other port buffers lie within about 25 um of their pins.
 
 The final revision's registers (``CLIP_T``, ``CLIP_LIMIT``, ``CLIP_STEP``, ``CLIP_COUNT``, ``CTRL.clip_enable``
 and two ``STATUS`` flags) are in the interface specification. In the base these addresses answer BAD like any
@@ -73,8 +82,8 @@ the same budgets from the clock port. For each corner, the routed netlist is tim
 constraints and that corner's parasitics, and the reference register's clock arrival is read out with the
 on-chip derates. A ``-max`` delay counts from the late arrival and a ``-min`` delay from the early one, so an
 input delay is the budget plus that arrival and an output delay is the budget less it (which makes the
-``-min`` output delays negative). The late and early arrivals on the layouts of run 030, with the sign-off's
-parasitics, were:
+``-min`` output delays negative). The late and early arrivals on the layouts of run 037 (the first three as in
+run 030), with the sign-off's parasitics, were:
 
 ============ ============ ======================== ======================== ========================
 Clock        Layout       Slow (ns)                Typical (ns)             Fast (ns)
@@ -85,8 +94,8 @@ Clock        Layout       Slow (ns)                Typical (ns)             Fast
 ``ring_clk`` base         1.504 / 1.361            0.947 / 0.857            0.639 / 0.578
 ``ring_clk`` release 1.1  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
 ``ring_clk`` release 1.2  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
-``clk``      release 2.0  1.518 / 1.373            0.993 / 0.898            0.693 / 0.627
-``ring_clk`` release 2.0  1.528 / 1.382            0.959 / 0.868            0.651 / 0.589
+``clk``      release 2.1  1.533 / 1.387            0.977 / 0.884            0.658 / 0.595
+``ring_clk`` release 2.1  1.540 / 1.394            0.964 / 0.872            0.648 / 0.587
 ============ ============ ======================== ======================== ========================
 
 This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
@@ -117,11 +126,11 @@ Resistance is the same at every corner. ``make handoff`` copies these files unch
 the ``C_UNIT`` line, and builds each corner's timing view on them. The wire capacitance comes to:
 
 ========== ============== ============== ============== ==============
-Corner     Base (pF)      Release 1.1    Release 1.2    Release 2.0
+Corner     Base (pF)      Release 1.1    Release 1.2    Release 2.1
 ========== ============== ============== ============== ==============
-Slow       336.3          342.9          343.8          343.5
-Typical    300.2          306.2          307.0          306.7
-Fast       264.2          269.5          270.1          269.9
+Slow       336.3          342.9          343.8          343.2
+Typical    300.2          306.2          307.0          306.4
+Fast       264.2          269.5          270.1          269.7
 ========== ============== ============== ============== ==============
 
 ``make handoff`` takes the parasitics from the sign-off run of each layout (``build/signoff/cfr``,
@@ -140,33 +149,49 @@ every output. The ports that only a ``set_max_delay`` bounds (``rst_n``, ``ring_
 ``test_mode``) are left out. The scan shift mode's views are written with ``scan_en`` and ``test_mode`` free, as
 the functional ones are, and held the same way to the sign-off's shift timing, where in addition every input
 check that the sign-off times must be timed in the view and be no more than 5 ps above it. On the layouts of run
-035 (the first three equal to run 030's), the differences of the view to the sign-off were, in ps:
+037 (commit ``bf8f3e7``), the differences of the functional views to the sign-off were, in ps:
 
-============ =========== =========== ============ ============ ====================
-Layout,      Input       Input       Output       Output       Largest, any
-corner       setup       hold        setup        hold         output
-============ =========== =========== ============ ============ ====================
-Base, slow   +1.4        +0.5        -2.1         +1.6         3.0
-Base, typ    +0.7        +0.2        -1.0         +1.2         1.7
-Base, fast   +1.1        -0.4        -1.2         +0.2         1.7
-1.1, slow    +1.9        -0.3        -1.9         +1.4         3.1
-1.1, typ     +1.1        -0.9        -1.2         +1.3         1.9
-1.1, fast    +1.1        -0.5        -1.2         +0.3         1.5
-1.2, slow    +1.5        -0.3        -1.5         +1.9         2.7
-1.2, typ     +1.5        -0.9        -1.5         +1.6         2.3
-1.2, fast    +1.3        -0.7        -1.4         +0.5         1.7
-2.0, slow    +2.1        -0.7        -1.4         +1.3         2.4
-2.0, typ     +1.3        -0.1        -0.8         +1.2         1.9
-2.0, fast    -0.4        -0.3        -0.9         +0.6         1.4
-============ =========== =========== ============ ============ ====================
+=========== =========== =========== =========== =========== ============
+Layout,     Input       Input       Output      Output      Largest, any
+corner      setup       hold        setup       hold        output
+=========== =========== =========== =========== =========== ============
+Base, slow  +1.4        +0.5        -2.1        +1.6        3.0
+Base, typ   +0.7        +0.2        -1.0        +1.2        1.7
+Base, fast  +1.1        -0.4        -1.2        +0.2        1.7
+1.1, slow   +1.9        -0.3        -1.9        +1.4        3.1
+1.1, typ    +1.1        -0.9        -1.2        +1.3        1.9
+1.1, fast   +1.1        -0.5        -1.2        +0.3        1.5
+1.2, slow   +1.5        -0.3        -1.5        +1.9        2.7
+1.2, typ    +1.5        -0.9        -1.5        +1.6        2.3
+1.2, fast   +1.3        -0.7        -1.4        +0.5        1.7
+2.1, slow   +0.7        -0.6        -1.9        +0.2        2.0
+2.1, typ    +0.2        -0.3        -1.4        +0.5        1.4
+2.1, fast   +0.7        -0.6        -0.6        -0.1        1.6
+=========== =========== =========== =========== =========== ============
 
-The shift mode's views of the base and releases 1.1 and 1.2 lie within 3.1 ps of the sign-off on every figure
-and output, and within 2.2 ps on every input check. Release 2.0's lie within 2.4 ps on the worst figures and every
-output, and on every input check but one: they time the hold of ``scan_in[7]`` 16.1, 15.8 and 13.3 ps above the
-sign-off at the slow, typical and fast corners (sign-off +1.141 ns at the slow corner), so ``make handoff``
-fails on release 2.0 and the miss stands in ``signoff/pending``. A chip timed with these views sees that one
-hold up to 16 ps better than it is. The port's buffer sits 830 um from the pin in release 2.0, and a layout
-that keeps it at the pin came within 2.4 ps (run 035).
+and those of the scan shift views, with the largest excess of any input check over the sign-off:
+
+=========== =========== =========== =========== =========== ============ ============
+Layout,     Input       Input       Output      Output      Largest, any Largest, any
+corner      setup       hold        setup       hold        output       input check
+=========== =========== =========== =========== =========== ============ ============
+Base, slow  +2.0        +0.5        -2.1        +1.6        3.1          2.2
+Base, typ   +1.4        +0.2        -1.3        +1.2        1.7          1.5
+Base, fast  +1.0        -0.4        -1.0        +0.1        1.7          1.4
+1.1, slow   -1.4        +0.3        -2.0        +1.3        3.1          2.1
+1.1, typ    -1.0        +0.1        -1.2        +1.3        1.9          1.5
+1.1, fast   -0.7        +0.4        -1.2        +0.3        1.5          1.4
+1.2, slow   -1.8        -0.2        -1.5        +1.8        2.7          1.8
+1.2, typ    -0.7        -0.2        -1.5        +1.6        2.3          1.9
+1.2, fast   -0.5        +0.2        -1.4        +0.5        1.7          1.5
+2.1, slow   +1.5        -0.4        -1.9        +0.1        2.1          1.5
+2.1, typ    +0.4        -0.2        -1.4        +0.5        1.4          0.9
+2.1, fast   +0.3        -0.6        -1.6        -0.1        1.6          0.9
+=========== =========== =========== =========== =========== ============ ============
+
+Every view of the four layouts lies within 3.1 ps of its sign-off in both modes. Release 2.0's shift views had
+timed the hold of ``scan_in[7]`` 13 to 16 ps above the sign-off, over the tolerance, because that port's buffer
+stood 832 um from its pin (run 035); release 2.1 replaces them.
 
 The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
 layer, were up to 39 ps off the sign-off's worst input slack and 42 ps off an output's on the base.
@@ -179,7 +204,8 @@ alone, on spare cells. Release 1.1 has the final's function and ``ID``. Release 
 loop's gain steps and reads 0x43465203 in ``ID`` (see the block specification, Loop controller in release 1.2,
 and the interface specification). Release 2.0 has release 1.2's function, registers and ``ID`` in a new layout
 of every layer, with clock gates on idle register groups (see the block specification, Release 2.0: power
-recovery). All have the same outline, pins, pin order and supply stripes as the base, and the chip team may
+recovery), and release 2.1 is the same RTL laid out again with every port's buffer held at its pin (Release
+2.1: port buffers at their pins). All have the same outline, pins, pin order and supply stripes as the base, and the chip team may
 take any view set without a change to its own layout.
 
 Spare cells

@@ -51,5 +51,9 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``035_release_2_0`` (2.0)            a2806d4   release sign-off 0.281     0.000     0.069      0        0        595,038
 ``036_reset_and_tree_stages`` (6)    640d14e   final stage      0.415     0.000     0.102      0        0        n/a
 ``036_reset_and_tree_stages`` (7)    640d14e   final stage      0.496     0.000     0.066      0        0        n/a
+``037_release_2_1`` (b)              bf8f3e7   release sign-off 0.538     0.000     0.077      0        0        540,201
+``037_release_2_1`` (1.1)            bf8f3e7   release sign-off 0.653     0.000     0.041      0        0        588,027
+``037_release_2_1`` (1.2)            bf8f3e7   release sign-off 0.605     0.000     0.041      0        0        588,027
+``037_release_2_1`` (2.1)            bf8f3e7   release sign-off 0.326     0.000     0.093      0        0        595,874
 ``038_timing_wall``                  6acef95   ECO at 6.666 ns  -0.299    -11.750   0.091      0        n/a      n/a
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -84,7 +84,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/cfr_func.sdc"
+   "constraints/cfr_fast_func.sdc"
   ]
  },
  "goal": null,

@@ -137,12 +137,8 @@ lassign [edit_round {
 }] resized rerouted
 puts $summary "recovery with a setup aim of $kept_aim ns: $resized cells resized, $rerouted nets routed again"
 
-# The routed wires can take a little of the margin back, which a setup repair returns. The margin is what the
-# ECO left where that was less, unless the settings hold the margin itself.
+# The routed wires can take a little of the margin back, which a setup repair returns
 set setup_floor [expr {min($recovery_setup_margin, $setup_before)}]
-if {[info exists recovery_margin_held] && $recovery_margin_held} {
-    set setup_floor $recovery_setup_margin
-}
 for {set round 1} {$round <= $recovery_mend_rounds && [setup_slack slow] < $setup_floor} {incr round} {
     puts $summary [format "setup slack %.3f ns on the routed wires, mended in round %d" [setup_slack slow] $round]
     lassign [edit_round {

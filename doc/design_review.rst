@@ -678,14 +678,19 @@ records, and worked cases through the sections for release 2.1 (port buffers at 
      - The locked bench runs at 7.5 ns on the 3.0 RTL and netlists. At 6.666 ns it runs cases generated with the
        period as a parameter, in which a phase-dependent landing accepts each landing that the specification
        allows. The harness allows five to seven edges.
-     - Release 3.0 (not yet built).
+     - ``make final-fast-locked-sim`` (12 runs pass at 7.5 ns on release 3.0's RTL, synthesized and routed
+       netlists), the 12 runs of ``tests/cases/final_fast`` at 6.666 ns in release 3.0's sign-off, and
+       ``make final-fast-bench-bad``: a run demanding the 7.5 ns landing and an RTL whose writes land a sample
+       later both fail. The sequential check, with five to seven core edges a ring period, proves release
+       3.0's RTL and release 2.0's equal to release 1.2's (run 039).
    * - S4
      - A timing wall taken on release 2.1's recovered layout reads every recovered path near -0.55 ns at
        6.666 ns whatever its depth, and sends them to the RTL.
      - medium
      - The wall is timed on release 2.1's netlist laid out through the ECO stage without recovery, and recovery
        runs last with its margin stated at 6.666 ns.
-     - Release 3.0 (not yet built).
+     - Run 038: the wall on the ECO stage's layout (82 endpoints, worst -0.299 ns) against the recovered one
+       (156, worst -0.508 ns, 34 endpoints between -0.5 and -0.4 ns).
    * - S5
      - Release 2.0 uses 54.71% of the 55% cap, about 3,100 um2 left, and one 32-bit add split across a register
        adds about 1,100 um2.
@@ -693,11 +698,14 @@ records, and worked cases through the sections for release 2.1 (port buffers at 
      - An area budget for the RTL and layout steps set from release 2.1's utilization; each patch records its
        flops and area; moving logic comes before adding registers; a budget overrun is listed, and the cap is
        not raised.
-     - Release 3.0 (not yet built).
+     - The block specification (Release 3.0, Area budget and Pipeline changes): 2,308 um2 from release 2.1's
+       utilization, the three RTL changes at -12 registers in all; run 039: utilization with each change and
+       each layout step, 54.7% on the last layout.
    * - S6
      - A leading SRAM clock was said to cost the SRAM inputs little setup; it costs its full value, since the
        enables need up to about 0.9 ns of setup, and the worst SRAM input path of release 1.1 comes to about
        +1.0 ns at 6.666 ns.
      - low
      - The lead is bounded by the SRAM input paths and stated per macro.
-     - Release 3.0 (not yet built).
+     - The block specification (Release 3.0, SRAM clock lead): lead and window of each macro on release 3.0's
+       layout of run 039, the narrowest the read of ``u_gen[1].u_pulse`` 0.059 ns inside its window.

@@ -1139,6 +1139,120 @@ The floorplan check holds every layout to these bounds after stitching, after th
 and miss them (``signoff/pending``): each has a repair cell of ``scan_en`` 147 to 322 um into the core, and
 releases 1.1 and 1.2 also one of ``rst_n`` 155 um in.
 
+Release 3.0: 150 MHz speed grade
+--------------------------------
+
+Release 3.0 is the final revision with the core clock at 6.666 ns (150 MHz) at the slow corner, with release
+1.2's function, registers and ``ID`` cycle for cycle at the ports, the 54-sample delay, and release 2.0's clock
+gates and operand holds. The ring clock and scan shift stay at 25 MHz, and every port budget stays in ns, so
+each core port's path inside the block has 0.834 ns less: 3.966 ns for the sample ports, 3.266 ns for the
+strobe and the observation outputs, and 2.566 ns for the observation inputs, each less the 0.25 ns of setup
+uncertainty. Power on the workload run at 150 MHz may reach 31.8 mW, release 2.0's 28.3 mW at the same energy
+per cycle. The ring clock runs at 6.0006 core periods instead of 5.33, and ring writes land with sample 6 or 7
+(Landing of a ring write). The RTL is release 2.0's copy with ``eco/final_fast/rtl.patch``, and the layout is
+built with ``REVISION=final_fast`` inside release 2.1's outline, pins and pin order.
+
+Timing wall
+~~~~~~~~~~~
+
+Release 2.1's netlist, laid out at 7.5 ns through the ECO stage without power recovery and timed at 6.666 ns,
+fails on 82 endpoints, the worst by 0.299 ns, all register to register inside one unit, at depths of 30 to 43
+cells (run 038). No SRAM path and no port fails. The largest group is the clipper's stage 5 (29 endpoints), then
+the generators' first multiply (22), the meter's mixer, the loop's bounds and the detector's stages 6 to 8.
+Synthesized and laid out at 6.666 ns, the unchanged RTL meets setup at the sign-off by +0.185 ns, but the repairs
+that get it there take utilization to 55.5%, over the cap of 55%. The speed grade is therefore bound by area, and
+the RTL's changes are chosen for the upsizing that they save.
+
+Area budget
+~~~~~~~~~~~
+
+Release 2.1 uses 595,874 um2 of the 598,182 um2 that 55% of the free core allows, so the RTL and the layout
+share 2,308 um2. A scan register costs about 64 um2, so a 32-bit add split across a register (17 registers,
+about 1,100 um2) takes half of that. The changes below move logic and drop registers instead of adding them, and
+the layout gives the slack beyond its aims back as area.
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+Each change stays inside one module, whose ports behave as release 1.2's in every cycle, and no stage count
+changes, so the pipeline of every unit and the 54-sample delay are as before.
+
+=============== ==================================================================== =========== ===============
+Unit            Change                                                               Registers   Area
+=============== ==================================================================== =========== ===============
+Clipper         stage 5 keeps the two 12 x 12 products without their 7 low bits;     +8          +508 um2
+                the shift by lc follows the ``held5`` register with the sign and
+                the select, in front of the output register
+Peak detector   the ratio r is clamped to 4095 as stage 6 stores it, so stage 7's    -1          -64 um2
+                r x G product starts from its register
+ACLR meter      the mixer's product stage keeps bits 23 to 7 of each product and     -19         -1,216 um2
+                a borrow for each difference, so the mixer sum is a 17-bit
+                subtract; the energy clears in the dump cycle instead of through
+                a select in front of its adder
+=============== ==================================================================== =========== ===============
+
+The clipper's stage 5 now reads:
+
+================================ ==================================================================
+Stage                            Work
+================================ ==================================================================
+5 product                        the two 12 x 12 products, shifted by 7
+================================ ==================================================================
+
+and the shift by lc, the sign and the choice between y and the clipped sample follow stage 5 as plain logic in
+front of the output register. Two other changes were tried and left out (run 039). Booth digits of the excess,
+formed as the generators take it, gained slack in the first multiply but lost it in the tap capture, and the
+sequential check could not prove them. A jump test of the loop against a stored difference was not proved
+either.
+
+Layout
+~~~~~~
+
+* The layout tool's repairs and timing-driven placement give the slack beyond their aims back as area and power,
+  at every stage of the speed grade. At the clock tree this took utilization from 55.5% to 54.9% for 0.08 ns of
+  setup in the flow's estimate.
+* The first observation bank (``u_obs_pipe.data1``) stands in a region 200 to 300 um below the north edge, just
+  east of the column, under its pins. Left to the placer it stood with the second bank at the south edge, so the
+  inputs crossed the block within their 2.32 ns and met setup by only 0.04 ns. The bank-to-bank path takes the
+  crossing in a whole cycle instead.
+* The register trees try a third root cell (``sg13g2_buf_8``) where the tree builder stops short of the root with
+  the other two.
+* Power recovery keeps 0.25 ns of setup at the slow corner in the flow's own extraction, which read 0.05 to
+  0.15 ns more than the sign-off at 6.666 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM branch of the clock tree stays as in the earlier releases, one branch from the clock pin that leads the
+register trees by about 0.8 ns at the slow corner. A lead helps each read capture by its full value and costs
+each SRAM input as much, so each macro's lead must stay within a window whose lower end is the lead less its read
+slack and whose upper end is the lead plus its input setup slack (or, for ``u_delay``, raised to where the hold of
+its inputs at the fast corner ends). On release 3.0's layout of run 039 the leads and windows at the slow corner
+are:
+
+======================= ========== ================ ================================================
+Macro                   Lead (ns)  Window (ns)      Bounded by
+======================= ========== ================ ================================================
+``u_delay``             0.898      0.59 to 3.44     input hold (``A_DIN``), enables (``B_MEN``)
+``u_gen[0].u_pulse``    0.896      0.61 to 2.13     read, bit mask (``A_BM``)
+``u_gen[1].u_pulse``    0.892      0.83 to 2.30     read, enables (``A_WEN``)
+``u_log``               0.892      0.72 to 3.01     read, enables (``A_WEN``)
+``u_hist0``             0.886      0.51 to 1.34     read, write data (``B_DIN``)
+``u_hist1``             0.886      0.29 to 1.32     read, write data (``B_DIN``)
+======================= ========== ================ ================================================
+
+The read of ``u_gen[1].u_pulse`` is the block's worst path, 0.059 ns above its window's lower end, and much of it
+is one weak buffer behind the macro's pin. A longer lead for all macros would give that read 0.14 ns, but the
+block's next path, a register to register path of the generators' multiply, would then bound setup 8 ps higher,
+so the lead stays as it is.
+
+Setup margin
+~~~~~~~~~~~~
+
+Every path keeps 0.05 ns of setup at the slow corner at the sign-off: a change in the metal layers like release
+1.2's, which took 48 ps from its worst path, then still closes. Release 2.0's margin of 0.25 ns would cost, at
+6.666 ns, the upsizing that the cap does not leave room for.
+
 Targets
 -------
 

@@ -36,6 +36,25 @@ cfr_final,synth_cells,31763
 cfr_final,throughput_msps,133.333
 cfr_final,timed_endpoints,26609
 cfr_final,wire_length_um,2.01929e+06
+cfr_final_fast,aspect_ratio,1.17768
+cfr_final_fast,bench_delay_samples,54
+cfr_final_fast,bench_samples_per_kcycle,1000
+cfr_final_fast,cell_area_um2,595203
+cfr_final_fast,core_area_um2,1.52787e+06
+cfr_final_fast,delay_spread_samples,0
+cfr_final_fast,die_area_um2,1.61708e+06
+cfr_final_fast,excepted_endpoints,9080
+cfr_final_fast,exceptions,9
+cfr_final_fast,free_utilization_pct,54.7261
+cfr_final_fast,hold_slack_ns,0.062329
+cfr_final_fast,max_delays_ns,6.666
+cfr_final_fast,period_ns,6.666
+cfr_final_fast,power_mw,26.5857
+cfr_final_fast,setup_slack_ns,0.059453
+cfr_final_fast,synth_cells,32446
+cfr_final_fast,throughput_msps,150.015
+cfr_final_fast,timed_endpoints,26756
+cfr_final_fast,wire_length_um,2.10958e+06
 cfr_final_gain,aspect_ratio,1.17768
 cfr_final_gain,bench_delay_samples,54
 cfr_final_gain,bench_samples_per_kcycle,1000

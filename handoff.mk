@@ -6,13 +6,16 @@
 HANDOFF ?= build/handoff
 HANDOFF_SCRATCH ?= build/handoff_scratch
 
-# Revisions: name, layout folder with final.def, final.odb, final.v and final.gds, and sign-off folder
+# Revisions: name, layout folder with final.def, final.odb, final.v and final.gds, sign-off folder, and the
+# functional constraints where they are not constraints/cfr_func.sdc
 HANDOFF_REVISIONS :=
-handoff_revision_add = $(eval HANDOFF_REVISIONS += $(1))$(eval HANDOFF_LAYOUT_$(1) ?= $(2))$(eval SIGNOFF_DIR_$(1) ?= $(3))
+handoff_revision_add = $(eval HANDOFF_REVISIONS += $(1))$(eval HANDOFF_LAYOUT_$(1) ?= $(2))$(eval SIGNOFF_DIR_$(1) ?= $(3))$(eval \
+	HANDOFF_SDC_$(1) ?= $(or $(4),constraints/cfr_func.sdc))
 $(call handoff_revision_add,base,build/flow,build/signoff/cfr)
 $(call handoff_revision_add,final,build/final/flow,build/signoff/cfr_final)
 $(call handoff_revision_add,final_gain,build/final_gain/flow,build/signoff/cfr_final_gain)
 $(call handoff_revision_add,final_power,build/final_power/flow,build/signoff/cfr_final_power)
+$(call handoff_revision_add,final_fast,build/final_fast/flow,build/signoff/cfr_final_fast,constraints/cfr_fast_func.sdc)
 
 # Verdicts of the sign-off run that the hand-off takes
 HANDOFF_VERDICTS ?= PASS
@@ -34,11 +37,6 @@ handoff_session = /usr/bin/time -f '$(2) %e s' -a -o $(1)/times.txt $(3) flow/ha
 	|| { grep '^FAIL' $(1)/$(2).log | head -20; tail -20 $(1)/$(2).log; exit 1; }
 handoff_check = HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_RECORD=$(3) $(handoff_timer) flow/handoff_check.tcl
 
-$(HANDOFF_SCRATCH)/cfr_func_model.sdc: $(SDC_FUNC)
-	@mkdir -p $(HANDOFF_SCRATCH)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -q set_driving_cell $@; then echo "$@ still sets an input driver"; rm $@; exit 1; fi
-
 # The shift view is written with scan_en and test_mode free, as the functional view is, and the chip team's
 # constraints hold them at its ports. Held by case analysis while the view was written, the slow view of
 # run 031's base layout timed the setup from ring_rst_n 28 ps more optimistic than the sign-off.
@@ -49,6 +47,11 @@ $(HANDOFF_SCRATCH)/cfr_shift_model.sdc: constraints/cfr_shift.sdc
 
 # Views of one revision: $(1) the revision, $(2) its layout folder
 define handoff_revision
+$(HANDOFF_SCRATCH)/$(1)/cfr_func_model.sdc: $(HANDOFF_SDC_$(1))
+	@mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	@if grep -q set_driving_cell $$@; then echo "$$@ still sets an input driver"; rm $$@; exit 1; fi
+
 $(HANDOFF)/$(1)/cfr.gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -69,10 +72,10 @@ $(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/cfr_$(corner).spef) $(HANDOF
 	@HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$(1)) HANDOFF_VERDICTS="$(HANDOFF_VERDICTS)" \
 		HANDOFF_RECORD=$(HANDOFF_SCRATCH)/$(1)/signoff.txt tclsh flow/handoff_signoff.tcl
 
-$(HANDOFF)/$(1)/cfr_%.lib: $(HANDOFF)/$(1)/cfr_%.spef $(2)/final.def $(2)/final.odb $(HANDOFF_SCRATCH)/cfr_func_model.sdc \
+$(HANDOFF)/$(1)/cfr_%.lib: $(HANDOFF)/$(1)/cfr_%.spef $(2)/final.def $(2)/final.odb $(HANDOFF_SCRATCH)/$(1)/cfr_func_model.sdc \
 		flow/handoff_corner.tcl $(handoff_scripts)
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_SCRATCH)/$(1)
-	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_CORNER=$$* HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc \
+	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_LAYOUT=$(2) HANDOFF_CORNER=$$* HANDOFF_SDC=$(HANDOFF_SCRATCH)/$(1)/cfr_func_model.sdc \
 		$$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),$$*,$$(HANDOFF_PNR),corner)
 
 $(HANDOFF)/$(1)/cfr_shift_%.lib: $(HANDOFF)/$(1)/cfr_%.spef $(2)/final.def $(2)/final.odb $(HANDOFF_SCRATCH)/cfr_shift_model.sdc \
@@ -97,9 +100,10 @@ $(HANDOFF_SCRATCH)/$(1)/timing_shift_%.passed: $(HANDOFF)/$(1)/cfr_shift_%.lib $
 # Constraints of one mode and corner, cfr_MODE_CORNER.sdc, with the port slacks that the block's own give
 $(HANDOFF)/$(1)/cfr_%.sdc $(HANDOFF_SCRATCH)/$(1)/slacks_%.txt: $(HANDOFF)/$(1)/cfr.v \
 		$(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/cfr_$(corner).spef) \
-		$(foreach mode,$(handoff_modes),constraints/cfr_$(mode).sdc) flow/handoff_sdc.tcl $(handoff_scripts)
+		$(HANDOFF_SDC_$(1)) constraints/cfr_shift.sdc flow/handoff_sdc.tcl $(handoff_scripts)
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) \
-		HANDOFF_SDC=constraints/cfr_$$(word 1,$$(subst _, ,$$*)).sdc HANDOFF_SLACKS=$(HANDOFF_SCRATCH)/$(1)/slacks_$$*.txt \
+		HANDOFF_SDC=$$(if $$(filter func,$$(word 1,$$(subst _, ,$$*))),$(HANDOFF_SDC_$(1)),constraints/cfr_shift.sdc) \
+		HANDOFF_SLACKS=$(HANDOFF_SCRATCH)/$(1)/slacks_$$*.txt \
 		$$(call handoff_session,$(HANDOFF_SCRATCH)/$(1),sdc_$$*,$(handoff_timer),sdc)
 
 # The written constraints read back on the hand-off netlist and parasitics
@@ -139,7 +143,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(addprefix $(HANDOFF)/%/
 	@cat $(foreach case,$(handoff_cases),$(HANDOFF_SCRATCH)/$*/sdc_check_$(case).passed)
 	@cat $(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/$*/timing_$(corner).passed)
 	@cat $(foreach corner,$(handoff_corners),$(HANDOFF_SCRATCH)/$*/timing_shift_$(corner).passed)
-	@$(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check.log 2>&1; status=$$?; \
+	@HANDOFF_SDC_FUNC=$(HANDOFF_SDC_$*) $(call handoff_check,$(HANDOFF)/$*,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check.log 2>&1; status=$$?; \
 		grep -E '^(cfr|FAIL|handoff check)' $(HANDOFF_SCRATCH)/$*/check.log || tail -20 $(HANDOFF_SCRATCH)/$*/check.log; \
 		exit $$status
 
@@ -153,7 +157,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(addprefix $(HANDOFF)/%/
 # the layout's, then no run at all.
 handoff-check-bad: $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(addprefix $(HANDOFF)/%/,$(handoff_views)) \
-		$(HANDOFF_SCRATCH)/%/slacks_func_slow.txt $(HANDOFF_SCRATCH)/cfr_func_model.sdc $(HANDOFF_SCRATCH)/cfr_shift_model.sdc
+		$(HANDOFF_SCRATCH)/%/slacks_func_slow.txt $(HANDOFF_SCRATCH)/%/cfr_func_model.sdc $(HANDOFF_SCRATCH)/cfr_shift_model.sdc
 	@rm -rf $(HANDOFF_SCRATCH)/$*/bad && mkdir -p $(HANDOFF_SCRATCH)/$*/bad
 	cp $(addprefix $(HANDOFF)/$*/,$(handoff_views)) $(HANDOFF_SCRATCH)/$*/bad/
 	sed 's/^\(  SIZE [0-9.]*\) BY .*/\1 BY 1000 ;/' $(HANDOFF)/$*/cfr.lef > $(HANDOFF_SCRATCH)/$*/bad/cfr.lef
@@ -161,7 +165,7 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	grep -v '^rst_n ' $(HANDOFF)/$*/cfr_pins.txt > $(HANDOFF_SCRATCH)/$*/bad/cfr_pins.txt
 	cp $(HANDOFF)/$*/cfr_typ.spef $(HANDOFF_SCRATCH)/$*/bad/cfr_fast.spef
 	cp $(HANDOFF)/$*/cfr_func_slow.sdc $(HANDOFF_SCRATCH)/$*/bad/cfr_func_fast.sdc
-	@if $(call handoff_check,$(HANDOFF_SCRATCH)/$*/bad,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check_bad.log 2>&1; then \
+	@if HANDOFF_SDC_FUNC=$(HANDOFF_SDC_$*) $(call handoff_check,$(HANDOFF_SCRATCH)/$*/bad,$(HANDOFF_LAYOUT_$*),$(HANDOFF_SCRATCH)/$*/signoff.txt) > $(HANDOFF_SCRATCH)/$*/check_bad.log 2>&1; then \
 		echo "handoff-check-bad-$*: the broken views passed"; exit 1; fi
 	@grep FAIL $(HANDOFF_SCRATCH)/$*/check_bad.log
 	@grep -q 'FAIL cfr.lef is 1380.0 x 1000.0 um' $(HANDOFF_SCRATCH)/$*/check_bad.log
@@ -187,7 +191,7 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	cp $(addprefix $(HANDOFF)/$*/,cfr.v cfr.lef cfr_func_fast.sdc) $(HANDOFF_SCRATCH)/$*/bad_timing/
 	cp $(HANDOFF)/$*/cfr_slow.spef $(HANDOFF_SCRATCH)/$*/bad_timing/cfr_fast.spef
 	@HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_CORNER=fast \
-		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc $(call handoff_session,$(HANDOFF_SCRATCH)/$*/bad_timing,fast,$(HANDOFF_PNR),corner)
+		HANDOFF_SDC=$(HANDOFF_SCRATCH)/$*/cfr_func_model.sdc $(call handoff_session,$(HANDOFF_SCRATCH)/$*/bad_timing,fast,$(HANDOFF_PNR),corner)
 	@if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_CORNER=fast HANDOFF_SIGNOFF=$(SIGNOFF_DIR_$*) \
 		HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$*/bad_timing $(handoff_timer) flow/handoff_timing.tcl > $(HANDOFF_SCRATCH)/$*/timing_bad.log 2>&1; then \
 		echo "handoff-check-bad-$*: the fast view on the slow parasitics passed"; exit 1; fi
@@ -197,7 +201,7 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	awk '$$2 == "m_axis_tdata[0]" && !id { id = $$1 } $$1 == "*D_NET" && $$2 == id { skip = 1 } !skip { print } \
 		skip && $$1 == "*END" { skip = 0 }' $(HANDOFF)/$*/cfr_slow.spef > $(HANDOFF_SCRATCH)/$*/bad_timing/cfr_slow.spef
 	@if HANDOFF_DIR=$(HANDOFF_SCRATCH)/$*/bad_timing HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$*) HANDOFF_CORNER=slow \
-		HANDOFF_SDC=$(HANDOFF_SCRATCH)/cfr_func_model.sdc $(HANDOFF_PNR) flow/handoff_corner.tcl > $(HANDOFF_SCRATCH)/$*/corner_bad.log 2>&1; then \
+		HANDOFF_SDC=$(HANDOFF_SCRATCH)/$*/cfr_func_model.sdc $(HANDOFF_PNR) flow/handoff_corner.tcl > $(HANDOFF_SCRATCH)/$*/corner_bad.log 2>&1; then \
 		echo "handoff-check-bad-$*: the slow parasitics without the net of m_axis_tdata[0] passed"; exit 1; fi
 	@grep '^Error' $(HANDOFF_SCRATCH)/$*/corner_bad.log
 	@grep -q 'leaves 1 loaded drivers without parasitics' $(HANDOFF_SCRATCH)/$*/corner_bad.log
@@ -231,13 +235,14 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	@grep -q 'FAIL no sign-off run in .*/bad_signoff/none' $(HANDOFF_SCRATCH)/$*/signoff_bad.log
 	@echo "handoff-check-bad-$*: the run of another layout and the missing run failed, as expected"
 
-# Releases 1.1, 1.2 and 2.0 of the final revision keep the base's pins: outline, pin names, directions and
+# Releases 1.1, 1.2, 2.1 and 3.0 of the final revision keep the base's pins: outline, pin names, directions and
 # shapes, obstructions on the pin layers, and pin order
-pins_views := $(foreach revision,base final final_gain final_power,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
+pins_views := $(foreach revision,base final final_gain final_power final_fast,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
 pins-check: $(pins_views) flow/compare_pins.py
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_gain
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_power
+	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_fast
 
 # The comparison once on a copy of the final views with sf_strobe moved one track north and ring_rst_n renamed
 pins-check-bad: $(pins_views) flow/compare_pins.py

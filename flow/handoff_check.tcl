@@ -213,8 +213,13 @@ proc clocks_of {text} {
         string cat $name " " $period " ns"
     }
 }
+# The functional constraints are the revision's own where it names them (HANDOFF_SDC_FUNC)
+set block_sdc [dict create func constraints/cfr_func.sdc shift constraints/cfr_shift.sdc]
+if {[info exists env(HANDOFF_SDC_FUNC)]} {
+    dict set block_sdc func $env(HANDOFF_SDC_FUNC)
+}
 foreach mode $handoff_modes {
-    set block_clocks [clocks_of [read_text constraints/cfr_$mode.sdc]]
+    set block_clocks [clocks_of [read_text [dict get $block_sdc $mode]]]
     foreach corner $corners {
         set name cfr_${mode}_$corner.sdc
         set text [read_text $handoff_dir/$name]
@@ -224,7 +229,7 @@ foreach mode $handoff_modes {
             fail "$name is titled '$title', not the $mode_word mode at the $corner corner"
         }
         if {[clocks_of $text] ne $block_clocks} {
-            fail "$name has the clocks [join [clocks_of $text] {, }], constraints/cfr_$mode.sdc [join $block_clocks {, }]"
+            fail "$name has the clocks [join [clocks_of $text] {, }], [dict get $block_sdc $mode] [join $block_clocks {, }]"
         }
         if {[regexp -line {^\s*source\M} $text]} {
             fail "$name sources a file"

@@ -600,9 +600,33 @@ formal-equivalence-bad: final-gain-rtl
 	@grep 'delay_line: FAILED' build/formal_planted/run.log
 	@echo "formal-equivalence-bad: the planted change in the delay line failed, as expected"
 
+# Release 3.0's checks: release 1.2's locked bench at 7.5 ns on its RTL, the bench at 6.666 ns with the sign-off's
+# function checks, its cases and their failing cases, and its flow through the stitching with the port buffer
+# check, the equivalence proof and the early sign-off
+fast_checks := final-fast-function-check final-fast-checks final-fast-ci-flow final-fast-equivalence final-fast-early-check
+.PHONY: $(fast_checks) fast-formal-equivalence fast-power-bench
+final-fast-function-check:
+	$(MAKE) REVISION=final_fast function-check
+final-fast-checks:
+	$(MAKE) REVISION=final_fast final-fast-cases-check final-fast-locked-sim final-fast-bench-bad
+final-fast-ci-flow:
+	$(MAKE) REVISION=final_fast ci-flow stitch
+	$(MAKE) REVISION=final_fast port-buffers-check port_buffer_stages=stitched:stitched
+final-fast-equivalence:
+	$(MAKE) REVISION=final_fast equivalence
+final-fast-early-check:
+	$(MAKE) REVISION=final_fast early-check
+
+# Release 3.0's RTL against release 1.2's at the ports from reset, and release 2.0's own bench on it
+fast-formal-equivalence: final-fast-rtl final-gain-rtl
+	tests/formal/run.sh $(FAST_RTL) $(GAIN_RTL) build/formal_fast
+fast-power-bench: final-fast-rtl final-gain-rtl
+	tests/power/run.sh --rtl $(FAST_RTL) --reference $(GAIN_RTL) --out build/power_bench_fast
+
 # Continuous integration, in about 20 minutes
-ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks) $(power_checks)
-	@echo "ci: 19 passed, 0 failed"
+ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks) $(power_checks) \
+		$(fast_checks)
+	@echo "ci: 24 passed, 0 failed"
 
 # Scan shift through every chain and a four-state run from an unknown start, both on the stitched
 # netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.
@@ -722,7 +746,8 @@ revision-signoff: layout $(function_inputs)
 	$(MAKE) worst-paths
 
 # The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2,
-# then release 2.0 with its routed netlist proved equal to its RTL and its RTL to release 1.2's
+# then release 2.1 with its routed netlist proved equal to its RTL and its RTL to release 1.2's, then release 3.0
+# likewise, with release 1.2's locked bench at 7.5 ns on its synthesized and routed netlists
 ifeq ($(REVISION),base)
 signoff:
 	$(MAKE) revision-signoff
@@ -733,6 +758,11 @@ signoff:
 	$(MAKE) REVISION=final_power port-buffers-check-bad
 	$(MAKE) REVISION=final_power routed-equivalence
 	$(MAKE) formal-equivalence formal-equivalence-bad power-bench
+	$(MAKE) REVISION=final_fast revision-signoff
+	$(MAKE) REVISION=final_fast routed-equivalence
+	$(MAKE) REVISION=final_fast final-fast-locked-sim LOCKED_NETLIST=build/final_fast/flow/synth/cfr.v
+	$(MAKE) REVISION=final_fast final-fast-locked-sim LOCKED_NETLIST=build/final_fast/flow/final.v
+	$(MAKE) fast-formal-equivalence fast-power-bench
 else
 signoff: revision-signoff
 endif

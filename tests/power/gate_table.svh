@@ -6,7 +6,7 @@
 `define GATED_GROUP(id, label, pin, condition) \
   gated_group #(.NAME(label)) g_``id (.clk(clk), .armed(core_armed), .enable(pin), .terms(condition));
 
-  bind clock_gate gate_instance u_gate_instance ();
+  bind clock_gate gate_instance u_gate_instance (.clk(clk), .test_enable(test_enable), .scan_en(power_tb.scan_en));
   gate_coverage u_gate_coverage (.clk(clk));
 
   // Output register and warm-up count

@@ -280,9 +280,30 @@ module gated_group
 
 endmodule
 
-// Bound into every clock gate of the release under test, to count them
-module gate_instance;
+// Bound into every clock gate of the release under test, to count them and to check that each test enable follows
+// scan_en. Held high in normal operation it opens the gate in every cycle, and the rows of the table do not see
+// that, since they watch the enable pin alone.
+module gate_instance #(
+  parameter int MAX_REPORTS = 5
+) (
+  input logic clk,
+  input logic test_enable,
+  input logic scan_en
+);
+  int reports = 0;
+
   initial power_results::gate_instances++;
+
+  always @(posedge clk) begin
+    if (test_enable !== scan_en) begin
+      power_results::gate_violations++;
+      if (reports < MAX_REPORTS) begin
+        reports++;
+        $display("ERROR at %0.1f ns: gated group: %m test enable (%b) while scan_en is %b", $realtime, test_enable,
+                 scan_en);
+      end
+    end
+  end
 endmodule
 
 // The table must have exactly one row for each clock gate. A missing row counts as a gated-group violation.

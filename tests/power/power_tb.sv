@@ -896,6 +896,31 @@ module power_tb;
     cycles(320);
   endtask
 
+  // Meter switched on after the first strobe. The channel still alternates at that strobe, so the next store goes
+  // to the upper channel, and the decision after it must not take the ACLR as valid while the lower channel has
+  // never been measured. The store after the third strobe completes the pair.
+  task automatic run_meter_late();
+    logic [63:0] aclr_valid_bit = 64'h0000_0000_0200_0000;
+
+    power_up();
+    queue_subframe(60, 200);
+    wait_samples();
+    cycles(20);
+    strobe(1);
+    cycles(320);
+
+    ring_write(ADDR_CTRL, CTRL_METER);
+    for (int k = 1; k < 3; k++) begin
+      queue_subframe(60, 300);
+      wait_samples();
+      cycles(20);
+      strobe(1);
+      cycles(320);
+      expect_record(k, log_record(0, 0, 0, 0, 0, k == 2, 0, 0, 0, 0, 0),
+                    $sformatf("ACLR valid flag after %0d strobes with the meter on", k), aclr_valid_bit);
+    end
+  endtask
+
   // Bank clear after a core reset: bank 1 holds counts of bin 200 at the reset, and the second strobe after it
   // sweeps bank 1, which must have been cleared. With the loop on, M = 30 steps T up, a stale M = 200 down.
   task automatic run_hist_clear();
@@ -979,6 +1004,37 @@ module power_tb;
                     $sformatf("record of subframe %0d", k), 64'hFFFF_FFF0_07FF_FFFF);
     end
     gap_level = 0;
+  endtask
+
+  // Clipping at thresholds across the range of CLIP_T, the smallest ones included, so that every leading-zero
+  // count of C reaches the mantissa and the final shift. Samples of every size and sign quadrant are sent at each
+  // threshold, and CLIP_T changes only with no sample in flight.
+  task automatic run_clip_small();
+    int thresholds [14] = '{1, 2, 3, 5, 9, 15, 17, 31, 60, 100, 300, 1000, 4000, 20000};
+    logic [15:0] component_i;
+    logic [15:0] component_q;
+
+    power_up();
+    ring_write(ADDR_CTRL, CTRL_CLIP);
+    foreach (thresholds[k]) begin
+      ring_write(ADDR_CLIP_T, thresholds[k]);
+      cycles(40);
+      clip_bound = thresholds[k];
+      clip_bound_on = 1;
+      for (int index = 0; index < 48; index++) begin
+        component_i = 16'(((index * 2749) ^ (index << 9)) >> (index % 13));
+        component_q = 16'(((index * 7919) ^ (k << 11)) >> ((index + k) % 15));
+        if (index % 4 >= 2) component_i = -component_i;
+        if (index % 2 == 1) component_q = -component_q;
+        sample_queue.push_back({component_q, component_i});
+      end
+      queue_samples('0, 60);
+      wait_samples();
+      cycles(20);
+      clip_bound_on = 0;
+    end
+    strobe(1);
+    cycles(300);
   endtask
 
   // Frames after long idle gaps on the ring, and the frames that must not execute
@@ -1650,6 +1706,8 @@ module power_tb;
       "log_read": run_log_read();
       "hist_clear": run_hist_clear();
       "clip_count": run_clip_count();
+      "clip_small": run_clip_small();
+      "meter_late": run_meter_late();
       "ring_gap": run_ring_gap();
       "reset_write": run_reset_write();
       "pulse_load": run_pulse_load();

@@ -79,6 +79,15 @@ EDITS = {
     # Core-side request registers loaded in every core cycle
     "request_every_cycle": ("ring_bridge.sv", r"end else if \(new_request\) begin\n(\s*)core_write <= payload_write;",
                             "end else begin\n\\1core_write <= payload_write;"),
+    # Test enable of the meter's square gate inverted, so that the gate stays open while scan_en is low
+    "square_test_enable": ("aclr_meter.sv",
+                           r"(\.enable\s*\(meter_active && \(dump_ready \|\| square_valid\)\),\s*\.test_enable\s*\()scan_en",
+                           "\\1!scan_en"),
+    # Leading-zero count of C taken as 11 for any CLIP_T below 16
+    "clip_shift_bit4": ("polar_clipper.sv", r"if \(value\[bit_index\]\) begin",
+                        "if (value[bit_index] || bit_index == 4) begin"),
+    # Lower channel's power taken as measured from the reset on
+    "lower_valid_at_reset": ("aclr_meter.sv", r"lower_valid <= 1'b0;", "lower_valid <= 1'b1;"),
     # Positive saturation one short
     "saturation_short": ("cfr_pkg.sv", r"return 16'h7FFF;", "return 16'h7FFE;"),
     # Ring input stage one cycle late after an idle word, as from a gate opened by a registered enable

@@ -71,6 +71,8 @@ runs=(
     "log_read +test=log_read"
     "hist_clear +test=hist_clear"
     "clip_count +test=clip_count"
+    "clip_small +test=clip_small"
+    "meter_late +test=meter_late"
     "ring_gap +test=ring_gap"
     "reset_write +test=reset_write"
     "pulse_load +test=pulse_load"
@@ -103,7 +105,7 @@ for entry in "${runs[@]}"; do
 done
 
 # Planted faults: each must fail, and through the check that it is planted for, where a gated group names its
-# row (a dot stands for a space). The first five go into the release under test, the others into release 1.2's
+# row (a dot stands for a space). The first six go into the release under test, the others into release 1.2's
 # RTL, to show that the directed runs see what they aim at.
 bad_runs=(
     "bad_sram_enable delay_read_enable test power.intent: +test=log_read"
@@ -111,9 +113,12 @@ bad_runs=(
     "bad_log_word_gate log_word_gate_enable test gated.group:.u_regs.u_log_word_gate. +test=log_read"
     "bad_output output_load_early test lockstep: +test=log_read"
     "bad_read_in_write read_in_write test power.intent:.u_log.reads +test=log_read"
+    "bad_test_enable square_test_enable test gated.group:.power_tb.dut.u_meter.u_square_gate.u_gate_instance.test.enable +test=log_read"
     "bad_log_read log_read_gated r12 specification: +test=log_read"
     "bad_clear_pass no_clear_pass r12 specification: +test=hist_clear"
     "bad_clip_count stale_clip_count r12 specification: +test=clip_count"
+    "bad_clip_small clip_shift_bit4 r12 lockstep: +test=clip_small"
+    "bad_meter_late lower_valid_at_reset r12 specification: +test=meter_late"
     "bad_ring_header late_ring_header r12 specification: +test=ring_gap"
     "bad_reset_abort no_reset_abort r12 specification: +test=reset_write"
     "bad_saturation saturation_short r12 specification: +test=saturation"

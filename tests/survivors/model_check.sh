@@ -1,7 +1,7 @@
 #!/bin/bash
-# Model check of one lost-reset mutant against release 2.0's RTL, with the project's harnesses in tools/mutants:
+# Model check of one lost-reset mutant against its release's RTL, with the project's harnesses in tools/mutants:
 # both copies from a start of zeros, test_mode low, every output of the harness compared in every step.
-# Usage: model_check.sh core_request|square_valid
+# Usage: model_check.sh core_request|square_valid (release 2.0) or square_valid_fast (release 3.0)
 set -u -o pipefail
 cd "$(dirname "$0")/../.." || exit 2
 name=$1
@@ -10,14 +10,22 @@ case $name in
                   harness="tools/mutants/bridge_side.sv tools/mutants/bridge_miter_free.sv" ;;
     square_valid) copy=d1_103; file=peak_detector.sv; miter=peak_miter
                   harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
+    square_valid_fast)
+                  copy=d1_94;  file=peak_detector.sv; miter=peak_miter
+                  harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
     *) echo "unknown $name" >&2; exit 2 ;;
 esac
 out=build/survivors/proofs/$name
 rm -rf $out && mkdir -p $out
 rtl=build/final_power/rtl
+copies=build/survivors/rtl
+if [ "$name" = square_valid_fast ]; then
+    rtl=build/final_fast/rtl
+    copies=build/survivors_fast/rtl
+fi
 sources=$(for f in $(sed -e 's|//.*||' $rtl/files.f | xargs -n1 basename); do printf '%s ' $rtl/$f; done)
 module=${file%.sv}
-sed "s/\b$module\b/${module}_mutant/g" build/survivors/rtl/$copy/$file > $out/mutant_$file
+sed "s/\b$module\b/${module}_mutant/g" $copies/$copy/$file > $out/mutant_$file
 cat > $out/miter.ys <<YS
 read_slang --top $miter $sources tb/cells/sg13g2_slgcp_1.v $out/mutant_$file $harness
 prep -top $miter

@@ -205,8 +205,43 @@ loop's gain steps and reads 0x43465203 in ``ID`` (see the block specification, L
 and the interface specification). Release 2.0 has release 1.2's function, registers and ``ID`` in a new layout
 of every layer, with clock gates on idle register groups (see the block specification, Release 2.0: power
 recovery), and release 2.1 is the same RTL laid out again with every port's buffer held at its pin (Release
-2.1: port buffers at their pins). All have the same outline, pins, pin order and supply stripes as the base, and the chip team may
-take any view set without a change to its own layout.
+2.1: port buffers at their pins). All have the same outline, pins, pin order and supply stripes as the base, and
+the chip team may take any view set without a change to its own layout.
+
+Release 3.0 is the final revision for a core clock of 6.666 ns (150 MHz), with release 1.2's function, registers
+and ``ID`` (see the block specification, Release 3.0: 150 MHz speed grade). It has the same outline, pins, pin
+order and supply stripes, and its port budgets are the same in ns, so the chip's own paths to and from the block
+keep theirs. Its functional constraint files (``cfr_func_CORNER.sdc``) carry the 6.666 ns clock and the one-period
+bounds at 6.666 ns. Ring writes land with sample 6 or 7 after their token, by the phase of the two clocks. Its
+figures (run 041):
+
+========================= ===============================
+Figure                    Final, release 3.0
+========================= ===============================
+Power, workload run       26.6 mW at 150 MHz
+Static IR drop            1.94 mV (0.16%)
+``clk`` insertion delay   1.52 / 0.99 / 0.69 ns
+(slow / typical / fast)
+``ring_clk`` insertion    1.50 / 0.97 / 0.68 ns
+delay
+Port buffer from its pin  within 20 um deep and 30 um
+                          along the edge
+``ID`` register           0x43465203
+========================= ===============================
+
+Its views differ from its sign-off by, in ps:
+
+============ =========== ========== ============ =========== =================== ====================
+Mode, corner Input setup Input hold Output setup Output hold Largest, any output Largest, input check
+============ =========== ========== ============ =========== =================== ====================
+func, slow   +1.8        -0.9       -2.0         -0.0        2.7
+func, typ    +0.4        -0.8       -1.4         +1.8        1.9
+func, fast   -0.3        +0.1       -0.4         +0.8        1.1
+shift, slow  +0.5        -0.9       -0.1         -0.0        2.7                 2.3
+shift, typ   +0.8        -0.8       -0.4         +1.8        1.9                 1.2
+shift, fast  +0.1        +0.1       -0.7         +0.8        1.1                 0.7
+============ =========== ========== ============ =========== =================== ====================
+
 
 Spare cells
 ~~~~~~~~~~~

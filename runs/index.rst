@@ -58,4 +58,6 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``038_timing_wall``                  6acef95   ECO at 6.666 ns  -0.299    -11.750   0.091      0        n/a      n/a
 ``039_release_3_0_first_layouts``    b9e7fa7   full sign-off    0.059     0.000     0.062      0        0        595,203
 ``040_release_3_0_mutants``          49bb455   mutants, proofs  n/a       n/a       n/a        n/a      n/a      n/a
+``041_release_3_0`` (2.1)            51552ac   release sign-off 0.326     0.000     0.093      0        0        595,874
+``041_release_3_0`` (3.0)            51552ac   release sign-off 0.059     0.000     0.062      0        0        595,203
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

@@ -203,7 +203,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("run", type=Path, help="sign-off run folder")
 parser.add_argument("--liberty", default=LIBERTY, help="typical standard-cell Liberty")
 parser.add_argument("--out", type=Path, required=True, help="reStructuredText file to write")
+parser.add_argument("--period", type=float, default=CORE_PERIOD * 1e9, help="core clock period of the run, in ns")
 arguments = parser.parse_args()
+CORE_PERIOD = arguments.period * 1e-9
 
 # Inputs
 models = cell_models(read_liberty(arguments.liberty))

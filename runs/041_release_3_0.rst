@@ -37,6 +37,30 @@ delay. The bench at 6.666 ns passes its 12 runs with ring writes landing at samp
 database of the five layouts equals the one built in the working tree, and those of the first four equal run
 037's.
 
+Power by unit, from ``flow/power_breakdown.py --period 6.666`` on this sign-off run, against release 2.0's (run 033)
+at the same energy per cycle (times 7.5 / 6.666):
+
+======================= ============== ===================== ========
+Unit                    Release 3.0    Release 2.0 at 150    Change
+                        (mW)           MHz (mW)              (mW)
+======================= ============== ===================== ========
+``u_delay`` (SRAM)      4.555          4.714                 -0.16
+Clock tree              4.174          4.224                 -0.05
+``u_hist1`` (SRAM)      3.155          3.274                 -0.12
+``u_meter``             2.513          2.702                 -0.19
+``u_peak_detector``     2.251          2.372                 -0.12
+``u_obs_pipe``          2.084          1.506                 +0.58
+``u_hist0`` (SRAM)      1.759          1.823                 -0.06
+``u_clipper``           1.466          1.523                 -0.06
+``u_histogram``         1.019          1.032                 -0.01
+Total                   26.59          27.29                 -0.70
+======================= ============== ===================== ========
+
+The observation bus draws 0.58 mW more, as its first bank now stands under the north pins and the bank-to-bank
+wires cross the block at 0.5 toggles a cycle. The meter's narrower mixer and the detector's clamp save 0.31 mW.
+Every clock gate's enable meets setup at the slow corner by 0.617 ns or more (``u_loop.u_clip_counter_gate``)
+and hold at the fast corner by 0.297 ns or more (``u_histogram.u_read1_gate``).
+
 .. image:: images/041_release_3_0.png
    :width: 560
    :alt: Routed release 3.0, SRAM column on the west edge

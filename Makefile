@@ -405,30 +405,30 @@ endif
 
 # Port buffers at their pins: the floorplan check on the layout after stitching, after the clock tree and
 # routed. Release 1.2 is release 1.1's layout up to its metal change, so only its routed layout is its own.
-# A layout whose failures are listed in signoff/pending as port-buffers-REVISION reports them and goes on.
+# A layout listed in signoff/pending as port-buffers-REVISION may miss only as its rows of the listing say,
+# by stage, port, kind and figure. Any other FAIL line, a larger figure or a listed miss not seen fails.
 ifeq ($(REVISION),final_gain)
 port_buffer_stages := final:routed
 else
 port_buffer_stages := stitched:stitched cts:tree final:routed
 endif
 port_buffer_listed = grep -q '^port-buffers-$(REVISION) ' signoff/pending
-.PHONY: port-buffers-check port-buffers-check-bad
+port_buffer_listing := signoff/port_buffer_misses.csv
+port_buffer_compare = python3 flow/port_buffer_misses.py --listing $(port_buffer_listing) --pending signoff/pending \
+	--revision $(REVISION)
+.PHONY: port-buffers-check port-buffers-check-bad port-buffers-listed-bad
 port-buffers-check: $(foreach pair,$(port_buffer_stages),$(BUILD)/$(firstword $(subst :, ,$(pair))).def) $(check_floorplan_inputs) \
-		flow/settings/port_buffers.tcl
+		flow/settings/port_buffers.tcl flow/port_buffer_misses.py $(port_buffer_listing)
 	@mkdir -p $(REPORTS)
-	@failed=0; for pair in $(port_buffer_stages); do def=$${pair%%:*}; \
+	@logs=; for pair in $(port_buffer_stages); do def=$${pair%%:*}; stage=$${pair##*:}; \
 		log=$(REPORTS)/port_buffers_$$def.log; \
-		if CHECK_PORT_BUFFERS=$${pair##*:} $(call check_floorplan,$(BUILD)/$$def.def) > $$log 2>&1; then \
+		if CHECK_PORT_BUFFERS=$$stage $(call check_floorplan,$(BUILD)/$$def.def) > $$log 2>&1; then \
 			echo "port buffers: $$def.def passed"; \
 		elif grep -q '^floorplan check: [0-9]* failures' $$log; then \
-			echo "port buffers: $$def.def failed"; grep FAIL $$log; failed=1; \
+			echo "port buffers: $$def.def failed"; grep FAIL $$log; \
 		else tail -5 $$log; echo "port buffers: the check did not run on $$def.def"; exit 1; fi; \
-		grep '^port buffers,' $$log; done; \
-	if [ $$failed = 0 ] && $(port_buffer_listed); then \
-		echo "port-buffers-check: $(REVISION) passes, and its row in signoff/pending is out of date"; exit 1; fi; \
-	if [ $$failed = 1 ] && $(port_buffer_listed); then \
-		echo "port-buffers-check: $(REVISION) misses, as listed in signoff/pending"; exit 0; fi; \
-	exit $$failed
+		grep '^port buffers,' $$log; logs="$$logs $$stage=$$log"; done; \
+	$(port_buffer_compare) $$logs
 
 # One port buffer moved 100 um into the core in a copy of a layout, which has to fail on that buffer alone
 PORT_BUFFERS_BAD_DEF ?= $(BUILD)/final.def
@@ -443,6 +443,27 @@ port-buffers-check-bad: $(PORT_BUFFERS_BAD_DEF) $(check_floorplan_inputs) flow/m
 	@test "$$(grep -c FAIL $(REPORTS)/port_buffers_bad.log)" -eq 1 && grep -q '^FAIL port sf_strobe: .* deep' $(REPORTS)/port_buffers_bad.log \
 		|| { echo "port-buffers-check-bad: the check failed on more than the moved buffer"; exit 1; }
 	@echo "port-buffers-check-bad: the moved buffer failed the check, as expected"
+
+# A copy of a listed layout with one more port buffer moved 100 um along its edge, which has to fail on that
+# port alone against the revision's listing
+port-buffers-listed-bad: $(BUILD)/final.def $(check_floorplan_inputs) flow/move_port_buffer.py flow/port_buffer_misses.py \
+		$(port_buffer_listing)
+	@mkdir -p $(REPORTS)
+	@$(port_buffer_listed) || { echo "port-buffers-listed-bad: $(REVISION) has no listed misses"; exit 1; }
+	python3 flow/move_port_buffer.py --def $(BUILD)/final.def --port m_axis_tvalid --north 100 \
+		--out $(REPORTS)/port_buffer_listed_moved.def
+	@CHECK_PORT_BUFFERS=routed $(call check_floorplan,$(REPORTS)/port_buffer_listed_moved.def) \
+		> $(REPORTS)/port_buffers_listed_bad.log 2>&1; \
+		grep -q '^floorplan check: [0-9]* failures' $(REPORTS)/port_buffers_listed_bad.log \
+		|| { tail -5 $(REPORTS)/port_buffers_listed_bad.log; echo "port-buffers-listed-bad: the check did not fail"; exit 1; }
+	@if $(port_buffer_compare) routed=$(REPORTS)/port_buffers_listed_bad.log > $(REPORTS)/port_buffers_listed_bad.out; then \
+		cat $(REPORTS)/port_buffers_listed_bad.out; echo "port-buffers-listed-bad: the moved buffer passed"; exit 1; fi
+	@grep '^port buffer listing: routed:' $(REPORTS)/port_buffers_listed_bad.out
+	@test "$$(grep -c '^port buffer listing: routed:' $(REPORTS)/port_buffers_listed_bad.out)" -eq 1 \
+		&& grep -q '^port buffer listing: routed: m_axis_tvalid along .* is not listed' $(REPORTS)/port_buffers_listed_bad.out \
+		|| { cat $(REPORTS)/port_buffers_listed_bad.out; \
+			echo "port-buffers-listed-bad: the listing failed on more than the moved buffer"; exit 1; }
+	@echo "port-buffers-listed-bad: the moved buffer failed against the listing of $(REVISION), as expected"
 
 # Worst setup paths at the slow corner and hold paths at the fast one, timed with the parasitics of the
 # revision's sign-off (signoff run $(SIGNOFF_CONFIG) --only slack, or a whole run)
@@ -564,7 +585,7 @@ gain_checks := final-gain-function-check final-gain-cases-check release-layers f
 final-gain-function-check:
 	$(MAKE) REVISION=final_gain function-check
 release-layers:
-	$(MAKE) REVISION=final final base-layers-check base-layers-check-bad port-buffers-check
+	$(MAKE) REVISION=final final base-layers-check base-layers-check-bad port-buffers-check port-buffers-listed-bad
 	$(MAKE) REVISION=final_gain final port-buffers-check
 final-gain-equivalence:
 	$(MAKE) REVISION=final_gain equivalence

@@ -309,6 +309,8 @@ for {set group 0} {$group < [llength $groups] / 4} {incr group} {
 # reaches one buffer, which lies in the rows within a depth of the core boundary that faces the pin and
 # within a distance of the pin along that edge. Clock ports count from the tree on, since their root
 # buffers come with it.
+# Each miss is a FAIL line of its own, with the port and its figure, because the listed misses of the
+# frozen layouts are compared with them line by line.
 if {[info exists env(CHECK_PORT_BUFFERS)]} {
     set stage $env(CHECK_PORT_BUFFERS)
     if {$stage ni {stitched tree routed}} {
@@ -372,11 +374,13 @@ if {[info exists env(CHECK_PORT_BUFFERS)]} {
             if {$depth > $worst_depth} { lassign [list $depth $name] worst_depth depth_port }
             if {$along > $worst_along} { lassign [list $along $name] worst_along along_port }
             dict set worst $edge [list $worst_depth $depth_port $worst_along $along_port]
-            if {$depth > $port_buffer_depth || $along > $port_buffer_along} {
-                if {[incr misplaced] <= 10} {
-                    fail [format "port %s: %s (%s) lies %.2f um deep and %.2f um along the %s edge from its pin" \
-                        $name [$inst getName] [$master getName] $depth $along $edge]
-                }
+            if {$depth > $port_buffer_depth && [incr misplaced] <= 10} {
+                fail [format "port %s: %s (%s) lies %.2f um deep in the rows of the %s edge, over %.1f um" \
+                    $name [$inst getName] [$master getName] $depth $edge $port_buffer_depth]
+            }
+            if {$along > $port_buffer_along && [incr misplaced] <= 10} {
+                fail [format "port %s: %s (%s) lies %.2f um along the %s edge from its pin, over %.1f um" \
+                    $name [$inst getName] [$master getName] $along $edge $port_buffer_along]
             }
         }
     }

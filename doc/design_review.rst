@@ -199,8 +199,8 @@ specification pages alone.
      - The reset's latency at the ports was given three ways, so the first-cycle-after-reset tests had no
        single definition.
      - medium
-     - The interface gives the edges once: blocking at e+1, clearing after e+2, release after f+2, first
-       transfer at f+3.
+     - The interface gives the edges once: the last access started at e+1, clearing after e+2, release after
+       f+2, first transfer at f+3.
      - ``core_reset`` and ``ring_reset``, which follow the synchronizer to the cycle.
    * - T5
      - A tap write meeting a core reset had no stated outcome.

@@ -52,15 +52,16 @@ x[0] to x[51] therefore produce no output transfer.
 
 ``sf_strobe`` is a one-cycle pulse. It is accepted unless a histogram sweep or the clear pass after a reset is
 still running, in which case it is ignored and ``STATUS.strobe_missed`` is set. A strobe is accepted when it
-comes at least 282 cycles after the last accepted one. A strobe in the first 255 cycles after the core reset
-ends, counting the first cycle out of reset as one, is ignored. The
-loop's step, the log record and ``MEASURED`` are updated 282 cycles after an accepted strobe.
+comes at least 282 cycles after the last accepted one, and one that comes sooner is ignored and sets
+``STATUS.strobe_missed``. A strobe in the first 255 cycles after the core reset ends, counting the first cycle
+out of reset as one, is ignored. The loop's step, the log record and ``MEASURED`` are updated 282 cycles after
+an accepted strobe.
 
 The subframe ends at the strobe. An output transfer that appears on ``m_axis`` no later than the cycle after
 the strobe counts in the old subframe's histogram, sample count and adjacent-channel power, and a later one in
 the new subframe. Input power counts an input sample in the subframe in which the third input sample after it
-is accepted, so with the input idle around a strobe after x[m], ``P_IN`` of the closing subframe ends with
-x[m-3].
+is accepted, and an input sample accepted in the strobe's own cycle counts as after the strobe. So with the
+input idle around a strobe after x[m], ``P_IN`` of the closing subframe ends with x[m-3].
 
 ``obs_out_valid`` and ``obs_out_data`` repeat ``obs_in_valid`` and ``obs_in_data`` two cycles later. During a
 core reset ``obs_out_valid`` is low.
@@ -114,9 +115,13 @@ BAD        the op is not read or write, the address is not mapped, or a write na
            read-only register
 ========== ================================================================================
 
-A frame for this node whose four words do not arrive on consecutive cycles leaves with BAD and is not
-executed. Two frames for this node must be at least 12 ring cycles apart, start to start. A second frame closer than that
-may leave with BUSY and is then not executed. Frames for other nodes may follow each other without gaps.
+A read or write while the core is in reset is REFUSED whatever its address, and ops 00 and 11 give BAD then
+too.
+
+A frame for this node whose four words do not arrive on consecutive cycles is not executed. Its header leaves
+marked done with BAD, and its other words pass unchanged. Two frames for this node must be at least 12 ring
+cycles apart, start to start. A second frame closer than that may leave with BUSY and is then not executed.
+Frames for other nodes may follow each other without gaps.
 
 Registers
 ---------
@@ -190,8 +195,10 @@ Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``
 effect and completes with OK.
 
 The loop writes ``THRESHOLD`` and ``GAIN`` at its steps. A ring write to either register in the same cycle as a
-step completes with OK, but the step's value is kept and the ring write is lost. Steps happen only at the end of
-a sweep, so a host that writes these registers more than 300 cycles after a strobe never meets one.
+step completes with OK, but the step's value is kept and the ring write is lost. Steps happen only at the end of a
+sweep, so a host that writes these registers more than 300 cycles after a strobe never meets one. A write to any
+other register that the loop reads, the bits of ``CTRL`` included, may or may not apply to a strobe's decision when
+it lands within 282 cycles after that strobe.
 
 Pulse tables and log
 --------------------
@@ -204,10 +211,10 @@ Address                                  Access Content
 ======================================== ====== ===============================================================
 
 The block has two generators (``GENERATORS`` in the RTL package), so addresses from 0x1100 up to the log are
-not mapped. Tap writes change only the 32 bits of the tap. A
-write to the bank that a busy generator holds completes with REFUSED and changes nothing. A write to the active
-bank while no generator holds it is executed, and takes effect at the next peak. Reads of a pulse table never
-disturb a playing pulse.
+not mapped. Tap writes change only the 32 bits of the tap, and the 4'b0 fields of a tap read as zero and
+ignore writes. A write to the bank that a busy generator holds completes with REFUSED and changes nothing. A
+write to the active bank while no generator holds it is executed, and takes effect at the next peak. Reads of a
+pulse table never disturb a playing pulse.
 
 Log record, written once per accepted strobe at record number (subframe number modulo 64):
 
@@ -240,8 +247,10 @@ same-bin samples in the histogram, back-to-back     each sample counts once; the
 or one apart
 same-bin samples straddling a strobe               each counts in the bank of the subframe in which it left
 strobe during a sweep or the clear pass            ignored; ``strobe_missed`` set; the sweep completes
-commit with pulses in flight                       pulses in flight finish on the bank they latched; peaks after the
-                                                   next accepted strobe use the new bank
+commit with pulses in flight                       pulses in flight finish on the bank they latched; at the next
+                                                   accepted strobe a peak x[n] plays the new bank when x[n+8] is
+                                                   accepted after the strobe's cycle, and the old bank when x[n+8]
+                                                   is accepted in that cycle or before
 commit in the cycle in which a strobe is accepted  the commit stays pending and takes effect at the next accepted
                                                    strobe
 commit while one is already pending                one bank change, at the next accepted strobe
@@ -273,12 +282,15 @@ Reset                                     Effect
 both                                      everything, including the bridge between the clocks
 ========================================= =====================================================================
 
-Each reset is sampled by its own clock. Call e the first edge at which the port is sampled low. At edge e+1
-the block stops starting SRAM accesses and bridge loads, and just after edge e+2 its registers clear, so the
-outputs of that domain go low then. Release takes the same steps: with f the first edge at which the port is
-sampled high, the registers leave reset just after edge f+2, and edge f+3 is the first that accepts an input
+Each reset is sampled by its own clock. Call e the first edge at which the port is sampled low. Edge e+1 is
+the last at which the block starts an SRAM access or a bridge load, and just after edge e+2 its registers clear,
+so the outputs of that domain go low then. Release takes the same steps: with f the first edge at which the port
+is sampled high, the registers leave reset just after edge f+2, and edge f+3 is the first that accepts an input
 sample or a ring word. On this page the reset ends at edge f+2, and the first cycle after it is the one that
-edge f+3 closes. A
-reset of one domain must be held for at least four cycles of its clock, and at power-up both resets must be
-held together for at least eight ``ring_clk`` cycles so that the bridge between the clocks is cleared. An
-access arriving in the first cycle after a reset ends is executed normally.
+edge f+3 closes. A reset of one domain must be held for at least four cycles of its clock, and at power-up both
+resets must be held together for at least eight ``ring_clk`` cycles so that the bridge between the clocks is
+cleared.
+
+After a core reset the block refuses an access that lands (the fifth rising ``clk`` edge after its request's
+``ring_clk`` edge) at edge f+3 or earlier, and executes one that lands at f+4 or later. After a ring reset a
+word with ``ring_in_sof`` taken at edge f+3 starts a frame.

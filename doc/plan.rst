@@ -349,8 +349,10 @@ At an accepted strobe the active bank swaps at once. The loop controller then re
 clears it on port B, starting once the read-modify-write pipeline has drained of old-bank samples. A strobe that
 arrives before this sweep ends is ignored, and ``STATUS.strobe_missed`` is set.
 
-After a core reset both banks are cleared in one 256-cycle pass before counting starts. Samples during the
-pass are not counted, and a strobe during the pass is ignored and flagged like one during a sweep.
+After a core reset both banks are cleared in one 256-cycle pass before counting starts. Outputs that appear on
+``m_axis`` up to the 257th cycle after the core reset ends, counting the first cycle out of reset as one, are
+not counted in the histogram, N or the clip count, and later ones are. A strobe during the pass is ignored and
+flagged like one during a sweep.
 
 Adjacent-channel power meter
 ----------------------------
@@ -368,9 +370,11 @@ with the lower channel after a reset.
    lower:     the same with s negated
    every 16 samples:  P += ((A_I >> 4)^2 + (A_Q >> 4)^2) >> 12,  A = sum of the last 16 z   (32-bit, saturating)
 
-The table entries sit half a step off the axes, so the cosine is the same table read backwards and no entry is
-needed for a sine of one. Only the top 12 bits of each sample reach the mixer, which keeps its multipliers at
-12 x 12. The quantization noise this adds lies 70 dB below full scale, well under any adjacent-channel limit.
+A sample reads the table at the phase before its own increment, which is 0 for the first metered sample after a
+reset. The table entries sit half a step off the axes, so the cosine is the same table read backwards and no
+entry is needed for a sine of one. Only the top 12 bits of each sample reach the mixer, which keeps its
+multipliers at 12 x 12. The quantization noise this adds lies 70 dB below full scale, well under any
+adjacent-channel limit.
 
 At an accepted strobe the finished channel's power is stored in ``P_LOWER`` or ``P_UPPER`` and the
 accumulation restarts, dropping a partial block of fewer than 16 samples. A block completed by an output
@@ -410,26 +414,28 @@ M above ``M_TARGET``                            T down by min((M - ``M_TARGET``)
 M below ``M_TARGET``                            T up by min((``M_TARGET`` - M) << 6, ``T_STEP_MAX``)
 =============================================== =====================================================
 
-T stays within [``T_MIN``, ``T_MAX``] and G within [``G_MIN``, ``G_MAX``]. The input power jumped when the
-previous subframe's power was non-zero and the new one differs from it by more than the previous power shifted
-right by ``JUMP_SHIFT``. The default of 2 is a change of about 1 dB. The ACLR test needs a stored measurement of
-both channels since the reset.
+A step clamps T to [``T_MIN``, ``T_MAX``] and G to [``G_MIN``, ``G_MAX``] only at the bound that it moves towards,
+so a value that the host wrote outside the bounds moves towards them. G under ``G_MIN`` stepped up by ``G_STEP``,
+for example, can stay under ``G_MIN``. The input power jumped when the previous subframe's power was non-zero and
+the new one differs from it by more than the previous power shifted right by ``JUMP_SHIFT``. The default of 2 is a
+change of about 1 dB. The ACLR test needs a stored measurement of both channels since the reset.
 
-The margin below the ACLR limit is ``ACLR_LIMIT >> ACLR_MARGIN``, about 1.2 dB with the default of 2. Without it
-the loop cycles when the adjacent channel binds. Take a lower channel 2 dB over the limit, a threshold step
-worth 0.7 dB and a gain step worth 0.14 dB. Three ACLR steps bring it 0.5 dB under the limit, the next decision
-sees the CCDF above its target and steps back, and the channel is over again two subframes later. With the
-margin the loop stops stepping down while the larger channel is within 1.2 dB of the limit.
+The margin below the ACLR limit is ``ACLR_LIMIT >> ACLR_MARGIN``, about 1.2 dB with the default of 2. The ACLR
+is within its margin when the larger channel is above ``ACLR_LIMIT`` - (``ACLR_LIMIT`` >> ``ACLR_MARGIN``), and
+over the limit when it is above ``ACLR_LIMIT``. Without the margin the loop cycles when the adjacent channel
+binds. Take a lower channel 2 dB over the limit, a threshold step worth 0.7 dB and a gain step worth 0.14 dB.
+Three ACLR steps bring it 0.5 dB under the limit, the next decision sees the CCDF above its target and steps
+back, and the channel is over again two subframes later. With the margin the loop stops stepping down while the
+larger channel is within 1.2 dB of the limit.
 
-The margin alone is not enough, because each channel is measured only every other subframe while the loop
-decides at every strobe. Each measurement would then drive two steps of up to 1.7 dB together, wider than the
-margin, and a channel 1 dB over with the CCDF far above its target cycles with the channel 0.16 dB over in one
-subframe of four. A step that answers to the ACLR (up on the limit, or down on the CCDF) is therefore taken
-only when the larger channel has been measured since the last step. The measurement that the next strobe
-stores counts as new, although the step came 282 cycles into its subframe. The loop then steps at most every
-other subframe while the ACLR binds, and settles. The reference model's ``AdjacentChannelTest`` runs both
-cases and fails on each without this rule. The first strobe after a reset takes no step, because that subframe was only
-partly counted.
+The margin alone is not enough, because each channel is measured only every other subframe while the loop decides
+at every strobe. Each measurement would then drive two steps of up to 1.7 dB together, wider than the margin, and a
+channel 1 dB over with the CCDF far above its target cycles with the channel 0.16 dB over in one subframe of four.
+A step that answers to the ACLR (up on the limit, or down on the CCDF) is therefore taken only when the larger
+channel has been measured since the last step. The measurement that the next strobe stores counts as new, although
+the step came 282 cycles into its subframe. The loop then steps at most every other subframe while the ACLR binds,
+and settles. The reference model's ``AdjacentChannelTest`` runs both cases and fails on each without this rule. The
+first strobe after a reset takes no step, because that subframe was only partly counted.
 
 Each decision writes one 64-bit record into the log SRAM ``u_log``, at the subframe number modulo 64. The
 record format is in the interface specification.
@@ -448,7 +454,7 @@ Condition (first that holds)                    Step
 first accepted strobe after reset, or loop off  none, logged as skipped
 input power jumped                              none (hold)
 ACLR over the limit, and the count over the     none, clip code HELD
-limit or T at its ceiling
+limit or T at or above its ceiling
 both channels measured, the larger not since    none, when the ACLR is over its limit or a step down
 the last step                                   is wanted
 ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
@@ -623,9 +629,10 @@ handshake, and a request that reaches the core while the core is in reset comple
 REFUSED, which travels back with the acknowledge. No transfer is lost, repeated or executed with a changing
 payload.
 
-In the first cycle after the core reset ends, an accepted input sample is x[0] and a register access is
-executed normally. The histogram starts counting after its 256-cycle clear pass. In the first ring cycle after
-the ring reset ends, a word with ``ring_in_sof`` starts a frame.
+In the first cycle after the core reset ends, an accepted input sample is x[0]. A register access near the end
+of a core reset is refused or executed by the edge at which it lands (see the interface specification, Resets).
+The histogram starts counting after its 256-cycle clear pass. In the first ring cycle after the ring reset ends,
+a word with ``ring_in_sof`` starts a frame.
 
 Every crossing between the two clocks goes through ``sync_2ff`` or is a payload held stable by the handshake.
 Each crossing has a bounded ``set_max_delay`` in the constraints.
@@ -635,12 +642,13 @@ Landing of a ring write
 
 A ring write takes effect in a ``clk`` cycle that is set by the edges of both clocks. The node hands a frame to
 ``ring_bridge`` at the rising ``ring_clk`` edge after the one that samples the frame's fourth word, and the
-request toggles there. The first rising ``clk`` edge after that ``ring_clk`` edge takes the toggle into the first
-stage of its synchronizer, and the write is executed in the ``clk`` cycle that begins four ``clk`` cycles later, with
-the fifth rising ``clk`` edge after the request's ``ring_clk`` edge. A request whose ``ring_clk`` edge falls within
-the setup and hold window of a rising ``clk`` edge may be taken by that edge or the next one, so the write may
-land one cycle later than this rule gives. Release 1.2 has these latencies, and release 3.0 keeps them in cycles
-of each clock.
+request toggles there. The first rising ``clk`` edge after that ``ring_clk`` edge takes the toggle into the
+first stage of its synchronizer, and the write is executed in the ``clk`` cycle that begins four ``clk`` cycles
+later, with the fifth rising ``clk`` edge after the request's ``ring_clk`` edge. The register is loaded at that
+fifth edge, so it holds the new value in the cycle that the edge begins. A request whose ``ring_clk`` edge falls
+within the setup and hold window of a rising ``clk`` edge may be taken by that edge or the next one, so the
+write may land one cycle later than this rule gives. Release 1.2 has these latencies, and release 3.0 keeps them
+in cycles of each clock.
 
 The time from the request to its landing therefore lies between four and five ``clk`` cycles, and where it falls
 depends on the phase of ``ring_clk`` against ``clk``. At 7.5 ns and 40 ns the two clocks meet at the same three

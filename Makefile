@@ -590,9 +590,11 @@ release-layers:
 final-gain-equivalence:
 	$(MAKE) REVISION=final_gain equivalence
 
-# Release 2.0's checks: release 1.2's bench on its RTL with the sign-off's function checks, its own bench,
-# and its flow through global placement with the equivalence proof and the early sign-off
-power_checks := final-power-function-check power-bench final-power-ci-flow final-power-equivalence final-power-early-check
+# Release 2.0's checks: the sign-off's function checks on its RTL with release 1.2's runs and those that release 2.1
+# adds, release 2.1's cases, its own bench, and its flow through global placement with the equivalence proof and the
+# early sign-off
+power_checks := final-power-function-check final-power-cases-check power-bench final-power-ci-flow final-power-equivalence \
+	final-power-early-check
 .PHONY: $(power_checks) formal-equivalence formal-equivalence-bad routed-equivalence
 final-power-function-check:
 	$(MAKE) REVISION=final_power function-check
@@ -647,7 +649,7 @@ fast-power-bench: final-fast-rtl final-gain-rtl
 # Continuous integration, in about 20 minutes
 ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks) $(power_checks) \
 		$(fast_checks)
-	@echo "ci: 24 passed, 0 failed"
+	@echo "ci: 25 passed, 0 failed"
 
 # Scan shift through every chain and a four-state run from an unknown start, both on the stitched
 # netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.

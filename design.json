@@ -71,7 +71,7 @@
    "+test=loop_steps",
    "+test=core_reset",
    "+test=ring_reset",
-   "+test=reset_write"
+   "+test=reset_write_and_loop_edges"
   ]
  },
  "spec": "doc/plan.rst",

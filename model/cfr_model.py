@@ -188,6 +188,7 @@ class CfrModel:
         self.subframe = 0
         self.first_strobe = True
         self.sweep_end = 0
+        self.step_cycle = None
         self.decision = None
         self.measured = 0
         self.measured_number = 0
@@ -395,18 +396,19 @@ class CfrModel:
                                 registers[CLIP_STEP], dropped)
             result = decide_final(registers[THRESHOLD], registers[GAIN], measured, self.power,
                                   self.power_previous, self.meter.stored, self.meter.valid, bounds,
-                                  skipped, inputs, self.meter.fresh, self.rules)
+                                  skipped, inputs, self.meter.fresh, self.rules, self.meter_enable)
             self.clip_code = result.clip_code
             record = pack_final_record(result, dropped, clipped, number)
         else:
             result = decide(registers[THRESHOLD], registers[GAIN], measured, self.power,
                             self.power_previous, self.meter.stored, self.meter.valid, bounds, skipped,
-                            self.meter.fresh)
+                            self.meter.fresh, self.meter_enable)
             record = pack_record(result, dropped, number)
         registers[THRESHOLD] = result.threshold
         registers[GAIN] = result.gain
         if result.stepped:
             self.meter.fresh = [False, False]
+            self.step_cycle = self.sweep_end
 
         self.log[number % LOG_RECORDS] = record
         self.records.append(record)
@@ -460,6 +462,10 @@ class CfrModel:
         value &= 0xFFFFFFFF
         if address in self.fields:
             value &= (1 << self.fields[address][1]) - 1
+
+            # The step is written in the cycle in which the sweep ends, and a ring write in that cycle is lost
+            if address in (THRESHOLD, GAIN) and self.cycle == self.step_cycle:
+                return OK
             if address == CLIP_T and value != self.registers[CLIP_T]:
                 self._threshold_pair(self.cycle)
                 self.square_pending = (value, self.cycle + self.square_cycles)

@@ -46,7 +46,8 @@ def power_jump(power, previous, jump_shift):
     return power > previous + margin or power < previous - margin
 
 
-def decide(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, fresh=(True, True)):
+def decide(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, fresh=(True, True),
+           metering=True):
     hold = power_jump(power, previous, bounds.jump_shift)
     aclr_valid = valid[0] and valid[1]
     aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
@@ -55,13 +56,15 @@ def decide(threshold, gain, measured, power, previous, stored, valid, bounds, sk
     aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
 
     # The larger channel must have been measured since the last step before a step that answers to it, else
-    # each measurement drives two steps and the loop jumps across the margin
+    # each measurement drives two steps and the loop jumps across the margin. With the meter off no channel is
+    # measured again, so the rule lapses and the stored powers stand.
     larger = 0 if stored[0] >= stored[1] else 1
-    stale = aclr_valid and not fresh[larger]
+    stale = metering and aclr_valid and not fresh[larger]
 
-    # Step rules
+    # Step rules. A subframe whose P_IN is zero takes no step: without input its histogram is empty, and M = 0
+    # would step T up.
     stepped = True
-    if skipped or hold:
+    if skipped or hold or power == 0:
         stepped = False
     elif stale and (aclr_over or measured > bounds.m_target):
         stepped = False
@@ -111,13 +114,13 @@ REVISION_RULES = {"final": FINAL_RULES, "final_gain": FINAL_GAIN_RULES}
 
 
 def decide_final(threshold, gain, measured, power, previous, stored, valid, bounds, skipped, clip,
-                 fresh=(True, True), rules=FINAL_RULES):
+                 fresh=(True, True), rules=FINAL_RULES, metering=True):
     hold = power_jump(power, previous, bounds.jump_shift)
     aclr_valid = valid[0] and valid[1]
     aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
     aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
     larger = 0 if stored[0] >= stored[1] else 1
-    stale = aclr_valid and not fresh[larger]
+    stale = metering and aclr_valid and not fresh[larger]
 
     # Clip count and threshold terms, all false with the clipper off
     clip_over = clip.enable and clip.count > clip.limit
@@ -134,7 +137,7 @@ def decide_final(threshold, gain, measured, power, previous, stored, valid, boun
     # Step rules, first that holds
     code = CODE_NONE
     stepped = True
-    if skipped or hold:
+    if skipped or hold or power == 0:
         stepped = False
     elif aclr_over and ((clip_over and "held" in rules) or at_ceiling):
         stepped = False

@@ -16,10 +16,10 @@ OVER = (20000, 0)
 
 def final_step(threshold, gain, measured, count=0, clip_t=32767, limit=1000, clip_step=64, enable=True,
                rules=FINAL_RULES, stored=(0, 0), valid=(True, True), fresh=(True, True), skipped=False,
-               clip=None, **bounds):
+               clip=None, power=STEADY, previous=STEADY, metering=True, **bounds):
     clip = ClipInputs(enable, count, clip_t, limit, clip_step, **(clip or {}))
-    return decide_final(threshold, gain, measured, STEADY, STEADY, list(stored), list(valid),
-                        Bounds(**bounds), skipped, clip, fresh, rules)
+    return decide_final(threshold, gain, measured, power, previous, list(stored), list(valid),
+                        Bounds(**bounds), skipped, clip, fresh, rules, metering)
 
 
 def without(rule):
@@ -260,6 +260,23 @@ class FinalRuleTest(unittest.TestCase):
                          CODE_UNREACHABLE)
         self.assertEqual(final_step(20000, 2048, 170, clip_t=20479, **near).clip_code, CODE_UNREACHABLE)
         self.assertEqual(final_step(20000, 2048, 170, clip_t=20480, **near).clip_code, CODE_NONE)
+
+    # No input power, no step, whatever the count says. Bit 27 gives the jump test.
+    def test_no_input_power(self):
+        self.assertEqual(outcome(final_step(20000, 2048, 0, count=1001, power=0, previous=0)),
+                         (20000, 2048, CODE_NONE, False))
+        self.assertTrue(final_step(20000, 2048, 0, power=0).hold)
+        self.assertFalse(final_step(20000, 2048, 0, power=0, previous=0).hold)
+        self.assertEqual(outcome(final_step(20000, 2048, 150, previous=0)), (20256, 2048, CODE_NONE, True))
+
+    # With the meter off a count step and a step down no longer wait for a new measurement
+    def test_meter_off_drops_freshness(self):
+        clear = dict(stored=(700, 740), aclr_limit=1000, fresh=(False, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, **clear)),
+                         (20000, 2048, CODE_NONE, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, metering=False, **clear)),
+                         (19936, 2080, CODE_COUNT, True))
+        self.assertEqual(final_step(20000, 2048, 170, metering=False, **clear).threshold, 19744)
 
     def test_dead_band(self):
         self.assertEqual(outcome(final_step(20000, 2048, 150, count=501)), (20000, 2048, CODE_NONE, False))

@@ -31,9 +31,9 @@ class CcdfTest(unittest.TestCase):
 
 
 def step(threshold, gain, measured, power=STEADY, previous=STEADY, stored=(0, 0),
-         valid=(True, True), skipped=False, **bounds):
+         valid=(True, True), skipped=False, fresh=(True, True), metering=True, **bounds):
     return decide(threshold, gain, measured, power, previous, list(stored), list(valid),
-                  Bounds(**bounds), skipped)
+                  Bounds(**bounds), skipped, fresh, metering)
 
 
 class StepTest(unittest.TestCase):
@@ -70,6 +70,24 @@ class StepTest(unittest.TestCase):
         clear = step(20000, 2048, 170, stored=(700, 740), valid=(True, True), aclr_limit=1000)
         self.assertEqual((near.threshold, near.gain, near.aclr_over), (20000, 2048, False))
         self.assertEqual((clear.threshold, clear.gain), (20000 - 256, 2080))
+
+    # An idle subframe sweeps an empty histogram, M = 0, and must not step T up. Bit 27 still gives the jump test.
+    def test_no_input_power(self):
+        idle = step(20000, 2048, 0, power=0)
+        self.assertEqual((idle.threshold, idle.gain, idle.hold, idle.stepped), (20000, 2048, True, False))
+        idle = step(20000, 2048, 0, power=0, previous=0)
+        self.assertEqual((idle.threshold, idle.gain, idle.hold, idle.stepped), (20000, 2048, False, False))
+        back = step(20000, 2048, 150, previous=0)
+        self.assertEqual((back.threshold, back.hold, back.stepped), (20256, False, True))
+
+    # With the meter off no channel can be measured again, so the stored powers decide without the wait
+    def test_meter_off_drops_freshness(self):
+        for metering, expected in ((True, 20000), (False, 19744)):
+            result = step(20000, 2048, 170, stored=(700, 740), aclr_limit=1000, fresh=(False, False),
+                          metering=metering)
+            self.assertEqual(result.threshold, expected)
+        over = step(20000, 2048, 170, stored=(700, 1200), aclr_limit=1000, fresh=(True, False), metering=False)
+        self.assertEqual((over.threshold, over.gain, over.aclr_over), (20256, 2016, True))
 
     def test_skipped_and_one_channel(self):
         self.assertEqual(step(20000, 2048, 200, skipped=True).threshold, 20000)

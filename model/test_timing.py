@@ -116,8 +116,9 @@ class SubframeEdgeTest(unittest.TestCase):
 
 class SweepTest(unittest.TestCase):
     def test_strobe_during_sweep_missed(self):
+        # 2048 adds 4 to P_IN where QUIET adds nothing, so the decision steps
         model = armed_model(control=ENABLE | LOOP_ENABLE)
-        run(model, [QUIET] * 200)
+        run(model, [(2048, 0)] * 200)
         model.idle(GAP)
         self.assertTrue(model.strobe())
         model.idle(10)
@@ -129,6 +130,22 @@ class SweepTest(unittest.TestCase):
         self.assertEqual(model.write(STATUS, 0b1000), OK)
         self.assertEqual(model.read(STATUS), (OK, 0b00011))
         self.assertEqual(len(model.records), 2)
+
+
+class StepWriteTest(unittest.TestCase):
+    # The step from 4000 is written sweep_cycles after the strobe's cycle. A THRESHOLD write before that cycle is
+    # the step's base, one in it is lost, and a later one stands.
+    def test_write_against_step(self):
+        for ahead, register, logged in ((2, 6256, 6256), (1, 6256, 6256), (0, 4256, 4256), (-1, 6000, 4256)):
+            model = armed_model(control=ENABLE | LOOP_ENABLE)
+            run(model, [(2048, 0)] * 200)
+            model.idle(GAP)
+            self.assertTrue(model.strobe())
+            model.idle(model.sweep_cycles - ahead - 1)
+            self.assertEqual(model.write(THRESHOLD, 6000), OK)
+            model.idle(GAP)
+            self.assertEqual(model.read(THRESHOLD), (OK, register))
+            self.assertEqual(model.records[-1] >> 48, logged)
 
 
 if __name__ == "__main__":

@@ -17,10 +17,15 @@ $(FAST_TB)/cfr_tb.sv: $(GAIN_TB)/cfr_tb.sv eco/final_fast/bench.patch
 	mv $(FAST_DIR)/tb_patched/tb $(FAST_TB) && rm -rf $(FAST_DIR)/tb_patched
 final-fast-bench: $(FAST_TB)/cfr_tb.sv
 
+# Release 1.2's runs and the ones that release 3.0 adds, at its period
+FAST_RUNS := clip_reset_and_loop_edges
+
 final-fast-cases-check:
 	rm -rf build/final_fast_cases_check
 	python3 tests/cases/make_cases.py --revision final_gain --period $(FAST_PERIOD_NS) \
 		--out build/final_fast_cases_check > build/final_fast_cases_check.log
+	python3 tests/cases/make_cases.py --revision final_gain --period $(FAST_PERIOD_NS) \
+		--out build/final_fast_cases_check $(FAST_RUNS) >> build/final_fast_cases_check.log
 	@grep 'land with' build/final_fast_cases_check.log
 	diff -rq tests/cases/final_fast build/final_fast_cases_check
 	@echo "final-fast-cases-check: the committed cases of release 3.0 equal the generator's output"

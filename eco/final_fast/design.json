@@ -71,7 +71,7 @@
    "+test=clip_threshold",
    "+test=clip_count",
    "+test=loop_clip_and_loop_gain",
-   "+test=clip_reset"
+   "+test=clip_reset_and_loop_edges"
   ]
  },
  "spec": "doc/plan.rst",

@@ -50,12 +50,13 @@
  "bench": {
   "top": "cfr_tb",
   "files": [
-   "build/final_gain/tb/cells/sg13g2_slgcp_1.v",
-   "build/final_gain/tb/cfr_tb.sv"
+   "build/final_power/tb/cells/sg13g2_slgcp_1.v",
+   "build/final_power/tb/cfr_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases/final_gain"
+   "tests/cases/final_gain",
+   "tests/cases/final_power"
   ],
   "seconds": 3,
   "timescale": "1ns/1ps",
@@ -71,7 +72,7 @@
    "+test=clip_threshold",
    "+test=clip_count",
    "+test=loop_clip_and_loop_gain",
-   "+test=clip_reset"
+   "+test=clip_reset_and_loop_edges +cases=tests/cases/final_power"
   ]
  },
  "spec": "doc/plan.rst",

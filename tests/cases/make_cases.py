@@ -71,9 +71,10 @@ REQUEST_AFTER_TOKEN_PS = 20000
 LANDING_AFTER_CAPTURE = 4
 
 
-def write_landings(clk_ns):
+def write_landings(clk_ns, delay_ps=0):
     """Samples of the stream after the token that a write sent by write_ahead can land with, over every phase
-    of the clocks that the bench meets."""
+    of the clocks that the bench meets. A write whose request comes delay_ps later than write_ahead's lands with
+    later samples."""
     half = round(clk_ns * 500)
     period = 2 * half
     ring = round(RING_NS * 1000)
@@ -84,7 +85,7 @@ def write_landings(clk_ns):
         resumes = [-(-token // period) * period]
         if resumes[0] == token:
             resumes.append(token + period)
-        request = token + REQUEST_AFTER_TOKEN_PS
+        request = token + REQUEST_AFTER_TOKEN_PS + delay_ps
         captures = [(request - half) // period * period + period + half]
         if captures[0] - period == request:
             captures.append(request)
@@ -97,6 +98,18 @@ def write_landings(clk_ns):
 # A write sent by write_ahead lands in the sample-enable cycle of one of these samples, in order. The commit
 # case in pulse_bank checks the landing from the output.
 LANDINGS = write_landings(CLK_NS)
+
+
+def paced_landings(ring_cycles):
+    """Samples that a write sent by write_paced can land with. Its four words follow the idle ring cycles."""
+    return write_landings(CLK_NS, (ring_cycles + 4) * round(RING_NS * 1000))
+
+
+def paced_delay(sample):
+    """Idle ring cycles for write_paced that land a write with the given sample of the stream or a later one, with
+    as few landings as the clocks allow."""
+    first = next(cycles for cycles in range(1000) if paced_landings(cycles)[0] >= sample)
+    return min(range(first, first + 3), key=lambda cycles: len(paced_landings(cycles)))
 
 CTRL_ENABLE = 1
 CTRL_LOOP = 2
@@ -407,6 +420,29 @@ class Run:
             assert self.model.write(address, value) == OK, f"{self.name}: write of {address:#x} not executed"
         choices = self.variant.landings
         landing = LANDINGS[choices[self.writes_ahead % len(choices)]]
+        self.writes_ahead += 1
+        return landing, land
+
+    def write_paced(self, address, value, ring_cycles):
+        """A write frame that the ring sends ring_cycles after its token has restarted the sample stream, which
+        goes on meanwhile. Like write_ahead, it returns the sample of the stream that the write lands with and the
+        action that the caller applies to the model there."""
+        words = [header(WRITE), address, value >> 16 & 0xFFFF, value & 0xFFFF]
+        self.ring_wait(self.core_signal())
+        self.core_wait(self.ring_signal())
+        self.ring_idle(ring_cycles)
+        self._send(words, [(word, None, 0) for word in self._reply(words, OK)], 0)
+        self.transfers += 1
+        self.ring.append((RING_DRAIN, 0, 0))
+        cycles = int(2 * RING_NS / CLK_NS)
+        self.wait_cycles += cycles
+        self.model.idle(int(cycles * self.variant.wait_factor))
+        landings = paced_landings(ring_cycles)
+
+        def land():
+            assert self.model.write(address, value) == OK, f"{self.name}: write of {address:#x} not executed"
+        choices = self.variant.landings
+        landing = landings[min(choices[self.writes_ahead % len(choices)], len(landings) - 1)]
         self.writes_ahead += 1
         return landing, land
 
@@ -2216,12 +2252,189 @@ FINAL_RUNS = {
 # Release 1.2 runs every run of the final, on its own model, and its loop cases behind the final's loop case
 FINAL_GAIN_RUNS = {**FINAL_RUNS, "loop_clip_and_loop_gain": in_turn(run_loop_clip, run_loop_gain)}
 del FINAL_GAIN_RUNS["loop_clip"]
+
+
+#----------------------------------------------------------------------------------------------------------------
+# The loop at its edges: the strobe's cycle, the step's cycle, the meter switched off and subframes without input
+#----------------------------------------------------------------------------------------------------------------
+
+# The loop writes its step 282 cycles after the cycle of the strobe that it accepts
+STEP_CYCLES = 282
+
+
+def power_sample(bits):
+    """A sample on the I axis that adds 2^bits to P_IN."""
+    return pack(math.isqrt((1 << (20 + bits)) - 1) + 1, 0)
+
+
+def record_numbers(run, first):
+    return [record_fields(record, run.revision)["number"] % cm.LOG_RECORDS for record in run.model.records[first:]]
+
+
+def run_strobe_power(run):
+    # Samples that add 1, 2, 4 to 512 to P_IN with a valid in every cycle. x[n] counts in the subframe that the
+    # strobe ends when x[n + 3] is accepted before the strobe's cycle.
+    with run.ring_block():
+        configure(run, [(cm.CTRL, CTRL_LOOP)])
+    words = [power_sample(bits) for bits in range(10)] + [pack(0, 0)] * 60
+    for strobe in (7, 8, 9):
+        run.samples(words, strobes=[strobe], exact=True)
+        with run.ring_block(quiet=True):
+            run.read(cm.P_IN)
+        closed = (1 << (strobe - 3)) - 1
+        assert model_value(run, cm.P_IN) == closed, (strobe, model_value(run, cm.P_IN))
+        run.strobe_quiet()
+        with run.ring_block():
+            run.read(cm.P_IN)
+        assert model_value(run, cm.P_IN) == 1023 - closed
+
+
+def run_strobe_drop(run):
+    # Three peaks two samples apart, of which the two generators take the first two. The third, x[44], is dropped
+    # at the sample enable of x[52], and counts in the subframe that a strobe ends only when x[52] is accepted
+    # before the strobe's cycle.
+    rng = np.random.default_rng(36)
+    setup_cancellation(run, CTRL_ENABLE, threshold=10000)
+    for strobe in (51, 52, 53):
+        words = constant_words(700, 160, rng)
+        for position, mag in ((40, 20000), (42, 21000), (44, 22000)):
+            words[position] = pack(mag, 0)
+        first = len(run.model.records)
+        dropped = model_value(run, cm.PEAKS_DROPPED)
+        run.samples(words, strobes=[strobe], exact=True)
+        run.strobe_quiet()
+        with run.ring_block():
+            run.read(cm.PEAKS_DROPPED)
+            run.read_log(record_numbers(run, first))
+        counts = [record_fields(record, run.revision)["dropped"] for record in run.model.records[first:]]
+        assert model_value(run, cm.PEAKS_DROPPED) == dropped + 1
+        assert counts == ([1, 0] if strobe > 52 else [0, 1]), (strobe, counts)
+
+
+def run_step_write(run):
+    # Ring writes of THRESHOLD and GAIN landing one and two cycles before a step and in its cycle. The step starts
+    # from the register as it stands in the cycle before it, and the log records what the step leaves there. A
+    # write in the step's own cycle is lost. Every subframe holds about 300 samples of bin 23, so P_IN never jumps.
+    # The writes are placed against the step, so the model takes its cycle from the specification and not from the
+    # variant
+    sweep_cycles = run.model.sweep_cycles
+    run.model.sweep_cycles = STEP_CYCLES
+    block = [pack(3000, 0)] * 300
+    delay = paced_delay(len(block) + STEP_CYCLES)
+    latest = paced_landings(delay)[-1]
+
+    # Where the clocks allow two landings, the later one comes a cycle before the step and the earlier two
+    aheads = (2, 1, 0) if len(paced_landings(delay)) == 1 else (1,)
+
+    def place(address, value, ahead, target):
+        with run.ring_block():
+            configure(run, [(cm.M_TARGET, target), (cm.THRESHOLD, 15000), (cm.GAIN, 1500)])
+        landing, land = run.write_paced(address, value, delay)
+        first = len(run.model.records)
+        run.samples([pack(3000, 0)] * (latest + 20), strobes=[latest + ahead - STEP_CYCLES], actions={landing: land},
+                    exact=True)
+        with run.ring_block(quiet=True):
+            read_final(run, (cm.THRESHOLD, cm.GAIN))
+            run.read_log(record_numbers(run, first))
+        fields = record_fields(run.model.records[first], run.revision)
+        assert not fields["hold"] and (fields["threshold"], fields["gain"]) == \
+            (model_value(run, cm.THRESHOLD), model_value(run, cm.GAIN)), fields
+        run.strobe_quiet()
+        return fields
+
+    # Each write meets T at 15000 and G at 1500. With M below its target T steps up by T_STEP_MAX.
+    with run.ring_block():
+        configure(run, [(cm.M_TARGET, 200), (cm.CTRL, CTRL_LOOP)])
+    for _ in range(2):
+        run.samples(block)
+        run.strobe_quiet()
+    for ahead in aheads:
+        fields = place(cm.THRESHOLD, 10371 + 16 * ahead, ahead, 200)
+        assert fields["threshold"] == (10627 + 16 * ahead if ahead else 15256), (ahead, fields)
+
+    # M above its target: T down, G up by G_STEP
+    for ahead in aheads:
+        fields = place(cm.GAIN, 1184 + 16 * ahead, ahead, 10)
+        assert fields["gain"] == (1216 + 16 * ahead if ahead else 1532), (ahead, fields)
+
+    # M at its target: no step, and the register and the record keep the write
+    fields = place(cm.THRESHOLD, 10387, 1, 23)
+    assert fields["threshold"] == 10387, fields
+    run.model.sweep_cycles = sweep_cycles
+
+
+def run_meter_off(run):
+    # Both channels measured, then the meter off: T steps down on the CCDF with the stored powers, as it does with
+    # the meter off since the reset. CCDF_PROB 0 makes M the top bin, and with JUMP_SHIFT 0 only a power more than
+    # twice the last one holds.
+    rng = np.random.default_rng(37)
+    with run.ring_block():
+        configure(run, [(cm.CCDF_PROB, 0), (cm.M_TARGET, 120), (cm.JUMP_SHIFT, 0), (cm.CTRL, CTRL_LOOP | CTRL_METER)])
+    first = len(run.model.records)
+    low = in_bin(100, 600, rng)
+    for _ in range(4):
+        run.samples(low)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.P_LOWER, cm.P_UPPER, cm.THRESHOLD))
+        configure(run, [(cm.CTRL, CTRL_LOOP)])
+    high = in_bin(150, 600, rng)
+    for _ in range(6):
+        run.samples(high)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.THRESHOLD, cm.GAIN, cm.CTRL))
+        run.read_log(record_numbers(run, first))
+    fields = [record_fields(record, run.revision) for record in run.model.records[first:]]
+    assert all(field["aclr_valid"] for field in fields[2:]) and fields[4]["hold"], fields
+    assert [field["threshold"] for field in fields] == [16384, 16640, 16896, 17152, 17152, 16896, 16640, 16384,
+                                                        16128, 15872], fields
+
+
+def run_idle_pause(run):
+    # Traffic whose top bin is M_TARGET, then strobes without input samples, then the same traffic. The first
+    # idle decision holds on the jump in P_IN, and the others find no input power. T and G never move.
+    rng = np.random.default_rng(38)
+    with run.ring_block():
+        configure(run, [(cm.CCDF_PROB, 0), (cm.M_TARGET, 120), (cm.JUMP_SHIFT, 2), (cm.CTRL, CTRL_LOOP)])
+    first = len(run.model.records)
+    traffic = in_bin(120, 600, rng)
+    for _ in range(2):
+        run.samples(traffic)
+        run.strobe_quiet()
+    for _ in range(8):
+        run.strobe()
+        run.idle(400)
+    with run.ring_block():
+        read_final(run, (cm.THRESHOLD, cm.GAIN, cm.P_IN, cm.MEASURED))
+    for _ in range(2):
+        run.samples(traffic)
+        run.strobe_quiet()
+    with run.ring_block():
+        read_final(run, (cm.THRESHOLD, cm.GAIN, cm.P_IN))
+        run.read_log(record_numbers(run, first))
+    fields = [record_fields(record, run.revision) for record in run.model.records[first:]]
+    assert [field["hold"] for field in fields] == [False, False, True] + [False] * 9, fields
+    assert all((field["threshold"], field["gain"]) == (16384, 2048) for field in fields), fields
+
+
+run_loop_edges = in_turn(run_strobe_power, run_strobe_drop, run_step_write, run_meter_off, run_idle_pause)
+
+# The base's runs and those of releases 2.1 and 3.0 hold the loop's edges behind a short run, so that each
+# bench stays within the sign-off's twelve runs. Release 1.2 as released, and release 1.1, have none of them.
+RUNS["reset_write_and_loop_edges"] = in_turn("reset_write", run_loop_edges)
+LATER_GAIN_RUNS = {"clip_reset_and_loop_edges": in_turn(run_clip_reset, run_loop_edges)}
 RUN_TABLES = {"base": RUNS, "final": FINAL_RUNS, "final_gain": FINAL_GAIN_RUNS}
+
+
+def run_table(revision):
+    """Runs that can be named for a revision: its own, and on release 1.2's function those of later releases."""
+    return {**RUN_TABLES[revision], **(LATER_GAIN_RUNS if revision == "final_gain" else {})}
 
 
 def build(name, variant, revision="base", table=None):
     run = Run(name, variant, revision)
-    (table or RUN_TABLES[revision])[name](run)
+    (table or run_table(revision))[name](run)
     return run.finish()
 
 
@@ -2290,7 +2503,8 @@ def write_file(path, words, width, command=SCRIPT):
 
 
 # Release 3.0 runs release 1.2's cases at a clk period of 6.666 ns, made into tests/cases/final_fast with
-# --revision final_gain --period 6.666 --out tests/cases/final_fast.
+# --revision final_gain --period 6.666 --out tests/cases/final_fast, and the runs of LATER_GAIN_RUNS, named after
+# the same options. Release 2.1's own runs are named after --revision final_gain --out tests/cases/final_power.
 def main():
     global CLK_NS, LANDINGS
     parser = argparse.ArgumentParser()
@@ -2304,6 +2518,9 @@ def main():
     arguments = parser.parse_args()
     revision = arguments.revision
     runs = arguments.runs or list(RUN_TABLES[revision])
+    unknown = [name for name in runs if name not in run_table(revision)]
+    if unknown:
+        parser.error(f"no run {', '.join(unknown)} for the {revision} revision")
     command = SCRIPT if revision == "base" else f"{SCRIPT} --revision {revision}"
     if arguments.period != CLK_NS:
         if arguments.out is None:

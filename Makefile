@@ -13,9 +13,11 @@ $(error REVISION is base, final, final_gain, final_power or final_fast, not $(RE
 endif
 FINAL_DIR ?= build/final
 FINAL_RTL := $(FINAL_DIR)/rtl
+FINAL_CURRENT_RTL := $(FINAL_DIR)/current/rtl
 BASE_FLOORPLAN := build/flow/floorplan.def
 GAIN_DIR := build/final_gain
 GAIN_RTL := $(GAIN_DIR)/rtl
+GAIN_CURRENT_RTL := $(GAIN_DIR)/current/rtl
 POWER_DIR ?= build/final_power
 POWER_RTL := $(POWER_DIR)/rtl
 FAST_DIR ?= build/final_fast
@@ -77,19 +79,20 @@ rtl_dir := $(dir $(RTL_LIST))
 rtl_sources = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST)),$(if $(wildcard $(rtl_dir)$(file)),$(rtl_dir)$(file),$(file)))
 base_rtl_sources := $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
 final_sources := $(wildcard eco/final/rtl/*.sv) eco/final/rtl.patch
+released_final_sources := $(final_sources) eco/final/released.patch
 
 synth_sources = $(rtl_sources)
 
 # The final's copy of the RTL may not exist yet when this file is read, so its synthesis counts the files
 # that the copy is made from
 ifeq ($(RTL_LIST),$(FINAL_RTL)/files.f)
-synth_sources = $(base_rtl_sources) $(final_sources)
+synth_sources = $(base_rtl_sources) $(released_final_sources)
 ifeq ($(wildcard $(RTL_LIST)),)
 rtl_sources = $(synth_sources)
 endif
 endif
 ifeq ($(REVISION),final_gain)
-synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch
+synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch eco/final_gain/released.patch
 ifeq ($(wildcard $(RTL_LIST)),)
 rtl_sources = $(synth_sources)
 endif
@@ -607,17 +610,17 @@ final-power-equivalence:
 	$(MAKE) REVISION=final_power equivalence
 final-power-early-check:
 	$(MAKE) REVISION=final_power early-check
-power-bench: final-power-rtl final-gain-rtl
+power-bench: final-power-rtl final-gain-current-rtl
 
-# Release 2.0's RTL against release 1.2's at the ports from reset, module by module, and once against a
-# release 1.2 with one bit of the delay line's read address flipped, which must fail
-formal-equivalence: final-power-rtl final-gain-rtl
-	tests/formal/run.sh $(POWER_RTL) $(GAIN_RTL) build/formal
-formal-equivalence-bad: final-gain-rtl
+# Release 2.0's RTL against release 1.2's function (its current copy) at the ports from reset, module by
+# module, and once against a copy with one bit of the delay line's read address flipped, which must fail
+formal-equivalence: final-power-rtl final-gain-current-rtl
+	tests/formal/run.sh $(POWER_RTL) $(GAIN_CURRENT_RTL) build/formal
+formal-equivalence-bad: final-gain-current-rtl
 	rm -rf build/formal_planted && mkdir -p build/formal_planted
-	cp -r $(GAIN_RTL) build/formal_planted/rtl
+	cp -r $(GAIN_CURRENT_RTL) build/formal_planted/rtl
 	patch -p1 -s -d build/formal_planted/rtl < tests/formal/planted.diff
-	@if FORMAL_MODULES=delay_line tests/formal/run.sh build/formal_planted/rtl $(GAIN_RTL) build/formal_planted/out \
+	@if FORMAL_MODULES=delay_line tests/formal/run.sh build/formal_planted/rtl $(GAIN_CURRENT_RTL) build/formal_planted/out \
 		> build/formal_planted/run.log 2>&1; then cat build/formal_planted/run.log; \
 		echo "formal-equivalence-bad: the planted change passed"; exit 1; fi
 	@grep 'delay_line: FAILED' build/formal_planted/run.log
@@ -640,11 +643,11 @@ final-fast-equivalence:
 final-fast-early-check:
 	$(MAKE) REVISION=final_fast early-check
 
-# Release 3.0's RTL against release 1.2's at the ports from reset, and release 2.0's own bench on it
-fast-formal-equivalence: final-fast-rtl final-gain-rtl
-	tests/formal/run.sh $(FAST_RTL) $(GAIN_RTL) build/formal_fast
-fast-power-bench: final-fast-rtl final-gain-rtl
-	tests/power/run.sh --rtl $(FAST_RTL) --reference $(GAIN_RTL) --out build/power_bench_fast
+# Release 3.0's RTL against release 1.2's function at the ports from reset, and release 2.0's own bench on it
+fast-formal-equivalence: final-fast-rtl final-gain-current-rtl
+	tests/formal/run.sh $(FAST_RTL) $(GAIN_CURRENT_RTL) build/formal_fast
+fast-power-bench: final-fast-rtl final-gain-current-rtl
+	tests/power/run.sh --rtl $(FAST_RTL) --reference $(GAIN_CURRENT_RTL) --out build/power_bench_fast
 
 # Continuous integration, in about 20 minutes
 ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks) $(power_checks) \
@@ -792,35 +795,52 @@ endif
 
 include handoff.mk
 
-# Final revision: the base RTL with the late change applied, in a copy under build/
-.PHONY: final-rtl
-$(FINAL_RTL)/files.f: rtl/files.f $(base_rtl_sources) $(final_sources)
-	rm -rf $(FINAL_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched
+# Final revision: the base RTL with the late change applied, in a copy under build/. Releases 1.1 and 1.2
+# stay as released, so their copies take back the later changes with eco/final/released.patch and
+# eco/final_gain/released.patch (written by eco/released_patches.sh).
+.PHONY: final-rtl final-current-rtl final-gain-rtl final-gain-current-rtl
+$(FINAL_CURRENT_RTL)/files.f: rtl/files.f $(base_rtl_sources) $(final_sources)
+	rm -rf $(FINAL_CURRENT_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched $(dir $(FINAL_CURRENT_RTL))
 	cp -r rtl $(FINAL_DIR)/patched/rtl
 	cd $(FINAL_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final/rtl.patch
 	cp eco/final/rtl/*.sv $(FINAL_DIR)/patched/rtl/
+	mv $(FINAL_DIR)/patched/rtl $(FINAL_CURRENT_RTL) && rm -rf $(FINAL_DIR)/patched
+	sed -i 's|^rtl/|$(FINAL_CURRENT_RTL)/|' $(FINAL_CURRENT_RTL)/files.f
+final-current-rtl: $(FINAL_CURRENT_RTL)/files.f
+
+$(FINAL_RTL)/files.f: $(FINAL_CURRENT_RTL)/files.f eco/final/released.patch
+	rm -rf $(FINAL_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched
+	cp -r $(FINAL_CURRENT_RTL) $(FINAL_DIR)/patched/rtl
+	cd $(FINAL_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final/released.patch
 	mv $(FINAL_DIR)/patched/rtl $(FINAL_RTL) && rm -rf $(FINAL_DIR)/patched
-	sed -i 's|^rtl/|$(FINAL_RTL)/|' $(FINAL_RTL)/files.f
+	sed -i 's|^$(FINAL_CURRENT_RTL)/|$(FINAL_RTL)/|' $(FINAL_RTL)/files.f
 final-rtl: $(FINAL_RTL)/files.f
 
-# Release 1.2 of the final revision: the final's RTL copy with eco/final_gain/rtl.patch
-.PHONY: final-gain-rtl
-$(GAIN_RTL)/files.f: $(FINAL_RTL)/files.f eco/final_gain/rtl.patch
-	rm -rf $(GAIN_RTL) $(GAIN_DIR)/patched && mkdir -p $(GAIN_DIR)/patched
-	cp -r $(FINAL_RTL) $(GAIN_DIR)/patched/rtl
+# Release 1.2's function: the final's current copy with eco/final_gain/rtl.patch
+$(GAIN_CURRENT_RTL)/files.f: $(FINAL_CURRENT_RTL)/files.f eco/final_gain/rtl.patch
+	rm -rf $(GAIN_CURRENT_RTL) $(GAIN_DIR)/patched && mkdir -p $(GAIN_DIR)/patched $(dir $(GAIN_CURRENT_RTL))
+	cp -r $(FINAL_CURRENT_RTL) $(GAIN_DIR)/patched/rtl
 	cd $(GAIN_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_gain/rtl.patch
+	mv $(GAIN_DIR)/patched/rtl $(GAIN_CURRENT_RTL) && rm -rf $(GAIN_DIR)/patched
+	sed -i 's|^$(FINAL_CURRENT_RTL)/|$(GAIN_CURRENT_RTL)/|' $(GAIN_CURRENT_RTL)/files.f
+final-gain-current-rtl: $(GAIN_CURRENT_RTL)/files.f
+
+$(GAIN_RTL)/files.f: $(GAIN_CURRENT_RTL)/files.f eco/final_gain/released.patch
+	rm -rf $(GAIN_RTL) $(GAIN_DIR)/patched && mkdir -p $(GAIN_DIR)/patched
+	cp -r $(GAIN_CURRENT_RTL) $(GAIN_DIR)/patched/rtl
+	cd $(GAIN_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_gain/released.patch
 	mv $(GAIN_DIR)/patched/rtl $(GAIN_RTL) && rm -rf $(GAIN_DIR)/patched
-	sed -i 's|^$(FINAL_RTL)/|$(GAIN_RTL)/|' $(GAIN_RTL)/files.f
+	sed -i 's|^$(GAIN_CURRENT_RTL)/|$(GAIN_RTL)/|' $(GAIN_RTL)/files.f
 final-gain-rtl: $(GAIN_RTL)/files.f
 
 # Release 2.0 of the final revision: release 1.2's RTL copy with eco/final_power/rtl.patch, which may be empty
 .PHONY: final-power-rtl
-$(POWER_RTL)/files.f: $(GAIN_RTL)/files.f eco/final_power/rtl.patch
+$(POWER_RTL)/files.f: $(GAIN_CURRENT_RTL)/files.f eco/final_power/rtl.patch
 	rm -rf $(POWER_RTL) $(POWER_DIR)/patched && mkdir -p $(POWER_DIR)/patched
-	cp -r $(GAIN_RTL) $(POWER_DIR)/patched/rtl
+	cp -r $(GAIN_CURRENT_RTL) $(POWER_DIR)/patched/rtl
 	cd $(POWER_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_power/rtl.patch
 	mv $(POWER_DIR)/patched/rtl $(POWER_RTL) && rm -rf $(POWER_DIR)/patched
-	sed -i 's|^$(GAIN_RTL)/|$(POWER_RTL)/|' $(POWER_RTL)/files.f
+	sed -i 's|^$(GAIN_CURRENT_RTL)/|$(POWER_RTL)/|' $(POWER_RTL)/files.f
 final-power-rtl: $(POWER_RTL)/files.f
 
 # Release 3.0 of the final revision: release 2.0's RTL copy with eco/final_fast/rtl.patch, which may be empty

@@ -341,8 +341,8 @@ no part in it worked cases through that specification alone (C1 to C9). The mode
    * - C5
      - The freshness row blocks count steps forever with the meter off.
      - medium
-     - None needed: the freshness row applies only with both channels measured, as in the base. The table's
-       wording now says so.
+     - The freshness row applies only with both channels measured and the meter on, as in the base (see L4
+       for the meter switched off after it has measured).
      - ``FinalRuleTest.test_count_step`` (fresh and stale cases).
    * - C6
      - A count over its limit held back by the ACLR margin was reported as no code, so the host could not see it.
@@ -709,3 +709,72 @@ records, and worked cases through the sections for release 2.1 (port buffers at 
      - The lead is bounded by the SRAM input paths and stated per macro.
      - The block specification (Release 3.0, SRAM clock lead): lead and window of each macro on release 3.0's
        layout of run 039, the narrowest the read of ``u_gen[1].u_pulse`` 0.059 ns inside its window.
+
+Faults at the subframe boundary and in the loop
+-----------------------------------------------
+
+Five faults of the base RTL, which every revision carries, were shown at the ports of the base, release 1.1
+and release 3.0 with a case each after release 3.0, and one fault of the project's port buffer check. Each was
+mended at its cause in the base and in releases 2.1 and 3.0. Releases 1.1 and 1.2 stay as released and carry
+the five loop faults, as ``signoff/pending`` lists. Each bench part below fails on the RTL before the mend
+(run 042).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A running stream with the strobe in the cycle that accepts x[8]: ``P_IN`` reads 0x00F and then 0x3E0
+       for squares of 1, 2, 4 up to 512, and x[4] counts in neither subframe. The strobe's clear of the input
+       power wins over the square added in that cycle, and the loop latches the sum without it.
+     - high
+     - The peak detector hands the loop the sum with that cycle's square, and the sum restarts at zero.
+     - ``strobe_power`` part of ``reset_write_and_loop_edges`` (base) and ``clip_reset_and_loop_edges``
+       (releases 2.1 and 3.0): the strobe in the cycle of x[7], x[8] and x[9].
+   * - L2
+     - Three peaks in one pulse window with two generators and the strobe in the cycle that accepts x[52]:
+       ``PEAKS_DROPPED`` rises by one, and bits 23:16 of both log records read 0.
+     - medium
+     - A drop in the strobe's cycle starts the new subframe's count. The interface specification gives the
+       subframe by the cycle of x[n+8]. The sample count and the clip count already restart with that cycle's
+       sample.
+     - ``strobe_drop`` part: the strobe in the cycle of x[51], x[52] and x[53], both records read.
+   * - L3
+     - A ring write to ``THRESHOLD`` that lands one or two cycles before a loop step is overwritten by a step
+       from the older value (15256 read for 10643), and in a decision without a step the log records the
+       older value.
+     - high
+     - The step, the rows that read T or G, and the log's T and G are formed in the log cycle from the
+       registers as they stand then.
+     - ``step_write`` part: ``THRESHOLD`` and ``GAIN`` written two cycles, one cycle and in the cycle before
+       a step, and before a decision without a step; ``SweepTest.test_write_against_step``.
+   * - L4
+     - With the meter switched off after both channels were measured, the freshness row blocks every ACLR
+       step, every CCDF step down and every count step for good: T stays at 17152 through twelve decisions
+       with M above ``M_TARGET``.
+     - high
+     - The freshness row applies only while ``CTRL.meter_enable`` is high. The ACLR rows use the stored
+       measurements.
+     - ``meter_off`` part; ``StepTest.test_meter_off_drops_freshness`` and
+       ``FinalRuleTest.test_meter_off_drops_freshness``.
+   * - L5
+     - Subframes without input power and strobes going on: the empty histogram gives M = 0, each decision
+       steps T up by ``T_STEP_MAX``, and a pause drives T towards ``T_MAX``.
+     - high
+     - A subframe whose ``P_IN`` is zero takes no step. Log bit 27 records the jump test.
+     - ``idle_pause`` part: eight subframes without input between traffic at the dead band, T held at 16384;
+       ``StepTest.test_no_input_power`` and ``FinalRuleTest.test_no_input_power``.
+   * - L6
+     - ``make port-buffers-check`` passed any failure of a layout that ``signoff/pending`` lists, so a new
+       miss there (a buffer on ``rst_n`` 500 um deep, a second load on a port net) went through.
+     - medium
+     - Each FAIL line is compared with ``signoff/port_buffer_misses.csv`` (port, kind and largest figure for
+       each stage), and a miss not listed, a figure over its listed one or a listed miss no longer seen fails.
+     - ``make port-buffers-listed-bad``: a buffer moved 100 um in a copy of release 1.1's routed layout fails
+       on that port alone.
+

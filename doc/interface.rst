@@ -57,11 +57,12 @@ comes at least 282 cycles after the last accepted one, and one that comes sooner
 out of reset as one, is ignored. The loop's step, the log record and ``MEASURED`` are updated 282 cycles after
 an accepted strobe.
 
-The subframe ends at the strobe. An output transfer that appears on ``m_axis`` no later than the cycle after
-the strobe counts in the old subframe's histogram, sample count and adjacent-channel power, and a later one in
-the new subframe. Input power counts an input sample in the subframe in which the third input sample after it
-is accepted, and an input sample accepted in the strobe's own cycle counts as after the strobe. So with the
-input idle around a strobe after x[m], ``P_IN`` of the closing subframe ends with x[m-3].
+The subframe ends at the strobe. An output transfer that appears on ``m_axis`` no later than the cycle after the
+strobe counts in the old subframe's histogram, sample count and adjacent-channel power, and a later one in the new
+subframe. Input power counts every input sample once, in the subframe in which the third input sample after it is
+accepted, and an input sample accepted in the strobe's own cycle counts as after the strobe. So with the input idle
+around a strobe after x[m], ``P_IN`` of the closing subframe ends with x[m-3]. A dropped peak x[n] counts in the
+subframe in which x[n+8] is accepted, and in the new subframe when x[n+8] is accepted in the strobe's own cycle.
 
 ``obs_out_valid`` and ``obs_out_data`` repeat ``obs_in_valid`` and ``obs_in_data`` two cycles later. During a
 core reset ``obs_out_valid`` is low.
@@ -195,10 +196,11 @@ Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``
 effect and completes with OK.
 
 The loop writes ``THRESHOLD`` and ``GAIN`` at its steps. A ring write to either register in the same cycle as a
-step completes with OK, but the step's value is kept and the ring write is lost. Steps happen only at the end of a
-sweep, so a host that writes these registers more than 300 cycles after a strobe never meets one. A write to any
-other register that the loop reads, the bits of ``CTRL`` included, may or may not apply to a strobe's decision when
-it lands within 282 cycles after that strobe.
+step completes with OK, but the step's value is kept and the ring write is lost. A write that lands in an earlier
+cycle is the value that the step starts from. Steps happen only at the end of a sweep, so a host that writes these
+registers more than 300 cycles after a strobe never meets one. A write to any other register that the loop reads,
+the bits of ``CTRL`` included, may or may not apply to a strobe's decision when it lands within 282 cycles after
+that strobe.
 
 Pulse tables and log
 --------------------
@@ -224,7 +226,8 @@ Bits     Base revision                                                    Final 
 63:48    T after the step                                                 the same
 47:36    G after the step                                                 the same
 35:28    M, the measured bin                                              the same
-27       hold (input power jumped)                                        the same
+27       input power jumped (the jump test, whichever row is taken, also  the same
+         in a skipped decision)
 26       ACLR over the limit                                              the same
 25       ACLR valid (both channels measured)                              the same
 24       skipped (first strobe after reset, or loop off)                  the same
@@ -234,6 +237,9 @@ Bits     Base revision                                                    Final 
                                                                           11 UNREACHABLE
 5:0      subframe number, bits 5:0                                        the same
 ======== ================================================================ ===============================================
+
+T and G are the values of ``THRESHOLD`` and ``GAIN`` in the cycle of the log write, after the decision's step
+if it takes one.
 
 Requests that meet
 ------------------

@@ -404,9 +404,10 @@ which the accumulated count exceeds (N x ``CCDF_PROB``) >> 16, or 0 if none does
 Condition (first that holds)                    Step
 =============================================== =====================================================
 first accepted strobe after reset, or loop off  none, logged as skipped
-input power jumped                              none (hold)
-larger channel not measured since the last      none, when the ACLR is over its limit or M is
-step                                            above ``M_TARGET``
+input power jumped, or ``P_IN`` zero            none (hold)
+both channels measured since the reset and      none, when the ACLR is over its limit or M is
+``CTRL.meter_enable`` high, the larger not      above ``M_TARGET``
+measured since the last step
 ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
 ACLR within its margin, M above ``M_TARGET``    none
 M above ``M_TARGET``                            T down by min((M - ``M_TARGET``) << 6, ``T_STEP_MAX``),
@@ -418,7 +419,9 @@ A step clamps T to [``T_MIN``, ``T_MAX``] and G to [``G_MIN``, ``G_MAX``] only a
 so a value that the host wrote outside the bounds moves towards them. G under ``G_MIN`` stepped up by ``G_STEP``,
 for example, can stay under ``G_MIN``. The input power jumped when the previous subframe's power was non-zero and
 the new one differs from it by more than the previous power shifted right by ``JUMP_SHIFT``. The default of 2 is a
-change of about 1 dB. The ACLR test needs a stored measurement of both channels since the reset.
+change of about 1 dB. The first subframe after one without input power therefore has no jump test and decides by
+the other rows. The ACLR test needs a stored measurement of both channels since the reset, and while
+``CTRL.meter_enable`` is low at the decision it uses the last one stored of each.
 
 The margin below the ACLR limit is ``ACLR_LIMIT >> ACLR_MARGIN``, about 1.2 dB with the default of 2. The ACLR
 is within its margin when the larger channel is above ``ACLR_LIMIT`` - (``ACLR_LIMIT`` >> ``ACLR_MARGIN``), and
@@ -432,10 +435,11 @@ The margin alone is not enough, because each channel is measured only every othe
 at every strobe. Each measurement would then drive two steps of up to 1.7 dB together, wider than the margin, and a
 channel 1 dB over with the CCDF far above its target cycles with the channel 0.16 dB over in one subframe of four.
 A step that answers to the ACLR (up on the limit, or down on the CCDF) is therefore taken only when the larger
-channel has been measured since the last step. The measurement that the next strobe stores counts as new, although
-the step came 282 cycles into its subframe. The loop then steps at most every other subframe while the ACLR binds,
-and settles. The reference model's ``AdjacentChannelTest`` runs both cases and fails on each without this rule. The
-first strobe after a reset takes no step, because that subframe was only partly counted.
+channel has been measured since the last step, or while ``CTRL.meter_enable`` is low. The measurement that the next
+strobe stores counts as new, although the step came 282 cycles into its subframe. The loop then steps at most every
+other subframe while the ACLR binds, and settles. The reference model's ``AdjacentChannelTest`` runs both cases and
+fails on each without this rule. The first strobe after a reset takes no step, because that subframe was only
+partly counted.
 
 Each decision writes one 64-bit record into the log SRAM ``u_log``, at the subframe number modulo 64. The
 record format is in the interface specification.
@@ -452,11 +456,12 @@ signal above the clipping threshold, so the loop lowers T by its own step ``CLIP
 Condition (first that holds)                    Step
 =============================================== =====================================================
 first accepted strobe after reset, or loop off  none, logged as skipped
-input power jumped                              none (hold)
+input power jumped, or ``P_IN`` zero            none (hold)
 ACLR over the limit, and the count over the     none, clip code HELD
 limit or T at or above its ceiling
-both channels measured, the larger not since    none, when the ACLR is over its limit or a step down
-the last step                                   is wanted
+both channels measured and                      none, when the ACLR is over its limit or a step down
+``CTRL.meter_enable`` high, the larger not      is wanted
+measured since the last step
 ACLR over the limit                             T up by ``T_STEP_MAX``, G down by ``G_STEP``
 ACLR within its margin, step down wanted        none, clip code HELD if the count is over the limit
 count over the limit, peaks dropped             none, clip code HELD
@@ -1294,7 +1299,8 @@ cells.
 RTL freeze
 ----------
 
-The base revision's RTL was frozen at commit ``bac21c8`` and changed once since, at ``4b4265a``, for the
-loop's freshness rule that the second review called for. From then on an RTL change needs a
-reason from a report, a review finding or a failing test, and the outline, pins and macro placement stay as
-they are for the final revision.
+The base revision's RTL was frozen at commit ``bac21c8`` and changed twice since: at ``4b4265a`` for the
+loop's freshness rule that the second review called for, and after release 3.0 for the five faults at the
+subframe boundary and in the loop (design review, L1 to L5), which reach every revision after release 1.2
+through the final's patches. An RTL change needs a reason from a report, a review finding or a failing test,
+and the outline, pins and macro placement stay as they are for the final revision.

@@ -76,7 +76,7 @@ module cfr
   logic [31:0] delay_b_read_data;
 
   // Counters and power
-  logic [31:0] power_sum;
+  logic [31:0] power_total;
   logic        power_clear;
   logic [31:0] peaks;
   logic [31:0] peaks_dropped;
@@ -233,7 +233,7 @@ module cfr
     .exc_i         (peak_exc_i),
     .exc_q         (peak_exc_q),
     .power_clear   (power_clear),
-    .power_sum     (power_sum)
+    .power_total   (power_total)
   );
 
   pulse_allocator u_allocator (
@@ -459,7 +459,7 @@ module cfr
     .sf_strobe           (sf_strobe),
     .se_y                (se_y),
     .strobe_accepted     (strobe_accepted),
-    .power_sum           (power_sum),
+    .power_total         (power_total),
     .power_clear         (power_clear),
     .dropped_in_subframe (dropped_in_subframe),
     .dropped_clear       (dropped_clear),
@@ -476,6 +476,7 @@ module cfr
     .drain_busy          (drain_busy),
     .clear_busy          (clear_busy),
     .loop_enable         (loop_enable),
+    .meter_enable        (meter_enable),
     .threshold           (threshold),
     .gain                (gain),
     .t_min               (t_min),

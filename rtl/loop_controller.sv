@@ -14,7 +14,7 @@ module loop_controller (
     input  logic        se_y,
     output logic        strobe_accepted,
 
-    input  logic [31:0] power_sum,
+    input  logic [31:0] power_total,
     output logic        power_clear,
     input  logic [7:0]  dropped_in_subframe,
     output logic        dropped_clear,
@@ -34,6 +34,7 @@ module loop_controller (
     input  logic        clear_busy,
 
     input  logic        loop_enable,
+    input  logic        meter_enable,
     input  logic [15:0] threshold,
     input  logic [11:0] gain,
     input  logic [15:0] t_min,
@@ -111,6 +112,7 @@ module loop_controller (
     logic        stale;
     logic        aclr_over;
     logic        hold;
+    logic        no_power;
     logic        above;
     logic        below;
     logic [7:0]  distance;
@@ -196,7 +198,7 @@ module loop_controller (
             first_subframe   <= 1'b0;
         end else if (strobe_accepted) begin
             subframe_samples <= sample_count;
-            p_in             <= power_sum;
+            p_in             <= power_total;
             p_in_prev        <= p_in;
             dropped          <= dropped_in_subframe;
             started          <= 1'b1;
@@ -346,7 +348,8 @@ module loop_controller (
     // channels measured since the last step
     // A step answers to the larger channel only once that channel has been measured with the last step in
     // place. Otherwise each measurement drives two steps, one on a stale value, and the loop jumps across the
-    // margin below the limit and cycles.
+    // margin below the limit and cycles. With the meter off no channel is measured again, so the rule then
+    // stands aside.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lower_fresh <= 1'b0;
@@ -377,7 +380,8 @@ module loop_controller (
         end else if ((state == DECIDE) && (decide_step == 2'd0)) begin
             skipped    <= first_subframe || !loop_enable;
             aclr_valid <= lower_valid && upper_valid;
-            stale      <= lower_valid && upper_valid && ((p_lower >= p_upper) ? !lower_fresh : !upper_fresh);
+            stale      <= meter_enable && lower_valid && upper_valid
+                       && ((p_lower >= p_upper) ? !lower_fresh : !upper_fresh);
             aclr_over  <= lower_valid && upper_valid && ((p_lower > aclr_limit) || (p_upper > aclr_limit));
             above      <= sweep_bin > m_target;
             below      <= sweep_bin < m_target;
@@ -393,10 +397,12 @@ module loop_controller (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold           <= 1'b0;
+            no_power       <= 1'b0;
             aclr_near      <= 1'b0;
             threshold_step <= 16'd0;
         end else if ((state == DECIDE) && (decide_step == 2'd1)) begin
             aclr_near <= aclr_valid && ((p_lower > near_bound) || (p_upper > near_bound));
+            no_power  <= p_in == 32'd0;
             hold <= (p_in_prev != 32'd0)
                  && (({1'b0, p_in} > ({1'b0, p_in_prev} + {1'b0, jump})) || (p_in < (p_in_prev - jump)));
             if (aclr_over || (distance_step > t_step_max)) begin
@@ -412,47 +418,38 @@ module loop_controller (
     assign lower_gain      = aclr_over;
     assign raise_gain      = !aclr_over && above;
 
+    // A subframe without input power takes no step, since its empty histogram reads as M = 0 and would
+    // raise T on every idle subframe.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step_taken    <= 1'b0;
-            threshold_sum <= 18'd0;
-            gain_sum      <= 14'd0;
+            step_taken <= 1'b0;
         end else if ((state == DECIDE) && (decide_step == 2'd2)) begin
-            step_taken <= !skipped && !hold && !(stale && (aclr_over || above))
+            step_taken <= !skipped && !hold && !no_power && !(stale && (aclr_over || above))
                        && (aclr_over || (above && !aclr_near) || below);
-            if (raise_threshold) begin
-                threshold_sum <= {2'b00, threshold} + {2'b00, threshold_step};
-            end else begin
-                threshold_sum <= {2'b00, threshold} - {2'b00, threshold_step};
-            end
-            if (lower_gain) begin
-                gain_sum <= {2'b00, gain} - {2'b00, g_step};
-            end else begin
-                gain_sum <= {2'b00, gain} + {2'b00, g_step};
-            end
         end
     end
 
-    // decision, step 3, bounds
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            threshold_next <= 16'd0;
-            gain_next      <= 12'd0;
-        end else if ((state == DECIDE) && (decide_step == 2'd3)) begin
-            if (!step_taken) begin
-                threshold_next <= threshold;
-            end else if (raise_threshold) begin
-                threshold_next <= ($signed(threshold_sum) > $signed({2'b00, t_max})) ? t_max : threshold_sum[15:0];
-            end else begin
-                threshold_next <= ($signed(threshold_sum) < $signed({2'b00, t_min})) ? t_min : threshold_sum[15:0];
-            end
-            if (!step_taken || !(lower_gain || raise_gain)) begin
-                gain_next <= gain;
-            end else if (lower_gain) begin
-                gain_next <= ($signed(gain_sum) < $signed({2'b00, g_min})) ? g_min : gain_sum[11:0];
-            end else begin
-                gain_next <= ($signed(gain_sum) > $signed({2'b00, g_max})) ? g_max : gain_sum[11:0];
-            end
+    // step and bounds, in the log cycle
+    // The step starts from T and G as they stand in the log cycle, so that a ring write landing while the
+    // decision runs is its base. Only a write in the step's own cycle is lost, to the step.
+    assign threshold_sum = raise_threshold ? ({2'b00, threshold} + {2'b00, threshold_step})
+                                           : ({2'b00, threshold} - {2'b00, threshold_step});
+    assign gain_sum      = lower_gain ? ({2'b00, gain} - {2'b00, g_step}) : ({2'b00, gain} + {2'b00, g_step});
+
+    always_comb begin
+        if (!step_taken) begin
+            threshold_next = threshold;
+        end else if (raise_threshold) begin
+            threshold_next = ($signed(threshold_sum) > $signed({2'b00, t_max})) ? t_max : threshold_sum[15:0];
+        end else begin
+            threshold_next = ($signed(threshold_sum) < $signed({2'b00, t_min})) ? t_min : threshold_sum[15:0];
+        end
+        if (!step_taken || !(lower_gain || raise_gain)) begin
+            gain_next = gain;
+        end else if (lower_gain) begin
+            gain_next = ($signed(gain_sum) < $signed({2'b00, g_min})) ? g_min : gain_sum[11:0];
+        end else begin
+            gain_next = ($signed(gain_sum) > $signed({2'b00, g_max})) ? g_max : gain_sum[11:0];
         end
     end
 

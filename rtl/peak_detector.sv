@@ -18,7 +18,7 @@ module peak_detector
   output logic [15:0] exc_i,
   output logic [15:0] exc_q,
   input  logic        power_clear,
-  output logic [31:0] power_sum
+  output logic [31:0] power_total
 );
 
   localparam logic [128*17-1:0] RECIP_TABLE = recip_table();
@@ -93,6 +93,7 @@ module peak_detector
   logic signed [23:0] scaled_i;
   logic signed [23:0] scaled_q;
   logic [33:0] square_product;
+  logic [31:0] power_sum;
   logic [31:0] power_next;
   logic        power_carry;
 
@@ -189,6 +190,9 @@ module peak_detector
   // stage 3, whether or not another sample follows.
   assign square_product = mag3 * mag3;
   assign {power_carry, power_next} = {1'b0, power_sum} + {21'd0, square};
+
+  // The total carries this cycle's square, so that the loop latches it at a strobe that clears the sum.
+  assign power_total = !square_valid ? power_sum : (power_carry ? 32'hFFFF_FFFF : power_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

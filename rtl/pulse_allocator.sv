@@ -70,8 +70,9 @@ module pulse_allocator
       if (dropped && !(&peaks_dropped)) begin
         peaks_dropped <= peaks_dropped + 32'd1;
       end
+      // a drop in the strobe's cycle opens the new subframe's count
       if (dropped_clear) begin
-        dropped_in_subframe <= '0;
+        dropped_in_subframe <= {7'd0, dropped};
       end else if (dropped && !(&dropped_in_subframe)) begin
         dropped_in_subframe <= dropped_in_subframe + 8'd1;
       end

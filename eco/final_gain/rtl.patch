@@ -1,6 +1,6 @@
-diff -ru a/rtl/cfr_pkg.sv b/rtl/cfr_pkg.sv
---- a/rtl/cfr_pkg.sv	2026-12-21 00:28:35.686805969 +0000
-+++ b/rtl/cfr_pkg.sv	2026-12-21 00:28:35.871417333 +0000
+diff -ruN a/rtl/cfr_pkg.sv b/rtl/cfr_pkg.sv
+--- a/rtl/cfr_pkg.sv
++++ b/rtl/cfr_pkg.sv
 @@ -41,7 +41,7 @@
    localparam logic [15:0] ADDR_LOG_BASE      = 16'h2000;
  
@@ -10,10 +10,10 @@ diff -ru a/rtl/cfr_pkg.sv b/rtl/cfr_pkg.sv
    localparam logic [15:0] RESET_THRESHOLD    = 16'd16384;
    localparam logic [11:0] RESET_GAIN         = 12'd2048;
    localparam logic [15:0] RESET_T_MIN        = 16'd4096;
-diff -ru a/rtl/loop_controller.sv b/rtl/loop_controller.sv
---- a/rtl/loop_controller.sv	2026-12-21 00:28:35.687294213 +0000
-+++ b/rtl/loop_controller.sv	2026-12-21 00:28:40.253352623 +0000
-@@ -92,6 +92,8 @@
+diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
+--- a/rtl/loop_controller.sv
++++ b/rtl/loop_controller.sv
+@@ -93,6 +93,8 @@
      localparam logic [1:0] CLIP_HELD        = 2'b10;
      localparam logic [1:0] CLIP_UNREACHABLE = 2'b11;
  
@@ -22,7 +22,7 @@ diff -ru a/rtl/loop_controller.sv b/rtl/loop_controller.sv
      state_t      state;
      logic        strobe_q;
      logic        started;
-@@ -154,6 +156,9 @@
+@@ -156,6 +158,9 @@
      logic        raise_threshold;
      logic        lower_gain;
      logic        raise_gain;
@@ -32,49 +32,43 @@ diff -ru a/rtl/loop_controller.sv b/rtl/loop_controller.sv
  
      logic        decide0;
      logic        decide1;
-@@ -582,6 +587,7 @@
+@@ -570,6 +575,7 @@
      assign raise_threshold = aclr_over || (below && !clip_over);
      assign lower_gain      = aclr_over;
      assign raise_gain      = !aclr_over && (clip_over || above);
 +    assign return_gain     = !aclr_over && raise_threshold;
+     assign at_ceiling      = clip_enable && (threshold >= threshold_upper);
  
      always_comb begin
-         if (skipped || hold) begin
-@@ -634,7 +640,7 @@
-             end else begin
-                 threshold_sum <= {2'b00, threshold} - {2'b00, threshold_step};
-             end
--            if (lower_gain) begin
-+            if (lower_gain || return_gain) begin
-                 gain_sum <= {2'b00, gain} - {2'b00, g_step};
-             end else begin
-                 gain_sum <= {2'b00, gain} + {2'b00, g_step};
-@@ -643,6 +649,12 @@
-     end
- 
-     // decision, step 3, bounds
+@@ -615,7 +621,14 @@
+     // step and bounds
+     assign threshold_sum = raise_threshold ? ({2'b00, threshold} + {2'b00, threshold_step})
+                                            : ({2'b00, threshold} - {2'b00, threshold_step});
+-    assign gain_sum      = lower_gain ? ({2'b00, gain} - {2'b00, g_step}) : ({2'b00, gain} + {2'b00, g_step});
++    assign gain_sum      = (lower_gain || return_gain) ? ({2'b00, gain} - {2'b00, g_step})
++                                                   : ({2'b00, gain} + {2'b00, g_step});
++
 +    // A CCDF step up returns G toward unity and keeps it where the step would end under unity or G_MIN, and
 +    // a count step raises G only from unity or below. Otherwise the count and the CCDF ratchet G upward.
 +    assign above_unity = gain > GAIN_UNITY;
 +    assign under_floor = ($signed(gain_sum) < $signed({2'b00, GAIN_UNITY}))
 +                      || ($signed(gain_sum) < $signed({2'b00, g_min}));
-+
-     always_ff @(posedge decide3_clk or negedge rst_n) begin
-         if (!rst_n) begin
-             threshold_next <= 16'd0;
-@@ -656,10 +668,14 @@
-             end else begin
-                 threshold_next <= ($signed(threshold_sum) < $signed({2'b00, t_min})) ? t_min : threshold_sum[15:0];
-             end
--            if (!step_taken || !(lower_gain || raise_gain)) begin
-+            if (!step_taken || !(lower_gain || raise_gain || return_gain)) begin
-                 gain_next <= gain;
-             end else if (lower_gain) begin
-                 gain_next <= ($signed(gain_sum) < $signed({2'b00, g_min})) ? g_min : gain_sum[11:0];
-+            end else if (return_gain) begin
-+                gain_next <= under_floor ? gain : gain_sum[11:0];
-+            end else if (clip_over && above_unity) begin
-+                gain_next <= gain;
-             end else begin
-                 gain_next <= ($signed(gain_sum) > $signed({2'b00, g_max})) ? g_max : gain_sum[11:0];
-             end
+ 
+     always_comb begin
+         if (!step_taken) begin
+@@ -626,10 +639,14 @@
+         end else begin
+             threshold_next = ($signed(threshold_sum) < $signed({2'b00, t_min})) ? t_min : threshold_sum[15:0];
+         end
+-        if (!step_taken || !(lower_gain || raise_gain)) begin
++        if (!step_taken || !(lower_gain || raise_gain || return_gain)) begin
+             gain_next = gain;
+         end else if (lower_gain) begin
+             gain_next = ($signed(gain_sum) < $signed({2'b00, g_min})) ? g_min : gain_sum[11:0];
++        end else if (return_gain) begin
++            gain_next = under_floor ? gain : gain_sum[11:0];
++        end else if (clip_over && above_unity) begin
++            gain_next = gain;
+         end else begin
+             gain_next = ($signed(gain_sum) > $signed({2'b00, g_max})) ? g_max : gain_sum[11:0];
+         end

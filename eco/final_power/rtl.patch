@@ -1,3 +1,4 @@
+diff -ruN a/rtl/aclr_meter.sv b/rtl/aclr_meter.sv
 --- a/rtl/aclr_meter.sv
 +++ b/rtl/aclr_meter.sv
 @@ -4,7 +4,8 @@
@@ -131,6 +132,7 @@
          square <= square_product;
          energy <= square_first ? square : energy + square;
      end
+diff -ruN a/rtl/ccdf_histogram.sv b/rtl/ccdf_histogram.sv
 --- a/rtl/ccdf_histogram.sv
 +++ b/rtl/ccdf_histogram.sv
 @@ -10,6 +10,7 @@
@@ -458,6 +460,7 @@
          if (!rst_n) begin
              sweep_clear_valid   <= 1'b0;
              sweep_clear_address <= 8'd0;
+diff -ruN a/rtl/cfr.sv b/rtl/cfr.sv
 --- a/rtl/cfr.sv
 +++ b/rtl/cfr.sv
 @@ -68,6 +68,7 @@
@@ -506,6 +509,7 @@
      .se_y               (se_y),
      .y                  (y),
      .swap               (strobe_accepted),
+diff -ruN a/rtl/cfr_regs.sv b/rtl/cfr_regs.sv
 --- a/rtl/cfr_regs.sv
 +++ b/rtl/cfr_regs.sv
 @@ -109,6 +109,8 @@
@@ -624,6 +628,7 @@
      if (!rst_n) begin
        done <= 1'b0;
      end else begin
+diff -ruN a/rtl/delay_line.sv b/rtl/delay_line.sv
 --- a/rtl/delay_line.sv
 +++ b/rtl/delay_line.sv
 @@ -27,6 +27,7 @@
@@ -652,18 +657,19 @@
      if (!rst_n) begin
        write_address <= '0;
      end else if (se) begin
+diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
 --- a/rtl/loop_controller.sv
 +++ b/rtl/loop_controller.sv
-@@ -176,6 +176,8 @@
-     logic        decide2_clk;
-     logic        decide3_clk;
+@@ -174,6 +174,8 @@
+     logic        decide0_clk;
+     logic        decide1_clk;
      logic        log_clk;
 +    logic        sequence_enable;
 +    logic        sequence_clk;
  
      // strobe acceptance
      always_ff @(posedge clk or negedge rst_n) begin
-@@ -191,7 +193,20 @@
+@@ -189,7 +191,20 @@
      assign power_clear     = strobe_accepted;
      assign dropped_clear   = strobe_accepted;
  
@@ -685,7 +691,7 @@
          if (!rst_n) begin
              strobe_missed <= 1'b0;
          end else if (strobe_q && (sweep_busy || clear_busy)) begin
-@@ -202,7 +217,7 @@
+@@ -200,7 +215,7 @@
      end
  
      // pulse bank commit
@@ -694,7 +700,7 @@
          if (!rst_n) begin
              commit_pending <= 1'b0;
              bank_sel       <= 1'b0;
-@@ -293,7 +308,7 @@
+@@ -291,7 +306,7 @@
      end
  
      // sequence
@@ -703,7 +709,7 @@
          if (!rst_n) begin
              state         <= IDLE;
              multiply_bit  <= 4'd0;
-@@ -407,7 +422,7 @@
+@@ -405,7 +420,7 @@
      assign sweep_read  = (state == SWEEP) && !drain_busy;
      assign sweep_clear = sweep_read;
  
@@ -712,7 +718,7 @@
          if (!rst_n) begin
              read_delay <= 1'b0;
              data_valid <= 1'b0;
-@@ -420,7 +435,7 @@
+@@ -418,7 +433,7 @@
      // running sum, saturating
      assign cumulative_sum = {1'b0, cumulative} + {1'b0, sweep_data};
  
@@ -721,7 +727,7 @@
          if (!rst_n) begin
              cumulative_valid <= 1'b0;
          end else begin
-@@ -451,7 +466,7 @@
+@@ -449,7 +464,7 @@
      end
  
      // first bin above the bound, bin 0 if none
@@ -730,15 +736,16 @@
          if (!rst_n) begin
              found     <= 1'b0;
              sweep_bin <= 8'd0;
-@@ -467,7 +482,7 @@
-     // A step answers to the larger channel only once that channel has been measured with the last step in
+@@ -466,7 +481,7 @@
      // place. Otherwise each measurement drives two steps, one on a stale value, and the loop jumps across the
-     // margin below the limit and cycles.
+     // margin below the limit and cycles. With the meter off no channel is measured again, so the rule then
+     // stands aside.
 -    always_ff @(posedge clk or negedge rst_n) begin
 +    always_ff @(posedge sequence_clk or negedge rst_n) begin
          if (!rst_n) begin
              lower_fresh <= 1'b0;
              upper_fresh <= 1'b0;
+diff -ruN a/rtl/peak_detector.sv b/rtl/peak_detector.sv
 --- a/rtl/peak_detector.sv
 +++ b/rtl/peak_detector.sv
 @@ -2,7 +2,8 @@
@@ -762,7 +769,7 @@
  
    // Combinational terms
    logic [16:0] hi_next;
-@@ -142,6 +147,37 @@
+@@ -143,6 +148,37 @@
      .gated_clk   (sample_clk)
    );
  
@@ -800,7 +807,7 @@
    // Magnitude pipeline, reset so that samples before the first one count as zero
    always_ff @(posedge magnitude_clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -175,7 +211,7 @@
+@@ -176,7 +212,7 @@
      end
    end
  
@@ -809,7 +816,7 @@
    always_ff @(posedge sample_clk) begin
      i1 <= x_i;
      q1 <= x_q;
-@@ -189,18 +225,32 @@
+@@ -190,18 +226,32 @@
      gain4 <= gain;
      i4 <= i3;
      q4 <= q3;
@@ -842,6 +849,7 @@
      exc_i <= sat16(scaled_i);
      exc_q <= sat16(scaled_q);
    end
+diff -ruN a/rtl/polar_clipper.sv b/rtl/polar_clipper.sv
 --- a/rtl/polar_clipper.sv
 +++ b/rtl/polar_clipper.sv
 @@ -3,7 +3,8 @@
@@ -1003,6 +1011,7 @@
      signs5 <= signs4;
      if (over4) begin
        held5 <= {magnitude_q, magnitude_i};
+diff -ruN a/rtl/pulse_allocator.sv b/rtl/pulse_allocator.sv
 --- a/rtl/pulse_allocator.sv
 +++ b/rtl/pulse_allocator.sv
 @@ -28,6 +28,7 @@
@@ -1030,6 +1039,7 @@
      if (!rst_n) begin
        dropped_in_subframe <= '0;
      end else begin
+diff -ruN a/rtl/pulse_generator.sv b/rtl/pulse_generator.sv
 --- a/rtl/pulse_generator.sv
 +++ b/rtl/pulse_generator.sv
 @@ -68,6 +68,7 @@

@@ -106,10 +106,6 @@
                u_group_events.decide[0] || !dut.core_rst_n)
   `GATED_GROUP(loop_decide1, "u_loop.u_decide1_gate", dut.u_loop.u_decide1_gate.enable,
                u_group_events.decide[1] || !dut.core_rst_n)
-  `GATED_GROUP(loop_decide2, "u_loop.u_decide2_gate", dut.u_loop.u_decide2_gate.enable,
-               u_group_events.decide[2] || !dut.core_rst_n)
-  `GATED_GROUP(loop_decide3, "u_loop.u_decide3_gate", dut.u_loop.u_decide3_gate.enable,
-               u_group_events.decide[3] || !dut.core_rst_n)
   // The log write is the loop's LOG state, the same decode as the enable.
   `GATED_GROUP(loop_log, "u_loop.u_log_gate", dut.u_loop.u_log_gate.enable,
                dut.log_write || !dut.core_rst_n)

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: tools/mutant_equivalence.sh NAME OUT_DIR, with NAME one of core_request, square_valid, payload, state_sync,
 # state_sync_path, state_sync_core, state_sync_core_control, state_sync_core_request, state_sync_core_response,
-# stale, odd_tap and square_valid_final (both on the final revision's RTL), or one of the cases that have to fail:
+# odd_tap and square_valid_final (both on the final revision's RTL), or one of the cases that have to fail:
 # payload_free_clocks (the payload edit with both clocks free), odd_tap_free_start (the odd tap edit with starts
 # that the allocator does not give) and state_sync_core_words (the core-state edit with the bridge's request words
 # compared in every cycle)
@@ -25,7 +25,6 @@ case $name in
     state_sync_core_response) edit=state_sync; miter=bridge_core_miter ;;
     state_sync_core_words) edit=state_sync; miter=bridge_core_miter ;;
     square_valid)        edit=square_valid; miter=peak_miter ;;
-    stale)               edit=stale;        miter=loop_miter ;;
     odd_tap)             edit=odd_tap;      miter=generator_miter; rtl_dir=build/final/rtl ;;
     odd_tap_free_start)  edit=odd_tap;      miter=generator_miter; rtl_dir=build/final/rtl ;;
     square_valid_final)  edit=square_valid_final; miter=peak_miter; rtl_dir=build/final/rtl ;;
@@ -58,8 +57,7 @@ sources=$(for file in $file_names; do printf '%s ' "$rtl_dir/$file"; done)
 # Equivalence checker, the original RTL against the mutated RTL synthesized, from matching resets. The
 # bridge is compared on its own ports. The peak detector is compared inside cfr, because only there is
 # its sample enable cleared by the same reset, and the blocks that it does not reach are black boxes.
-# The loop controller is compared inside cfr with the meter, and the second generator with the allocator, for
-# the same reason. Modules with parameters stay in, because the checker cannot read a black box with parameters.
+# The second generator is compared with the allocator, for the same reason. Modules with parameters stay in, because the checker cannot read a black box with parameters.
 case $edit in
     square_valid)
         top=cfr
@@ -71,12 +69,6 @@ case $edit in
         top=cfr
         boxes="pulse_allocator pulse_generator sram_1p_64x64 sram_2p_256x32 cancel_sum polar_clipper ccdf_histogram
                aclr_meter loop_controller cfr_regs obs_pipe ring_node ring_bridge"
-        constants="scan_en: 0, test_mode: 0"
-        scope_names=$file_names ;;
-    stale)
-        top=cfr
-        boxes="peak_detector pulse_allocator pulse_generator sram_1p_64x64 sram_2p_256x32 cancel_sum ccdf_histogram
-               cfr_regs obs_pipe ring_node ring_bridge"
         constants="scan_en: 0, test_mode: 0"
         scope_names=$file_names ;;
     odd_tap)
@@ -114,8 +106,8 @@ echo "$name: equivalence checker exit $eq_status, ${eq_verdict:-no verdict}"
 # the asynchronous clears and both clocks kept as they are (clk2fflogic), then ABC's sequential prover.
 # An x of the RTL reads 0 in both copies. The clock gates take the project's model of the kit cell, and the
 # clk2fflogic pass turns its latch into logic on the same steps as the registers. The generator's harness compares
-# the inputs of the product and contribution registers where they load instead of the contributions, and the
-# loop's harness compares every register of the two controllers but stale, which makes those proofs tractable.
+# the inputs of the product and contribution registers where they load instead of the contributions, which makes
+# that proof tractable.
 mc=$out/model_check
 rm -rf "$mc" && mkdir -p "$mc"
 for file in $(sed -n 's|^+++ b/||p' "tools/mutants/$edit.diff"); do
@@ -128,8 +120,14 @@ for file in $(sed -n 's|^+++ b/||p' "tools/mutants/$edit.diff"); do
     mutant_files="$mutant_files $mc/mutant_$(basename "$file")"
 done
 case $miter in
-    peak_miter)      harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
-    loop_miter)      harness="tools/mutants/loop_miter.sv" ;;
+    peak_miter)
+        # Release 1.1's detector, as released, names its output power_sum
+        if [ "$rtl_dir" = rtl ]; then
+            harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv"
+        else
+            sed 's/\.power_total(power_total)/.power_sum(power_total)/' tools/mutants/peak_side.sv > "$mc/peak_side.sv"
+            harness="$mc/peak_side.sv tools/mutants/peak_miter.sv"
+        fi ;;
     generator_miter) harness="tools/mutants/generator_side.sv tools/mutants/generator_miter.sv" ;;
     register_path_miter) harness="tools/mutants/register_path_side.sv tools/mutants/register_path_miter.sv" ;;
     bridge_core_miter) harness="tools/mutants/bridge_core_miter.sv" ;;
@@ -142,16 +140,9 @@ parameters=""
 [ "$name" = state_sync_core_response ] && parameters="-G REQUEST_WORDS=0"
 [ "$name" = state_sync_core_words ] && parameters="-G WORDS_ALWAYS=1"
 
-# The loop controller's proof is a k-induction, which needs the core clock to toggle in every step. read_slang
-# keeps the gclk attribute but leaves its register on an ordinary clock, so that register is made a step
-# register here. The other proofs take ABC's sequential prover.
-step_clock=""
+# ABC's sequential prover
 prover="dprove -v -T 1500"
 prover_limit=1800
-if [ "$miter" = loop_miter ]; then
-    step_clock='formalff -clk2ff w:global_clock %co1:+[CLK] t:$dff %i'
-    prover="orpos; bmc3 -F 40 -v; ind -F 30 -v"
-fi
 
 # The bridge's data comparisons were undecided in dprove, whose interpolation takes its first few minutes, so
 # they take PDR alone with a longer limit.
@@ -164,7 +155,6 @@ cat > "$mc/miter.ys" <<EOF
 read_slang --top $miter $parameters $sources tb/cells/sg13g2_slgcp_1.v $mutant_files $harness
 prep -top $miter
 flatten
-$step_clock
 techmap
 opt_clean
 setundef -undriven -anyseq

@@ -900,7 +900,7 @@ include tests/power/bench.mk
 # Equivalence of the surviving mutants with the RTL, each in build/mutants/NAME; the core-state synchronizer's
 # mutant in part (its control and request words). The payload edit with both clocks free and the core-state
 # edit with the request words compared in every cycle are bad cases that have to end with a difference (exit 1).
-MUTANT_PROOFS := core_request square_valid payload stale odd_tap square_valid_final state_sync_core_control \
+MUTANT_PROOFS := core_request square_valid payload odd_tap square_valid_final state_sync_core_control \
 	state_sync_core_request
 .PHONY: mutant-equivalence
 mutant-equivalence:

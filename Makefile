@@ -158,7 +158,7 @@ ifneq ($(final_like),)
 $(STAMPS)/floorplan.hash: $(NETLIST) flow/floorplan_frozen.tcl flow/settings/floorplan.tcl $(BASE_FLOORPLAN) $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 else
-$(STAMPS)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
+$(STAMPS)/floorplan.hash: $(NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pin_plan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
 	$(call stamp,$(PNR))
 endif
 $(STAMPS)/scan_swap.hash: $(BUILD)/floorplan.def flow/scan_swap.tcl $(setup_inputs) FORCE

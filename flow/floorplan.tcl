@@ -132,6 +132,32 @@ set_io_pin_constraint -pin_names [ports_matching $pins_south_test] \
     -region bottom:[expr {$obs_right + 20}]-[expr {$obs_right + 20 + $pin_group_span}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Pins frozen since release 1.0: each pin moves to its box in the pin plan, which the placer's order for this
+# netlist need not match
+source $flow_dir/settings/pin_plan.tcl
+set tech [ord::get_db_tech]
+set planned {}
+foreach pin $pin_plan {
+    lassign $pin name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin plan: no port $name in the netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    lappend planned $name
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $planned} {
+        error "pin plan: port [$bterm getName] has no pin"
+    }
+}
+
 # Channels: along each pin edge a strip that global placement leaves empty. The steps after it still put
 # ties, pin buffers and repairs there, beside the pins. Open to global placement, the strips filled with
 # logic of other channels and of the band, whose nets then crossed two mouths. These blockages go in after

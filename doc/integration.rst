@@ -5,39 +5,41 @@ These notes are for the chip team that places two instances of the block, one pe
 connects them to the timing unit, the predistortion block and the register ring. The block's function is in
 the block specification, and its ports and registers in the interface specification.
 
-The block comes in two revisions. The final revision adds a polar hard clipper in front of the output and the
-clip count as the loop's third input. It waits on the customer's approval of the EVM of its PA line, so both
-revisions are delivered, the final as release 1.1 (spare cells added, function as release 1.0), release 1.2
-(the loop's gain steps changed in the metal layers) and release 2.1 (release 1.2's function laid out anew for
-lower power, with every port's buffer at its pin). Release 2.1 replaces release 2.0, whose layout it shares but
-for the port buffers. The four layouts have the same outline, pins, pin order, SRAM placement and supply stripes, so any
-of them drops into the same place on the chip and the same wiring serves all. ``make pins-check`` compares the
-abstracts of the releases with the base's (size, pin names,
-directions, layers and shapes, and the obstructions on the pin layers) and the pin orders, and fails on any
-difference.
+The block comes in two revisions. The final revision adds a polar hard clipper in front of the output and the clip
+count as the loop's third input. It waits on the customer's approval of the EVM of its PA line, so both revisions
+are delivered, the final as release 1.1 (spare cells added, function as release 1.0), release 1.2 (the loop's gain
+steps changed in the metal layers) and release 2.2 (release 1.2's function laid out anew for lower power, with
+every port's buffer at its pin and the loop's mends). Release 2.2 replaces releases 2.0 and 2.1. The base and
+release 2.2 carry the mends of five faults of the loop (see the block specification, Releases 2.2 and 3.1), and
+releases 1.1 and 1.2 stay as released without them. The four layouts have the same outline, pins, pin order, SRAM
+placement and supply stripes, so any of them drops into the same place on the chip and the same wiring serves all.
+``make pins-check`` compares the abstracts of the releases with the base's (size, pin names, directions, layers and
+shapes, and the obstructions on the pin layers) and the pin orders, and fails on any difference.
 
 ========================= ======================= ======================= ======================= =======================
-Figure (run 037)          Base                    Final, release 1.1      Final, release 1.2      Final, release 2.1
+Figure (run 042)          Base                    Final, release 1.1      Final, release 1.2      Final, release 2.2
 ========================= ======================= ======================= ======================= =======================
-Power, workload run       37.9 mW                 31.5 mW                 31.5 mW                 24.1 mW
-Static IR drop            1.90 mV (0.16%)         1.93 mV (0.16%)         1.93 mV (0.16%)         2.22 mV (0.19%)
-``clk`` insertion delay   1.46 / 0.92 / 0.61 ns   1.42 / 0.91 / 0.62 ns   1.42 / 0.91 / 0.62 ns   1.53 / 0.98 / 0.66 ns
+Power, workload run       37.8 mW                 31.5 mW                 31.5 mW                 24.1 mW
+Static IR drop            2.14 mV (0.18%)         1.93 mV (0.16%)         1.93 mV (0.16%)         3.12 mV (0.26%)
+``clk`` insertion delay   1.52 / 0.95 / 0.63 ns   1.42 / 0.91 / 0.62 ns   1.42 / 0.91 / 0.62 ns   1.57 / 1.00 / 0.67 ns
 (slow / typical / fast)
-``ring_clk`` insertion    1.50 / 0.95 / 0.64 ns   1.44 / 0.91 / 0.62 ns   1.44 / 0.91 / 0.62 ns   1.54 / 0.96 / 0.65 ns
+``ring_clk`` insertion    1.51 / 0.95 / 0.64 ns   1.44 / 0.91 / 0.62 ns   1.44 / 0.91 / 0.62 ns   1.57 / 1.00 / 0.68 ns
 delay
-Port buffer from its pin  321 um (``scan_en``)    155 um (``rst_n``)      155 um (``rst_n``)      19.2 um deep, 28.4 um
-                                                                                                  along the edge
+Port buffer from its pin  130 um along the edge   155 um (``rst_n``)      155 um (``rst_n``)      15.1 um deep, 19.1 um
+                          (``ring_rst_n``)                                                        along the edge
+Loop mends (L1 to L5)     yes                     no                      no                      yes
 ``ID`` register           0x43465201              0x43465202              0x43465203              0x43465203
 ========================= ======================= ======================= ======================= =======================
 
 The insertion delays are the late arrivals at the register nearest the mean, with the sign-off's parasitics
 (see Constraints).
 
-Every input of release 2.1 meets one buffer in the rows at its pin, within 20 um of the core's edge and 30 um of
-the pin along it, and every output is driven by one buffer there, so the chip's budget can take the block's
-input load and output driver at the pin. The base and releases 1.1 and 1.2 keep theirs as released: there a
-repair cell of the timing stages stands on a few test and reset inputs further in (``scan_en`` 147 to 321 um,
-``rst_n`` 155 um in releases 1.1 and 1.2), and their other port buffers lie within about 25 um of their pins.
+Every input of releases 2.2 and 3.1 meets one buffer in the rows at its pin, within 20 um of the core's edge and 30
+um of the pin along it, and every output is driven by one buffer there, so the chip's budget can take the block's
+input load and output driver at the pin. The base and releases 1.1 and 1.2 come from flows without that stage:
+there a repair cell of the timing stages stands on a few test and reset inputs further in (in the base ``scan_en``
+113 um, ``ring_rst_n`` 130 um along the edge and ``rst_n`` 30 um, in releases 1.1 and 1.2 ``scan_en`` 147 um and
+``rst_n`` 155 um), and their other port buffers lie within about 27 um of their pins.
 
 The final revision's registers (``CLIP_T``, ``CLIP_LIMIT``, ``CLIP_STEP``, ``CLIP_COUNT``, ``CTRL.clip_enable``
 and two ``STATUS`` flags) are in the interface specification. In the base these addresses answer BAD like any
@@ -82,20 +84,20 @@ the same budgets from the clock port. For each corner, the routed netlist is tim
 constraints and that corner's parasitics, and the reference register's clock arrival is read out with the
 on-chip derates. A ``-max`` delay counts from the late arrival and a ``-min`` delay from the early one, so an
 input delay is the budget plus that arrival and an output delay is the budget less it (which makes the
-``-min`` output delays negative). The late and early arrivals on the layouts of run 037 (the first three as in
-run 030), with the sign-off's parasitics, were:
+``-min`` output delays negative). The late and early arrivals on the layouts of run 042 (releases 1.1 and 1.2 as in
+runs 030 and 037), with the sign-off's parasitics, were:
 
 ============ ============ ======================== ======================== ========================
 Clock        Layout       Slow (ns)                Typical (ns)             Fast (ns)
 ============ ============ ======================== ======================== ========================
-``clk``      base         1.461 / 1.322            0.917 / 0.829            0.606 / 0.549
+``clk``      base         1.523 / 1.378            0.952 / 0.861            0.628 / 0.568
 ``clk``      release 1.1  1.422 / 1.287            0.911 / 0.824            0.624 / 0.565
 ``clk``      release 1.2  1.423 / 1.287            0.911 / 0.824            0.624 / 0.565
-``ring_clk`` base         1.504 / 1.361            0.947 / 0.857            0.639 / 0.578
+``ring_clk`` base         1.512 / 1.368            0.949 / 0.858            0.639 / 0.578
 ``ring_clk`` release 1.1  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
 ``ring_clk`` release 1.2  1.439 / 1.302            0.909 / 0.822            0.619 / 0.560
-``clk``      release 2.1  1.533 / 1.387            0.977 / 0.884            0.658 / 0.595
-``ring_clk`` release 2.1  1.540 / 1.394            0.964 / 0.872            0.648 / 0.587
+``clk``      release 2.2  1.570 / 1.420            1.000 / 0.905            0.674 / 0.609
+``ring_clk`` release 2.2  1.568 / 1.418            0.998 / 0.903            0.683 / 0.618
 ============ ============ ======================== ======================== ========================
 
 This is how the sign-off's timer counts a budget from a register. It gives a path from a register to an
@@ -126,19 +128,20 @@ Resistance is the same at every corner. ``make handoff`` copies these files unch
 the ``C_UNIT`` line, and builds each corner's timing view on them. The wire capacitance comes to:
 
 ========== ============== ============== ============== ==============
-Corner     Base (pF)      Release 1.1    Release 1.2    Release 2.1
+Corner     Base (pF)      Release 1.1    Release 1.2    Release 2.2
 ========== ============== ============== ============== ==============
-Slow       336.3          342.9          343.8          343.2
-Typical    300.2          306.2          307.0          306.4
-Fast       264.2          269.5          270.1          269.7
+Slow       335.0          342.9          343.8          364.5
+Typical    299.1          306.2          307.0          325.5
+Fast       263.2          269.5          270.1          286.4
 ========== ============== ============== ============== ==============
 
 ``make handoff`` takes the parasitics from the sign-off run of each layout (``build/signoff/cfr``,
-``build/signoff/cfr_final``, ``build/signoff/cfr_final_gain`` and ``build/signoff/cfr_final_power``, as ``make
-signoff`` writes them). It fails when that run is missing, did not end
-in SIGNOFF PASS, or read another layout. The last is decided by content: the SHA-256 of the layout's
-``final.def``, and of its ``final.gds`` where the run read it, must equal the hashes in the run's report (a release's run also reads
-the start of its frozen check, which is not compared). The stream is written without time stamps, so the same DEF gives the same stream.
+``build/signoff/cfr_final``, ``build/signoff/cfr_final_gain``, ``build/signoff/cfr_final_power`` and
+``build/signoff/cfr_final_fast``, as ``make signoff`` writes them). It fails when that run is missing, did not end
+in SIGNOFF PASS, or read another layout. The last is decided by content: the SHA-256 of the layout's ``final.def``,
+and of its ``final.gds`` where the run read it, must equal the hashes in the run's report (a release's run also
+reads the start of its frozen check, which is not compared). The stream is written without time stamps, so the same
+DEF gives the same stream.
 
 Each timing view is then held against the sign-off. The view is timed as a black box in a wrapper with the
 block's ports and the functional constraint file of its corner. The view's arcs carry no on-chip derates, so
@@ -149,24 +152,24 @@ every output. The ports that only a ``set_max_delay`` bounds (``rst_n``, ``ring_
 ``test_mode``) are left out. The scan shift mode's views are written with ``scan_en`` and ``test_mode`` free, as
 the functional ones are, and held the same way to the sign-off's shift timing, where in addition every input
 check that the sign-off times must be timed in the view and be no more than 5 ps above it. On the layouts of run
-037 (commit ``bf8f3e7``), the differences of the functional views to the sign-off were, in ps:
+042 (commit ``9d3bc7e``), the differences of the functional views to the sign-off were, in ps:
 
 =========== =========== =========== =========== =========== ============
 Layout,     Input       Input       Output      Output      Largest, any
 corner      setup       hold        setup       hold        output
 =========== =========== =========== =========== =========== ============
-Base, slow  +1.4        +0.5        -2.1        +1.6        3.0
-Base, typ   +0.7        +0.2        -1.0        +1.2        1.7
-Base, fast  +1.1        -0.4        -1.2        +0.2        1.7
+Base, slow  +0.9        -0.1        -1.2        +0.8        2.0
+Base, typ   +0.5        -0.6        -0.7        +0.8        1.2
+Base, fast  +0.6        -0.6        -0.3        +0.5        1.1
 1.1, slow   +1.9        -0.3        -1.9        +1.4        3.1
 1.1, typ    +1.1        -0.9        -1.2        +1.3        1.9
 1.1, fast   +1.1        -0.5        -1.2        +0.3        1.5
 1.2, slow   +1.5        -0.3        -1.5        +1.9        2.7
 1.2, typ    +1.5        -0.9        -1.5        +1.6        2.3
 1.2, fast   +1.3        -0.7        -1.4        +0.5        1.7
-2.1, slow   +0.7        -0.6        -1.9        +0.2        2.0
-2.1, typ    +0.2        -0.3        -1.4        +0.5        1.4
-2.1, fast   +0.7        -0.6        -0.6        -0.1        1.6
+2.2, slow   +1.5        -0.4        -2.1        +1.9        2.3
+2.2, typ    +1.5        +0.1        -1.9        +1.2        2.1
+2.2, fast   +0.7        -0.4        -0.9        +1.2        1.2
 =========== =========== =========== =========== =========== ============
 
 and those of the scan shift views, with the largest excess of any input check over the sign-off:
@@ -175,23 +178,23 @@ and those of the scan shift views, with the largest excess of any input check ov
 Layout,     Input       Input       Output      Output      Largest, any Largest, any
 corner      setup       hold        setup       hold        output       input check
 =========== =========== =========== =========== =========== ============ ============
-Base, slow  +2.0        +0.5        -2.1        +1.6        3.1          2.2
-Base, typ   +1.4        +0.2        -1.3        +1.2        1.7          1.5
-Base, fast  +1.0        -0.4        -1.0        +0.1        1.7          1.4
+Base, slow  -1.2        -0.1        -1.4        +0.8        2.1          1.8
+Base, typ   -0.9        -0.6        -0.5        +0.8        1.2          1.2
+Base, fast  -1.1        +0.3        -1.1        +0.5        1.1          0.6
 1.1, slow   -1.4        +0.3        -2.0        +1.3        3.1          2.1
 1.1, typ    -1.0        +0.1        -1.2        +1.3        1.9          1.5
 1.1, fast   -0.7        +0.4        -1.2        +0.3        1.5          1.4
 1.2, slow   -1.8        -0.2        -1.5        +1.8        2.7          1.8
 1.2, typ    -0.7        -0.2        -1.5        +1.6        2.3          1.9
 1.2, fast   -0.5        +0.2        -1.4        +0.5        1.7          1.5
-2.1, slow   +1.5        -0.4        -1.9        +0.1        2.1          1.5
-2.1, typ    +0.4        -0.2        -1.4        +0.5        1.4          0.9
-2.1, fast   +0.3        -0.6        -1.6        -0.1        1.6          0.9
+2.2, slow   +0.7        -0.4        +0.2        +1.8        2.4          2.7
+2.2, typ    +1.3        +0.1        -0.3        +1.2        2.2          2.5
+2.2, fast   +0.4        -0.4        -0.9        +1.1        1.2          1.2
 =========== =========== =========== =========== =========== ============ ============
 
 Every view of the four layouts lies within 3.1 ps of its sign-off in both modes. Release 2.0's shift views had
 timed the hold of ``scan_in[7]`` 13 to 16 ps above the sign-off, over the tolerance, because that port's buffer
-stood 832 um from its pin (run 035); release 2.1 replaces them.
+stood 832 um from its pin (run 035); releases 2.1 and 2.2 replace them.
 
 The views built before from the flow's own extraction, with the kit's maximum and minimum rule ratios per
 layer, were up to 39 ps off the sign-off's worst input slack and 42 ps off an output's on the base.
@@ -200,29 +203,30 @@ Releases of the final revision
 ------------------------------
 
 The final revision's base layers are frozen at release 1.1, and its later changes are made in the metal layers
-alone, on spare cells. Release 1.1 has the final's function and ``ID``. Release 1.2 changes two rows of the
-loop's gain steps and reads 0x43465203 in ``ID`` (see the block specification, Loop controller in release 1.2,
-and the interface specification). Release 2.0 has release 1.2's function, registers and ``ID`` in a new layout
-of every layer, with clock gates on idle register groups (see the block specification, Release 2.0: power
-recovery), and release 2.1 is the same RTL laid out again with every port's buffer held at its pin (Release
-2.1: port buffers at their pins). All have the same outline, pins, pin order and supply stripes as the base, and
-the chip team may take any view set without a change to its own layout.
+alone, on spare cells. Release 1.1 has the final's function and ``ID``. Release 1.2 changes two rows of the loop's
+gain steps and reads 0x43465203 in ``ID`` (see the block specification, Loop controller in release 1.2, and the
+interface specification). Release 2.0 has release 1.2's function, registers and ``ID`` in a new layout of every
+layer, with clock gates on idle register groups (see the block specification, Release 2.0: power recovery), and
+release 2.1 is the same RTL laid out again with every port's buffer held at its pin (Release 2.1: port buffers at
+their pins). Release 2.2 is release 2.1 with the loop's mends, laid out again with its flow, and releases 1.1 and
+1.2 stay as released without them (Releases 2.2 and 3.1: loop mends). All have the same outline, pins, pin order
+and supply stripes as the base, and the chip team may take any view set without a change to its own layout.
 
-Release 3.0 is the final revision for a core clock of 6.666 ns (150 MHz), with release 1.2's function, registers
-and ``ID`` (see the block specification, Release 3.0: 150 MHz speed grade). It has the same outline, pins, pin
-order and supply stripes, and its port budgets are the same in ns, so the chip's own paths to and from the block
-keep theirs. Its functional constraint files (``cfr_func_CORNER.sdc``) carry the 6.666 ns clock and the one-period
-bounds at 6.666 ns. Ring writes land with sample 6 or 7 after their token, by the phase of the two clocks. Its
-figures (run 041):
+Release 3.1 is the final revision for a core clock of 6.666 ns (150 MHz), with release 1.2's function with the
+loop's mends, release 1.2's registers and ``ID`` (see the block specification, Release 3.0: 150 MHz speed grade,
+and Releases 2.2 and 3.1). It replaces release 3.0. It has the same outline, pins, pin order and supply stripes,
+and its port budgets are the same in ns, so the chip's own paths to and from the block keep theirs. Its functional
+constraint files (``cfr_func_CORNER.sdc``) carry the 6.666 ns clock and the one-period bounds at 6.666 ns. Ring
+writes land with sample 6 or 7 after their token, by the phase of the two clocks. Its figures (run 042):
 
 ========================= ===============================
-Figure                    Final, release 3.0
+Figure                    Final, release 3.1
 ========================= ===============================
 Power, workload run       26.6 mW at 150 MHz
-Static IR drop            1.94 mV (0.16%)
-``clk`` insertion delay   1.52 / 0.99 / 0.69 ns
+Static IR drop            1.73 mV (0.14%)
+``clk`` insertion delay   1.69 / 1.10 / 0.76 ns
 (slow / typical / fast)
-``ring_clk`` insertion    1.50 / 0.97 / 0.68 ns
+``ring_clk`` insertion    1.71 / 1.07 / 0.72 ns
 delay
 Port buffer from its pin  within 20 um deep and 30 um
                           along the edge
@@ -234,12 +238,12 @@ Its views differ from its sign-off by, in ps:
 ============ =========== ========== ============ =========== =================== ====================
 Mode, corner Input setup Input hold Output setup Output hold Largest, any output Largest, input check
 ============ =========== ========== ============ =========== =================== ====================
-func, slow   +1.8        -0.9       -2.0         -0.0        2.7
-func, typ    +0.4        -0.8       -1.4         +1.8        1.9
-func, fast   -0.3        +0.1       -0.4         +0.8        1.1
-shift, slow  +0.5        -0.9       -0.1         -0.0        2.7                 2.3
-shift, typ   +0.8        -0.8       -0.4         +1.8        1.9                 1.2
-shift, fast  +0.1        +0.1       -0.7         +0.8        1.1                 0.7
+func, slow   +1.3        -0.6       -1.4         +0.6        2.5
+func, typ    +1.7        -1.0       -1.8         +0.9        2.3
+func, fast   +0.9        -1.3       -0.6         +1.2        1.3
+shift, slow  +1.4        -0.6       -0.8         +0.6        2.5                 1.4
+shift, typ   +1.2        -1.0       -0.6         +0.9        2.3                 1.8
+shift, fast  +0.4        -1.3       -0.9         +1.2        1.3                 0.9
 ============ =========== ========== ============ =========== =================== ====================
 
 
@@ -313,13 +317,12 @@ that the bus runs on this block's core clock and reset: while ``rst_n`` of this 
 Clocks and resets
 -----------------
 
-``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from
-the mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin
-early by the block's insertion delay, which the table above gives for each layout and corner (runs 030 and
-035). The base and releases 1.1 and 1.2 differ by at most 0.05 ns, and release 2.0's inverter trees arrive up to
-0.1 ns later. Each reset is synchronized inside the block, in assertion as well as
-release, and must be held for at least four cycles of its clock.
-With ``test_mode`` high the synchronizers are bypassed for the tester.
+``clk`` runs at 133 MHz and ``ring_clk`` at 25 MHz, asynchronous to each other. The port budgets count from the
+mean clock arrival at the block's registers, so the chip's clock tree should deliver ``clk`` to the pin early by
+the block's insertion delay, which the tables above give for each layout and corner (run 042). Releases 1.1 and 1.2
+arrive up to 0.1 ns before the base, and the inverter trees of releases 2.2 and 3.1 up to 0.05 ns and 0.17 ns after
+it at the slow corner. Each reset is synchronized inside the block, in assertion as well as release, and must be
+held for at least four cycles of its clock. With ``test_mode`` high the synchronizers are bypassed for the tester.
 
 Register ring
 -------------
@@ -332,21 +335,22 @@ between two frames for the same instance.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``. ``scan_en`` and
-``test_mode`` are held high during shift, and both clocks run at 25 MHz. The chain order is written by the
-layout flow to ``build/flow/reports/scan_chains.rpt``, and the final revision's to
-``build/final/flow/reports/scan_chains.rpt`` (``build/final_power/flow`` for release 2.0). Its chains are longer
-(559 to 560 flops on ``clk``), since its clipper adds registers. The clock gates pass the clock while ``scan_en``
-is high, so shift clocks every register of every release.
+There are eight chains. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``. ``scan_en`` and ``test_mode`` are
+held high during shift, and both clocks run at 25 MHz. The chain order is written by the layout flow to
+``build/flow/reports/scan_chains.rpt``, and the final revision's to ``build/final/flow/reports/scan_chains.rpt``
+(``build/final_power/flow`` for release 2.2, ``build/final_fast/flow`` for release 3.1). Its chains are longer (559
+to 560 flops on ``clk``), since its clipper adds registers. The clock gates pass the clock while ``scan_en`` is
+high, so shift clocks every register of every release.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes, 4 um wide, running north to south at a pitch of 50 um for
-each rail. The chip is expected to strap TopMetal2 east to west across the block, at a pitch of 100 um for each
-rail, VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each
-crossing of a strap with a stripe of the same rail is a feed point of the block's static IR-drop check
-(``flow/feed_points.py`` writes them from the routed layout). The block's own static drop at these feed points
-was 1.90 mV for the base and 1.93 mV for releases 1.1 and 1.2, 0.16% of the supply, on the worse rail with the
-workload's 37.9 and 31.5 mW, and 2.98 mV (0.25%) for release 2.0 at 24.3 mW (runs 030 and 035). The drops of the chip's grid and the block's add, so the chip keeps its
-own drop to the straps below the rest of the 3%, 2.84%, if it holds the block to the same 3% at its cells.
+The block's supply pins are its TopMetal1 stripes, 4 um wide, running north to south at a pitch of 50 um for each
+rail. The chip is expected to strap TopMetal2 east to west across the block, at a pitch of 100 um for each rail,
+VDD straps 25 um and VSS straps 75 um above the block's south edge and every 100 um from there. Each crossing of a
+strap with a stripe of the same rail is a feed point of the block's static IR-drop check (``flow/feed_points.py``
+writes them from the routed layout). The block's own static drop at these feed points was 2.14 mV (0.18%) for the
+base at the workload's 37.8 mW, 1.93 mV (0.16%) for releases 1.1 and 1.2 at 31.5 mW, 3.12 mV (0.26%) for release
+2.2 at 24.1 mW and 1.73 mV (0.14%) for release 3.1 at 26.6 mW, on the worse rail (runs 037 and 042). The drops of
+the chip's grid and the block's add, so the chip keeps its own drop to the straps below the rest of the 3%, 2.74%,
+if it holds the block to the same 3% at its cells.

@@ -184,12 +184,13 @@ Revision and release             ``ID``
 ================================ ============
 base                             0x43465201
 final, releases 1.0 and 1.1      0x43465202
-final, releases 1.2, 2.x and 3.0 0x43465203
+final, releases 1.2, 2.x and 3.x 0x43465203
 ================================ ============
 
-Releases 2.0, 2.1 and 3.0 behave as release 1.2 at every port in every cycle, so software cannot and need not tell
-them apart. Release 3.0 runs the core clock at 6.666 ns, and a ring write there lands one sample later in some
-phases of the two clocks, as the block specification's Landing of a ring write allows.
+Releases 2.0, 2.1 and 3.0 behave as release 1.2 at every port in every cycle, and releases 2.2 and 3.1 as
+release 1.2 with the loop's mends (block specification, Releases 2.2 and 3.1), which ``ID`` does not show.
+Releases 3.0 and 3.1 run the core clock at 6.666 ns, and a ring write there lands one sample later in some phases
+of the two clocks, as the block specification's Landing of a ring write allows.
 
 Writing 1 to ``CTRL.commit`` sets ``commit_pending``. Bit 2 of ``CTRL`` reads ``commit_pending``.
 ``STATUS.strobe_missed`` is sticky and is cleared by writing 1 to it. Writing any other ``STATUS`` bit has no

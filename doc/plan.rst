@@ -1266,6 +1266,28 @@ Every path keeps 0.05 ns of setup at the slow corner at the sign-off: a change i
 1.2's, which took 48 ps from its worst path, then still closes. Release 2.0's margin of 0.25 ns would cost, at
 6.666 ns, the upsizing that the cap does not leave room for.
 
+Releases 2.2 and 3.1: loop mends
+--------------------------------
+
+Five faults of the base RTL at the subframe boundary and in the loop (design review, L1 to L5) reach every
+revision. The base RTL carries the mends and the final's patches are written on it, so releases 2.2 and 3.1 are
+release 2.1's and release 3.0's functions with them. The base is laid out again with its own stages, release 2.2
+with release 2.1's and release 3.1 with release 3.0's, each in the base's outline, pins and macro placement.
+Releases 1.1 and 1.2 stay as released, since release 1.1's base layers are frozen and release 1.2 changes only
+its metal layers. Their RTL is built from the final's current copies with ``eco/final/released.patch`` and
+``eco/final_gain/released.patch``, which take the mends back out and give the released RTL byte for byte.
+
+The mends add no register, pin, ring address or log field, and take the registers of decision steps 2 and 3 out
+of the loop with their two clock gates. The step is formed in the log cycle instead, so a path now runs from
+``THRESHOLD`` and ``GAIN`` through the step's add and clamp into those registers and into the log SRAM's write
+data, which loses the SRAM clock's lead. On release 3.1's layout it keeps +0.182 ns at the slow corner at
+6.666 ns, and the worst path is a register read of the ring (+0.108 ns), above the margin of 0.05 ns. On release
+2.2's it is not among the ten worst paths (run 042). ``ID`` is unchanged.
+
+The base's floorplan places every pin from ``flow/settings/pin_plan.tcl``, the pins of the base since release
+1.0. The pin placer orders the pins of an edge by the netlist, so the mended netlist alone moved them, and the
+floorplans of the final's releases take their pins from the base's.
+
 Targets
 -------
 

@@ -60,4 +60,10 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``040_release_3_0_mutants``          49bb455   mutants, proofs  n/a       n/a       n/a        n/a      n/a      n/a
 ``041_release_3_0`` (2.1)            51552ac   release sign-off 0.326     0.000     0.093      0        0        595,874
 ``041_release_3_0`` (3.0)            51552ac   release sign-off 0.059     0.000     0.062      0        0        595,203
+``042_loop_mends`` (1.1, pins moved) 9025eca   release sign-off 0.320     0.000     0.023      0        0        588,130
+``042_loop_mends`` (b)               9d3bc7e   release sign-off 0.284     0.000     0.102      0        0        538,080
+``042_loop_mends`` (1.1)             9d3bc7e   release sign-off 0.653     0.000     0.041      0        0        588,027
+``042_loop_mends`` (1.2)             9d3bc7e   release sign-off 0.605     0.000     0.041      0        0        588,027
+``042_loop_mends`` (2.2)             9d3bc7e   release sign-off 0.313     0.000     0.078      0        0        585,414
+``042_loop_mends`` (3.1)             9d3bc7e   release sign-off 0.108     0.000     0.073      5        0        594,755
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

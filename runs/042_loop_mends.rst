@@ -96,13 +96,13 @@ IR drop (mV)              1.90               2.14               2.22            
 Global route overflow     0                  0                  0                  0                  0 / 5
 ========================= ================== ================== ================== ================== ==================
 
-The figures before come from run 037 (base, release 2.1) and run 041 (release 3.0). The base's worst setup path
-is now the histogram's increment into ``u_hist0`` (``B_DIN[17]``), as in the base's earlier layouts. Release
-3.1's worst path is a register read of the ring (``u_regs.pulse_pending[1]`` to ``read_data[30]``, +0.108 ns),
-then the new path from the loop's flags into the log SRAM's write data (+0.182 ns). Its five tracks of
-global-route overflow lie one at each of five gcells beside the SRAM column and the clock root, and detailed
-routing clears them with no violation. Release 2.2 synthesizes to 847 fewer cells than release 2.1 (31,795
-against 32,642 by the synthesis log), 63 of them the registers of the loop's decision steps 2 and 3.
+The figures before come from run 037 (base, release 2.1) and run 041 (release 3.0). The base's worst setup path is
+now the histogram's increment into ``u_hist0`` (``B_DIN[17]``), as in the base's earlier layouts. Release 3.1's
+worst path is a register read of the ring (``u_regs.pulse_pending[1]`` to ``read_data[30]``, +0.108 ns), then the
+new path from the loop's flags into the log SRAM's write data (+0.182 ns). Its five tracks of global-route overflow
+lie one at each of five gcells at x 706 to 864 um, along the east side of the SRAM column, and detailed routing
+clears them with no violation. Release 2.2 synthesizes to 847 fewer cells than release 2.1 (31,795 against 32,642
+by the synthesis log), 63 of them the registers of the loop's decision steps 2 and 3.
 
 Proofs of the surviving mutants
 -------------------------------

@@ -4,9 +4,9 @@ include tools/tools.mk
 include tools/power_stages.mk
 
 # Revision: base, final (the late change, built in build/final from the base's floorplan; release 1.1 with
-# its spare cells), final_gain (release 1.2, the gain fix made in the metal layers of release 1.1) or
-# final_power (releases 2.0 and 2.1, release 1.2's function laid out anew for lower power) or final_fast
-# (release 3.0, the final power revision at 150 MHz)
+# its spare cells, as released), final_gain (release 1.2, the gain fix made in the metal layers of release 1.1,
+# as released) or final_power (release 2.2, release 1.2's function with the loop's mends laid out anew for lower
+# power) or final_fast (release 3.1, the final power revision at 150 MHz)
 REVISION ?= base
 ifeq ($(filter base final final_gain final_power final_fast,$(REVISION)),)
 $(error REVISION is base, final, final_gain, final_power or final_fast, not $(REVISION))

@@ -121,13 +121,7 @@ for file in $(sed -n 's|^+++ b/||p' "tools/mutants/$edit.diff"); do
 done
 case $miter in
     peak_miter)
-        # Release 1.1's detector, as released, names its output power_sum
-        if [ "$rtl_dir" = rtl ]; then
-            harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv"
-        else
-            sed 's/\.power_total(power_total)/.power_sum(power_total)/' tools/mutants/peak_side.sv > "$mc/peak_side.sv"
-            harness="$mc/peak_side.sv tools/mutants/peak_miter.sv"
-        fi ;;
+        harness="tools/mutants/peak_side.sv tools/mutants/peak_miter.sv" ;;
     generator_miter) harness="tools/mutants/generator_side.sv tools/mutants/generator_miter.sv" ;;
     register_path_miter) harness="tools/mutants/register_path_side.sv tools/mutants/register_path_miter.sv" ;;
     bridge_core_miter) harness="tools/mutants/bridge_core_miter.sv" ;;

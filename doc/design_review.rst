@@ -421,8 +421,9 @@ from the tests named with them, and the bench runs are release 1.2's (``tests/ca
      - A committed digest of release 1.1's base layers (``eco/final/release_1.1_base_layers.txt``: every instance
        with master, place and orientation, fill included). The rebuilt release 1.1 must equal it before release
        1.2 is made from it.
-     - ``make REVISION=final base-layers-check`` in ``make signoff`` and in CI, and ``base-layers-check-bad``, a
-       copy with one ``sg13g2_nand2_1`` moved one site, which fails on its row (run 027).
+     - ``make REVISION=final base-layers-check`` in ``make signoff`` and in CI up to commit ``8cfdc69``, and
+       ``base-layers-check-bad``, a copy with one ``sg13g2_nand2_1`` moved one site, which fails on its row (run
+       027).
    * - E4
      - The new step down was clamped at ``G_MIN`` alone. With ``G_MIN`` = 2400 and G = 2080 the sum 2048 is
        clamped up to 2400, so a step down raises G by 320, and with ``G_STEP`` = 512 and G = 2100, G falls to 1588.
@@ -713,11 +714,10 @@ records, and worked cases through the sections for release 2.1 (port buffers at 
 Faults at the subframe boundary and in the loop
 -----------------------------------------------
 
-Five faults of the base RTL, which every revision carries, were shown at the ports of the base, release 1.1
-and release 3.0 with a case each after release 3.0, and one fault of the project's port buffer check. Each was
-mended at its cause in the base and in releases 2.1 and 3.0. Releases 1.1 and 1.2 stay as released and carry
-the five loop faults, as ``signoff/pending`` lists. Each bench part below fails on the RTL before the mend
-(run 042).
+Six faults of the base RTL, which every revision carried, were shown at the ports with a case each, L1 to L5
+after release 3.0 and L7 after the first mends, and one fault of the project's port buffer check. Each loop fault
+is mended at its cause in the base and in releases 2.2 and 3.1, and each bench part below fails on the RTL before
+its mend (runs 042 and 043). Releases 1.1 and 1.2 carried L1 to L5 and are no longer delivered (L8).
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +735,7 @@ the five loop faults, as ``signoff/pending`` lists. Each bench part below fails 
      - high
      - The peak detector hands the loop the sum with that cycle's square, and the sum restarts at zero.
      - ``strobe_power`` part of ``reset_write_and_loop_edges`` (base) and ``clip_reset_and_loop_edges``
-       (releases 2.1 and 3.0): the strobe in the cycle of x[7], x[8] and x[9].
+       (releases 2.2 and 3.1): the strobe in the cycle of x[7], x[8] and x[9].
    * - L2
      - Three peaks in one pulse window with two generators and the strobe in the cycle that accepts x[52]:
        ``PEAKS_DROPPED`` rises by one, and bits 23:16 of both log records read 0.
@@ -758,8 +758,8 @@ the five loop faults, as ``signoff/pending`` lists. Each bench part below fails 
        step, every CCDF step down and every count step for good: T stays at 17152 through twelve decisions
        with M above ``M_TARGET``.
      - high
-     - The freshness row applies only while ``CTRL.meter_enable`` is high. The ACLR rows use the stored
-       measurements.
+     - The freshness row applies only while ``CTRL.meter_enable`` is high, and with L7 no other ACLR row does
+       either.
      - ``meter_off`` part; ``StepTest.test_meter_off_drops_freshness`` and
        ``FinalRuleTest.test_meter_off_drops_freshness``.
    * - L5
@@ -775,6 +775,30 @@ the five loop faults, as ``signoff/pending`` lists. Each bench part below fails 
      - medium
      - Each FAIL line is compared with ``signoff/port_buffer_misses.csv`` (port, kind and largest figure for
        each stage), and a miss not listed, a figure over its listed one or a listed miss no longer seen fails.
-     - ``make port-buffers-listed-bad``: a buffer moved 100 um in a copy of release 1.1's routed layout fails
-       on that port alone.
-
+     - ``make port-buffers-listed-bad``: a buffer moved 100 um in a copy of the base's stitched layout (CI) and
+       routed layout (``make signoff``) fails on that port alone.
+   * - L7
+     - With the meter switched off after both channels were measured, the ACLR rows still answer to the stored
+       powers, which nothing renews. A stored power within the margin holds T at 17152 through twelve decisions
+       with M above ``M_TARGET``. One just over the limit, with M at ``M_TARGET``, takes an ACLR step at every
+       decision, T from 17152 to 20480 and G from 2048 to 1632 in thirteen. The final's HELD rows read the same
+       stale result.
+     - high
+     - The decision's over-the-limit and within-margin results need ``CTRL.meter_enable`` high, so no ACLR row
+       applies with the meter off. Log bit 26 then reads 0, and bit 25 still gives both channels measured since
+       the reset.
+     - ``meter_off_margin`` part: the limit set one eighth over the stored power, then twelve subframes at
+       M = 150, T down by 256 from the second. ``meter_off_limit`` part: the limit one under the stored power,
+       then thirteen subframes at M = ``M_TARGET``, T and G held. ``StepTest.test_meter_off_ignores_margin``,
+       ``StepTest.test_meter_off_ignores_limit``, ``FinalRuleTest`` tests of the same names,
+       ``MeterChannelTest.test_meter_off_after_lower_over`` and ``FinalModelTest.test_meter_off_releases_held``.
+   * - L8
+     - Releases 1.1 and 1.2 were still delivered with L1 to L5: at the ports of release 1.1 as built, ``P_IN``
+       reads 0x00F and then 0x3E0 for the ``strobe_power`` case, T climbs from 16384 to 18176 over eight
+       subframes without input, and a ``THRESHOLD`` write of 10387 one cycle before a step reads 15256.
+     - high
+     - Releases 1.1 and 1.2 are taken out of the build, the sign-off run, the hand-off and CI. Releases 2.2 and 3.1
+       deliver the final revision with release 1.2's function and the mends. Their ECO and metal-change scripts
+       stay in the tree and run at commit ``8cfdc69``.
+     - ``make signoff`` and ``make handoff`` (run 043): the base, release 2.2 and release 3.1 alone, with
+       release 1.2's locked bench and cases on release 2.2's RTL and on release 3.1's RTL and netlists.

@@ -229,8 +229,10 @@ Bits     Base revision                                                    Final 
 35:28    M, the measured bin                                              the same
 27       input power jumped (the jump test, whichever row is taken, also  the same
          in a skipped decision)
-26       ACLR over the limit                                              the same
-25       ACLR valid (both channels measured)                              the same
+26       ACLR over the limit, as the decision takes it (0 while           the same
+         ``CTRL.meter_enable`` is low)
+25       ACLR valid (both channels measured since the reset, also while   the same
+         ``CTRL.meter_enable`` is low)
 24       skipped (first strobe after reset, or loop off)                  the same
 23:16    peaks dropped in the subframe, saturating                        the same
 15:8     subframe number, bits 15:8, from 0 after a reset                 clip count of the subframe, saturating at 255

@@ -420,8 +420,9 @@ so a value that the host wrote outside the bounds moves towards them. G under ``
 for example, can stay under ``G_MIN``. The input power jumped when the previous subframe's power was non-zero and
 the new one differs from it by more than the previous power shifted right by ``JUMP_SHIFT``. The default of 2 is a
 change of about 1 dB. The first subframe after one without input power therefore has no jump test and decides by
-the other rows. The ACLR test needs a stored measurement of both channels since the reset, and while
-``CTRL.meter_enable`` is low at the decision it uses the last one stored of each.
+the other rows. The ACLR test needs a stored measurement of both channels since the reset. While
+``CTRL.meter_enable`` is low at a decision no ACLR row applies (over the limit, within the margin, not measured
+since the last step), because nothing renews the stored powers then and they may be long out of date.
 
 The margin below the ACLR limit is ``ACLR_LIMIT >> ACLR_MARGIN``, about 1.2 dB with the default of 2. The ACLR
 is within its margin when the larger channel is above ``ACLR_LIMIT`` - (``ACLR_LIMIT`` >> ``ACLR_MARGIN``), and
@@ -489,7 +490,8 @@ worse, because less cancellation leaves more to clip. The review of the plan fou
 limit, was outranked. When both are over, the loop therefore takes no step and reports it, and the host has to
 lower the clipping or raise a limit. The count alone does not guard this case, because its limit may be left at
 65535. So an ACLR over its limit with T already at ``CLIP_T`` holds too, rather than lowering G step by step to
-``G_MIN``. The ACLR rules otherwise keep their priority and their freshness rule.
+``G_MIN``. The ACLR rules otherwise keep their priority and their freshness rule. As in the base, no ACLR row
+applies while ``CTRL.meter_enable`` is low at a decision, the HELD row on an ACLR over the limit included.
 
 A count step cannot help while the generators are all busy. With more peaks than generators, a lower T qualifies
 more peaks, more of them are dropped, and the dropped ones are clipped, so the count rises as T falls and the loop
@@ -1148,9 +1150,9 @@ west edge, where the rows are fewest.
   quarter. The 73 ``obs_out`` buffers, over 73 um of the south edge, take about the same share.
 
 The floorplan check holds every layout to these bounds after stitching, after the clock tree and routed
-(``make port-buffers-check``), clock ports from the tree on. The base and releases 1.1 and 1.2 stay as released
-and miss them (``signoff/pending``): each has a repair cell of ``scan_en`` 147 to 322 um into the core, and
-releases 1.1 and 1.2 also one of ``rst_n`` 155 um in.
+(``make port-buffers-check``), clock ports from the tree on. The base's flow has no port buffer stage, and its
+layout misses them as ``signoff/pending`` lists, with repair cells of ``scan_en`` and ``test_mode`` more than
+100 um into the core.
 
 Release 3.0: 150 MHz speed grade
 --------------------------------
@@ -1269,16 +1271,17 @@ Every path keeps 0.05 ns of setup at the slow corner at the sign-off: a change i
 Releases 2.2 and 3.1: loop mends
 --------------------------------
 
-Five faults of the base RTL at the subframe boundary and in the loop (design review, L1 to L5) reach every
-revision. The base RTL carries the mends and the final's patches are written on it, so releases 2.2 and 3.1 are
-release 2.1's and release 3.0's functions with them. The base is laid out again with its own stages, release 2.2
-with release 2.1's and release 3.1 with release 3.0's, each in the base's outline, pins and macro placement.
-Releases 1.1 and 1.2 stay as released, since release 1.1's base layers are frozen and release 1.2 changes only
-its metal layers. Their RTL is built from the final's current copies with ``eco/final/released.patch`` and
-``eco/final_gain/released.patch``, which take the mends back out and give the released RTL byte for byte.
+Six faults of the base RTL at the subframe boundary and in the loop (design review, L1 to L5 and L7) reached
+every revision. The base RTL carries the mends and the final's patches are written on it, so releases 2.2 and 3.1
+are release 2.1's and release 3.0's functions with them. The base is laid out again with its own stages, release
+2.2 with release 2.1's and release 3.1 with release 3.0's, each in the base's outline, pins and macro placement.
+Releases 2.2 and 3.1 deliver the final revision. Releases 1.1 and 1.2 carried the faults and are no longer built
+or delivered. Their spare cells, metal change, released patches and base-layer digest stay in the tree with the
+scripts that made them, which run at commit ``8cfdc69``.
 
-The mends add no register, pin, ring address or log field, and take the registers of decision steps 2 and 3 out
-of the loop with their two clock gates. The step is formed in the log cycle instead, so a path now runs from
+The mends add no pin, ring address or log field. They add one register, the meter's enable as decision step 0
+takes it, which gates the within-margin result of step 1 as ``CTRL.meter_enable`` gates the over-the-limit result
+of step 0, and take the registers of decision steps 2 and 3 out of the loop with their two clock gates. The step is formed in the log cycle instead, so a path now runs from
 ``THRESHOLD`` and ``GAIN`` through the step's add and clamp into those registers and into the log SRAM's write
 data, which loses the SRAM clock's lead. On release 3.1's layout it keeps +0.182 ns at the slow corner at
 6.666 ns, and the worst path is a register read of the ring (+0.108 ns), above the margin of 0.05 ns. On release

@@ -50,14 +50,17 @@ def decide(threshold, gain, measured, power, previous, stored, valid, bounds, sk
            metering=True):
     hold = power_jump(power, previous, bounds.jump_shift)
     aclr_valid = valid[0] and valid[1]
-    aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
+
+    # Nothing refreshes the stored powers while the meter is off, so no ACLR row may answer to them then.
+    # aclr_valid still says whether both channels were measured since the reset.
+    aclr_over = metering and aclr_valid and max(stored) > bounds.aclr_limit
 
     # A channel just under its limit blocks the steps that would raise it again, else the loop cycles
-    aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
+    aclr_near = metering and aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
 
     # The larger channel must have been measured since the last step before a step that answers to it, else
     # each measurement drives two steps and the loop jumps across the margin. With the meter off no channel is
-    # measured again, so the rule lapses and the stored powers stand.
+    # measured again, so the rule lapses with the other ACLR rows.
     larger = 0 if stored[0] >= stored[1] else 1
     stale = metering and aclr_valid and not fresh[larger]
 
@@ -117,8 +120,10 @@ def decide_final(threshold, gain, measured, power, previous, stored, valid, boun
                  fresh=(True, True), rules=FINAL_RULES, metering=True):
     hold = power_jump(power, previous, bounds.jump_shift)
     aclr_valid = valid[0] and valid[1]
-    aclr_over = aclr_valid and max(stored) > bounds.aclr_limit
-    aclr_near = aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
+
+    # ACLR terms, all false with the meter off
+    aclr_over = metering and aclr_valid and max(stored) > bounds.aclr_limit
+    aclr_near = metering and aclr_valid and max(stored) > bounds.aclr_limit - (bounds.aclr_limit >> bounds.aclr_margin)
     larger = 0 if stored[0] >= stored[1] else 1
     stale = metering and aclr_valid and not fresh[larger]
 

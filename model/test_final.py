@@ -278,6 +278,33 @@ class FinalRuleTest(unittest.TestCase):
                          (19936, 2080, CODE_COUNT, True))
         self.assertEqual(final_step(20000, 2048, 170, metering=False, **clear).threshold, 19744)
 
+    # With the meter off a stored power over the limit takes no ACLR step and gives no HELD, nor does one within
+    # the margin hold a step down back
+    def test_meter_off_ignores_limit(self):
+        over = dict(stored=(5, 0), aclr_limit=4)
+        self.assertEqual(outcome(final_step(20000, 2048, 160, metering=False, **over)),
+                         (20000, 2048, CODE_NONE, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 160, enable=False, metering=False, **over)),
+                         (20000, 2048, CODE_NONE, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20000, m_target=150, **over)),
+                         (20000, 2048, CODE_HELD, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 150, clip_t=20000, m_target=150, metering=False, **over)),
+                         (20000, 2048, CODE_NONE, False))
+        self.assertEqual(outcome(final_step(20000, 2048, 170, count=2000, metering=False, **over)),
+                         (19936, 2080, CODE_COUNT, True))
+        result = final_step(20000, 2048, 150, metering=False, **over)
+        self.assertEqual((outcome(result), result.aclr_over, result.aclr_valid),
+                         ((20256, 2048, CODE_NONE, True), False, True))
+
+    def test_meter_off_ignores_margin(self):
+        near = dict(stored=(900, 800), aclr_limit=1000)
+        self.assertEqual(outcome(final_step(20000, 2048, 160, count=1001, metering=False, **near)),
+                         (19936, 2080, CODE_COUNT, True))
+        self.assertEqual(outcome(final_step(20000, 2048, 170, metering=False, **near)),
+                         (19744, 2080, CODE_NONE, True))
+        self.assertEqual(outcome(final_step(20000, 2048, 170, enable=False, metering=False, **near)),
+                         (19744, 2080, CODE_NONE, True))
+
     def test_dead_band(self):
         self.assertEqual(outcome(final_step(20000, 2048, 150, count=501)), (20000, 2048, CODE_NONE, False))
         self.assertEqual(outcome(final_step(20000, 2048, 150, count=500)), (20256, 2048, CODE_NONE, True))
@@ -374,6 +401,17 @@ class FinalModelTest(unittest.TestCase):
         model.write(ACLR_LIMIT, 0xFFFFFFFF)
         fields, flags = self.subframe(model, 50)
         self.assertEqual((fields["clip_code"], flags), (CODE_UNREACHABLE, 0b10))
+
+    # The same HELD with the meter then off: the count steps, bit 25 stays set and bit 26 clears
+    def test_meter_off_releases_held(self):
+        model = self.looping_model(LOOP_ENABLE | CLIP_ENABLE | METER_ENABLE)
+        model.write(ACLR_LIMIT, 0)
+        fields, flags = self.subframe(model, 300)
+        self.assertEqual((fields["aclr_over"], fields["clip_code"], flags), (True, CODE_HELD, 0b01))
+        model.write(CTRL, LOOP_ENABLE | CLIP_ENABLE)
+        fields, flags = self.subframe(model, 300)
+        self.assertEqual((fields["threshold"], fields["gain"], fields["aclr_valid"], fields["aclr_over"],
+                          fields["clip_code"], flags), (19936, 2080, True, False, CODE_COUNT, 0b00))
 
     # Record r holds subframe r, r + 64, ...; MEASURED keeps the whole number
     def test_record_address(self):

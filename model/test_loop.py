@@ -36,6 +36,10 @@ def step(threshold, gain, measured, power=STEADY, previous=STEADY, stored=(0, 0)
                   Bounds(**bounds), skipped, fresh, metering)
 
 
+def outcome(result):
+    return result.threshold, result.gain, result.aclr_over, result.stepped
+
+
 class StepTest(unittest.TestCase):
     def test_measured_above_target(self):
         result = step(20000, 2048, 162)
@@ -80,14 +84,30 @@ class StepTest(unittest.TestCase):
         back = step(20000, 2048, 150, previous=0)
         self.assertEqual((back.threshold, back.hold, back.stepped), (20256, False, True))
 
-    # With the meter off no channel can be measured again, so the stored powers decide without the wait
+    # With the meter off no channel can be measured again, so a step down no longer waits for one
     def test_meter_off_drops_freshness(self):
         for metering, expected in ((True, 20000), (False, 19744)):
             result = step(20000, 2048, 170, stored=(700, 740), aclr_limit=1000, fresh=(False, False),
                           metering=metering)
             self.assertEqual(result.threshold, expected)
         over = step(20000, 2048, 170, stored=(700, 1200), aclr_limit=1000, fresh=(True, False), metering=False)
-        self.assertEqual((over.threshold, over.gain, over.aclr_over), (20256, 2016, True))
+        self.assertEqual((over.threshold, over.gain, over.aclr_over, over.aclr_valid), (19744, 2080, False, True))
+
+    # Nothing refreshes the stored powers with the meter off, so they may neither hold the CCDF back nor step
+    def test_meter_off_ignores_margin(self):
+        near = dict(stored=(800, 900), aclr_limit=1000)
+        self.assertEqual(outcome(step(20000, 2048, 170, **near)), (20000, 2048, False, False))
+        self.assertEqual(outcome(step(20000, 2048, 170, metering=False, **near)), (19744, 2080, False, True))
+        self.assertEqual(outcome(step(20000, 2048, 170, fresh=(False, False), metering=False, **near)),
+                         (19744, 2080, False, True))
+
+    def test_meter_off_ignores_limit(self):
+        over = dict(stored=(700, 1200), aclr_limit=1000)
+        self.assertEqual(outcome(step(20000, 2048, 160, **over)), (20256, 2016, True, True))
+        result = step(20000, 2048, 160, metering=False, **over)
+        self.assertEqual(outcome(result), (20000, 2048, False, False))
+        self.assertTrue(result.aclr_valid)
+        self.assertEqual(outcome(step(20000, 2048, 150, metering=False, **over)), (20256, 2048, False, True))
 
     def test_skipped_and_one_channel(self):
         self.assertEqual(step(20000, 2048, 200, skipped=True).threshold, 20000)
@@ -176,6 +196,28 @@ class MeterChannelTest(unittest.TestCase):
         self.assertEqual([f["aclr_over"] for f in fields], [False, True, True])
         self.assertEqual([(f["threshold"], f["gain"]) for f in fields],
                          [(16384, 2048), (16640, 2016), (16896, 1984)])
+
+    # Lower channel over the limit, then the meter off. Bit 25 keeps both channels measured, bit 26 clears, and
+    # the CCDF steps T up without the ACLR step's cut in G.
+    def test_meter_off_after_lower_over(self):
+        model = CfrModel()
+        model.write(CTRL, LOOP_ENABLE | METER_ENABLE)
+        for subframe in range(5):
+            run(model, self.tone(400 * subframe, 400))
+            model.idle(GAP)
+            model.strobe()
+            model.idle(GAP)
+            if subframe == 0:
+                model.write(ACLR_LIMIT, 100000)
+            if subframe == 2:
+                model.write(CTRL, LOOP_ENABLE)
+        self.assertGreater(model.read(P_LOWER)[1], 100000)
+
+        fields = [record_fields(record) for record in model.records]
+        self.assertEqual([f["aclr_valid"] for f in fields], [False, True, True, True, True])
+        self.assertEqual([f["aclr_over"] for f in fields], [False, True, True, False, False])
+        self.assertEqual([(f["threshold"], f["gain"]) for f in fields],
+                         [(16384, 2048), (16640, 2016), (16896, 1984), (17152, 1984), (17408, 1984)])
 
     # A channel measured with the meter off is not taken as valid
     def test_disabled_meter_stores_nothing(self):

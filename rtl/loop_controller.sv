@@ -110,6 +110,7 @@ module loop_controller (
     logic        lower_fresh;
     logic        upper_fresh;
     logic        stale;
+    logic        meter_on;
     logic        aclr_over;
     logic        hold;
     logic        no_power;
@@ -368,11 +369,14 @@ module loop_controller (
     end
 
     // decision, step 0
+    // With the meter off nothing renews the stored channel powers, so neither the limit nor its margin
+    // applies and the loop steps on the CCDF alone.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skipped    <= 1'b0;
             aclr_valid <= 1'b0;
             stale      <= 1'b0;
+            meter_on   <= 1'b0;
             aclr_over  <= 1'b0;
             above      <= 1'b0;
             below      <= 1'b0;
@@ -382,7 +386,9 @@ module loop_controller (
             aclr_valid <= lower_valid && upper_valid;
             stale      <= meter_enable && lower_valid && upper_valid
                        && ((p_lower >= p_upper) ? !lower_fresh : !upper_fresh);
-            aclr_over  <= lower_valid && upper_valid && ((p_lower > aclr_limit) || (p_upper > aclr_limit));
+            meter_on   <= meter_enable;
+            aclr_over  <= meter_enable && lower_valid && upper_valid
+                       && ((p_lower > aclr_limit) || (p_upper > aclr_limit));
             above      <= sweep_bin > m_target;
             below      <= sweep_bin < m_target;
             distance   <= (sweep_bin > m_target) ? (sweep_bin - m_target) : (m_target - sweep_bin);
@@ -401,7 +407,7 @@ module loop_controller (
             aclr_near      <= 1'b0;
             threshold_step <= 16'd0;
         end else if ((state == DECIDE) && (decide_step == 2'd1)) begin
-            aclr_near <= aclr_valid && ((p_lower > near_bound) || (p_upper > near_bound));
+            aclr_near <= meter_on && aclr_valid && ((p_lower > near_bound) || (p_upper > near_bound));
             no_power  <= p_in == 32'd0;
             hold <= (p_in_prev != 32'd0)
                  && (({1'b0, p_in} > ({1'b0, p_in_prev} + {1'b0, jump})) || (p_in < (p_in_prev - jump)));

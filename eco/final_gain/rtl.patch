@@ -22,7 +22,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
      state_t      state;
      logic        strobe_q;
      logic        started;
-@@ -156,6 +158,9 @@
+@@ -157,6 +159,9 @@
      logic        raise_threshold;
      logic        lower_gain;
      logic        raise_gain;
@@ -32,7 +32,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
  
      logic        decide0;
      logic        decide1;
-@@ -570,6 +575,7 @@
+@@ -576,6 +581,7 @@
      assign raise_threshold = aclr_over || (below && !clip_over);
      assign lower_gain      = aclr_over;
      assign raise_gain      = !aclr_over && (clip_over || above);
@@ -40,7 +40,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
      assign at_ceiling      = clip_enable && (threshold >= threshold_upper);
  
      always_comb begin
-@@ -615,7 +621,14 @@
+@@ -621,7 +627,14 @@
      // step and bounds
      assign threshold_sum = raise_threshold ? ({2'b00, threshold} + {2'b00, threshold_step})
                                             : ({2'b00, threshold} - {2'b00, threshold_step});
@@ -56,7 +56,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
  
      always_comb begin
          if (!step_taken) begin
-@@ -626,10 +639,14 @@
+@@ -632,10 +645,14 @@
          end else begin
              threshold_next = ($signed(threshold_sum) < $signed({2'b00, t_min})) ? t_min : threshold_sum[15:0];
          end

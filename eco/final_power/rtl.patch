@@ -660,7 +660,7 @@ diff -ruN a/rtl/delay_line.sv b/rtl/delay_line.sv
 diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
 --- a/rtl/loop_controller.sv
 +++ b/rtl/loop_controller.sv
-@@ -174,6 +174,8 @@
+@@ -175,6 +175,8 @@
      logic        decide0_clk;
      logic        decide1_clk;
      logic        log_clk;
@@ -669,7 +669,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
  
      // strobe acceptance
      always_ff @(posedge clk or negedge rst_n) begin
-@@ -189,7 +191,20 @@
+@@ -190,7 +192,20 @@
      assign power_clear     = strobe_accepted;
      assign dropped_clear   = strobe_accepted;
  
@@ -691,7 +691,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
          if (!rst_n) begin
              strobe_missed <= 1'b0;
          end else if (strobe_q && (sweep_busy || clear_busy)) begin
-@@ -200,7 +215,7 @@
+@@ -201,7 +216,7 @@
      end
  
      // pulse bank commit
@@ -700,7 +700,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
          if (!rst_n) begin
              commit_pending <= 1'b0;
              bank_sel       <= 1'b0;
-@@ -291,7 +306,7 @@
+@@ -292,7 +307,7 @@
      end
  
      // sequence
@@ -709,7 +709,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
          if (!rst_n) begin
              state         <= IDLE;
              multiply_bit  <= 4'd0;
-@@ -405,7 +420,7 @@
+@@ -406,7 +421,7 @@
      assign sweep_read  = (state == SWEEP) && !drain_busy;
      assign sweep_clear = sweep_read;
  
@@ -718,7 +718,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
          if (!rst_n) begin
              read_delay <= 1'b0;
              data_valid <= 1'b0;
-@@ -418,7 +433,7 @@
+@@ -419,7 +434,7 @@
      // running sum, saturating
      assign cumulative_sum = {1'b0, cumulative} + {1'b0, sweep_data};
  
@@ -727,7 +727,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
          if (!rst_n) begin
              cumulative_valid <= 1'b0;
          end else begin
-@@ -449,7 +464,7 @@
+@@ -450,7 +465,7 @@
      end
  
      // first bin above the bound, bin 0 if none
@@ -736,7 +736,7 @@ diff -ruN a/rtl/loop_controller.sv b/rtl/loop_controller.sv
          if (!rst_n) begin
              found     <= 1'b0;
              sweep_bin <= 8'd0;
-@@ -466,7 +481,7 @@
+@@ -467,7 +482,7 @@
      // place. Otherwise each measurement drives two steps, one on a stale value, and the loop jumps across the
      // margin below the limit and cycles. With the meter off no channel is measured again, so the rule then
      // stands aside.

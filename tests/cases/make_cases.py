@@ -2418,7 +2418,79 @@ def run_idle_pause(run):
     assert all((field["threshold"], field["gain"]) == (16384, 2048) for field in fields), fields
 
 
-run_loop_edges = in_turn(run_strobe_power, run_strobe_drop, run_step_write, run_meter_off, run_idle_pause)
+def near_axis(i_low, i_high, count, rng):
+    """Samples with I in [i_low, i_high] and Q in [-200, 200]."""
+    return [pack(int(rng.integers(i_low, i_high + 1)), int(rng.integers(-200, 201))) for _ in range(count)]
+
+
+def short_subframe(run, words):
+    run.samples(words)
+    run.idle(700 - len(words))
+    run.strobe()
+
+
+def measure_channels(run):
+    """Four subframes at M = 100 with the meter on and M_TARGET 120, so that T steps up and both channels are
+    stored. CCDF_PROB 0 makes M the top bin, and with JUMP_SHIFT 0 only a power more than twice the last one, or
+    zero, holds. Returns the larger stored power."""
+    rng = np.random.default_rng(39)
+    with run.ring_block():
+        configure(run, [(cm.CCDF_PROB, 0), (cm.M_TARGET, 120), (cm.JUMP_SHIFT, 0), (cm.CTRL, CTRL_LOOP | CTRL_METER)])
+    for _ in range(4):
+        short_subframe(run, near_axis(12750, 12850, 600, rng))
+    with run.ring_block(quiet=True):
+        read_final(run, (cm.P_LOWER, cm.P_UPPER, cm.THRESHOLD))
+    return max(model_value(run, cm.P_LOWER), model_value(run, cm.P_UPPER))
+
+
+def loop_fields(run, first):
+    with run.ring_block(quiet=True):
+        read_final(run, (cm.THRESHOLD, cm.GAIN, cm.P_LOWER, cm.P_UPPER))
+        run.read_log(record_numbers(run, first))
+    return [record_fields(record, run.revision) for record in run.model.records[first:]]
+
+
+def run_meter_off_margin(run):
+    # The meter off with the stored power within the ACLR margin. The stored powers are stale, so the margin must
+    # not hold back the CCDF's steps down. The first decision at M = 150 holds on the jump in P_IN.
+    rng = np.random.default_rng(40)
+    first = len(run.model.records)
+    stored = measure_channels(run)
+    limit = stored + (stored >> 3)
+    assert limit - (limit >> 2) < stored <= limit, stored
+    with run.ring_block():
+        configure(run, [(cm.ACLR_LIMIT, limit), (cm.CTRL, CTRL_LOOP)])
+    for _ in range(12):
+        short_subframe(run, near_axis(19150, 19250, 600, rng))
+    fields = loop_fields(run, first)
+    assert [field["measured"] for field in fields] == [100] * 4 + [150] * 12, fields
+    assert all(field["aclr_valid"] for field in fields[1:]) and not any(field["aclr_over"] for field in fields)
+    assert [field["hold"] for field in fields] == [False] * 4 + [True] + [False] * 11, fields
+    assert [(field["threshold"], field["gain"]) for field in fields[3:]] == \
+        [(17152, 2048)] * 2 + [(17152 - 256 * step, 2048 + 32 * step) for step in range(1, 12)], fields
+
+
+def run_meter_off_limit(run):
+    # The meter off with the stored power over ACLR_LIMIT, and M at M_TARGET: no ACLR step and no CCDF step. One
+    # sample in ten lies in bin 120 and the others in bin 60, so M is 120. P_IN falls to about half, which is no
+    # jump with JUMP_SHIFT 0, so the first of these decisions does not hold.
+    first = len(run.model.records)
+    stored = measure_channels(run)
+    with run.ring_block():
+        configure(run, [(cm.ACLR_LIMIT, stored - 1), (cm.CTRL, CTRL_LOOP)])
+    words = [pack(15424 if index % 10 == 0 else 7744, 0) for index in range(600)]
+    for _ in range(13):
+        short_subframe(run, words)
+    fields = loop_fields(run, first)
+    assert max(model_value(run, cm.P_LOWER), model_value(run, cm.P_UPPER)) == stored
+    assert [field["measured"] for field in fields] == [100] * 4 + [120] * 13, fields
+    assert all(field["aclr_valid"] for field in fields[1:]) and not any(field["aclr_over"] for field in fields)
+    assert not any(field["hold"] for field in fields[4:]), fields
+    assert all((field["threshold"], field["gain"]) == (17152, 2048) for field in fields[3:]), fields
+
+
+run_loop_edges = in_turn(run_strobe_power, run_strobe_drop, run_step_write, run_meter_off, run_idle_pause,
+                         run_meter_off_margin, run_meter_off_limit)
 
 # The base's runs and those of releases 2.1 and 3.0 hold the loop's edges behind a short run, so that each
 # bench stays within the sign-off's twelve runs. Release 1.2 as released, and release 1.1, have none of them.

@@ -3,50 +3,32 @@
 include tools/tools.mk
 include tools/power_stages.mk
 
-# Revision: base, final (the late change, built in build/final from the base's floorplan; release 1.1 with
-# its spare cells, as released), final_gain (release 1.2, the gain fix made in the metal layers of release 1.1,
-# as released) or final_power (release 2.2, release 1.2's function with the loop's mends laid out anew for lower
-# power) or final_fast (release 3.1, the final power revision at 150 MHz)
+# Revision: base, final_power (release 2.2, the final revision laid out for lower power) or final_fast
+# (release 3.1, the final power revision at 150 MHz). The final revision's RTL is the base's with the late
+# change (eco/final), release 1.2's gain fix (eco/final_gain) and the power revision's changes (eco/final_power).
 REVISION ?= base
-ifeq ($(filter base final final_gain final_power final_fast,$(REVISION)),)
-$(error REVISION is base, final, final_gain, final_power or final_fast, not $(REVISION))
+ifeq ($(filter base final_power final_fast,$(REVISION)),)
+$(error REVISION is base, final_power or final_fast, not $(REVISION))
 endif
 FINAL_DIR ?= build/final
 FINAL_RTL := $(FINAL_DIR)/rtl
-FINAL_CURRENT_RTL := $(FINAL_DIR)/current/rtl
 BASE_FLOORPLAN := build/flow/floorplan.def
 GAIN_DIR := build/final_gain
 GAIN_RTL := $(GAIN_DIR)/rtl
-GAIN_CURRENT_RTL := $(GAIN_DIR)/current/rtl
 POWER_DIR ?= build/final_power
 POWER_RTL := $(POWER_DIR)/rtl
 FAST_DIR ?= build/final_fast
 FAST_RTL := $(FAST_DIR)/rtl
 
 # Revisions laid out by the final's stages from the base's floorplan
-FINAL_LIKE := final final_power final_fast
+FINAL_LIKE := final_power final_fast
 final_like := $(filter $(REVISION),$(FINAL_LIKE))
 
 # Revisions laid out with the final power revision's own stages as well
 POWER_LIKE := final_power final_fast
 power_like := $(filter $(REVISION),$(POWER_LIKE))
 
-ifeq ($(REVISION),final)
-# Until the late change is in eco/final, the base's source list stands in for the final's
-FINAL_RTL_LIST ?= $(if $(wildcard eco/final/rtl.patch),$(FINAL_RTL)/files.f,rtl/files.f)
-RTL_LIST := $(FINAL_RTL_LIST)
-BUILD := $(FINAL_DIR)/flow
-REVISION_DIR := $(FINAL_DIR)
-SIGNOFF_CONFIG := signoff/cfr_final.toml
-ifeq ($(RTL_LIST),rtl/files.f)
-$(info final revision: the base RTL stands in for the final's)
-endif
-else ifeq ($(REVISION),final_gain)
-RTL_LIST := $(GAIN_RTL)/files.f
-BUILD := $(GAIN_DIR)/flow
-REVISION_DIR := $(GAIN_DIR)
-SIGNOFF_CONFIG := signoff/cfr_final_gain.toml
-else ifeq ($(REVISION),final_power)
+ifeq ($(REVISION),final_power)
 RTL_LIST := $(POWER_RTL)/files.f
 BUILD := $(POWER_DIR)/flow
 REVISION_DIR := $(POWER_DIR)
@@ -79,24 +61,11 @@ rtl_dir := $(dir $(RTL_LIST))
 rtl_sources = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST)),$(if $(wildcard $(rtl_dir)$(file)),$(rtl_dir)$(file),$(file)))
 base_rtl_sources := $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
 final_sources := $(wildcard eco/final/rtl/*.sv) eco/final/rtl.patch
-released_final_sources := $(final_sources) eco/final/released.patch
 
 synth_sources = $(rtl_sources)
 
-# The final's copy of the RTL may not exist yet when this file is read, so its synthesis counts the files
+# A revision's copy of the RTL may not exist yet when this file is read, so its synthesis counts the files
 # that the copy is made from
-ifeq ($(RTL_LIST),$(FINAL_RTL)/files.f)
-synth_sources = $(base_rtl_sources) $(released_final_sources)
-ifeq ($(wildcard $(RTL_LIST)),)
-rtl_sources = $(synth_sources)
-endif
-endif
-ifeq ($(REVISION),final_gain)
-synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch eco/final_gain/released.patch
-ifeq ($(wildcard $(RTL_LIST)),)
-rtl_sources = $(synth_sources)
-endif
-endif
 ifeq ($(REVISION),final_power)
 synth_sources = $(base_rtl_sources) $(final_sources) eco/final_gain/rtl.patch eco/final_power/rtl.patch
 ifeq ($(wildcard $(RTL_LIST)),)
@@ -136,7 +105,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before. The final revision's floorplan is the base's,
-# taken over by the final netlist. Release 2.0 runs the final's stages with its own between them: a shared
+# taken over by the final netlist. The power revisions run the final's stages with its own between them: a shared
 # stage that one of these follows writes into $(PLAIN), and the new stage saves under the name that the
 # next shared stage loads.
 ifneq ($(power_like),)
@@ -261,7 +230,7 @@ $(BUILD)/eco.def: $(STAMPS)/eco.hash
 	$(call run_stage,eco)
 endif
 
-# Release 2.0's own stages: net weights from the workload's activity ahead of placement, the clock gates
+# The power revisions' own stages: net weights from the workload's activity ahead of placement, the clock gates
 # placed and cloned by their registers, the buffers that serve one gate alone moved behind it, drivers of
 # busy nets sized to their loads, and power recovery after the ECO
 ifneq ($(power_like),)
@@ -300,28 +269,8 @@ $(STAMPS)/power_recovery.hash: $(PLAIN)/eco.def flow/power_recovery.tcl flow/set
 $(BUILD)/eco.def: $(STAMPS)/power_recovery.hash
 	$(if $(recovery_settings),RECOVERY_SETTINGS=$(recovery_settings)) $(call run_stage,power_recovery,power_stage)
 endif
-ifeq ($(REVISION),final_gain)
-# Release 1.2 from release 1.1's routed database, which has to equal its released base layers first. The
-# patch is found again on the rebuilt netlist and has to equal the committed one.
-RELEASE_BUILD := $(FINAL_DIR)/flow
-ECO_PATCH := $(BUILD)/patch.tcl
-$(RELEASE_BUILD)/final.def $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/final.odb &: FORCE
-	$(MAKE) REVISION=final final base-layers-check
-$(ECO_PATCH): $(RELEASE_BUILD)/final.v $(NETLIST) eco/final_gain/patch.py eco/final_gain/netlist.py
-	@mkdir -p $(BUILD)
-	python3 eco/final_gain/patch.py --netlist $(RELEASE_BUILD)/final.v --liberty $(firstword $(SLOW_LIBS)) \
-		--reference $(NETLIST) --out $@ > $(BUILD)/patch.log 2>&1 || { cat $(BUILD)/patch.log; exit 1; }
-	@cat $(BUILD)/patch.log
-	@cmp $@ eco/final_gain/patch.tcl || { echo "eco patch: the rebuilt patch differs from eco/final_gain/patch.tcl"; exit 1; }
-$(STAMPS)/eco_gain.hash: $(RELEASE_BUILD)/final.def $(ECO_PATCH) flow/eco_gain.tcl flow/settings/eco_gain.tcl \
-		flow/settings/route.tcl flow/settings/floorplan.tcl $(SDC_FUNC) $(setup_inputs) FORCE
-	$(call stamp,$(PNR))
-$(BUILD)/final.def: $(STAMPS)/eco_gain.hash
-	RELEASE_DB=$(RELEASE_BUILD)/final.odb ECO_PATCH=$(ECO_PATCH) $(call run_stage,eco_gain)
-else
 $(BUILD)/final.def: $(STAMPS)/final.hash
 	$(call run_stage,final)
-endif
 
 floorplan: $(BUILD)/floorplan.def
 scan: $(BUILD)/scan.def
@@ -365,7 +314,7 @@ picture-layout: $(REPORTS)/routed.png
 
 # Floorplan targets held against the placed design, and once against a broken case that must fail. The
 # final revision is held to its own utilization and to the base's SRAM places.
-ifneq ($(REVISION),base)
+ifneq ($(final_like),)
 check_floorplan = CHECK_DEF=$(1) CHECK_REVISION=final CHECK_BASE_DEF=$(BASE_FLOORPLAN) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 check_floorplan_inputs := $(BASE_FLOORPLAN)
 else
@@ -407,14 +356,9 @@ check-floorplan-bad:
 endif
 
 # Port buffers at their pins: the floorplan check on the layout after stitching, after the clock tree and
-# routed. Release 1.2 is release 1.1's layout up to its metal change, so only its routed layout is its own.
-# A layout listed in signoff/pending as port-buffers-REVISION may miss only as its rows of the listing say,
+# routed. A layout listed in signoff/pending as port-buffers-REVISION may miss only as its rows of the listing say,
 # by stage, port, kind and figure. Any other FAIL line, a larger figure or a listed miss not seen fails.
-ifeq ($(REVISION),final_gain)
-port_buffer_stages := final:routed
-else
 port_buffer_stages := stitched:stitched cts:tree final:routed
-endif
 port_buffer_listed = grep -q '^port-buffers-$(REVISION) ' signoff/pending
 port_buffer_listing := signoff/port_buffer_misses.csv
 port_buffer_compare = python3 flow/port_buffer_misses.py --listing $(port_buffer_listing) --pending signoff/pending \
@@ -448,22 +392,26 @@ port-buffers-check-bad: $(PORT_BUFFERS_BAD_DEF) $(check_floorplan_inputs) flow/m
 	@echo "port-buffers-check-bad: the moved buffer failed the check, as expected"
 
 # A copy of a listed layout with one more port buffer moved 100 um along its edge, which has to fail on that
-# port alone against the revision's listing
-port-buffers-listed-bad: $(BUILD)/final.def $(check_floorplan_inputs) flow/move_port_buffer.py flow/port_buffer_misses.py \
+# port alone against the revision's listing. CI gives it the base's stitched layout.
+PORT_BUFFERS_LISTED_DEF ?= $(BUILD)/final.def
+PORT_BUFFERS_LISTED_STAGE ?= routed
+listed_stage := $(PORT_BUFFERS_LISTED_STAGE)
+port-buffers-listed-bad: $(PORT_BUFFERS_LISTED_DEF) $(check_floorplan_inputs) flow/move_port_buffer.py flow/port_buffer_misses.py \
 		$(port_buffer_listing)
 	@mkdir -p $(REPORTS)
 	@$(port_buffer_listed) || { echo "port-buffers-listed-bad: $(REVISION) has no listed misses"; exit 1; }
-	python3 flow/move_port_buffer.py --def $(BUILD)/final.def --port m_axis_tvalid --north 100 \
+	python3 flow/move_port_buffer.py --def $(PORT_BUFFERS_LISTED_DEF) --port m_axis_tvalid --north 100 \
 		--out $(REPORTS)/port_buffer_listed_moved.def
-	@CHECK_PORT_BUFFERS=routed $(call check_floorplan,$(REPORTS)/port_buffer_listed_moved.def) \
+	@CHECK_PORT_BUFFERS=$(listed_stage) $(call check_floorplan,$(REPORTS)/port_buffer_listed_moved.def) \
 		> $(REPORTS)/port_buffers_listed_bad.log 2>&1; \
 		grep -q '^floorplan check: [0-9]* failures' $(REPORTS)/port_buffers_listed_bad.log \
 		|| { tail -5 $(REPORTS)/port_buffers_listed_bad.log; echo "port-buffers-listed-bad: the check did not fail"; exit 1; }
-	@if $(port_buffer_compare) routed=$(REPORTS)/port_buffers_listed_bad.log > $(REPORTS)/port_buffers_listed_bad.out; then \
+	@if $(port_buffer_compare) $(listed_stage)=$(REPORTS)/port_buffers_listed_bad.log \
+		> $(REPORTS)/port_buffers_listed_bad.out; then \
 		cat $(REPORTS)/port_buffers_listed_bad.out; echo "port-buffers-listed-bad: the moved buffer passed"; exit 1; fi
-	@grep '^port buffer listing: routed:' $(REPORTS)/port_buffers_listed_bad.out
-	@test "$$(grep -c '^port buffer listing: routed:' $(REPORTS)/port_buffers_listed_bad.out)" -eq 1 \
-		&& grep -q '^port buffer listing: routed: m_axis_tvalid along .* is not listed' $(REPORTS)/port_buffers_listed_bad.out \
+	@grep '^port buffer listing: $(listed_stage):' $(REPORTS)/port_buffers_listed_bad.out
+	@test "$$(grep -c '^port buffer listing: $(listed_stage):' $(REPORTS)/port_buffers_listed_bad.out)" -eq 1 \
+		&& grep -q '^port buffer listing: $(listed_stage): m_axis_tvalid along .* is not listed' $(REPORTS)/port_buffers_listed_bad.out \
 		|| { cat $(REPORTS)/port_buffers_listed_bad.out; \
 			echo "port-buffers-listed-bad: the listing failed on more than the moved buffer"; exit 1; }
 	@echo "port-buffers-listed-bad: the moved buffer failed against the listing of $(REVISION), as expected"
@@ -482,37 +430,12 @@ worst-paths: $(BUILD)/final.v flow/worst_paths.tcl
 	$(call worst_paths,fast)
 	@tail -q -n 2 $(REPORTS)/worst_paths_slow.log $(REPORTS)/worst_paths_fast.log
 
-# Base layers of release 1.1 against their committed digest, and once against a copy with one cell moved a
-# site, which has to fail
-RELEASE_DIGEST := eco/final/release_1.1_base_layers.txt
-.PHONY: base-layers-check base-layers-check-bad base-layers-write
-base-layers-check: $(FINAL_DIR)/flow/final.def
-	python3 flow/base_layers.py --def $< --check $(RELEASE_DIGEST)
-
-base-layers-check-bad: $(FINAL_DIR)/flow/final.def
-	@mkdir -p $(FINAL_DIR)/flow/reports
-	awk '!moved && $$1 == "-" && $$3 == "sg13g2_nand2_1" && $$5 == "PLACED" { $$7 += 480; moved = 1; $$0 = "    " $$0 } { print }' \
-		$< > $(FINAL_DIR)/flow/reports/moved_cell.def
-	@if python3 flow/base_layers.py --def $(FINAL_DIR)/flow/reports/moved_cell.def --check $(RELEASE_DIGEST) \
-		> $(FINAL_DIR)/flow/reports/base_layers_bad.log 2>&1; then echo "base-layers-check-bad: the moved cell passed"; exit 1; fi
-	@cat $(FINAL_DIR)/flow/reports/base_layers_bad.log
-	@grep -q '^base-layers: FAIL' $(FINAL_DIR)/flow/reports/base_layers_bad.log
-	@echo "base-layers-check-bad: the cell moved by one site failed the check, as expected"
-
-# Written once, for the release
-base-layers-write: $(FINAL_DIR)/flow/final.def
-	python3 flow/base_layers.py --def $< --write $(RELEASE_DIGEST) --release "release 1.1 of the final revision"
-
 # Continuous integration: through global placement, with the floorplan check
 ci-flow: place check-floorplan check-floorplan-bad
 
 # Equivalence of the placed, scan-swapped netlist with the RTL
 EQ_DIR := $(BUILD)/eq
-ifeq ($(REVISION),final_gain)
-EQ_STAGE := final
-else
 EQ_STAGE := placed
-endif
 equivalence: $(BUILD)/$(EQ_STAGE).def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call EQ_REF,$(EQ_DIR)/in/ref.v,$(rtl_sources)) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
@@ -521,7 +444,7 @@ equivalence: $(BUILD)/$(EQ_STAGE).def $(RTL_LIST) $(rtl_sources) $(EQ_JOB)
 	sed "s|@SLOW_LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && /usr/bin/time -f 'equivalence %e s' $(EQCHECK) > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
-# Release 2.0's routed netlist against its placed one, which equivalence proves equal to the RTL. Proved
+# A power revision's routed netlist against its placed one, which equivalence proves equal to the RTL. Proved
 # straight against the RTL, the routed netlist left the 13 product bits of the detector's ratio undecided in
 # 30 minutes, since the repairs after placement leave the synthesis stages no help in matching the multiplier.
 ROUTED_EQ_DIR := $(BUILD)/eq_routed
@@ -553,11 +476,7 @@ cases-check:
 
 # Sign-off checks that need only the sources, then the constraints on the placed design. The final
 # revision's bench is made from the base's by its own rules.
-ifeq ($(REVISION),final)
-function_inputs := final-bench
-else ifeq ($(REVISION),final_gain)
-function_inputs := final-gain-bench
-else ifeq ($(REVISION),final_power)
+ifeq ($(REVISION),final_power)
 function_inputs := final-power-bench
 else ifeq ($(REVISION),final_fast)
 function_inputs := final-fast-rtl final-fast-bench
@@ -571,33 +490,15 @@ function-check: $(function_inputs)
 early-check: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
-# The final revision's checks by their own names, each in a make of that revision
-final_checks := final-function-check final-ci-flow final-equivalence final-early-check
-.PHONY: $(final_checks)
-ifeq ($(REVISION),final)
-$(final_checks): final-%: %
-else
-$(final_checks): final-%:
-	$(MAKE) REVISION=final $*
-endif
+# The base's port buffers at the stitched layout against its listing, with one more buffer moved
+base-port-buffers:
+	$(MAKE) stitch port-buffers-listed-bad PORT_BUFFERS_LISTED_DEF=build/flow/stitched.def PORT_BUFFERS_LISTED_STAGE=stitched
 
-# Release 1.2's checks: its function checks and cases, then release 1.1 laid out and held to its digest (and
-# once to a moved cell), and the change in the metal layers with its equivalence proof
-gain_checks := final-gain-function-check final-gain-cases-check release-layers final-gain-equivalence
-.PHONY: $(gain_checks)
-final-gain-function-check:
-	$(MAKE) REVISION=final_gain function-check
-release-layers:
-	$(MAKE) REVISION=final final base-layers-check base-layers-check-bad port-buffers-check port-buffers-listed-bad
-	$(MAKE) REVISION=final_gain final port-buffers-check
-final-gain-equivalence:
-	$(MAKE) REVISION=final_gain equivalence
-
-# Release 2.0's checks: the sign-off's function checks on its RTL with release 1.2's runs and those that release 2.1
-# adds, release 2.1's cases, its own bench, and its flow through global placement with the equivalence proof and the
-# early sign-off
-power_checks := final-power-function-check final-power-cases-check power-bench final-power-ci-flow final-power-equivalence \
-	final-power-early-check
+# Release 2.2's checks: the sign-off's function checks on its RTL with release 1.2's locked runs and those that
+# release 2.2 adds, release 1.2's locked cases and release 2.2's own against the generator, its own bench, and its
+# flow through global placement with the equivalence proof and the early sign-off
+power_checks := final-power-function-check final-gain-cases-check final-power-cases-check power-bench final-power-ci-flow \
+	final-power-equivalence final-power-early-check
 .PHONY: $(power_checks) formal-equivalence formal-equivalence-bad routed-equivalence
 final-power-function-check:
 	$(MAKE) REVISION=final_power function-check
@@ -610,27 +511,27 @@ final-power-equivalence:
 	$(MAKE) REVISION=final_power equivalence
 final-power-early-check:
 	$(MAKE) REVISION=final_power early-check
-power-bench: final-power-rtl final-gain-current-rtl
+power-bench: final-power-rtl final-gain-rtl
 
-# Release 2.0's RTL against release 1.2's function (its current copy) at the ports from reset, module by
+# Release 2.2's RTL against release 1.2's function at the ports from reset, module by
 # module, and once against a copy with one bit of the delay line's read address flipped, which must fail
-formal-equivalence: final-power-rtl final-gain-current-rtl
-	tests/formal/run.sh $(POWER_RTL) $(GAIN_CURRENT_RTL) build/formal
-formal-equivalence-bad: final-gain-current-rtl
+formal-equivalence: final-power-rtl final-gain-rtl
+	tests/formal/run.sh $(POWER_RTL) $(GAIN_RTL) build/formal
+formal-equivalence-bad: final-gain-rtl
 	rm -rf build/formal_planted && mkdir -p build/formal_planted
-	cp -r $(GAIN_CURRENT_RTL) build/formal_planted/rtl
+	cp -r $(GAIN_RTL) build/formal_planted/rtl
 	patch -p1 -s -d build/formal_planted/rtl < tests/formal/planted.diff
-	@if FORMAL_MODULES=delay_line tests/formal/run.sh build/formal_planted/rtl $(GAIN_CURRENT_RTL) build/formal_planted/out \
+	@if FORMAL_MODULES=delay_line tests/formal/run.sh build/formal_planted/rtl $(GAIN_RTL) build/formal_planted/out \
 		> build/formal_planted/run.log 2>&1; then cat build/formal_planted/run.log; \
 		echo "formal-equivalence-bad: the planted change passed"; exit 1; fi
 	@grep 'delay_line: FAILED' build/formal_planted/run.log
 	@echo "formal-equivalence-bad: the planted change in the delay line failed, as expected"
 
-# Release 3.0's checks: release 1.2's locked bench at 7.5 ns on its RTL, the bench at 6.666 ns with the sign-off's
+# Release 3.1's checks: release 1.2's locked bench at 7.5 ns on its RTL, the bench at 6.666 ns with the sign-off's
 # function checks, its cases and their failing cases, and its flow through the stitching with the port buffer
 # check, the equivalence proof and the early sign-off
 fast_checks := final-fast-function-check final-fast-checks final-fast-ci-flow final-fast-equivalence final-fast-early-check
-.PHONY: $(fast_checks) fast-formal-equivalence fast-power-bench
+.PHONY: $(fast_checks) fast-formal-equivalence fast-power-bench base-port-buffers
 final-fast-function-check:
 	$(MAKE) REVISION=final_fast function-check
 final-fast-checks:
@@ -643,16 +544,15 @@ final-fast-equivalence:
 final-fast-early-check:
 	$(MAKE) REVISION=final_fast early-check
 
-# Release 3.0's RTL against release 1.2's function at the ports from reset, and release 2.0's own bench on it
-fast-formal-equivalence: final-fast-rtl final-gain-current-rtl
-	tests/formal/run.sh $(FAST_RTL) $(GAIN_CURRENT_RTL) build/formal_fast
-fast-power-bench: final-fast-rtl final-gain-current-rtl
-	tests/power/run.sh --rtl $(FAST_RTL) --reference $(GAIN_CURRENT_RTL) --out build/power_bench_fast
+# Release 3.1's RTL against release 1.2's function at the ports from reset, and release 2.2's own bench on it
+fast-formal-equivalence: final-fast-rtl final-gain-rtl
+	tests/formal/run.sh $(FAST_RTL) $(GAIN_RTL) build/formal_fast
+fast-power-bench: final-fast-rtl final-gain-rtl
+	tests/power/run.sh --rtl $(FAST_RTL) --reference $(GAIN_RTL) --out build/power_bench_fast
 
 # Continuous integration, in about 20 minutes
-ci: model-test cases-check function-check ci-flow equivalence early-check $(final_checks) $(gain_checks) $(power_checks) \
-		$(fast_checks)
-	@echo "ci: 25 passed, 0 failed"
+ci: model-test cases-check function-check ci-flow equivalence early-check base-port-buffers $(power_checks) $(fast_checks)
+	@echo "ci: 19 passed, 0 failed"
 
 # Scan shift through every chain and a four-state run from an unknown start, both on the stitched
 # netlist. Either may be given another netlist, the routed one as SCAN_NETLIST=build/flow/final.v.
@@ -661,9 +561,7 @@ SCAN_DIR := $(REVISION_DIR)/scan
 XSIM_DIR := $(REVISION_DIR)/xsim
 SCAN_DEF ?= $(BUILD)/stitched.def
 SCAN_NETLIST ?= $(SCAN_DIR)/stitched.v
-ifeq ($(REVISION),final_gain)
-SCAN_CHAINS ?= $(FINAL_DIR)/flow/reports/scan_chains.rpt
-else ifneq ($(power_like),)
+ifneq ($(power_like),)
 SCAN_CHAINS ?= $(PLAIN)/reports/scan_chains.rpt
 else
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
@@ -771,15 +669,13 @@ revision-signoff: layout $(function_inputs)
 	$(MAKE) port-buffers-check
 	$(MAKE) worst-paths
 
-# The base, then release 1.1 of the final with its base layers held to the released digest, then release 1.2,
-# then release 2.1 with its routed netlist proved equal to its RTL and its RTL to release 1.2's, then release 3.0
-# likewise, with release 1.2's locked bench at 7.5 ns on its synthesized and routed netlists
+# The base with its port buffer listing held once to a moved buffer, then release 2.2 with its routed netlist
+# proved equal to its RTL and its RTL to release 1.2's function, then release 3.1 likewise, with release 1.2's
+# locked bench at 7.5 ns on its synthesized and routed netlists
 ifeq ($(REVISION),base)
 signoff:
 	$(MAKE) revision-signoff
-	$(MAKE) REVISION=final revision-signoff
-	$(MAKE) REVISION=final base-layers-check
-	$(MAKE) REVISION=final_gain revision-signoff
+	$(MAKE) port-buffers-listed-bad
 	$(MAKE) REVISION=final_power revision-signoff
 	$(MAKE) REVISION=final_power port-buffers-check-bad
 	$(MAKE) REVISION=final_power routed-equivalence
@@ -795,55 +691,37 @@ endif
 
 include handoff.mk
 
-# Final revision: the base RTL with the late change applied, in a copy under build/. Releases 1.1 and 1.2
-# stay as released, so their copies take back the later changes with eco/final/released.patch and
-# eco/final_gain/released.patch (written by eco/released_patches.sh).
-.PHONY: final-rtl final-current-rtl final-gain-rtl final-gain-current-rtl
-$(FINAL_CURRENT_RTL)/files.f: rtl/files.f $(base_rtl_sources) $(final_sources)
-	rm -rf $(FINAL_CURRENT_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched $(dir $(FINAL_CURRENT_RTL))
+# Final revision: the base RTL with the late change applied, in a copy under build/
+.PHONY: final-rtl final-gain-rtl
+$(FINAL_RTL)/files.f: rtl/files.f $(base_rtl_sources) $(final_sources)
+	rm -rf $(FINAL_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched
 	cp -r rtl $(FINAL_DIR)/patched/rtl
 	cd $(FINAL_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final/rtl.patch
 	cp eco/final/rtl/*.sv $(FINAL_DIR)/patched/rtl/
-	mv $(FINAL_DIR)/patched/rtl $(FINAL_CURRENT_RTL) && rm -rf $(FINAL_DIR)/patched
-	sed -i 's|^rtl/|$(FINAL_CURRENT_RTL)/|' $(FINAL_CURRENT_RTL)/files.f
-final-current-rtl: $(FINAL_CURRENT_RTL)/files.f
-
-$(FINAL_RTL)/files.f: $(FINAL_CURRENT_RTL)/files.f eco/final/released.patch
-	rm -rf $(FINAL_RTL) $(FINAL_DIR)/patched && mkdir -p $(FINAL_DIR)/patched
-	cp -r $(FINAL_CURRENT_RTL) $(FINAL_DIR)/patched/rtl
-	cd $(FINAL_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final/released.patch
 	mv $(FINAL_DIR)/patched/rtl $(FINAL_RTL) && rm -rf $(FINAL_DIR)/patched
-	sed -i 's|^$(FINAL_CURRENT_RTL)/|$(FINAL_RTL)/|' $(FINAL_RTL)/files.f
+	sed -i 's|^rtl/|$(FINAL_RTL)/|' $(FINAL_RTL)/files.f
 final-rtl: $(FINAL_RTL)/files.f
 
-# Release 1.2's function: the final's current copy with eco/final_gain/rtl.patch
-$(GAIN_CURRENT_RTL)/files.f: $(FINAL_CURRENT_RTL)/files.f eco/final_gain/rtl.patch
-	rm -rf $(GAIN_CURRENT_RTL) $(GAIN_DIR)/patched && mkdir -p $(GAIN_DIR)/patched $(dir $(GAIN_CURRENT_RTL))
-	cp -r $(FINAL_CURRENT_RTL) $(GAIN_DIR)/patched/rtl
-	cd $(GAIN_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_gain/rtl.patch
-	mv $(GAIN_DIR)/patched/rtl $(GAIN_CURRENT_RTL) && rm -rf $(GAIN_DIR)/patched
-	sed -i 's|^$(FINAL_CURRENT_RTL)/|$(GAIN_CURRENT_RTL)/|' $(GAIN_CURRENT_RTL)/files.f
-final-gain-current-rtl: $(GAIN_CURRENT_RTL)/files.f
-
-$(GAIN_RTL)/files.f: $(GAIN_CURRENT_RTL)/files.f eco/final_gain/released.patch
+# Release 1.2's function: the final's copy with eco/final_gain/rtl.patch
+$(GAIN_RTL)/files.f: $(FINAL_RTL)/files.f eco/final_gain/rtl.patch
 	rm -rf $(GAIN_RTL) $(GAIN_DIR)/patched && mkdir -p $(GAIN_DIR)/patched
-	cp -r $(GAIN_CURRENT_RTL) $(GAIN_DIR)/patched/rtl
-	cd $(GAIN_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_gain/released.patch
+	cp -r $(FINAL_RTL) $(GAIN_DIR)/patched/rtl
+	cd $(GAIN_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_gain/rtl.patch
 	mv $(GAIN_DIR)/patched/rtl $(GAIN_RTL) && rm -rf $(GAIN_DIR)/patched
-	sed -i 's|^$(GAIN_CURRENT_RTL)/|$(GAIN_RTL)/|' $(GAIN_RTL)/files.f
+	sed -i 's|^$(FINAL_RTL)/|$(GAIN_RTL)/|' $(GAIN_RTL)/files.f
 final-gain-rtl: $(GAIN_RTL)/files.f
 
-# Release 2.0 of the final revision: release 1.2's RTL copy with eco/final_power/rtl.patch, which may be empty
+# Release 2.2 of the final revision: release 1.2's RTL copy with eco/final_power/rtl.patch
 .PHONY: final-power-rtl
-$(POWER_RTL)/files.f: $(GAIN_CURRENT_RTL)/files.f eco/final_power/rtl.patch
+$(POWER_RTL)/files.f: $(GAIN_RTL)/files.f eco/final_power/rtl.patch
 	rm -rf $(POWER_RTL) $(POWER_DIR)/patched && mkdir -p $(POWER_DIR)/patched
-	cp -r $(GAIN_CURRENT_RTL) $(POWER_DIR)/patched/rtl
+	cp -r $(GAIN_RTL) $(POWER_DIR)/patched/rtl
 	cd $(POWER_DIR)/patched && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/eco/final_power/rtl.patch
 	mv $(POWER_DIR)/patched/rtl $(POWER_RTL) && rm -rf $(POWER_DIR)/patched
-	sed -i 's|^$(GAIN_CURRENT_RTL)/|$(POWER_RTL)/|' $(POWER_RTL)/files.f
+	sed -i 's|^$(GAIN_RTL)/|$(POWER_RTL)/|' $(POWER_RTL)/files.f
 final-power-rtl: $(POWER_RTL)/files.f
 
-# Release 3.0 of the final revision: release 2.0's RTL copy with eco/final_fast/rtl.patch, which may be empty
+# Release 3.1 of the final revision: release 2.2's RTL copy with eco/final_fast/rtl.patch
 .PHONY: final-fast-rtl
 $(FAST_RTL)/files.f: $(POWER_RTL)/files.f eco/final_fast/rtl.patch
 	rm -rf $(FAST_RTL) $(FAST_DIR)/patched && mkdir -p $(FAST_DIR)/patched
@@ -865,7 +743,7 @@ doc-pictures: $(REPORTS)/routed.png $(REPORTS)/placed.png
 spare-list: $(BUILD)/final.def flow/spare_list.py
 	python3 flow/spare_list.py --def $(BUILD)/final.def --out $(REPORTS)/spare_list.txt --title "Spare cells of $(REVISION)"
 
-# Picture of the final's layout with its spare cells in red (make REVISION=final spares-picture RUN=027)
+# Picture of the final's layout with its spare cells in red (make REVISION=final_power spares-picture RUN=043)
 .PHONY: spares-picture
 spares-picture: $(BUILD)/final.def flow/spares_picture.py
 	python3 flow/spares_picture.py --def $(BUILD)/final.def --views $(BUILD)/final_views.txt --out $(REPORTS)/spares.svg
@@ -891,7 +769,6 @@ bench-sim:
 	echo "bench-sim: $$(wc -l < $(BENCH_SIM_DIR)/runs.txt) runs, $$failed failed"; test $$failed -eq 0
 
 # The final revision's bench rules
--include eco/final/bench.mk
 -include eco/final_gain/bench.mk
 -include eco/final_power/bench.mk
 -include eco/final_fast/bench.mk

@@ -12,8 +12,6 @@ HANDOFF_REVISIONS :=
 handoff_revision_add = $(eval HANDOFF_REVISIONS += $(1))$(eval HANDOFF_LAYOUT_$(1) ?= $(2))$(eval SIGNOFF_DIR_$(1) ?= $(3))$(eval \
 	HANDOFF_SDC_$(1) ?= $(or $(4),constraints/cfr_func.sdc))
 $(call handoff_revision_add,base,build/flow,build/signoff/cfr)
-$(call handoff_revision_add,final,build/final/flow,build/signoff/cfr_final)
-$(call handoff_revision_add,final_gain,build/final_gain/flow,build/signoff/cfr_final_gain)
 $(call handoff_revision_add,final_power,build/final_power/flow,build/signoff/cfr_final_power)
 $(call handoff_revision_add,final_fast,build/final_fast/flow,build/signoff/cfr_final_fast,constraints/cfr_fast_func.sdc)
 
@@ -123,13 +121,6 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 	$(addprefix $(HANDOFF)/$(revision)/cfr_,$(addsuffix .lib,$(handoff_corners))) \
 	$(addprefix $(HANDOFF)/$(revision)/cfr_shift_,$(addsuffix .lib,$(handoff_corners))))
 
-# The final revision's layout in its own folder comes from a make of that revision, which leaves it as it is
-# when it is up to date
-ifeq ($(REVISION):$(HANDOFF_LAYOUT_final),base:build/final/flow)
-$(addprefix $(HANDOFF_LAYOUT_final)/final.,def odb v gds) &: FORCE
-	$(MAKE) REVISION=final gds
-endif
-
 # One view at a time, so that no more than four threads run
 .NOTPARALLEL: handoff handoff-check-bad pins-check pins-check-bad $(addprefix handoff-,$(HANDOFF_REVISIONS)) \
 	$(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS))
@@ -235,21 +226,19 @@ $(addprefix handoff-check-bad-,$(HANDOFF_REVISIONS)): handoff-check-bad-%: $(add
 	@grep -q 'FAIL no sign-off run in .*/bad_signoff/none' $(HANDOFF_SCRATCH)/$*/signoff_bad.log
 	@echo "handoff-check-bad-$*: the run of another layout and the missing run failed, as expected"
 
-# Releases 1.1, 1.2, 2.1 and 3.0 of the final revision keep the base's pins: outline, pin names, directions and
-# shapes, obstructions on the pin layers, and pin order
-pins_views := $(foreach revision,base final final_gain final_power final_fast,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
+# Releases 2.2 and 3.1 of the final revision keep the base's pins: outline, pin names, directions and shapes,
+# obstructions on the pin layers, and pin order
+pins_views := $(foreach revision,base final_power final_fast,$(HANDOFF)/$(revision)/cfr.lef $(HANDOFF)/$(revision)/cfr_pins.txt)
 pins-check: $(pins_views) flow/compare_pins.py
-	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final
-	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_gain
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_power
 	python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF)/final_fast
 
-# The comparison once on a copy of the final views with sf_strobe moved one track north and ring_rst_n renamed
+# The comparison once on a copy of release 2.2's views with sf_strobe moved one track north and ring_rst_n renamed
 pins-check-bad: $(pins_views) flow/compare_pins.py
 	@rm -rf $(HANDOFF_SCRATCH)/pins_bad && mkdir -p $(HANDOFF_SCRATCH)/pins_bad
 	awk '/^  PIN sf_strobe$$/ { inside = 1 } inside && $$1 == "RECT" { $$3 += 0.96; $$5 += 0.96 } /^  END sf_strobe$$/ { inside = 0 } \
-		{ print }' $(HANDOFF)/final/cfr.lef | sed 's/^\(  PIN\|  END\) ring_rst_n$$/\1 ring_reset_n/' > $(HANDOFF_SCRATCH)/pins_bad/cfr.lef
-	awk '$$1 == "sf_strobe" { $$3 = sprintf("%.3f", $$3 + 0.96) } { print }' $(HANDOFF)/final/cfr_pins.txt \
+		{ print }' $(HANDOFF)/final_power/cfr.lef | sed 's/^\(  PIN\|  END\) ring_rst_n$$/\1 ring_reset_n/' > $(HANDOFF_SCRATCH)/pins_bad/cfr.lef
+	awk '$$1 == "sf_strobe" { $$3 = sprintf("%.3f", $$3 + 0.96) } { print }' $(HANDOFF)/final_power/cfr_pins.txt \
 		| sed 's/^ring_rst_n /ring_reset_n /' > $(HANDOFF_SCRATCH)/pins_bad/cfr_pins.txt
 	@if python3 flow/compare_pins.py $(HANDOFF)/base $(HANDOFF_SCRATCH)/pins_bad > $(HANDOFF_SCRATCH)/pins_bad/compare.log 2>&1; then \
 		echo "pins-check-bad: the moved and renamed pins passed"; exit 1; fi

@@ -1,5 +1,5 @@
-# Sign-off configuration of the cfr level, release 3.0 of the final revision: release 2.0's function and clock
-# gates at a core period of 6.666 ns, in the outline and pin plan of release 2.1
+# Sign-off configuration of the cfr level, release 3.1 of the final revision: release 2.2's function and clock
+# gates at a core period of 6.666 ns, in the outline and pin plan of release 2.2
 include = ["signoff/cfr_final_fast.limits.toml", "signoff/cfr_feeds.toml"]
 name = "cfr_final_fast"
 design = "eco/final_fast/design.json"
@@ -9,11 +9,11 @@ synth = "build/final_fast/flow/synth/cfr.v"
 def = "build/final_fast/flow/final.def"
 gds = "build/final_fast/flow/final.gds"
 
-# Ports, pins and outline of release 2.1's routed layout. Every layer is new in this release.
+# Ports, pins and outline of release 2.2's routed layout. Every layer is new in this release.
 [frozen]
 start = "build/final_power/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 is an all-layer release of the final revision inside the signed-off outline and pin plan of release 2.1"
+reason = "release 3.1 is an all-layer release of the final revision inside the signed-off outline and pin plan of release 2.2"
 
 # modes
 [[mode]]

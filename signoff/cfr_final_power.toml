@@ -1,5 +1,5 @@
-# Sign-off configuration of the cfr level, release 2.0 of the final revision: release 1.2's function laid out
-# anew for lower power, in the base's outline and pin plan
+# Sign-off configuration of the cfr level, release 2.2 of the final revision: release 1.2's function with the
+# loop's mends, laid out anew for lower power in the base's outline and pin plan
 include = ["signoff/cfr_final_power.limits.toml", "signoff/cfr_feeds.toml"]
 name = "cfr_final_power"
 design = "eco/final_power/design.json"
@@ -9,11 +9,11 @@ synth = "build/final_power/flow/synth/cfr.v"
 def = "build/final_power/flow/final.def"
 gds = "build/final_power/flow/final.gds"
 
-# Ports, pins and outline of release 1.2's routed layout. Every layer is new in this release.
+# Outline, ports and pins as the base's floorplan has them. Every layer is new in this release.
 [frozen]
-start = "build/final_gain/flow/final.def"
+start = "build/flow/floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is an all-layer release of the final revision inside the signed-off outline and pin plan of release 1.2"
+reason = "release 2.2 is an all-layer release of the final revision inside the signed-off base's outline and pin plan"
 
 # modes
 [[mode]]

@@ -4,7 +4,7 @@ set -u
 
 usage="usage: tests/power/run.sh [--rtl DIR] [--reference DIR] [--out DIR] [--only RUN] [--no-bad] [--verilator]"
 rtl=build/final_power/rtl
-reference=build/final_gain/current/rtl
+reference=build/final_gain/rtl
 out=build/power_bench
 only=""
 bad=1

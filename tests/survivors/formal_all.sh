@@ -7,7 +7,7 @@ export FORMAL_LIMIT=${FORMAL_LIMIT:-300}
 one() {
     local name=$1 rtl=$2 modules=$3 extra=${4:-}
     local start=$SECONDS
-    FORMAL_JOBS=1 FORMAL_MODULES="$modules" tests/formal/run.sh $extra $rtl build/final_gain/current/rtl $out/$name > $out/$name.log 2>&1
+    FORMAL_JOBS=1 FORMAL_MODULES="$modules" tests/formal/run.sh $extra $rtl build/final_gain/rtl $out/$name > $out/$name.log 2>&1
     echo "$name exit $? ($((SECONDS - start)) s): $(tr '\n' ' ' < $out/$name.log)"
 }
 (

@@ -32,7 +32,7 @@ proc eco_misses {} {
 }
 
 # Pins over their load limit, less the 1P SRAM's outputs, whose Liberty limit of 6.4e-14 in a library of
-# picofarads reads as nothing
+# picofarads reads as nothing. The 2P SRAM's outputs count, with their own limit.
 proc capacitance_violators {} {
     set file [file join $::report_dir eco_capacitance.rpt]
     report_check_types -max_capacitance -violators > $file
@@ -42,7 +42,7 @@ proc capacitance_violators {} {
         if {![string match {*VIOLATED*} $line]} continue
         set pin [lindex [regexp -inline {\S+} $line] 0]
         set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+        if {$inst ne "NULL" && [string match RM_IHPSG13_1P* [[$inst getMaster] getName]]} continue
         lappend pins $pin
     }
     close $handle
@@ -52,6 +52,10 @@ proc capacitance_violators {} {
 proc extract {} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
 }
+
+# 2P SRAM outputs under their margin
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_2P*" *] -filter "direction == output"]
+set_max_capacitance $eco_sram_output_capacitance $sram_outputs
 
 set block [ord::get_db_block]
 extract

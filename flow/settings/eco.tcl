@@ -7,3 +7,8 @@ set eco_hold_margin 0.02
 
 # Slew and capacitance are judged against the Liberty limits as they stand
 set eco_slew_margin 0
+
+# The two-port SRAMs' outputs are held 10% under their Liberty limit of 64 fF. The flow's extraction reads
+# their long wires a few percent under the sign-off's, which found 65.3 fF on a pin that the flow had under
+# the limit.
+set eco_sram_output_capacitance 0.0576

@@ -1279,13 +1279,14 @@ Releases 2.2 and 3.1 deliver the final revision. Releases 1.1 and 1.2 carried th
 or delivered. Their spare cells, metal change, released patches and base-layer digest stay in the tree with the
 scripts that made them, which run at commit ``8cfdc69``.
 
-The mends add no pin, ring address or log field. They add one register, the meter's enable as decision step 0
-takes it, which gates the within-margin result of step 1 as ``CTRL.meter_enable`` gates the over-the-limit result
-of step 0, and take the registers of decision steps 2 and 3 out of the loop with their two clock gates. The step is formed in the log cycle instead, so a path now runs from
-``THRESHOLD`` and ``GAIN`` through the step's add and clamp into those registers and into the log SRAM's write
-data, which loses the SRAM clock's lead. On release 3.1's layout it keeps +0.182 ns at the slow corner at
-6.666 ns, and the worst path is a register read of the ring (+0.108 ns), above the margin of 0.05 ns. On release
-2.2's it is not among the ten worst paths (run 042). ``ID`` is unchanged.
+The mends add no pin, ring address or log field. They add one register, the meter's enable as decision step 0 takes
+it, which gates the within-margin result of step 1 as ``CTRL.meter_enable`` gates the over-the-limit result of step
+0, and take the registers of decision steps 2 and 3 out of the loop with their two clock gates. The step is formed
+in the log cycle instead, so a path now runs from ``THRESHOLD`` and ``GAIN`` through the step's add and clamp into
+those registers and into the log SRAM's write data, which loses the SRAM clock's lead. The path from the decision
+into the log SRAM keeps +0.469 ns at the slow corner on release 2.2's layout, and is not among the ten worst paths
+of release 3.1, whose worst is the peak detector's excess (+0.125 ns at 6.666 ns), above the margin of 0.05 ns (run
+043). ``ID`` is unchanged.
 
 The base's floorplan places every pin from ``flow/settings/pin_plan.tcl``, the pins of the base since release
 1.0. The pin placer orders the pins of an edge by the netlist, so the mended netlist alone moved them, and the

@@ -66,4 +66,8 @@ Run                                  Commit    Stage reached    WNS (ns)  TNS (n
 ``042_loop_mends`` (1.2)             9d3bc7e   release sign-off 0.605     0.000     0.041      0        0        588,027
 ``042_loop_mends`` (2.2)             9d3bc7e   release sign-off 0.313     0.000     0.078      0        0        585,414
 ``042_loop_mends`` (3.1)             9d3bc7e   release sign-off 0.108     0.000     0.073      5        0        594,755
+``043_meter_off_and_delivery`` (b0)  ef812dd   electrical       n/a       n/a       n/a        0        n/a      n/a
+``043_meter_off_and_delivery`` (b)   7f7810f   release sign-off 0.381     0.000     0.044      0        0        539,058
+``043_meter_off_and_delivery`` (2.2) 7f7810f   release sign-off 0.399     0.000     0.090      0        0        588,165
+``043_meter_off_and_delivery`` (3.1) 7f7810f   release sign-off 0.125     0.000     0.079      0        0        595,746
 ==================================== ========= ================ ========= ========= ========== ======== ======== ============

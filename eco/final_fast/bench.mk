@@ -1,4 +1,4 @@
-# Release 3.0 of the final revision: release 1.2's bench with eco/final_fast/bench.patch, on release 1.2's runs
+# Release 3.1 of the final revision: release 1.2's bench with eco/final_fast/bench.patch, on release 1.2's runs
 # made for a clk period of 6.666 ns
 
 FAST_DIR ?= build/final_fast
@@ -6,7 +6,7 @@ GAIN_DIR ?= build/final_gain
 GAIN_TB ?= $(GAIN_DIR)/tb
 FAST_TB := $(FAST_DIR)/tb
 FAST_PERIOD_NS := 6.666
-# Release 3.0's RTL copy, made by final-fast-rtl
+# Release 3.1's RTL copy, made by final-fast-rtl
 FAST_RTL_LIST ?= $(FAST_DIR)/rtl/files.f
 
 .PHONY: final-fast-bench final-fast-cases-check final-fast-bench-sim final-fast-bench-bad
@@ -17,7 +17,7 @@ $(FAST_TB)/cfr_tb.sv: $(GAIN_TB)/cfr_tb.sv eco/final_fast/bench.patch
 	mv $(FAST_DIR)/tb_patched/tb $(FAST_TB) && rm -rf $(FAST_DIR)/tb_patched
 final-fast-bench: $(FAST_TB)/cfr_tb.sv
 
-# Release 1.2's runs and the ones that release 3.0 adds, at its period
+# Release 1.2's runs and the ones that release 3.1 adds, at its period
 FAST_RUNS := clip_reset_and_loop_edges
 
 final-fast-cases-check:
@@ -28,7 +28,7 @@ final-fast-cases-check:
 		--out build/final_fast_cases_check $(FAST_RUNS) >> build/final_fast_cases_check.log
 	@grep 'land with' build/final_fast_cases_check.log
 	diff -rq tests/cases/final_fast build/final_fast_cases_check
-	@echo "final-fast-cases-check: the committed cases of release 3.0 equal the generator's output"
+	@echo "final-fast-cases-check: the committed cases of release 3.1 equal the generator's output"
 
 # Source list of a bench run: $(1) RTL list, $(2) folder
 fast_files = mkdir -p $(2) && { cat $(1); \
@@ -86,7 +86,7 @@ final-fast-bench-bad: final-fast-bench $(FAST_RTL_LIST)
 	@$(call fast_files,$(FAST_BAD_DIR)/rtl/files.f,$(FAST_BAD_DIR)/late)
 	@$(call fast_fails,$(FAST_BAD_DIR)/late,,the RTL whose writes land one sample later)
 
-# Release 1.2's locked bench and cases, unchanged, at 7.5 ns on release 3.0's RTL, or on a netlist with the
+# Release 1.2's locked bench and cases, unchanged, at 7.5 ns on release 3.1's RTL, or on a netlist with the
 # kit's cell models given as LOCKED_NETLIST (the simulator then runs the cells without their timing)
 LOCKED_SIM_DIR := $(FAST_DIR)/locked_sim
 kit_cells := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -1,12 +1,12 @@
-# Release 2.1 of the final revision: release 1.2's bench with eco/final_power/bench.patch on the revision's RTL. It
-# plays release 1.2's runs as released, and from tests/cases/final_power the runs that release 2.1 adds.
+# Release 2.2 of the final revision: release 1.2's bench with eco/final_power/bench.patch on the revision's RTL. It
+# plays release 1.2's locked runs, and from tests/cases/final_power the runs that release 2.2 adds.
 
 POWER_DIR ?= build/final_power
 GAIN_DIR ?= build/final_gain
 GAIN_TB ?= $(GAIN_DIR)/tb
 POWER_TB := $(POWER_DIR)/tb
 
-# Runs of release 2.1 that release 1.2 does not have, made at 7.5 ns on release 1.2's function
+# Runs of release 2.2 that release 1.2 does not have, made at 7.5 ns on release 1.2's function
 POWER_RUNS := clip_reset_and_loop_edges
 
 .PHONY: final-power-bench final-power-cases-check
@@ -22,7 +22,7 @@ final-power-cases-check:
 	python3 tests/cases/make_cases.py --revision final_gain --out build/final_power_cases_check $(POWER_RUNS) \
 		> build/final_power_cases_check.log
 	diff -rq tests/cases/final_power build/final_power_cases_check
-	@echo "final-power-cases-check: the committed cases of release 2.1 equal the generator's output"
+	@echo "final-power-cases-check: the committed cases of release 2.2 equal the generator's output"
 
 # Every run of the bench in the simulator, four-state
 POWER_BENCH_SIM_DIR := $(POWER_DIR)/bench_sim

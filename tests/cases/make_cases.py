@@ -2574,9 +2574,9 @@ def write_file(path, words, width, command=SCRIPT):
     path.write_text("\n".join(lines) + "\n")
 
 
-# Release 3.0 runs release 1.2's cases at a clk period of 6.666 ns, made into tests/cases/final_fast with
+# Release 3.1 runs release 1.2's cases at a clk period of 6.666 ns, made into tests/cases/final_fast with
 # --revision final_gain --period 6.666 --out tests/cases/final_fast, and the runs of LATER_GAIN_RUNS, named after
-# the same options. Release 2.1's own runs are named after --revision final_gain --out tests/cases/final_power.
+# the same options. Release 2.2's own runs are named after --revision final_gain --out tests/cases/final_power.
 def main():
     global CLK_NS, LANDINGS
     parser = argparse.ArgumentParser()
